@@ -1,0 +1,465 @@
+======================
+das_frontend interface
+======================
+
+The block takes one valid/ready stream from the phase demodulator on the core
+clock and gives one AXI4-Stream of 32-bit words to the event processor on the
+event clock. The two clocks are asynchronous, and each has its own reset.
+Configuration travels in the input stream as flagged beats between pulses, and
+no register can be read back. The function behind the ports and the register
+map are in *das_frontend specification*.
+
+Ports
+=====
+
+Ports are listed in the order of the module header. Every port of the
+``func`` mode is registered at the boundary: ``demod_ready``,
+``event_tvalid``, ``event_tdata`` and ``event_tlast`` come straight from
+flops, the ``demod_*`` inputs go straight into flops, and ``event_tready``
+goes only into the output slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 7 10 8 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 125 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, asserted low
+   * - ``event_clk``
+     - in
+     - 1
+     -
+     - east
+     - event clock from the event processor, 100 MHz
+   * - ``event_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - event reset, asserted low
+   * - ``demod_valid``
+     - in
+     - 1
+     - core
+     - west
+     - beat offered
+   * - ``demod_ready``
+     - out
+     - 1
+     - core
+     - west
+     - beat can be taken
+   * - ``demod_data``
+     - in
+     - 16
+     - core
+     - west
+     - strain rate (two's complement), or a configuration address or value
+   * - ``demod_last``
+     - in
+     - 1
+     - core
+     - west
+     - last position of a pulse, or the value beat of a configuration pair
+   * - ``demod_config``
+     - in
+     - 1
+     - core
+     - west
+     - beat is a configuration word
+   * - ``event_tvalid``
+     - out
+     - 1
+     - event
+     - east
+     - AXI4-Stream valid
+   * - ``event_tready``
+     - in
+     - 1
+     - event
+     - east
+     - AXI4-Stream ready
+   * - ``event_tdata``
+     - out
+     - 32
+     - event
+     - east
+     - record or summary word
+   * - ``event_tlast``
+     - out
+     - 1
+     - event
+     - east
+     - high on a summary word
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - clock gates open, reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - south
+     - scan chain outputs
+
+Port timing is taken from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - ports
+     - input delay
+     - output delay
+     - external driver and load
+   * - ``demod_*``
+     - 3.2 ns
+     - 3.2 ns
+     - ``sg13g2_buf_4`` driver, 10 fF on outputs
+   * - ``event_t*``
+     - 5.0 ns
+     - 5.0 ns
+     - ``sg13g2_buf_4`` driver, 20 fF on outputs
+   * - ``scan_*`` (``shift`` mode)
+     - 10 ns
+     - 10 ns
+     - 25% of the 40 ns shift period
+
+In ``func`` mode ``test_mode`` and ``scan_en`` must be 0, ``scan_in`` is
+ignored and ``scan_out`` has no meaning. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 14 are on the core clock and chain 15 on the
+event clock. In ``shift`` mode both are 1 and both clocks run at 40 ns.
+
+
+Input stream
+============
+
+A beat is transferred at a rising edge of ``core_clk`` at which
+``demod_valid`` and ``demod_ready`` are both high. Beats are told apart by
+``demod_config`` and ``demod_last``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - ``demod_config``
+     - ``demod_last``
+     - beat
+   * - 0
+     - 0
+     - position of a pulse
+   * - 0
+     - 1
+     - last position of a pulse
+   * - 1
+     - 0
+     - configuration address, ``demod_data[7:0]`` (bits [15:8] are ignored)
+   * - 1
+     - 1
+     - configuration value, ``demod_data[15:0]``
+
+Pulses
+------
+
+A pulse is a run of unflagged beats ended by one with ``demod_last`` high.
+Positions count from 0 at the first unflagged beat after the previous pulse's
+last beat. A pulse normally carries 64 to 1,024 positions, one per cycle, with
+gaps only between pulses. The block also processes shorter pulses and gaps
+inside a pulse by the same rules. Beats at position 1024 and above are dropped
+and counted as input errors, and the ``demod_last`` of such a beat still ends
+the pulse.
+
+Frames are ``FRAME_PULSES`` pulses each. The first frame after a core reset is
+frame 0 and starts as described in `After a core reset`_.
+
+Configuration writes
+--------------------
+
+A configuration write is an address beat followed, as the next accepted beat,
+by its value beat. Cycles with ``demod_valid`` low may come between them. Both
+must be sent between pulses, that is after a pulse's last beat and before the
+next pulse's first beat. The value goes into the shadow register at the
+address, clamped to the register's range, and a write to an unmapped address
+has no effect and is no error. The addresses, ranges and reset values are in
+*das_frontend specification*, section Configuration registers.
+
+The shadow registers are copied to the active set at the first position beat
+of a frame, if any write is pending. A write whose value beat is accepted
+before that beat applies from that frame on, and one accepted later applies
+from the next frame. Every frame runs with one set of values.
+
+The pair state is IDLE or HAVE_ADDR and changes only on accepted beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - state and beat
+     - outcome
+     - errors counted
+   * - IDLE, address beat
+     - address stored, HAVE_ADDR
+     - none
+   * - HAVE_ADDR, value beat
+     - shadow written, IDLE
+     - none
+   * - IDLE, value beat
+     - beat dropped
+     - one
+   * - HAVE_ADDR, address beat
+     - stored address dropped, the new address is stored
+     - one
+   * - HAVE_ADDR, position beat
+     - stored address dropped, IDLE, the beat is then processed normally
+     - one
+   * - flagged beat inside a pulse
+     - beat dropped, IDLE, the pulse goes on (its ``demod_last`` does not end
+       the pulse)
+     - one
+
+Input errors
+------------
+
+Each of these beats counts one input error: a position beat at position 1024
+or above, a flagged beat inside a pulse, a value beat with no stored address,
+and a stored address lost to any beat but its value.
+
+Errors accepted after the last beat of frame F-1 up to and including the last
+beat of frame F are reported in frame F's summary. Errors counted during pulse
+synchronization after a core reset go to frame 0. The count saturates at 511.
+
+Timing of demod_ready
+---------------------
+
+``demod_ready`` comes from a flop. The source must never assume it high. It is
+low in these cases and high otherwise:
+
+* while ``core_rst_n`` is low (cleared with the assertion), and after the
+  release for the two cycles of the reset synchronizer and the 512 cycles of
+  the SRAM clear, so it rises about 515 core cycles after the release;
+* for one cycle, at most once per pulse, when a pulse's first beat arrives on
+  the wrong cycle parity while the input and alignment registers are both
+  full;
+* at the start of a frame while a configuration write is pending. The frame's
+  first beat and at most one more are accepted, and then ``demod_ready`` is
+  low until the previous frame has left the pipeline, the detectors and the
+  record builder and the copy is made. This ends at most 100 core cycles
+  after the last beat of the previous frame. With the 225 spare cycles of a
+  full-load pulse period it costs no throughput.
+
+At full load (1,024 positions every 1,250 core cycles) the block takes every
+position without loss.
+
+
+Output stream
+=============
+
+A word is transferred at a rising edge of ``event_clk`` at which
+``event_tvalid`` and ``event_tready`` are both high. Once ``event_tvalid`` is
+high it stays high, with ``event_tdata`` and ``event_tlast`` unchanged, until
+the word is transferred. Only ``event_rst_n`` can withdraw it.
+``event_tready`` may stay low for any length of time. There are no other
+AXI4-Stream signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - word
+     - fields
+     - ``event_tlast``
+   * - record
+     - position [31:22], band mask [21:17] (bit b for band b, bits at and
+       above ``BANDS`` zero), zero-crossing count [16:7], low seven bits of the
+       frame number [6:0]
+     - 0
+   * - summary
+     - frame number [31:20], dropped records [19:9] (saturates at 2,047),
+       input errors [8:0] (saturates at 511)
+     - 1
+
+The frame number counts frames since the core reset from 0 and wraps at 4096.
+Each frame gives its records in position order, one for each position of its
+last pulse that raised an event in any band, and then its summary word, also
+when it has no record. Frame 0 never has a record, because every position
+first loads its backgrounds on the last pulse of its first frame.
+
+Full FIFO
+---------
+
+Words cross through a 48-entry FIFO into a two-entry output slice.
+
+* A record is written only while at least two FIFO entries are free and no
+  summary is pending. Otherwise it is dropped and counted in the dropped
+  records of its own frame.
+* A summary is written if at least one entry is free. Otherwise it is
+  pending, and it is written as soon as an entry frees, behind the words
+  already in the FIFO.
+* Records that arrive while a summary is pending are dropped and counted in
+  their own, later frame.
+* If the next frame's summary falls due while one is still pending, the two
+  merge into one word with the newer frame number and the saturating sums of
+  both dropped counts and both error counts. The older frame's summary is not
+  sent.
+
+The write side sees the read pointer four core cycles late, so a freed entry
+can be used only after that. Which records are dropped therefore depends on
+when ``event_tready`` was high. The sum of the dropped counts and the records
+delivered always equals the number of records that the frames raised. For
+example, with ``event_tready`` low from before a frame's first record until
+after its summary, and the FIFO and slice empty at the start, the first 49
+records are kept (two in the slice and 47 in the FIFO), any later record of
+the frame is dropped, and the summary takes the last entry.
+
+The latency from a frame's last beat to its words is not fixed, and a
+testbench must compare words in order without cycle timing.
+
+
+Resets
+======
+
+Each reset is asserted asynchronously and must be held low for at least
+80 ns (10 core cycles, 8 event cycles). The derivation is in
+*das_frontend specification*, section Resets. No port accepts a transfer while
+the logic behind it is in reset. The two resets may be asserted and released
+in any order and may overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - demodulator port
+     - event port
+   * - core alone
+     - ``demod_ready`` falls with the assertion, so a beat offered then stays
+       with the source. After the release it stays low for the SRAM clear and
+       then pulse synchronization follows. Settings return to their reset
+       values. The frame in progress is lost without a summary, and frame
+       numbers restart at 0.
+     - A word that the slice holds (up to two) keeps ``event_tvalid`` high and
+       is sent normally. The words in the FIFO are lost. The next word after
+       those is frame 0's summary.
+   * - event alone
+     - Not affected. Beats are taken and processed as usual.
+     - ``event_tvalid`` falls with the assertion, ``event_tready`` is ignored,
+       and the slice and FIFO are emptied without a transfer. Until the core
+       side sees the release, the FIFO counts as full (records dropped and
+       counted, summaries pending or merged). Words written in the few core
+       cycles before the core side sees the assertion are lost without being
+       counted.
+   * - both
+     - As for the core reset alone.
+     - Nothing written before the reset is sent. The first word is frame 0's
+       summary.
+
+In the first cycle after either reset ends, an access is refused:
+``demod_ready`` is low during the SRAM clear, and ``event_tvalid`` stays low
+until a new word has crossed the FIFO.
+
+After a core reset
+------------------
+
+The block does not know where the demodulator is in its pulse. Once the SRAM
+clear is over, it accepts and discards unflagged beats up to and including the
+first unflagged beat with ``demod_last`` high. These beats are not errors.
+Flagged beats in this phase go through the pair state as usual, so a
+configuration write sent now applies from frame 0, and its errors count in
+frame 0. The next unflagged beat is position 0 of pulse 0 of frame 0. A core
+reset between pulses therefore discards the whole next pulse.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - resource
+     - requests
+     - outcome
+   * - shadow and active registers
+     - a configuration write and the first beat of a frame
+     - Decided by stream order, since both are beats of one stream. A write
+       accepted before the frame's first position beat applies to that frame,
+       one accepted after it to the next.
+   * - shadow register
+     - two writes to one address before a frame starts
+     - The later value is used.
+   * - active registers
+     - the copy and the previous frame still in flight
+     - The copy waits until the previous frame has left the pipeline,
+       detectors and record builder, with ``demod_ready`` low.
+   * - FIFO entry
+     - a record and the last free entry
+     - The record is dropped and counted, and the entry stays for the summary.
+   * - FIFO entry
+     - a record and a pending summary
+     - The record is dropped and counted in its own frame.
+   * - FIFO entry
+     - a summary and a full FIFO
+     - The summary is pending until an entry frees.
+   * - FIFO entry
+     - a pending summary and the next summary
+     - They merge into one word with the newer frame number.
+   * - FIFO entry
+     - a write and a read of one entry
+     - Cannot meet. Each side sees the other's pointer four cycles late, so it
+       writes only entries that are surely free and reads only entries that
+       are surely written.
+   * - output slice
+     - a held word and a core reset
+     - The word is kept and sent.
+   * - band or broadband macro
+     - a read and a write-back
+     - Cannot meet. Bank k is read only in cycles of phase k. Every
+       write-back to bank k lands 13 cycles (band) or 5 cycles (broadband)
+       after a read of bank k, on the other phase, because both turnarounds
+       are odd.
+   * - any macro
+     - the SRAM clear and a beat
+     - Cannot meet. ``demod_ready`` is low during the clear.
+   * - error count
+     - an error and the end of a frame
+     - An error up to and including the frame's last beat counts in that frame,
+       a later one in the next.
+   * - FIFO pointers
+     - a core reset and the event side's read of an empty FIFO
+     - The event side sees the reset two cycles before the cleared pointer,
+       so it blocks reads before the pointers can disagree. No old word is
+       sent.
+   * - FIFO pointers
+     - an event reset during standby
+     - The FIFO write side's clock gate opens while the core side sees the
+       reset, so the write pointer is cleared and no old word is sent after
+       the release.

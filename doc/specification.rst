@@ -1,0 +1,861 @@
+==========================
+das_frontend specification
+==========================
+
+The block is the front end of the distributed acoustic sensing event
+classifier. It sits between the phase demodulator and the event processor and
+takes the demodulator's strain-rate stream, one fiber position per core clock
+cycle. For every position it removes the DC level, counts zero crossings and
+runs ``BANDS`` bandpass filters whose energies are summed over a frame of
+pulses. On the last pulse of each frame a detector tests every position of
+every band against its own background and against its neighbours, and the
+block sends one 32-bit record for each position that raised an event, followed
+by a summary word for the frame.
+
+Per-position state lives in single-port SRAMs and is read, updated and written
+back once per pulse. The block is one flat level in IHP SG13G2, closed at
+125 MHz with ten 512x64 macros for the planned four bands. ``BANDS`` is 4 as
+planned and may be set from 2 to 5 after the first synthesis.
+
+What is seen at the ports, the stream and configuration protocols, and the
+outcome wherever requests meet are specified in *das_frontend interface*.
+
+Data flow
+=========
+
+Beats enter through an input register and a one-beat alignment register in
+``demod_input``. Configuration beats are decoded there and go to the shadow
+registers in ``frame_control``. Position beats are issued into the pipeline,
+one per cycle at most, under the parity rule below.
+
+The pipeline has no backpressure behind the alignment register. Every stage
+carries a valid bit, gaps in the input flow through as bubbles, and an invalid
+stage never writes a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module
+     - function
+   * - input
+     - ``demod_input``
+     - stream registers, parity rule, configuration decode, input errors
+   * - control
+     - ``frame_control``
+     - pulse and frame counters, shadow and active registers, clock-gate
+       enables and drain counters, SRAM clear after reset
+   * - broadband
+     - ``broadband_unit``
+     - DC removal and zero-crossing count, one macro pair
+   * - band filter
+     - ``band_filter``
+     - IIR bandpass, energy, accumulator and background, one macro pair per
+       band
+   * - band detector
+     - ``band_detector``, ``running_sum``
+     - temporal and spatial tests, two windows per band
+   * - records
+     - ``record_builder``
+     - band mask, record and summary words, drop count
+   * - event FIFO
+     - ``event_fifo``
+     - 48 x 33 asynchronous FIFO, write side in the core domain
+   * - output
+     - ``event_output``
+     - two-entry AXI4-Stream register slice in the event domain
+
+Macros, clock gates and synchronizers are instantiated only through the
+wrappers ``sram_512x64``, ``clock_gate``, ``sync_bit`` and ``reset_sync``.
+
+
+Parity rule
+-----------
+
+Position p is stored in bank p[0] at address p[9:1]. A free-running phase flop
+toggles every core cycle, and position p is issued only in a cycle whose phase
+equals p[0]. Every bus into a unit that reads a macro carries position p only
+in cycles of that parity. A position that reaches the head of the input side
+on the wrong parity waits one cycle in the alignment register, and the rest of
+its run follows at the same offset.
+
+Because each macro is read only on its own parity and written back an odd
+number of cycles later, a read and a write-back can never meet on one macro.
+The proof and the turnarounds are given under `Pipeline and turnaround`_.
+
+
+Pulses and frames
+-----------------
+
+A pulse is a run of unflagged beats ended by ``demod_last``. Positions count
+from 0, and beats at position 1024 and above are dropped. A frame is
+``FRAME_PULSES`` pulses, numbered 0 to ``FRAME_PULSES`` - 1, using the value
+that was made active when the frame started. Pulse 0 is the frame's first
+pulse and pulse ``FRAME_PULSES`` - 1 its last. Since ``FRAME_PULSES`` is at
+least 16, no pulse is both.
+
+``frame_control`` keeps a 12-bit frame number, the count of frames since the
+core reset, starting at 0 and wrapping at 4096.
+
+
+Broadband unit
+==============
+
+The broadband unit keeps for each position a 24-bit signed DC estimate ``dc``
+(16 integer and 8 fraction bits), the last sign, a 10-bit zero-crossing count
+``zc`` and a loaded bit. For an input sample ``x`` (16-bit two's complement)
+it computes, with ``>>>`` an arithmetic shift that rounds towards minus
+infinity:
+
+.. code-block:: text
+
+   s     = sat16(x - (dc >>> 8))                    17-bit difference, old dc
+   dc'   = dc + (((x << 8) - dc) >>> DC_SHIFT)      25-bit difference, fits 24 bits
+   sign  = s[15]                                    zero counts as positive
+   zc'   = 0 on the frame's first pulse, else zc + (sign != last_sign)
+   last_sign' = sign
+   loaded'    = loaded | (pulse is the frame's last)
+
+``sat16`` clamps to the range -32,768 to 32,767. The fraction of the estimate
+is truncated before the subtraction, and the difference saturates, so a sample
+at either rail cannot wrap to the other sign. The zero-crossing count never
+exceeds 1,023 because a frame has at most 1,024 pulses.
+
+The sample ``s``, the new count ``zc'`` and the old loaded bit go to every band
+through two register stages, the same for every band, so all bands stay
+aligned by position. The count that a record carries is therefore the one
+after the last pulse's update.
+
+
+Band filter
+===========
+
+Each band is a second-order IIR bandpass in direct form II with signed Q2.14
+coefficients ``b0``, ``b1``, ``b2``, ``a1``, ``a2`` and 16-bit signed state
+``w1``, ``w2``. All products are exact. Each band also keeps a 16-bit unsigned
+energy accumulator ``acc`` and a 16-bit unsigned background ``bg`` per
+position.
+
+.. code-block:: text
+
+   w   = sat16(((x << 14) - a1*w1 - a2*w2 + 2^13) >>> 14)   33-bit sum
+   y   = sat16((b0*w + b1*w1 + b2*w2 + 2^13) >>> 14)         33-bit sum, new w
+   e   = (y*y) >> 14                                         17 bits, 0 to 65,536
+   sum = (0 on the frame's first pulse, else acc) + e         17 bits
+   acc_new = min(sum, 65535)
+   w2' = w1,  w1' = w
+
+Adding 2^13 before the shift rounds half up. Every product is at most 2^30 in
+magnitude, so both 33-bit sums are exact.
+
+On any pulse but the last, ``acc' = acc_new`` and ``bg`` is unchanged. On the
+frame's last pulse the final energy is ``E = acc_new`` and:
+
+.. code-block:: text
+
+   bg'  = loaded ? bg + ((E - bg) >>> BG_SHIFT) : E        17-bit difference
+   acc' = 0
+
+The update never leaves the range 0 to 65,535, so it needs no saturation.
+The detector receives ``E``, the old ``bg`` and the old loaded bit. A position
+whose loaded bit is still 0 therefore loads its background with its first
+final energy and raises no event, whether it was missing from the first frame
+after reset or not.
+
+The accumulator restarts from zero on every frame's first pulse. A position
+that is missing from a short last pulse keeps its sum only until the next
+frame starts.
+
+
+Detector
+========
+
+The detector of each band runs only on the frame's last pulse. It sees the
+final energies one position per cycle, in position order, with bubbles where
+the input had gaps. Let the last pulse's cells be c_0 to c_(N-1), where N is
+the pulse length with positions of 1024 and above excluded.
+
+Windows and censoring
+---------------------
+
+Both windows use one running-sum process, which defines S[k] for every cell k:
+
+.. code-block:: text
+
+   sum = 0, line = empty                 values that entered, oldest first
+   for k in 0 .. N-1:
+       v = E_k
+       if line holds 16 values:
+           mean = sum >> 4
+           in   = mean if v > (mean << CENSOR_SHIFT) else v
+           sum  = sum - oldest(line) + in
+       else:
+           in   = v
+           sum  = sum + in
+       append in to line
+       S[k] = sum                        window k-15 .. k, complete when k >= 15
+
+The sum is 20 bits (16 x 65,535 < 2^20). A cell is censored against the mean of
+the 16 values that entered before it, and only once the window is full. A
+censored cell enters both the sum and the line as that mean, so it also leaves
+the window as the mean 16 cells later.
+
+For the cell under test p, the leading window is cells p+3 to p+18 and the
+lagging window p-18 to p-3, beyond two guard cells on each side.
+
+* ``lead = S[p+18]``, complete when p+18 <= N-1.
+* ``lag = S[p-3]``, complete when p >= 18.
+* ``ref = (lead + lag) >> 5`` when both are complete, ``lead >> 4`` or
+  ``lag >> 4`` when only one is. With neither complete the spatial test fails.
+  A pulse of 37 or more positions always has one complete window for every
+  cell.
+
+Tests
+-----
+
+.. code-block:: text
+
+   temporal = 16*E_p > TEMPORAL_SCALE * bg_p        24-bit unsigned compare
+   spatial  = 16*E_p > SPATIAL_SCALE * ref          24-bit unsigned compare
+   event_b(p) = loaded_p & temporal & spatial
+
+Both scales are unsigned Q4.4, which is why ``E_p`` is multiplied by 16.
+
+Hardware
+--------
+
+A 37-entry line holds the raw cells (energy, background, loaded bit, position
+and count). The lead ``running_sum`` is fed with the cell entering the line
+(p+18), and the lag ``running_sum`` with the cell at p-3, 21 entries behind.
+Each keeps its own 16-entry line of the values that entered its sum, so the
+lag process repeats the lead process 21 cells later. The line advances only on
+valid cells. After the last cell the detector shifts 18 empty cells to decide
+the last cells under test, during which the lead window is incomplete. This tail overlaps
+the next frame's first pulse in the filters.
+
+Each recurrence is one cycle. ``sum - out + in`` and ``sum - out + mean`` are
+computed in parallel with the compare, and the compare selects the result, so
+the select does not sit in front of the adder. The budget is given under
+`Running-sum recurrence`_.
+
+
+Records and summaries
+=====================
+
+``record_builder`` merges the band decisions of each position into a band mask
+(bit b for band b, bits at and above ``BANDS`` zero). Every position of the
+last pulse with a nonzero mask gives one record, in position order. After the
+frame's last decision the frame's summary follows, also for a frame with no
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - word
+     - fields
+     - ``event_tlast``
+   * - record
+     - position [31:22], band mask [21:17], zero-crossing count [16:7], low
+       seven bits of the frame number [6:0]
+     - 0
+   * - summary
+     - frame number [31:20], dropped records [19:9] (saturates at 2,047),
+       input errors [8:0] (saturates at 511)
+     - 1
+
+A record needs two free FIFO entries and a summary one, so an entry always
+stays for the summary. Records that find the FIFO too full are dropped and
+counted, and a summary that finds it full waits and may merge with the next.
+These rules are given in *das_frontend interface*, section Full FIFO, and the
+attribution of input errors to frames in its section Input errors.
+
+
+Event FIFO and output slice
+===========================
+
+The FIFO holds 48 words of 33 bits (data and ``tlast``) in core-domain flops
+with no reset on the storage. Each side keeps a 7-bit binary pointer that
+counts from 16 to 111 and wraps to 16, and sends it to the other side in
+reflected Gray code (``g = b ^ (b >> 1)``). Codes 111 and 16 differ in one bit,
+so the code stays single-bit at the wrap. Entry ``(ptr - 16) mod 48`` holds
+the word, and the fill is ``(write - read) mod 96``.
+
+Each pointer crosses through four flops in the receiving domain (a two-flop
+synchronizer and two more), while each domain's reset crosses through a
+two-flop synchronizer only. A side therefore always sees the other side's
+reset at least one cycle before the pointer that the reset cleared. The four
+pointer stages count as synchronizer flops and run on the ungated clock.
+
+The event side selects the word at its read pointer from the core-domain flops
+and takes it as qualified data, since the synchronized write pointer shows
+that the entry was written at least four event cycles earlier. ``event_output``
+is a two-entry register slice, so ``event_tready`` drives only its own few
+flops within its budget.
+
+
+Memories
+========
+
+Every macro is ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``sram_512x64``.
+``A_BM`` is tied to a constant write mask given as a parameter, ``A_DLY`` is
+tied to 1 and the BIST inputs are tied to 0. A read drives ``A_MEN``,
+``A_REN`` high and ``A_WEN`` low, and a write ``A_MEN``, ``A_WEN`` high and
+``A_REN`` low.
+
+Each band has one pair of macros (even and odd positions) and the broadband
+unit one more pair, so four bands use ten macros and five bands twelve. The
+instances are ``u_band[b].u_filter.u_sram_even`` and ``u_sram_odd`` for band
+b, and ``u_broadband.u_sram_even`` and ``u_sram_odd``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - word
+     - bits
+     - field
+   * - band
+     - [15:0]
+     - ``w1``, signed
+   * -
+     - [31:16]
+     - ``w2``, signed
+   * -
+     - [47:32]
+     - ``acc``, unsigned
+   * -
+     - [63:48]
+     - ``bg``, unsigned
+   * - broadband
+     - [23:0]
+     - ``dc``, signed, 16 integer and 8 fraction bits
+   * -
+     - [24]
+     - last sign
+   * -
+     - [34:25]
+     - ``zc``
+   * -
+     - [35]
+     - loaded
+   * -
+     - [63:36]
+     - never written
+
+Band words are always written whole. The broadband mask is
+``0x0000_000F_FFFF_FFFF``.
+
+After ``core_rst_n`` is released, ``frame_control`` writes zero to every
+address of every macro, both banks at once, which takes 512 cycles. All core
+clock gates are open and ``demod_ready`` is low while it runs.
+
+
+Pipeline and turnaround
+=======================
+
+A band macro is read in cycle t and written in cycle t+13. The broadband
+macros are written in cycle t+5. The band sees each position an even number of
+cycles after its broadband read, so the band read keeps the position's parity.
+
+.. list-table:: Band pipeline (twelve register stages)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cycle
+     - stage
+   * - t
+     - read (address and enables from the channel)
+   * - t+1
+     - read capture under the macro pins
+   * - t+2
+     - gather and transfer to the centre
+   * - t+3 to t+8
+     - products, two stages each for the feedback products (w), the
+       feed-forward products (y) and y*y
+   * - t+9
+     - accumulate
+   * - t+10
+     - background
+   * - t+11
+     - transfer back to the channel
+   * - t+12
+     - write-data register
+   * - t+13
+     - write
+
+The broadband unit has four register stages (capture, DC removal, update and
+count, write data) before its write in t+5.
+
+Each macro reads and writes on opposite parities. Bank k is read only in
+cycles whose phase is k. A write-back to bank k belongs to a read in some
+cycle t0 of phase k and lands in t0+13 (or t0+5), whose phase is not k,
+because both turnarounds are odd. A read and a write-back therefore never fall
+in the same cycle on the same macro, whatever the pulse lengths and gaps. The
+SRAM clear writes both banks in every cycle, but it runs before any beat is
+accepted. Since every unit's clock gate stays open until the unit is empty
+(`Clock gating`_), the count of cycles between a read and its write-back is
+never stretched by a closed gate.
+
+
+Configuration registers
+=======================
+
+A configuration write (its protocol is in *das_frontend interface*, section
+Configuration writes) sets a shadow register. Shadow registers are copied to
+the active set at the first beat of the next frame, so every frame runs with
+one set of values. Values out of range are clamped when they are written into
+the shadow register, reading the 16-bit value as unsigned. Coefficients take
+all 16 bits as signed Q2.14 and are not clamped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 8 10 40
+
+   * - address
+     - name
+     - bits
+     - reset
+     - range and format
+   * - 0x00
+     - ``FRAME_PULSES``
+     - 11
+     - 16
+     - 16 to 1,024
+   * - 0x01
+     - ``DC_SHIFT``
+     - 4
+     - 6
+     - 2 to 12
+   * - 0x02
+     - ``BG_SHIFT``
+     - 4
+     - 4
+     - 2 to 8
+   * - 0x03
+     - ``CENSOR_SHIFT``
+     - 3
+     - 2
+     - 1 to 4
+   * - 0x04
+     - ``TEMPORAL_SCALE``
+     - 8
+     - 0x30
+     - unsigned Q4.4, 0 to 0xFF (reset is 3.0)
+   * - 0x05
+     - ``SPATIAL_SCALE``
+     - 8
+     - 0x30
+     - unsigned Q4.4, 0 to 0xFF (reset is 3.0)
+   * - 0x10 + 8b + k
+     - band b coefficient k
+     - 16
+     - 0
+     - signed Q2.14, k = 0 ``b0``, 1 ``b1``, 2 ``b2``, 3 ``a1``, 4 ``a2``
+
+Band 0 uses 0x10 to 0x14, band 1 0x18 to 0x1C, and so on to band 4 at 0x30 to
+0x34. Addresses of bands at or above ``BANDS``, k = 5 to 7, and every other
+address are unmapped. The registers cannot be read back. Since every
+coefficient resets to zero, a band that is never configured gives zero energy
+and raises no event.
+
+
+Clocks
+======
+
+``core_clk`` (8.0 ns) and ``event_clk`` (10.0 ns, from the event processor)
+are asynchronous. Setup uncertainty is 250 ps on the core clock and 300 ps on
+the event clock, hold uncertainty 50 ps on both, with 5% OCV at both corners.
+
+Only three things cross between the clocks: the FIFO pointers, the FIFO word
+and the reset handshake. Each crossing path is bounded with
+``set_max_delay -ignore_clock_latency 8.0`` and has its hold check removed
+(``set_false_path -hold``). 8.0 ns is the shorter period, so the bits of a Gray
+pointer arrive within one write period of each other, and the FIFO word
+settles long before the pointer that announces it has passed its four stages.
+No clock group and no blanket false path is used.
+
+The clock root sits in the centre near the south pins, with the unit clock
+gates beside it. The SRAM clock pins are fed from an early branch, about
+1.0 ns ahead of the register tree at the slow corner and about 0.45 ns at the
+fast corner. The early clock gives the read path its margin and also helps
+hold on the SRAM inputs (see `SRAM timing`_).
+
+
+Resets
+======
+
+``core_rst_n`` and ``event_rst_n`` are asserted asynchronously and released
+through a two-flop ``reset_sync`` in their own domain, which ``test_mode``
+bypasses. Each is also synchronized into the other domain through a two-flop
+``sync_bit``. There it clears that side's FIFO pointer synchronously and
+blocks FIFO reads (event side) or makes the FIFO count as full (core side).
+
+Core reset alone
+   All core logic is cleared and the FIFO is emptied. The frame in progress
+   gets no summary, and frame numbers restart at 0. After release the SRAM
+   clear runs for 512 cycles with ``demod_ready`` low, and then the input
+   side waits for the end of a pulse before the first frame starts (pulse
+   synchronization, *das_frontend interface*, section After a core reset).
+   Configuration returns to its reset values. The output slice is not
+   cleared, so a word it holds with ``event_tvalid`` high is still sent, as
+   AXI4-Stream requires.
+
+Event reset alone
+   The output slice and the read side are cleared and the FIFO is emptied, so
+   the words in it are lost. While the core side sees the reset, the FIFO
+   counts as full, so records are dropped and counted and a summary waits.
+   The core logic, the frame count and the configuration are not affected.
+
+Both resets
+   Everything is cleared, as for a core reset, and the slice is empty.
+
+Minimum length
+--------------
+
+Each reset must be held low for at least 80 ns, which is 10 core cycles and 8
+event cycles. The length is set by what the other domain must finish before
+the reset's own domain leaves reset.
+
+We count edges from the assertion. A change is caught by the receiving clock
+at its first edge after it, which is at most one period later, and a two-flop
+synchronizer delays it by one edge more. A released domain leaves reset one
+period after the release at the earliest (release just before an edge).
+
+The event reset alone sets the length. The core side must clear the write
+pointer through its gated clock, and the cleared pointer must reach the end of
+the event side's four-stage synchronizer before the read side leaves reset.
+Otherwise the read side compares its cleared pointer with the stale one and
+sends old words.
+
+.. list-table:: Event reset alone, worst case from assertion
+   :header-rows: 1
+   :widths: 62 19 19
+
+   * - step
+     - edges
+     - ns
+   * - core side catches the reset (first ``sync_bit`` flop)
+     - 1 core
+     - 8
+   * - ``sync_bit`` output low, FIFO counts as full
+     - 2 core
+     - 16
+   * - records gate enable flop set
+     - 3 core
+     - 24
+   * - gated edge clears the write pointer
+     - 4 core
+     - 32
+   * - event side catches the new pointer (stage 1)
+     - then 1 event
+     - 42
+   * - pointer through stage 4
+     - then 4 event
+     - 72
+
+The read side must not leave reset before 72 ns, and it leaves reset no
+earlier than 10 ns after the release, so the reset must last at least 62 ns.
+The two crossing paths on this chain (the reset into the core domain and the
+write pointer into the event domain) may each take up to their 8.0 ns bound,
+which raises the need to 78 ns. 80 ns covers it. The core side also needs the
+reset still low when its synchronizer samples it at the second edge (16 ns),
+which is far shorter.
+
+For the core reset alone the write pointer is cleared at the assertion. It
+reaches the end of the event side's four stages within 4 event edges (40 ns,
+48 ns with the path bound), and the event side clears its read pointer at the
+fourth event edge, which needs the reset still low at the second (20 ns, 28 ns
+with the path bound). The core reset therefore needs 38 ns. The core side does
+not look at the read pointer again until the 512-cycle SRAM clear is over. When
+both resets are asserted together, both pointers are cleared at the
+assertion, and each side's four stages hold the other's cleared pointer
+within four of its own cycles (48 ns with the path bound on the event side),
+which again needs 38 ns.
+
+One figure, 80 ns, is used for both resets, alone and together.
+
+
+Clock gating
+============
+
+One ``clock_gate`` (``sg13g2_slgcp_1``, with ``test_mode`` on its scan
+enable) is placed next to the clock root for each of these units:
+
+* the broadband unit, with its macros;
+* each band filter, with its macros;
+* each band detector;
+* the record builder and the FIFO write side;
+* the configuration registers;
+* the event domain, every register except synchronizers.
+
+A datapath gate opens at the first beat of a pulse and stays open through
+every bubble until the unit is empty. ``frame_control`` keeps a drain counter for
+each unit, reloaded on every accepted beat with that unit's full latency (its
+turnaround for a filter, and for a detector also the 18-cell tail and the
+record stages). The records gate also stays open while a summary is pending
+and while the core side sees the event reset. Every core gate is open during
+the SRAM clear. The configuration gate opens for a value beat and for the
+copy at a frame's start. The event gate is open while the FIFO is not empty, while the
+slice holds a word, and while the event side sees the core reset.
+
+Each enable is registered in a flop on the ungated branch beside its gate, so
+the clock-gating check sees a short path. Synthesis adds enable-based gates
+inside the units on top of these.
+
+With the laser off and the configuration held, every unit gate is closed. The
+input registers, the phase flop, the counters, the synchronizers and the
+enable flops stay on the ungated clock. Idle standard-cell power must be at
+most 15% of the power at full load (1,024 positions at 100 kHz).
+
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 8.0 ns, ``event_clk`` 10.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+
+Every flop is a scan flop (``sg13g2_sdfrbp``). There are 15 balanced core
+chains and one event chain. Chains never mix clocks, so no lockup latch is
+needed, and no chain ends on the first stage of a synchronizer. The scan ports
+are declared in the RTL, with ``scan_out`` tied low until the chains are
+stitched. ``test_mode`` bypasses the reset synchronizers and opens every clock
+gate.
+
+
+Floorplan
+=========
+
+The die is a landscape rectangle at 1.6:1. Each column of the core holds
+macros, and the centre holds the datapaths.
+
+.. code-block:: text
+
+                                  north
+     +-------------+------------------------------+-------------+
+     | band 0 even |  band 0        band 2        | band 2 even |
+     |  channel    |  filter and    filter and    |  channel    |
+     | band 0 odd  |  detector      detector      | band 2 odd  |
+     +-------------+                              +-------------+
+     | logic       |   control, configuration     |             |
+     +-------------+   record builder             | FIFO write  |
+   W | broadband   |                              | event slice | E
+     | even, odd,  |                              |             |
+     |  channel    |                              |             |
+     +-------------+                              |             |
+     | logic       |   clock root and gates       |             |
+     +-------------+                              +-------------+
+     | band 1 even |  band 1        band 3        | band 3 even |
+     |  channel    |  filter and    filter and    |  channel    |
+     | band 1 odd  |  detector      detector      | band 3 odd  |
+     +-------------+------------------------------+-------------+
+              south: core_clk, resets, scan, test_mode
+
+Each macro pair faces itself across a channel about 100 um tall. The even
+macro is placed above with its pins down (R0) and the odd one below with its
+pins up (MX). The channel holds only the SRAM interface: capture flops, the
+even and odd select, address, enables, write data, hold cells and tie cells. A
+word's bits from both banks meet at the same x, so the select stays local.
+
+The macros block Metal1 to Metal4, so signals leave a column only through the
+channel openings or on Metal5. The channels open at both ends. The west
+column's channels open to the centre, and the broadband channel also opens to
+the demodulator pins, which are placed on the west edge within its height.
+
+``A_DOUT[0]`` and ``A_DOUT[63]`` are 763 um apart. The capture flops sit in
+the channel under each pin, and the word is gathered and sent to the centre in
+the next cycle. Each band's filter, energy, accumulator and background logic
+is placed in the centre next to its detector, within about 400 um of its
+channel's opening. The broadband datapath sits at its channel's east opening.
+
+The west column holds band 0 at the north edge, the broadband pair at
+mid-height and band 1 at the south edge. The east column holds bands 2 and 3
+at the north and south edges, with the FIFO write side and the event slice
+between them at the event pins. With ``BANDS`` = 5 the fifth band takes the
+east middle slot and the FIFO moves to the centre's east edge. With two or
+three bands the pairs are split across both columns. The floorplan script
+finds the macros by query, and the channel heights and gaps are derived from
+the outline fixed at RTL freeze.
+
+Pins are placed by edge: ``demod_*`` on the west, ``event_t*`` and
+``event_clk`` on the east, and ``core_clk``, both resets, the scan ports and
+``test_mode`` on the south.
+
+Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, with
+Metal5 straps across each macro's Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) and the block's supply pins on TopMetal1. Nothing
+is drawn on TopMetal2, which belongs to the chip. Static IR drop must be at
+most 3% on each rail.
+
+
+Sizes and margins
+=================
+
+The cell area and counts below are estimates from the plan until the first
+synthesis and placement measure them. The macro size is from the kit's LEF.
+
+Outline
+-------
+
+A macro is 784.48 x 191.34 um, 0.1501 mm2, so ten macros take 1.501 mm2.
+Utilization counts cells, taps and macros over the core.
+
+.. code-block:: text
+
+   core area  = (1.90 + 1.501) / 0.62        = 5.486 mm2   (cells estimated)
+   die        = 1.6 H x H, core inset 25 um on each side
+   (1.6 H - 50) (H - 50) = 5.486e6 um2   ->  H = 1,892 um
+   die        = 3,028 x 1,892 um, core 2,978 x 1,842 um
+   rounded    = die 3,030 x 1,890 um, core 2,980 x 1,840 um
+   check      = 3.401 / (2.980 x 1.840) = 62.0 %
+
+The outline is fixed at RTL freeze from the measured cell area, and every
+figure below that depends on it is derived again then. Outside the macros the
+core has 5.483 - 1.501 = 3.98 mm2 for 1.9 mm2 of cells, an average density of
+48%.
+
+Channels and columns
+--------------------
+
+.. code-block:: text
+
+   sandwich      = 2 x 191.34 + 100              = 482.7 um
+   west column   = 3 x 482.7                     = 1,448 um of 1,840 um
+   west gaps     = (1,840 - 1,448) / 2           = 196 um each
+   east middle   = 1,840 - 2 x 482.7             = 875 um
+   centre width  = 2,980 - 2 x 784.48            = 1,411 um
+   channel area  = 100 x 784.48 um               = 0.078 mm2
+
+The SRAM interface of one pair is about 0.03 mm2 (estimate), 38% of its
+channel before routing. The centre is about 1,411 x 1,840 um and runs at about
+50% density. The west stack leaves 392 um of the 1,840 um core height for logic
+and north-south routing, which must also hold the macro halos.
+
+The stack depends on the band count through the cell area. Each band is about
+a fifth of the 1.9 mm2 of cells (estimate). The table is derived like the
+outline above, before rounding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 20 22 20
+
+   * - ``BANDS``
+     - cells (mm2)
+     - macros
+     - core (um)
+     - west column
+     - free height (um)
+   * - 2
+     - 1.14
+     - 6
+     - 2,310 x 1,425
+     - 2 sandwiches
+     - 460
+   * - 3
+     - 1.52
+     - 8
+     - 2,665 x 1,647
+     - 2 sandwiches
+     - 682
+   * - 4
+     - 1.90
+     - 10
+     - 2,978 x 1,842
+     - 3 sandwiches
+     - 394
+   * - 5
+     - 2.28
+     - 12
+     - 3,260 x 2,019
+     - 3 sandwiches
+     - 571
+
+SRAM timing
+-----------
+
+The read path at the slow corner (clock to ``A_DOUT`` 6.45 ns) is captured by
+a flop under the pin in the next cycle. The SRAM clock arrives 1.0 ns early,
+of which we count 95% under derate.
+
+.. list-table:: SRAM read, slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - period
+     - 8.00
+   * - early SRAM clock, 1.0 x 0.95
+     - +0.95
+   * - clock to data, 6.45 x 1.05
+     - -6.77
+   * - setup uncertainty
+     - -0.25
+   * - left for the wire and the capture flop's setup
+     - 1.93
+
+Without the early branch only 0.98 ns would be left, so the branch is part of
+the design and not an optimization. Nothing else may sit on this path, which
+is why the gather is a separate cycle.
+
+The SRAM inputs have a setup of about -0.7 ns on ``A_ADDR`` and ``A_DIN`` and
+a large hold at the slow corner (1.05 ns on ``A_DIN`` and ``A_BM``, 0.85 ns on
+``A_ADDR``). The early clock helps both. ``A_BM`` is tied to constants, so
+only the 640 ``A_DIN`` and 90 ``A_ADDR`` pins need hold, and delay cells are
+budgeted under them where the early clock is not enough. One
+``sg13g2_dlygate4sd3_1`` per pin would take 730 x 16.3 um2 = 0.012 mm2.
+
+Running-sum recurrence
+----------------------
+
+Each running sum closes a loop in one core cycle: the 20-bit sum register
+feeds the censoring compare and both three-input adders, and the compare
+selects the new sum and the value entering the line. Eight such loops run at
+four bands.
+
+.. list-table:: Recurrence, slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - period
+     - 8.00
+   * - setup uncertainty
+     - -0.25
+   * - clock to Q and setup of ``sg13g2_sdfrbp_1`` (estimate)
+     - -0.85
+   * - left for logic
+     - 6.90
+   * - left for logic after 5% derate
+     - 6.57
+
+The path is the 4-to-1 shift of the mean, a 20-bit magnitude compare, the
+select buffered out to 36 loads (20 sum bits and 16 line bits) and a 2-to-1
+multiplexer. The adders run beside the compare and take about as long. We estimate
+about 12 gate levels at about 0.3 ns each at the slow corner, roughly 3.6 ns,
+which leaves about 3 ns of margin. The figure is an estimate until placed
+timing measures it.
+
+Throughput
+----------
+
+At full load a pulse of 1,024 positions arrives every 1,250 core cycles
+(100 kHz), which is 102.4 MS/s. A pulse takes at most 1,025 cycles including
+one parity wait, which leaves 225 cycles for gaps, configuration writes and
+the wait for a frame switch with a write pending.
