@@ -1,0 +1,170 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import das_model as m
+
+
+# DC-FREE SAMPLE AT THE RAILS
+
+def test_dc_estimate_loads():
+    assert m.dc_update(400, 0, 2) == 25600
+    assert m.dc_update(-400, 0, 2) == -25600
+    assert m.dc_update(2, 0, 2) == 128
+    assert m.dc_update(-2, 0, 2) == -128
+
+
+def test_dc_plus_100():
+    assert m.dc_free_sample(-32768, 25600) == -32768
+    assert m.dc_free_sample(32767, 25600) == 32667
+
+
+def test_dc_minus_100():
+    assert m.dc_free_sample(32767, -25600) == 32767
+    assert m.dc_free_sample(-32768, -25600) == -32668
+
+
+def test_dc_minus_half():
+    # -0.5 has integer part -1, so x = 32767 gives 32768 before saturation
+    assert m.dc_free_sample(32767, -128) == 32767
+    assert m.dc_free_sample(-32768, -128) == -32767
+    assert m.dc_free_sample(32767, -128, wrap=True) == -32768
+
+
+def test_dc_plus_half():
+    assert m.dc_free_sample(32767, 128) == 32767
+    assert m.dc_free_sample(-32768, 128) == -32768
+
+
+def test_zero_crossing_at_rail():
+    block = m.DasFrontend(bands=2)
+    block.syncing = False
+    block.active.dc_shift = 2
+    block.shadow.dc_shift = 2
+    for x in (-2, 32767):
+        block.beat(x & 0xFFFF, 1, 0)
+    assert block.dc[0] == 2096992
+    assert block.zc[0] == 1
+    block.beat(32767, 1, 0)
+    assert block.zc[0] == 1
+
+
+# CENSORED WINDOW
+
+def test_censored_window():
+    energies = [10] * 16 + [100, 30, 50]
+    sums = m.window_sums(energies, 2)
+    assert sums[15] == 160
+    assert sums[16] == 160
+    assert sums[17] == 180
+    assert sums[18] == 181
+
+
+def test_censor_threshold_is_strict():
+    energies = [10] * 16 + [40, 41]
+    sums = m.window_sums(energies, 2)
+    assert sums[16] == 190
+    # mean is now 11, limit 44, so 41 enters whole
+    assert sums[17] == 221
+
+
+def test_reference_near_ends():
+    energies = [0] * 40
+    energies[20] = 10
+    events = m.detect(energies, [0] * 40, [1] * 40, 2, 0x30, 0x30)
+    assert events[20]
+    energies = [8] * 40
+    energies[2] = 25
+    events = m.detect(energies, [0] * 40, [1] * 40, 2, 0x30, 0x30)
+    # only the lead window is complete at cell 2: ref = 128 >> 4 = 8, 16*25 > 48*8
+    assert events[2]
+    energies[2] = 24
+    events = m.detect(energies, [0] * 40, [1] * 40, 2, 0x30, 0x30)
+    assert not events[2]
+
+
+# FILTER AND ACCUMULATOR SATURATION
+
+def test_pass_through_energy():
+    unity = (0x4000, 0, 0, 0, 0)
+    assert m.filter_step(32767, 0, 0, unity) == (32767, 32767, 65532)
+    assert m.filter_step(-32768, 0, 0, unity) == (-32768, -32768, 65536)
+
+
+def test_filter_state_saturates():
+    coef = (0x4000, 0, 0, -0x7FFF, 0)
+    w, y, _ = m.filter_step(20000, 20000, 0, coef)
+    assert w == 32767
+    assert y == 32767
+
+
+def test_accumulator_saturates():
+    block = m.DasFrontend(bands=2)
+    block.syncing = False
+    block.shadow.write(0x10, 0x4000)
+    words = []
+    for pulse in range(16):
+        for p in range(64):
+            x = 32767 if p == 5 else 0
+            words += block.beat(x, int(p == 63), 0)
+    assert block.acc[0][5] == 0
+    assert block.bg[0][5] == 65535
+    assert block.frames[0]["records"] == 0
+    assert words == [(1, m.summary_word(0, 0, 0))]
+
+
+def test_background_update_truncates():
+    assert m.background_update(200, 0, 1, 8) == 0
+    assert m.background_update(0, 200, 1, 4) == 187
+    assert m.background_update(300, 100, 0, 4) == 300
+
+
+# CONFIGURATION
+
+def test_clamping():
+    settings = m.Settings()
+    settings.write(0x00, 0x0000)
+    assert settings.frame_pulses == 16
+    settings.write(0x00, 0xFFFF)
+    assert settings.frame_pulses == 1024
+    settings.write(0x01, 1)
+    assert settings.dc_shift == 2
+    settings.write(0x03, 7)
+    assert settings.censor_shift == 4
+    settings.write(0x04, 0x1234)
+    assert settings.temporal_scale == 0xFF
+    settings.write(0x14, 0xC000)
+    assert settings.coefficients[0][4] == -16384
+    assert not settings.write(0x15, 1)
+    assert not settings.write(0x30, 1)
+
+
+def test_orphan_beats_count():
+    block = m.DasFrontend(bands=4)
+    block.beat(0, 1, 0)
+    block.beat(0x22, 1, 1)
+    block.beat(0x04, 0, 1)
+    block.beat(0x05, 0, 1)
+    block.beat(0x40, 1, 1)
+    assert block.frame_errors == 2
+    assert block.shadow.spatial_scale == 0x40
+    assert block.shadow.temporal_scale == 0x30
+
+
+def test_record_layout():
+    assert m.record_word(5, 1, 0, 1) == (5 << 22) | (1 << 17) | 1
+    assert m.summary_word(4097, 3, 600) == (1 << 20) | (3 << 9) | (600 & 0x1FF)
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                print(f"PASS {name}")
+            except AssertionError as error:
+                failures += 1
+                print(f"FAIL {name} {error}")
+    sys.exit(1 if failures else 0)
