@@ -172,6 +172,7 @@ class DasFrontend:
         self.last_sign = [0] * POSITIONS
         self.zc = [0] * POSITIONS
         self.loaded = [0] * POSITIONS
+        self.tag = [0] * POSITIONS
         self.w1 = [[0] * POSITIONS for _ in range(self.bands)]
         self.w2 = [[0] * POSITIONS for _ in range(self.bands)]
         self.acc = [[0] * POSITIONS for _ in range(self.bands)]
@@ -257,7 +258,12 @@ class DasFrontend:
         s = dc_free_sample(x, self.dc[p], wrap="wrap_dc" in self.variant)
         self.dc[p] = dc_update(x, self.dc[p], settings.dc_shift)
         sign = 1 if s < 0 else 0
-        if self.first:
+        # A position missing from the frame's first pulse restarts at its first visit.
+        restart = self.first
+        if "no_visit_restart" not in self.variant:
+            restart = restart or self.tag[p] != self.frame_number
+        self.tag[p] = self.frame_number
+        if restart:
             self.zc[p] = 0
         else:
             self.zc[p] += int(sign != self.last_sign[p])
@@ -274,8 +280,7 @@ class DasFrontend:
             w, _, energy = filter_step(s, self.w1[b][p], self.w2[b][p], settings.coefficients[b])
             self.w2[b][p] = self.w1[b][p]
             self.w1[b][p] = w
-            restart = self.first and "no_acc_restart" not in self.variant
-            total = min(0xFFFF, (0 if restart else self.acc[b][p]) + energy)
+            total = min(0xFFFF, (0 if restart and "no_acc_restart" not in self.variant else self.acc[b][p]) + energy)
             if self.last:
                 energies.append(total)
                 backgrounds.append(self.bg[b][p])

@@ -458,7 +458,7 @@ def background(variant=()):
     frame(case, fiber, 256)
     frame(case, fiber, 512)
     frame(case, fiber, 0, lengths=[512] * 15 + [256])
-    frame(case, fiber, 512)
+    frame(case, fiber, 0, lengths=[256] + [512] * 15)
     frame(case, fiber, 512)
     case.idle(600)
     return case
@@ -567,6 +567,7 @@ def check(cases):
     if any(p == 300 for p, _ in background_records):
         problems.append("background: steady position 300 raised an event")
     for builder, variant in ((background, "global_loaded"), (background, "no_acc_restart"),
+                             (background, "no_visit_restart"),
                              (config_changes, "no_clamp"), (core_reset, "no_pulse_sync"),
                              (saturation, "wrap_dc")):
         if not differs(builder, variant):

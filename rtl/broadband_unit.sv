@@ -12,6 +12,7 @@ module broadband_unit (
   input  logic        issue_first_pulse,
   input  logic        issue_last_pulse,
   input  logic        issue_end,
+  input  logic [11:0] issue_frame_tag,
 
   output logic        band_valid,
   output logic [9:0]  band_pos,
@@ -24,8 +25,9 @@ module broadband_unit (
 );
 
   // Stages are named by the cycle they serve, counted from the read cycle t.
-  // The macro word is dc [23:0], last sign [24], zc [34:25] and loaded [35].
-  localparam logic [63:0] WORD_MASK = 64'h0000_000F_FFFF_FFFF;
+  // The macro word is dc [23:0], last sign [24], zc [34:25], loaded [35] and
+  // the frame tag of the last visit [47:36].
+  localparam logic [63:0] WORD_MASK = 64'h0000_FFFF_FFFF_FFFF;
 
   // BEAT PIPELINE
 
@@ -45,7 +47,10 @@ module broadband_unit (
   logic [2:0]  read_flags_q;      // first pulse, last pulse, end
   logic [2:0]  capture_flags_q;
   logic [2:0]  gather_flags_q;
-  logic [2:0]  compute_flags_q;
+  logic [1:0]  compute_flags_q;   // last pulse, end
+  logic [11:0] read_tag_q;
+  logic [11:0] capture_tag_q;
+  logic [11:0] gather_tag_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,7 +80,10 @@ module broadband_unit (
     read_flags_q <= {issue_first_pulse, issue_last_pulse, issue_end};
     capture_flags_q <= read_flags_q;
     gather_flags_q <= capture_flags_q;
-    compute_flags_q <= gather_flags_q;
+    compute_flags_q <= gather_flags_q[1:0];
+    read_tag_q <= issue_frame_tag;
+    capture_tag_q <= read_tag_q;
+    gather_tag_q <= capture_tag_q;
   end
 
   // SRAM PAIR
@@ -93,7 +101,7 @@ module broadband_unit (
   logic [63:0] write_word;
   logic [63:0] store_word;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] rdata_even;            // bits above 35 are never written
+  logic [63:0] rdata_even;            // bits above 47 are never written
   logic [63:0] rdata_odd;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -137,12 +145,12 @@ module broadband_unit (
 
   // Both banks are captured straight from the pins, because the read data
   // arrives too late for a select in front of the flops.
-  logic [35:0] capture_even_q;
-  logic [35:0] capture_odd_q;
+  logic [47:0] capture_even_q;
+  logic [47:0] capture_odd_q;
 
   always_ff @(posedge clk) begin
-    capture_even_q <= rdata_even[35:0];
-    capture_odd_q <= rdata_odd[35:0];
+    capture_even_q <= rdata_even[47:0];
+    capture_odd_q <= rdata_odd[47:0];
   end
 
   // GATHER
@@ -151,7 +159,8 @@ module broadband_unit (
   logic        gather_sign_q;
   logic [9:0]  gather_zc_q;
   logic        gather_loaded_q;
-  logic [35:0] gather_word;
+  logic [11:0] gather_stored_tag_q;
+  logic [47:0] gather_word;
 
   assign gather_word = capture_pos_q[0] ? capture_odd_q : capture_even_q;
 
@@ -160,6 +169,7 @@ module broadband_unit (
     gather_sign_q <= gather_word[24];
     gather_zc_q <= gather_word[34:25];
     gather_loaded_q <= gather_word[35];
+    gather_stored_tag_q <= gather_word[47:36];
   end
 
   // SHIFT COPY
@@ -205,6 +215,8 @@ module broadband_unit (
   logic        compute_sign_q;
   logic [9:0]  compute_zc_q;
   logic        compute_loaded_q;
+  logic        compute_restart_q;
+  logic [11:0] compute_tag_q;
 
   always_ff @(posedge clk) begin
     compute_sample_q <= centred_saturated;
@@ -213,10 +225,14 @@ module broadband_unit (
     compute_sign_q <= gather_sign_q;
     compute_zc_q <= gather_zc_q;
     compute_loaded_q <= gather_loaded_q;
+    compute_restart_q <= gather_flags_q[2] | (gather_stored_tag_q != gather_tag_q);
+    compute_tag_q <= gather_tag_q;
   end
 
   // STATE UPDATE
 
+  // A position missing from a frame's first pulse restarts its counts at its
+  // first visit in the frame, found by the frame tag of its last visit.
   logic        compute_first;
   logic        compute_last;
   logic        sign;
@@ -225,7 +241,7 @@ module broadband_unit (
   logic [9:0]  zc_next;
   logic        loaded_next;
 
-  assign compute_first = compute_flags_q[2];
+  assign compute_first = compute_restart_q;
   assign compute_last = compute_flags_q[1];
   assign sign = compute_sample_q[15];
   assign dc_step = 24'($signed(compute_difference_q) >>> {dc_shift_q[3:2], 2'b00});
@@ -237,15 +253,17 @@ module broadband_unit (
   logic        write_sign_q;
   logic [9:0]  write_zc_q;
   logic        write_loaded_q;
+  logic [11:0] write_tag_q;
 
   always_ff @(posedge clk) begin
+    write_tag_q <= compute_tag_q;
     write_dc_q <= dc_next;
     write_sign_q <= sign;
     write_zc_q <= zc_next;
     write_loaded_q <= loaded_next;
   end
 
-  assign write_word = {28'd0, write_loaded_q, write_zc_q, write_sign_q, write_dc_q};
+  assign write_word = {16'd0, write_tag_q, write_loaded_q, write_zc_q, write_sign_q, write_dc_q};
 
   // BAND BUS
 
@@ -253,7 +271,8 @@ module broadband_unit (
   logic        bus_valid_q;
   logic [9:0]  bus_pos_q;
   logic [15:0] bus_sample_q;
-  logic [2:0]  bus_flags_q;
+  logic [1:0]  bus_flags_q;
+  logic        bus_restart_q;
   logic        bus_loaded_q;
   logic [9:0]  bus_zc_q;
 
@@ -271,11 +290,12 @@ module broadband_unit (
     bus_pos_q <= compute_pos_q;
     bus_sample_q <= compute_sample_q;
     bus_flags_q <= compute_flags_q;
+    bus_restart_q <= compute_restart_q;
     bus_loaded_q <= compute_loaded_q;
     bus_zc_q <= zc_next;
     band_pos <= bus_pos_q;
     band_sample <= bus_sample_q;
-    band_first_pulse <= bus_flags_q[2];
+    band_first_pulse <= bus_restart_q;
     band_last_pulse <= bus_flags_q[1];
     band_end <= bus_flags_q[0];
     band_loaded <= bus_loaded_q;

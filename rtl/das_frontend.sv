@@ -131,6 +131,8 @@ module das_frontend #(
   logic                issue_first_pulse;
   logic                issue_last_pulse;
   logic                issue_end;
+  logic [11:0]         issue_frame_tag;
+  logic [11:0]         frame_tag;
   logic [3:0]          dc_shift;
   logic [3:0]          bg_shift;
   logic [2:0]          censor_shift;
@@ -152,6 +154,7 @@ module das_frontend #(
     .clear_active     (clear_active),
     .first_pulse      (first_pulse),
     .last_pulse       (last_pulse),
+    .frame_tag        (frame_tag),
     .copy_wait        (copy_wait),
     .write_pending    (write_pending),
     .config_write     (config_write),
@@ -166,7 +169,8 @@ module das_frontend #(
     .issue_sample     (issue_sample),
     .issue_first_pulse(issue_first_pulse),
     .issue_last_pulse (issue_last_pulse),
-    .issue_end        (issue_end)
+    .issue_end        (issue_end),
+    .issue_frame_tag  (issue_frame_tag)
   );
 
   frame_control #(
@@ -187,6 +191,7 @@ module das_frontend #(
     .clear_addr      (clear_addr),
     .first_pulse     (first_pulse),
     .last_pulse      (last_pulse),
+    .frame_tag       (frame_tag),
     .copy_wait       (copy_wait),
     .write_pending   (write_pending),
     .dc_shift        (dc_shift),
@@ -228,6 +233,7 @@ module das_frontend #(
     .issue_first_pulse(issue_first_pulse),
     .issue_last_pulse (issue_last_pulse),
     .issue_end        (issue_end),
+    .issue_frame_tag  (issue_frame_tag),
     .band_valid       (band_valid),
     .band_pos         (band_pos),
     .band_sample      (band_sample),

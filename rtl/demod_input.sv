@@ -13,6 +13,7 @@ module demod_input (
   input  logic        clear_active,
   input  logic        first_pulse,
   input  logic        last_pulse,
+  input  logic [11:0] frame_tag,
   input  logic        copy_wait,
   input  logic        write_pending,
 
@@ -29,7 +30,8 @@ module demod_input (
   output logic [15:0] issue_sample,
   output logic        issue_first_pulse,
   output logic        issue_last_pulse,
-  output logic        issue_end
+  output logic        issue_end,
+  output logic [11:0] issue_frame_tag
 );
 
   // INPUT REGISTER
@@ -100,6 +102,7 @@ module demod_input (
   logic        align_first_q;
   logic        align_last_q;
   logic        align_end_q;
+  logic [11:0] align_frame_tag_q;
   logic        align_frame_start;
   logic        align_issue;
   logic        direct_issue;
@@ -129,6 +132,7 @@ module demod_input (
       align_first_q <= first_pulse;
       align_last_q <= last_pulse;
       align_end_q <= input_end;
+      align_frame_tag_q <= frame_tag;
     end
   end
 
@@ -200,12 +204,14 @@ module demod_input (
       issue_first_pulse <= align_first_q;
       issue_last_pulse <= align_last_q;
       issue_end <= align_end_q;
+      issue_frame_tag <= align_frame_tag_q;
     end else if (direct_issue) begin
       issue_pos <= input_pos;
       issue_sample <= input_data_q;
       issue_first_pulse <= first_pulse;
       issue_last_pulse <= last_pulse;
       issue_end <= input_end;
+      issue_frame_tag <= frame_tag;
     end
   end
 

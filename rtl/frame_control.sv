@@ -19,6 +19,7 @@ module frame_control #(
   output logic [8:0]           clear_addr,
   output logic                 first_pulse,
   output logic                 last_pulse,
+  output logic [11:0]          frame_tag,
   output logic                 copy_wait,
   output logic                 write_pending,
 
@@ -242,11 +243,13 @@ module frame_control #(
       pulse_index_q <= '0;
       first_pulse <= 1'b1;
       last_pulse <= 1'b0;
+      frame_tag <= '0;
     end else if (pulse_done) begin
       if (last_pulse) begin
         pulse_index_q <= '0;
         first_pulse <= 1'b1;
         last_pulse <= 1'b0;
+        frame_tag <= frame_tag + 12'd1;
       end else begin
         pulse_index_q <= pulse_index_q + 10'd1;
         first_pulse <= 1'b0;
