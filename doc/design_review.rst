@@ -3,11 +3,12 @@ das_frontend design review
 ==========================
 
 The architecture was reviewed against the requirements before any design
-work. Each case below was worked through the plan step by step and shows a
-fault. Every fix is now part of *das_frontend specification* or
-*das_frontend interface*, and each row names the bench run or layout run that
-covers it. R1 to R8 come from the review of the plan, and S1 to S5 from a
-second review.
+work, and again after the plan changed. Each case below was worked through
+the plan step by step and shows a fault. Every fix is now part of
+*das_frontend specification* or *das_frontend interface*, and each row names
+the bench run or layout run that covers it, or says that none does yet. R1 to
+R8 come from the review of the plan, S1 to S5 from a second review, and T1 to
+T11 from a third review of the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +138,106 @@ second review.
        the event gate while the event side sees the core reset. These cycles
        are counted in the 80 ns minimum reset length.
      - bench run event_reset, bench run both_resets
+   * - T1
+     - After an idle spell the broadband gate opens an edge too late for the
+       first beat of a pulse. The drain counters are reloaded on the accepted
+       beat, so a beat that waits in the alignment register can still be in a
+       unit when its gate closes.
+     - high
+     - The counters are reloaded when a beat is issued. The issue register is
+       on the ungated clock, so the enable flop leads the first gated stage by
+       one edge. Gates stay open 9, 22, 42 and 46 edges after the issue
+       (broadband, filter, detector, records), and an assertion checks that
+       an issued beat never meets a closed broadband gate.
+     - bench runs lengths and sustained (positions 0 and N-1 of every pulse
+       compared), RTL assertion
+   * - T2
+     - A Gray code formed by logic after the pointer register can glitch into
+       the first synchronizer stage, and it would change one edge after the
+       pointer, which the 80 ns reset length does not allow for.
+     - medium
+     - Each side's code is a register loaded at the same edge as the pointer,
+       from the code of the next pointer, with nothing before the first
+       synchronizer stage. Codes are XORed with the code of 16, so every
+       reset value is zero.
+     - bench run both_resets, bench run core_reset
+   * - T3
+     - A position absent from a frame's first pulse keeps its accumulator and
+       zero-crossing count. Energy left from an earlier frame raises a false
+       event, and a count that misses several first pulses passes 1,023 and
+       wraps.
+     - medium
+     - The broadband word keeps the frame tag of the position's last visit,
+       and a visit with a different tag restarts both, as the first pulse
+       does. The tag wraps after 4,096 frames, which is a stated limit.
+     - bench run background (a frame whose first pulse is short)
+   * - T4
+     - With ``event_tready`` low a summary can stay pending for any time. A
+       frame start with a configuration write pending waits for it, so
+       ``demod_ready`` stays low without bound.
+     - medium
+     - The copy waits only for the records drain counter, at most 46 cycles
+       after the last issue. No configuration register affects the record
+       builder or the FIFO.
+     - bench run random (writes under stalls)
+   * - T5
+     - By the plan's estimates the centre runs at about 59% density with four
+       bands and cannot hold its logic with two.
+     - medium
+     - Band and control logic may also use the column gaps and the east
+       middle.
+     - placement density (runs/)
+   * - T6
+     - Back-to-back pulses shorter than 14 positions read a position's band
+       state before the previous pulse's write-back lands.
+     - medium
+     - None. Pulses shorter than 64 positions are outside the specification.
+     - none needed
+   * - T7
+     - Most of the 37-entry detector line stores fields of cells that only
+       the lag window needs, and the lag window already keeps its own
+       censored copies.
+     - low-medium
+     - The line holds 21 entries (p+18 to p-2) and feeds the lag window from
+       entry 20. The temporal test is made as a cell enters, and one bit
+       replaces the background and loaded bit.
+     - bench run lengths (bubbles in the line), bench run sustained
+   * - T8
+     - After a core reset alone the words delivered are not defined, and the
+       first-cycle rule has ``event_tvalid`` low while the held-word rule
+       keeps it high.
+     - low
+     - The words delivered are an in-order prefix of those written before the
+       reset, held words included, then the new frames' words. The
+       first-cycle rule applies only to the port of the domain that was
+       reset.
+     - bench run core_reset
+   * - T9
+     - "Dropped plus delivered equals raised" fails when the dropped count
+       saturates or an event reset empties the FIFO.
+     - low
+     - The invariant is stated only for frames without saturation and without
+       an event reset.
+     - bench run stall
+   * - T10
+     - A last pulse longer than 1,024 positions loses its ``demod_last`` beat,
+       so the detector gets no end of pulse and its tail never runs.
+     - low
+     - Position 1023 also ends the pulse in the detector.
+     - bench run lengths (a frame whose last pulse has 1,030 positions)
+   * - T11
+     - The SRAM read budget applied the 5% derate to the difference of the
+       branch latencies, not to each branch.
+     - low
+     - Each branch is derated, which gives 0.85 ns of credit at a 2.0 ns
+       register branch and about 1.74 ns of margin, an estimate until the
+       routed run.
+     - routed setup on the SRAM read paths at the slow corner (runs/)
 
 The second review's cases were taken from reading the plan, and all five were
-settled in the specification before the RTL was written.
+settled in the specification before the RTL was written. The third review's
+cases came from reading the changed plan. T1 to T4, T7 and T10 were settled
+in the RTL and are stated in the specification, T5 in the floorplan, T8 and T9
+by stating the rule exactly in the interface, and T11 by recomputing the SRAM
+read budget. T6 needed no change, because such pulses are outside the
+specification.

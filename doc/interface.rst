@@ -193,10 +193,12 @@ Pulses
 A pulse is a run of unflagged beats ended by one with ``demod_last`` high.
 Positions count from 0 at the first unflagged beat after the previous pulse's
 last beat. A pulse normally carries 64 to 1,024 positions, one per cycle, with
-gaps only between pulses. The block also processes shorter pulses and gaps
-inside a pulse by the same rules. Beats at position 1024 and above are dropped
-and counted as input errors, and the ``demod_last`` of such a beat still ends
-the pulse.
+gaps only between pulses. Gaps inside a pulse are processed by the same rules.
+Pulses shorter than 64 positions are outside this specification. A position's
+state may then be read again before its write-back, so the results of such a
+pulse and of the frame that holds it are undefined. Beats at position 1024 and
+above are dropped and counted as input errors, and the ``demod_last`` of such a
+beat still ends the pulse.
 
 Frames are ``FRAME_PULSES`` pulses each. The first frame after a core reset is
 frame 0 and starts as described in `After a core reset`_.
@@ -271,10 +273,11 @@ low in these cases and high otherwise:
   full;
 * at the start of a frame while a configuration write is pending. The frame's
   first beat and at most one more are accepted, and then ``demod_ready`` is
-  low until the previous frame has left the pipeline, the detectors and the
-  record builder and the copy is made. This ends at most 100 core cycles
-  after the last beat of the previous frame. With the 225 spare cycles of a
-  full-load pulse period it costs no throughput.
+  low until the previous frame has left the pipelines, the detectors and the
+  record builder and the copy is made. This ends about 50 core cycles after
+  the last beat of the previous frame (*das_frontend specification*, section
+  Configuration registers), and a pending summary never extends it. With the
+  225 spare cycles of a full-load pulse period it costs no throughput.
 
 At full load (1,024 positions every 1,250 core cycles) the block takes every
 position without loss.
@@ -333,9 +336,10 @@ Words cross through a 48-entry FIFO into a two-entry output slice.
 
 The write side sees the read pointer four core cycles late, so a freed entry
 can be used only after that. Which records are dropped therefore depends on
-when ``event_tready`` was high. The sum of the dropped counts and the records
-delivered always equals the number of records that the frames raised. For
-example, with ``event_tready`` low from before a frame's first record until
+when ``event_tready`` was high. For frames whose dropped count does not
+saturate and during which no event reset is asserted, the dropped counts and
+the records delivered add up to the number of records that the frames raised.
+For example, with ``event_tready`` low from before a frame's first record until
 after its summary, and the FIFO and slice empty at the start, the first 49
 records are kept (two in the slice and 47 in the FIFO), any later record of
 the frame is dropped, and the summary takes the last entry.
@@ -366,9 +370,12 @@ in any order and may overlap.
        then pulse synchronization follows. Settings return to their reset
        values. The frame in progress is lost without a summary, and frame
        numbers restart at 0.
-     - A word that the slice holds (up to two) keeps ``event_tvalid`` high and
-       is sent normally. The words in the FIFO are lost. The next word after
-       those is frame 0's summary.
+     - Of the words written before the reset and not yet sent, an in-order
+       prefix is delivered, followed by the words of the new frames from
+       frame 0's summary on. The prefix holds at least the words in the slice
+       (up to two), which keep ``event_tvalid`` high and are sent normally,
+       and may hold a few FIFO words read before the event side sees the
+       reset. The other FIFO words are lost.
    * - event alone
      - Not affected. Beats are taken and processed as usual.
      - ``event_tvalid`` falls with the assertion, ``event_tready`` is ignored,
@@ -382,9 +389,11 @@ in any order and may overlap.
      - Nothing written before the reset is sent. The first word is frame 0's
        summary.
 
-In the first cycle after either reset ends, an access is refused:
-``demod_ready`` is low during the SRAM clear, and ``event_tvalid`` stays low
-until a new word has crossed the FIFO.
+In the first cycle after a reset ends, the port of that reset's own domain
+refuses an access. After a core reset ``demod_ready`` is low during the SRAM
+clear, and after an event reset ``event_tvalid`` stays low until a new word
+has crossed the FIFO. The other port is not held by this rule, so after a core
+reset alone the event port may still offer a held word.
 
 After a core reset
 ------------------
@@ -418,8 +427,9 @@ Where requests meet
      - The later value is used.
    * - active registers
      - the copy and the previous frame still in flight
-     - The copy waits until the previous frame has left the pipeline,
-       detectors and record builder, with ``demod_ready`` low.
+     - The copy waits until the previous frame has left the pipelines,
+       detectors and record builder, with ``demod_ready`` low. It never waits
+       for a pending summary.
    * - FIFO entry
      - a record and the last free entry
      - The record is dropped and counted, and the entry stays for the summary.

@@ -96,7 +96,8 @@ pulse and pulse ``FRAME_PULSES`` - 1 its last. Since ``FRAME_PULSES`` is at
 least 16, no pulse is both.
 
 ``frame_control`` keeps a 12-bit frame number, the count of frames since the
-core reset, starting at 0 and wrapping at 4096.
+core reset, starting at 0 and wrapping at 4096. The broadband unit stores it
+with each position as the frame tag of the position's last visit.
 
 
 Broadband unit
@@ -104,28 +105,36 @@ Broadband unit
 
 The broadband unit keeps for each position a 24-bit signed DC estimate ``dc``
 (16 integer and 8 fraction bits), the last sign, a 10-bit zero-crossing count
-``zc`` and a loaded bit. For an input sample ``x`` (16-bit two's complement)
-it computes, with ``>>>`` an arithmetic shift that rounds towards minus
-infinity:
+``zc``, a loaded bit and a 12-bit frame tag ``tag``. For an input sample ``x``
+(16-bit two's complement) it computes, with ``>>>`` an arithmetic shift that
+rounds towards minus infinity:
 
 .. code-block:: text
 
    s     = sat16(x - (dc >>> 8))                    17-bit difference, old dc
    dc'   = dc + (((x << 8) - dc) >>> DC_SHIFT)      25-bit difference, fits 24 bits
    sign  = s[15]                                    zero counts as positive
-   zc'   = 0 on the frame's first pulse, else zc + (sign != last_sign)
+   restart = (pulse is the frame's first) | (tag != frame number)
+   zc'   = 0 if restart, else zc + (sign != last_sign)
    last_sign' = sign
    loaded'    = loaded | (pulse is the frame's last)
+   tag'  = frame number
 
 ``sat16`` clamps to the range -32,768 to 32,767. The fraction of the estimate
 is truncated before the subtraction, and the difference saturates, so a sample
-at either rail cannot wrap to the other sign. The zero-crossing count never
-exceeds 1,023 because a frame has at most 1,024 pulses.
+at either rail cannot wrap to the other sign.
 
-The sample ``s``, the new count ``zc'`` and the old loaded bit go to every band
-through two register stages, the same for every band, so all bands stay
-aligned by position. The count that a record carries is therefore the one
-after the last pulse's update.
+A position's first visit in a frame restarts its counts. That is the visit in
+the frame's first pulse, or, for a position missing from that pulse, the first
+visit whose stored tag differs from the current frame number. The count
+therefore never exceeds ``FRAME_PULSES`` - 1. The tag wraps at 4096, so a
+position that is absent for a multiple of 4,096 frames and then missing from
+the first pulse finds its own tag and is not restarted. This is a known limit.
+
+The sample ``s``, the restart flag, the new count ``zc'`` and the old loaded
+bit go to every band through two register stages, the same for every band, so
+all bands stay aligned by position. The count that a record carries is
+therefore the one after the last pulse's update.
 
 
 Band filter
@@ -142,7 +151,7 @@ position.
    w   = sat16(((x << 14) - a1*w1 - a2*w2 + 2^13) >>> 14)   33-bit sum
    y   = sat16((b0*w + b1*w1 + b2*w2 + 2^13) >>> 14)         33-bit sum, new w
    e   = (y*y) >> 14                                         17 bits, 0 to 65,536
-   sum = (0 on the frame's first pulse, else acc) + e         17 bits
+   sum = (0 if restart, else acc) + e                        17 bits
    acc_new = min(sum, 65535)
    w2' = w1,  w1' = w
 
@@ -163,9 +172,9 @@ whose loaded bit is still 0 therefore loads its background with its first
 final energy and raises no event, whether it was missing from the first frame
 after reset or not.
 
-The accumulator restarts from zero on every frame's first pulse. A position
-that is missing from a short last pulse keeps its sum only until the next
-frame starts.
+The accumulator restarts with the zero-crossing count, at the position's first
+visit in each frame, so energy left by a short last pulse or an absence does
+not reach a later frame's test, apart from the tag limit above.
 
 
 Detector
@@ -225,14 +234,25 @@ Both scales are unsigned Q4.4, which is why ``E_p`` is multiplied by 16.
 Hardware
 --------
 
-A 37-entry line holds the raw cells (energy, background, loaded bit, position
-and count). The lead ``running_sum`` is fed with the cell entering the line
-(p+18), and the lag ``running_sum`` with the cell at p-3, 21 entries behind.
-Each keeps its own 16-entry line of the values that entered its sum, so the
-lag process repeats the lead process 21 cells later. The line advances only on
-valid cells. After the last cell the detector shifts 18 empty cells to decide
-the last cells under test, during which the lead window is incomplete. This tail overlaps
-the next frame's first pulse in the filters.
+The raw line holds 21 entries, the newest cell (p+18) in entry 0, the cell
+under test in entry 18 and cell p-2 in entry 20. Only energies are kept past
+entry 18. The temporal test needs nothing but the cell itself, so it is made
+as the cell enters, and one bit travels down the line in place of the
+background and the loaded bit. The position and count travel with it to
+entry 18.
+
+The lead ``running_sum`` is fed with the cell entering the line (p+18), and
+the lag ``running_sum`` with the cell leaving entry 20 (p-3). Each keeps its
+own 16-entry line of the values that entered its sum, so the lag process
+repeats the lead process 21 cells later and no older raw cell is needed. The
+line advances only on valid cells.
+
+The pulse ends at the cell with ``demod_last`` or at position 1023, whichever
+comes first. The detector then shifts 18 empty cells to decide the last cells
+under test, during which the lead window is incomplete. Because position 1023
+ends the pulse, the tail also runs when the ``demod_last`` beat lies past it
+and is dropped. The tail overlaps the next frame's first pulse in the
+filters.
 
 Each recurrence is one cycle. ``sum - out + in`` and ``sum - out + mean`` are
 computed in parallel with the compare, and the compare selects the result, so
@@ -277,16 +297,27 @@ Event FIFO and output slice
 
 The FIFO holds 48 words of 33 bits (data and ``tlast``) in core-domain flops
 with no reset on the storage. Each side keeps a 7-bit binary pointer that
-counts from 16 to 111 and wraps to 16, and sends it to the other side in
-reflected Gray code (``g = b ^ (b >> 1)``). Codes 111 and 16 differ in one bit,
-so the code stays single-bit at the wrap. Entry ``(ptr - 16) mod 48`` holds
-the word, and the fill is ``(write - read) mod 96``.
+counts from 16 to 111 and wraps to 16. Entry ``(ptr - 16) mod 48`` holds the
+word, and the fill is ``(write - read) mod 96``.
+
+A pointer is sent to the other side as its reflected Gray code
+(``b ^ (b >> 1)``) XORed with the code of 16. Codes 111 and 16 differ in one
+bit, so the code stays single-bit at the wrap, and a cleared pointer has code
+zero, so every code and synchronizer flop resets to zero. Each side's
+code is a register, loaded at the same edge as the binary pointer from the
+code of the next pointer (``write_code <= pointer_code(write_pointer_next)``),
+with nothing between it and the first synchronizer stage. The code therefore
+cannot glitch and changes at the same edge as the pointer. The minimum reset
+length under `Resets`_ rests on this.
 
 Each pointer crosses through four flops in the receiving domain (a two-flop
-synchronizer and two more), while each domain's reset crosses through a
-two-flop synchronizer only. A side therefore always sees the other side's
-reset at least one cycle before the pointer that the reset cleared. The four
-pointer stages count as synchronizer flops and run on the ungated clock.
+synchronizer and two more), while each domain's reset crosses into the FIFO's
+other side through a two-flop synchronizer only. A side therefore always sees
+the other side's reset at least one cycle before the pointer that the reset
+cleared. The write side, with its pointer stages and its synchronizer of the
+event reset, runs on the records gate. The read pointer, its pointer stages
+and its synchronizer of the core reset run on the free-running event clock,
+and only the output slice sits behind the event gate.
 
 The event side selects the word at its read pointer from the core-domain flops
 and takes it as qualified data, since the synchronized write pointer shows
@@ -341,11 +372,14 @@ b, and ``u_broadband.u_sram_even`` and ``u_sram_odd``.
      - [35]
      - loaded
    * -
-     - [63:36]
+     - [47:36]
+     - frame tag of the last visit
+   * -
+     - [63:48]
      - never written
 
 Band words are always written whole. The broadband mask is
-``0x0000_000F_FFFF_FFFF``.
+``0x0000_FFFF_FFFF_FFFF``.
 
 After ``core_rst_n`` is released, ``frame_control`` writes zero to every
 address of every macro, both banks at once, which takes 512 cycles. All core
@@ -371,9 +405,16 @@ cycles after its broadband read, so the band read keeps the position's parity.
      - read capture under the macro pins
    * - t+2
      - gather and transfer to the centre
-   * - t+3 to t+8
-     - products, two stages each for the feedback products (w), the
-       feed-forward products (y) and y*y
+   * - t+3
+     - the a-products and ``b1*w1``, ``b2*w2``, all on the old state
+   * - t+4
+     - new state ``w``, sum of the b1 and b2 terms
+   * - t+5
+     - ``b0*w``
+   * - t+6
+     - ``y``
+   * - t+7 to t+8
+     - ``y*y``
    * - t+9
      - accumulate
    * - t+10
@@ -384,6 +425,11 @@ cycles after its broadband read, so the band read keeps the position's parity.
      - write-data register
    * - t+13
      - write
+
+``b1*w1`` and ``b2*w2`` depend only on the old state, so they are formed in
+the same stage as the a-products, and the stage after ``w`` forms only
+``b0*w``. Each product is formed as two partial products, split by the bytes
+of one factor, and they are added in the next stage.
 
 The broadband unit has four register stages (capture, DC removal, update and
 count, write data) before its write in t+5.
@@ -398,6 +444,11 @@ accepted. Since every unit's clock gate stays open until the unit is empty
 (`Clock gating`_), the count of cycles between a read and its write-back is
 never stretched by a closed gate.
 
+A position is read again one pulse later. With pulses back to back, that read
+comes before the band write-back when a pulse is shorter than 14 positions.
+No forwarding is built, because pulses shorter than 64 positions are outside
+the specification (*das_frontend interface*, section Pulses).
+
 
 Configuration registers
 =======================
@@ -408,6 +459,13 @@ the active set at the first beat of the next frame, so every frame runs with
 one set of values. Values out of range are clamped when they are written into
 the shadow register, reading the 16-bit value as unsigned. Coefficients take
 all 16 bits as signed Q2.14 and are not clamped.
+
+With a write pending, the frame's first beat waits in the alignment register
+until the records drain counter (`Clock gating`_) has run out, which means the
+pipelines, the detectors and the record builder have flushed the previous
+frame's cells. That is at most 46 cycles after the last issue. The copy never
+waits for a pending summary, because no configuration register affects the
+record builder or the FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -488,9 +546,12 @@ Resets
 
 ``core_rst_n`` and ``event_rst_n`` are asserted asynchronously and released
 through a two-flop ``reset_sync`` in their own domain, which ``test_mode``
-bypasses. Each is also synchronized into the other domain through a two-flop
-``sync_bit``. There it clears that side's FIFO pointer synchronously and
-blocks FIFO reads (event side) or makes the FIFO count as full (core side).
+bypasses. Each synchronized reset also crosses into the other domain twice,
+each time through a two-flop ``sync_bit``. One pair runs on the free-running
+clocks and only steers clock gates (`Clock gating`_). The FIFO keeps its own
+pair, which clears that side's pointer synchronously and blocks reads (event
+side) or makes the FIFO count as full (core side). The core side of this pair
+runs on the records gate.
 
 Core reset alone
    All core logic is cleared and the FIFO is emptied. The frame in progress
@@ -521,13 +582,19 @@ the reset's own domain leaves reset.
 We count edges from the assertion. A change is caught by the receiving clock
 at its first edge after it, which is at most one period later, and a two-flop
 synchronizer delays it by one edge more. A released domain leaves reset one
-period after the release at the earliest (release just before an edge).
+period after the release at the earliest (release just before an edge), and
+its flops sample first at the edge after that.
+
+The derivation rests on the FIFO's registered Gray codes (`Event FIFO and
+output slice`_). A cleared pointer's code changes at the same edge as the
+pointer, and a synchronizer flop held in reset already holds zero, the code of
+a cleared pointer.
 
 The event reset alone sets the length. The core side must clear the write
-pointer through its gated clock, and the cleared pointer must reach the end of
-the event side's four-stage synchronizer before the read side leaves reset.
-Otherwise the read side compares its cleared pointer with the stale one and
-sends old words.
+pointer through the records gate, and the cleared code must be settled at the
+event side's first synchronizer stage before that stage samples it after the
+release. Otherwise the read side compares its cleared pointer with the stale
+one and sends old words.
 
 .. list-table:: Event reset alone, worst case from assertion
    :header-rows: 1
@@ -536,45 +603,47 @@ sends old words.
    * - step
      - edges
      - ns
-   * - core side catches the reset (first ``sync_bit`` flop)
+   * - core side catches the reset (gate-steering ``sync_bit``, first flop)
      - 1 core
      - 8
-   * - ``sync_bit`` output low, FIFO counts as full
+   * - ``sync_bit`` output low
      - 2 core
      - 16
    * - records gate enable flop set
      - 3 core
      - 24
-   * - gated edge clears the write pointer
+   * - first gated edge, the FIFO's own ``sync_bit`` catches the reset
      - 4 core
      - 32
-   * - event side catches the new pointer (stage 1)
-     - then 1 event
-     - 42
-   * - pointer through stage 4
-     - then 4 event
-     - 72
+   * - FIFO write side blocked, counts as full
+     - 5 core
+     - 40
+   * - write pointer and its code cleared
+     - 6 core
+     - 48
 
-The read side must not leave reset before 72 ns, and it leaves reset no
-earlier than 10 ns after the release, so the reset must last at least 62 ns.
 The two crossing paths on this chain (the reset into the core domain and the
-write pointer into the event domain) may each take up to their 8.0 ns bound,
-which raises the need to 78 ns. 80 ns covers it. The core side also needs the
-reset still low when its synchronizer samples it at the second edge (16 ns),
-which is far shorter.
+write code into the event domain) may each take up to their 8.0 ns bound, so
+the cleared code is settled at the event side's first stage 64 ns after the
+assertion. That stage samples no earlier than 20 ns after the release, so the
+event reset must last at least 44 ns. The FIFO's own ``sync_bit`` must also
+catch the reset at the fourth core edge (40 ns with the path bound), and the
+synchronized event reset stays low for at least 10 ns after the release, which
+needs only 30 ns.
 
-For the core reset alone the write pointer is cleared at the assertion. It
-reaches the end of the event side's four stages within 4 event edges (40 ns,
-48 ns with the path bound), and the event side clears its read pointer at the
-fourth event edge, which needs the reset still low at the second (20 ns, 28 ns
-with the path bound). The core reset therefore needs 38 ns. The core side does
-not look at the read pointer again until the 512-cycle SRAM clear is over. When
-both resets are asserted together, both pointers are cleared at the
-assertion, and each side's four stages hold the other's cleared pointer
-within four of its own cycles (48 ns with the path bound on the event side),
-which again needs 38 ns.
+For the core reset alone the write pointer, its code and the core side's
+synchronizer flops are cleared at the assertion. The event side's FIFO
+``sync_bit`` catches the reset at its first edge (10 ns, 18 ns with the path
+bound), blocks reads from the second edge and clears the read pointer at the
+third. Its four stages hold the cleared write code within four event edges
+(48 ns with the path bound). Reads resume two event edges after the core side
+leaves reset, no earlier than 18 ns after the release, so the core reset needs
+30 ns. The core side does not look at the read pointer again until the
+512-cycle SRAM clear is over. When both resets are asserted together, every
+FIFO pointer, code and synchronizer flop is cleared at the assertion.
 
-One figure, 80 ns, is used for both resets, alone and together.
+One figure, 80 ns, is used for both resets, alone and together, which leaves
+36 ns over the event reset's need.
 
 
 Clock gating
@@ -586,28 +655,60 @@ enable) is placed next to the clock root for each of these units:
 * the broadband unit, with its macros;
 * each band filter, with its macros;
 * each band detector;
-* the record builder and the FIFO write side;
+* the record builder and the FIFO write side, with its synchronizers;
 * the configuration registers;
-* the event domain, every register except synchronizers.
+* the output slice.
 
-A datapath gate opens at the first beat of a pulse and stays open through
-every bubble until the unit is empty. ``frame_control`` keeps a drain counter for
-each unit, reloaded on every accepted beat with that unit's full latency (its
-turnaround for a filter, and for a detector also the 18-cell tail and the
-record stages). The records gate also stays open while a summary is pending
-and while the core side sees the event reset. Every core gate is open during
-the SRAM clear. The configuration gate opens for a value beat and for the
-copy at a frame's start. The event gate is open while the FIFO is not empty, while the
-slice holds a word, and while the event side sees the core reset.
+``frame_control`` keeps a drain counter for each datapath unit. Every counter
+is reloaded when a beat is issued (``issue_next``), and the unit's gate stays
+open through every bubble until the count runs out, a fixed number of core
+edges after the last issue:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - unit
+     - edges after the issue
+   * - broadband
+     - 9
+   * - band filter
+     - 22
+   * - band detector
+     - 42
+   * - records
+     - 46
+
+Each count covers the unit's last stage with a margin of at least two edges,
+for a detector including the 18-cell tail and for the records including the
+record stages. Each enable flop takes the counter's next value, so it is set
+at the same edge as the issue register in ``demod_input``. That register is on
+the ungated branch, so the enable flop leads the first gated stage by one
+edge, and the gate is open at the first edge that acts on the beat. An
+assertion in ``das_frontend`` checks that a valid issue never meets a closed
+broadband gate, and others check each unit's outputs against the next gate.
+
+The records gate is also open while a summary is pending, and while the core
+side sees the event reset and for 7 cycles after it sees the release
+(``EVENT_RESET_HOLD``), so that the FIFO's own synchronizer on the write side
+sees the release too. Every core gate is open during the SRAM clear. The
+configuration gate opens for a value beat and for the copy at a frame's
+start.
+
+The event gate covers only the output slice. Its enable flop is set while the
+FIFO is not empty, while ``event_tvalid`` is high, and while the event side
+sees the core reset. The FIFO's emptiness is compared one stage ahead of the
+read, so the gate is already open in the first cycle that a word is offered.
 
 Each enable is registered in a flop on the ungated branch beside its gate, so
 the clock-gating check sees a short path. Synthesis adds enable-based gates
 inside the units on top of these.
 
 With the laser off and the configuration held, every unit gate is closed. The
-input registers, the phase flop, the counters, the synchronizers and the
-enable flops stay on the ungated clock. Idle standard-cell power must be at
-most 15% of the power at full load (1,024 positions at 100 kHz).
+input and issue registers, the phase flop, the counters, the enable flops, the
+FIFO's read side and every synchronizer except the FIFO write side's stay on
+the ungated clocks. Idle standard-cell power must be at most 15% of the power
+at full load (1,024 positions at 100 kHz).
 
 
 Modes and scan
@@ -742,9 +843,15 @@ Channels and columns
    channel area  = 100 x 784.48 um               = 0.078 mm2
 
 The SRAM interface of one pair is about 0.03 mm2 (estimate), 38% of its
-channel before routing. The centre is about 1,411 x 1,840 um and runs at about
-50% density. The west stack leaves 392 um of the 1,840 um core height for logic
-and north-south routing, which must also hold the macro halos.
+channel before routing. The west stack leaves 392 um of the 1,840 um core
+height for logic and north-south routing, which must also hold the macro
+halos.
+
+The centre is about 1,411 x 1,840 um. From the plan's estimates its logic
+would fill about 59% of it at four bands, and at two bands it would not fit in
+the 741 um wide centre. Band and control logic may therefore also be placed in
+the column gaps and the east middle. The placed density is recorded in
+runs/.
 
 The stack depends on the band count through the cell area. Each band is about
 a fifth of the 1.9 mm2 of cells (estimate). The table is derived like the
@@ -788,9 +895,15 @@ outline above, before rounding.
 SRAM timing
 -----------
 
-The read path at the slow corner (clock to ``A_DOUT`` 6.45 ns) is captured by
-a flop under the pin in the next cycle. The SRAM clock arrives 1.0 ns early,
-of which we count 95% under derate.
+The read data is captured by a flop under the pin in the next cycle. The
+kit's slow-corner Liberty gives 6.53 ns from ``A_CLK`` to ``A_DOUT`` at a
+0.35 ns clock slew and 10 fF on the pin, so the budget assumes a slew of at
+most 0.35 ns at every ``A_CLK``.
+
+The 5% OCV derate applies to each clock branch, not to the difference between
+them. With a register-branch latency L and the SRAM branch 1.0 ns earlier,
+the capture clock counts 0.95 L and the launch clock 1.05 (L - 1.0), which
+leaves a credit of 1.05 - 0.1 L. We take L = 2.0 ns.
 
 .. list-table:: SRAM read, slow corner
    :header-rows: 1
@@ -800,18 +913,19 @@ of which we count 95% under derate.
      - ns
    * - period
      - 8.00
-   * - early SRAM clock, 1.0 x 0.95
-     - +0.95
-   * - clock to data, 6.45 x 1.05
-     - -6.77
+   * - early SRAM clock, 0.95 x 2.0 - 1.05 x 1.0
+     - +0.85
+   * - clock to data, 6.53 x 1.05
+     - -6.86
    * - setup uncertainty
      - -0.25
    * - left for the wire and the capture flop's setup
-     - 1.93
+     - 1.74
 
-Without the early branch only 0.98 ns would be left, so the branch is part of
-the design and not an optimization. Nothing else may sit on this path, which
-is why the gather is a separate cycle.
+The margin is an estimate until the routed run measures it. Without the early
+branch the derate would cost 0.2 ns instead and only 0.69 ns would be left,
+so the branch is part of the design and not an optimization. Nothing else may
+sit on this path, which is why the gather is a separate cycle.
 
 The SRAM inputs have a setup of about -0.7 ns on ``A_ADDR`` and ``A_DIN`` and
 a large hold at the slow corner (1.05 ns on ``A_DIN`` and ``A_BM``, 0.85 ns on
