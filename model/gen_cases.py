@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import das_model as m
 
-BANDS = 4
+BANDS = 5
 RESET_NS = 80
 SYNC_BEATS = 8
 PULSE_PERIOD = 1250

@@ -1,6 +1,6 @@
 // Distributed acoustic sensing event classifier front end.
 module das_frontend #(
-  parameter int BANDS = 4
+  parameter int BANDS = 5
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
