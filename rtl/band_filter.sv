@@ -33,6 +33,58 @@ module band_filter #(
   // its value (pos_q[5] in cycle t+5). Only valid bits, the write port and the
   // outputs are reset, because the other stages are read only under valid.
 
+  // BUS INPUT REGISTER
+
+  // The sample bus crosses the die from the broadband unit, so it is
+  // registered here beside the macro pair, one cycle before the read.
+  logic        bus_valid;
+  logic [9:0]  bus_pos;
+  logic [15:0] bus_sample;
+  logic        bus_first_pulse;
+  logic        bus_last_pulse;
+  logic        bus_end;
+  logic        bus_loaded;
+  logic [9:0]  bus_zc;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_pos <= in_pos;
+    bus_sample <= in_sample;
+    bus_first_pulse <= in_first_pulse;
+    bus_last_pulse <= in_last_pulse;
+    bus_end <= in_end;
+    bus_loaded <= in_loaded;
+    bus_zc <= in_zc;
+  end
+
+  // COEFFICIENT COPY
+
+  // Local copies keep the products off the long route from the configuration
+  // registers. The active set changes only at a frame start, after every
+  // pipeline has drained and several cycles before a new beat reaches a product.
+  logic [15:0] coef_b0_q;
+  logic [15:0] coef_b1_q;
+  logic [15:0] coef_b2_q;
+  logic [15:0] coef_a1_q;
+  logic [15:0] coef_a2_q;
+  logic [3:0]  bg_shift_q;
+
+  always_ff @(posedge clk) begin
+    coef_b0_q <= coef_b0;
+    coef_b1_q <= coef_b1;
+    coef_b2_q <= coef_b2;
+    coef_a1_q <= coef_a1;
+    coef_a2_q <= coef_a2;
+    bg_shift_q <= bg_shift;
+  end
+
   // SRAM PAIR
 
   logic [63:0] rdata_even;
@@ -50,12 +102,12 @@ module band_filter #(
 
   // Position p is read in a cycle of parity p[0] and written 13 cycles later,
   // so a macro never sees a read and a write in the same cycle.
-  assign read_even = in_valid & ~in_pos[0];
-  assign read_odd = in_valid & in_pos[0];
+  assign read_even = bus_valid & ~bus_pos[0];
+  assign read_odd = bus_valid & bus_pos[0];
   assign enable_even = read_even | write_even_q;
   assign enable_odd = read_odd | write_odd_q;
-  assign addr_even = write_even_q ? write_addr_q : in_pos[9:1];
-  assign addr_odd = write_odd_q ? write_addr_q : in_pos[9:1];
+  assign addr_even = write_even_q ? write_addr_q : bus_pos[9:1];
+  assign addr_odd = write_odd_q ? write_addr_q : bus_pos[9:1];
 
   sram_512x64 #(
     .WRITE_MASK(64'hFFFF_FFFF_FFFF_FFFF)
@@ -88,12 +140,12 @@ module band_filter #(
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[11:1], in_valid};
+      valid_q <= {valid_q[11:1], bus_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    pos_q[1] <= in_pos;
+    pos_q[1] <= bus_pos;
     for (int k = 2; k <= 12; k++) begin
       pos_q[k] <= pos_q[k-1];
     end
@@ -109,12 +161,12 @@ module band_filter #(
   logic [9:0]  zc_q [1:9];
 
   always_ff @(posedge clk) begin
-    sample_q[1] <= in_sample;
-    first_q[1] <= in_first_pulse;
-    last_q[1] <= in_last_pulse;
-    end_q[1] <= in_end;
-    loaded_q[1] <= in_loaded;
-    zc_q[1] <= in_zc;
+    sample_q[1] <= bus_sample;
+    first_q[1] <= bus_first_pulse;
+    last_q[1] <= bus_last_pulse;
+    end_q[1] <= bus_end;
+    loaded_q[1] <= bus_loaded;
+    zc_q[1] <= bus_zc;
     for (int k = 2; k <= 4; k++) begin
       sample_q[k] <= sample_q[k-1];
     end
@@ -171,14 +223,14 @@ module band_filter #(
   logic signed [24:0] b2w2_low_d;
   logic signed [23:0] b2w2_high_d;
 
-  assign a1w1_low_d = $signed({1'b0, coef_a1[7:0]}) * $signed(w1_q[3]);
-  assign a1w1_high_d = $signed(coef_a1[15:8]) * $signed(w1_q[3]);
-  assign a2w2_low_d = $signed({1'b0, coef_a2[7:0]}) * $signed(w2_q[3]);
-  assign a2w2_high_d = $signed(coef_a2[15:8]) * $signed(w2_q[3]);
-  assign b1w1_low_d = $signed({1'b0, coef_b1[7:0]}) * $signed(w1_q[3]);
-  assign b1w1_high_d = $signed(coef_b1[15:8]) * $signed(w1_q[3]);
-  assign b2w2_low_d = $signed({1'b0, coef_b2[7:0]}) * $signed(w2_q[3]);
-  assign b2w2_high_d = $signed(coef_b2[15:8]) * $signed(w2_q[3]);
+  assign a1w1_low_d = $signed({1'b0, coef_a1_q[7:0]}) * $signed(w1_q[3]);
+  assign a1w1_high_d = $signed(coef_a1_q[15:8]) * $signed(w1_q[3]);
+  assign a2w2_low_d = $signed({1'b0, coef_a2_q[7:0]}) * $signed(w2_q[3]);
+  assign a2w2_high_d = $signed(coef_a2_q[15:8]) * $signed(w2_q[3]);
+  assign b1w1_low_d = $signed({1'b0, coef_b1_q[7:0]}) * $signed(w1_q[3]);
+  assign b1w1_high_d = $signed(coef_b1_q[15:8]) * $signed(w1_q[3]);
+  assign b2w2_low_d = $signed({1'b0, coef_b2_q[7:0]}) * $signed(w2_q[3]);
+  assign b2w2_high_d = $signed(coef_b2_q[15:8]) * $signed(w2_q[3]);
 
   logic signed [24:0] a1w1_low_q;
   logic signed [23:0] a1w1_high_q;
@@ -241,8 +293,8 @@ module band_filter #(
   logic signed [24:0] b0w_low_q;
   logic signed [23:0] b0w_high_q;
 
-  assign b0w_low_d = $signed({1'b0, coef_b0[7:0]}) * $signed(w_q[5]);
-  assign b0w_high_d = $signed(coef_b0[15:8]) * $signed(w_q[5]);
+  assign b0w_low_d = $signed({1'b0, coef_b0_q[7:0]}) * $signed(w_q[5]);
+  assign b0w_high_d = $signed(coef_b0_q[15:8]) * $signed(w_q[5]);
 
   always_ff @(posedge clk) begin
     b0w_low_q <= b0w_low_d;
@@ -337,7 +389,7 @@ module band_filter #(
   logic [15:0]        acc_next_q;
 
   assign bg_diff_d = $signed({1'b0, acc_new_q}) - $signed({1'b0, bg_q[10]});
-  assign bg_step_d = bg_diff_d >>> bg_shift;
+  assign bg_step_d = bg_diff_d >>> bg_shift_q;
   assign bg_update_d = bg_q[10] + bg_step_d[15:0];
   assign bg_next_d = !last_q[10] ? bg_q[10] : (loaded_q[10] ? bg_update_d : acc_new_q);
   assign acc_next_d = last_q[10] ? 16'd0 : acc_new_q;

@@ -267,39 +267,24 @@ module broadband_unit (
 
   // BAND BUS
 
-  // Two register stages put position p on the bus in a cycle of parity p[0].
-  logic        bus_valid_q;
-  logic [9:0]  bus_pos_q;
-  logic [15:0] bus_sample_q;
-  logic [1:0]  bus_flags_q;
-  logic        bus_restart_q;
-  logic        bus_loaded_q;
-  logic [9:0]  bus_zc_q;
-
+  // One register stage here and one at each band filter's input put position
+  // p on the band's read in a cycle of parity p[0].
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_valid_q <= 1'b0;
       band_valid <= 1'b0;
     end else begin
-      bus_valid_q <= compute_valid_q;
-      band_valid <= bus_valid_q;
+      band_valid <= compute_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    bus_pos_q <= compute_pos_q;
-    bus_sample_q <= compute_sample_q;
-    bus_flags_q <= compute_flags_q;
-    bus_restart_q <= compute_restart_q;
-    bus_loaded_q <= compute_loaded_q;
-    bus_zc_q <= zc_next;
-    band_pos <= bus_pos_q;
-    band_sample <= bus_sample_q;
-    band_first_pulse <= bus_restart_q;
-    band_last_pulse <= bus_flags_q[1];
-    band_end <= bus_flags_q[0];
-    band_loaded <= bus_loaded_q;
-    band_zc <= bus_zc_q;
+    band_pos <= compute_pos_q;
+    band_sample <= compute_sample_q;
+    band_first_pulse <= compute_restart_q;
+    band_last_pulse <= compute_flags_q[1];
+    band_end <= compute_flags_q[0];
+    band_loaded <= compute_loaded_q;
+    band_zc <= zc_next;
   end
 
   // CHECKS
