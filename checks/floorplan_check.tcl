@@ -1,0 +1,602 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build_dir/3_place.def"}]
+set failures 0
+
+proc verdict {item ok detail} {
+  puts [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc box_um {box} {
+  set dbu $::dbu
+  return [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc grow {box left bottom right top} {
+  lassign $box x1 y1 x2 y2
+  return [list [expr {$x1 - $left}] [expr {$y1 - $bottom}] [expr {$x2 + $right}] [expr {$y2 + $top}]]
+}
+
+# Repair builds trees from buffers and from pairs of inverters.
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [string match sg13g2_inv* [[$inst getMaster] getName]]
+}
+
+# Loads of a net through repeaters, each as {pin ITERM inverted} or {port BTERM inverted}.
+proc loads_through_repeaters {net} {
+  set found {}
+  set nets [list [list $net 0]]
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        set out [[$inst getFirstOutput] getNet]
+        if {$out ne "NULL"} {
+          lappend nets [list $out [expr {$inverted ^ [is_inverter $inst]}]]
+        }
+      } else {
+        lappend found [list pin $iterm $inverted]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port $bterm $inverted]
+      }
+    }
+  }
+  return $found
+}
+
+# The driver of a pin through repeaters: {port NAME} or {inst INST}, empty if none.
+proc driver_through_repeaters {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {![is_repeater $driver]} {
+      return [list inst $driver]
+    }
+    set iterm [$driver findITerm A]
+  }
+  return {}
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next [$driver findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$driver findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+if {[catch {
+
+# LAYOUT
+
+if {[file extension $layout] eq ".odb"} {
+  read_db $layout
+  set def_text_file [file join [file dirname $layout] floorplan_check.def]
+  write_def $def_text_file
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  read_def $layout
+  set def_text_file $layout
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [box_um [$block getDieArea]]
+set core [box_um [$block getCoreArea]]
+lassign $die die_lx die_ly die_ux die_uy
+lassign $core core_lx core_ly core_ux core_uy
+puts "floorplan check on $layout"
+
+# OUTLINE AND UTILIZATION
+
+set die_width [expr {$die_ux - $die_lx}]
+set die_height [expr {$die_uy - $die_ly}]
+set aspect [expr {$die_width / $die_height}]
+verdict aspect [expr {abs($aspect - $die_aspect) <= 0.01 * $die_aspect}] \
+  [format "die %.2f x %.2f um, %.3f (target %.2f)" $die_width $die_height $aspect $die_aspect]
+
+set cell_total 0.0
+set macro_total 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_total [expr {$macro_total + $area}]
+  } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    set cell_total [expr {$cell_total + $area}]
+  }
+}
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+set used [expr {($cell_total + $macro_total) / $core_area}]
+verdict utilization [expr {abs($used - $utilization) <= 0.03}] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f%% +-3)" \
+    [expr {100 * $used}] $cell_total $macro_total $core_area [expr {100 * $utilization}]]
+
+# MACROS
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {u_band\\?\[(\d+)\\?\][./]u_filter[./]u_sram_(even|odd)} $name -> band bank]} {
+    dict set macros band$band $bank $inst
+  } elseif {[regexp {u_broadband[./]u_sram_(even|odd)} $name -> bank]} {
+    dict set macros broadband $bank $inst
+  } else {
+    verdict macro_names 0 "$name is neither a band nor a broadband macro"
+  }
+}
+set count [llength [dict keys $macros]]
+verdict macro_pairs [expr {$count >= 3 && [dict exists $macros broadband]}] "$count pairs: [dict keys $macros]"
+
+set outside {}
+set wrong_orient {}
+set not_facing {}
+set boxes {}
+dict for {pair banks} $macros {
+  foreach bank {even odd} {
+    if {![dict exists $banks $bank]} {
+      lappend not_facing "$pair has no $bank macro"
+      continue
+    }
+    set inst [dict get $banks $bank]
+    set box [box_um [$inst getBBox]]
+    lassign $box x1 y1 x2 y2
+    if {$x1 < $core_lx || $y1 < $core_ly || $x2 > $core_ux || $y2 > $core_uy} {
+      lappend outside "$pair $bank"
+    }
+    set want [expr {$bank eq "even" ? "R0" : "MX"}]
+    if {[$inst getOrient] ne $want} {
+      lappend wrong_orient "$pair $bank is [$inst getOrient], not $want"
+    }
+    dict set boxes $pair $bank $box
+  }
+  if {[dict exists $boxes $pair even] && [dict exists $boxes $pair odd]} {
+    lassign [dict get $boxes $pair even] ex1 ey1 ex2 ey2
+    lassign [dict get $boxes $pair odd] ox1 oy1 ox2 oy2
+    set gap [expr {$ey1 - $oy2}]
+    if {abs($ex1 - $ox1) > 0.01 || abs($gap - $channel_height) > 0.05 * $channel_height} {
+      lappend not_facing [format "%s: even at x %.2f y %.2f, odd at x %.2f top %.2f, channel %.1f um" \
+        $pair $ex1 $ey1 $ox1 $oy2 $gap]
+    }
+  }
+}
+verdict macros_in_core [expr {[llength $outside] == 0}] [expr {[llength $outside] ? $outside : "every macro inside the core"}]
+verdict macro_orientation [expr {[llength $wrong_orient] == 0}] \
+  [expr {[llength $wrong_orient] ? [join $wrong_orient "; "] : "even R0, odd MX"}]
+verdict pairs_face [expr {[llength $not_facing] == 0}] \
+  [expr {[llength $not_facing] ? [join $not_facing "; "] : "each pair faces itself across a $channel_height um channel"}]
+
+set all_boxes {}
+dict for {pair banks} $boxes {
+  dict for {bank box} $banks {
+    lappend all_boxes [list "$pair $bank" $box]
+  }
+}
+set clashes {}
+for {set i 0} {$i < [llength $all_boxes]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $all_boxes]} {incr j} {
+    lassign [lindex $all_boxes $i] name_a box_a
+    lassign [lindex $all_boxes $j] name_b box_b
+    if {[overlaps [grow $box_a $halo_other $halo_other $halo_other $halo_other] $box_b]} {
+      lappend clashes "$name_a and $name_b"
+    }
+  }
+}
+verdict macro_halos [expr {[llength $clashes] == 0}] \
+  [expr {[llength $clashes] ? [join $clashes "; "] : "no macro within $halo_other um of another"}]
+
+# KEEP-OUTS
+
+# No cell in a halo, and only the pair's SRAM interface in a channel: a channel
+# cell must touch the pair's macro pins or another cell of the same channel.
+set channel_boxes {}
+dict for {pair banks} $boxes {
+  if {[dict exists $banks even] && [dict exists $banks odd]} {
+    lassign [dict get $banks even] ex1 ey1 ex2 ey2
+    lassign [dict get $banks odd] ox1 oy1 ox2 oy2
+    dict set channel_boxes $pair [list $ox1 $oy2 $ox2 $ey1]
+  }
+}
+set in_halo {}
+set in_channel {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
+    continue
+  }
+  set box [box_um [$inst getBBox]]
+  foreach item $all_boxes {
+    lassign $item name macro_box
+    if {[string match *even $name]} {
+      set halo [grow $macro_box $halo_other [expr {$halo_pins - 0.01}] $halo_other [expr {$halo_other - 0.01}]]
+    } else {
+      set halo [grow $macro_box $halo_other [expr {$halo_other - 0.01}] $halo_other [expr {$halo_pins - 0.01}]]
+    }
+    if {[overlaps $box $halo]} {
+      lappend in_halo [format "%s at %.2f %.2f" [$inst getName] {*}[lrange $box 0 1]]
+    }
+  }
+  lassign $box x1 y1 x2 y2
+  set cx [expr {($x1 + $x2) / 2}]
+  set cy [expr {($y1 + $y2) / 2}]
+  dict for {pair channel} $channel_boxes {
+    lassign $channel c1 c2 c3 c4
+    if {$cx > $c1 && $cx < $c3 && $cy > $c2 && $cy < $c4} {
+      dict lappend in_channel $pair $inst
+    }
+  }
+}
+verdict halos_clear [expr {[llength $in_halo] == 0}] \
+  "[llength $in_halo] cells inside a macro halo[expr {[llength $in_halo] ? ", such as [join [lrange $in_halo 0 2] {; }]" : ""}]"
+
+set strangers 0
+set aliens {}
+set detail {}
+dict for {pair cells} $in_channel {
+  set members {}
+  foreach cell $cells {
+    dict set members $cell 1
+  }
+  set macro_insts [list [dict get $macros $pair even] [dict get $macros $pair odd]]
+  set alien 0
+  foreach cell $cells {
+    set ok 0
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $cell && ([lsearch -exact $macro_insts $neighbour] >= 0 || [dict exists $members $neighbour])} {
+          set ok 1
+          break
+        }
+      }
+      if {$ok} {
+        break
+      }
+    }
+    if {!$ok} {
+      incr alien
+      lappend aliens [format "%s (%s)" [$cell getName] [[$cell getMaster] getName]]
+    }
+  }
+  incr strangers $alien
+  lappend detail "$pair [llength $cells] cells"
+}
+verdict channels [expr {$strangers == 0}] \
+  "$strangers cells in a channel outside its SRAM interface ([join $detail {, }])[expr {$strangers ? ", such as [join [lrange $aliens 0 2] {; }]" : ""}]"
+
+# Band registers keep their module path, so they show where each band's logic went.
+set center_x [expr {($core_lx + $core_ux) / 2}]
+set center_y [expr {($core_ly + $core_uy) / 2}]
+set astray {}
+set reach {}
+dict for {pair channel} $channel_boxes {
+  if {![regexp {band(\d+)} $pair -> band]} {
+    continue
+  }
+  lassign $channel c1 c2 c3 c4
+  set west_side [expr {$c1 < $center_x}]
+  set opening_x [expr {$west_side ? $c3 : $c1}]
+  set opening_y [expr {($c2 + $c4) / 2}]
+  set distances {}
+  set wrong 0
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^u_band\\\\?\\\[$band\\\\?\\\]\[./\]" [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    if {$y > $c2 && $y < $c4 && $x > $c1 && $x < $c3} {
+      continue
+    }
+    incr total
+    if {($x < $center_x) != $west_side} {
+      incr wrong
+    }
+    lappend distances [expr {hypot($x - $opening_x, $y - $opening_y)}]
+  }
+  set distances [lsort -real $distances]
+  set p90 [expr {[llength $distances] ? [lindex $distances [expr {int(0.9 * ([llength $distances] - 1))}]] : 0}]
+  lappend reach [format "%s %.0f um" $pair $p90]
+  if {$total == 0 || $wrong > 0.05 * $total} {
+    lappend astray "$pair: $wrong of $total registers on the far side of the centre"
+  }
+}
+verdict band_logic [expr {[llength $astray] == 0}] \
+  "[expr {[llength $astray] ? [join $astray {; }] : {each band on its column's side}}]; 90% reach from the opening: [join $reach {, }]"
+
+# PINS
+
+set sides {
+  demod_*     west
+  event_t*    east
+  event_clk   east
+  core_clk    south
+  core_rst_n  south
+  event_rst_n south
+  scan_*      south
+  test_mode   south
+}
+set misplaced {}
+set edges {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  set want ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set want $side
+      break
+    }
+  }
+  set pins [$bterm getBPins]
+  if {$want eq "" || [llength $pins] == 0} {
+    lappend misplaced "$name has no planned edge or no pin"
+    continue
+  }
+  lassign [box_um [$bterm getBBox]] x1 y1 x2 y2
+  switch $want {
+    west {set ok [expr {$x1 <= $die_lx + 0.01}]; set position $y1}
+    east {set ok [expr {$x2 >= $die_ux - 0.01}]; set position $y1}
+    south {set ok [expr {$y1 <= $die_ly + 0.01}]; set position $x1}
+  }
+  if {!$ok} {
+    lappend misplaced "$name is not on the $want edge"
+  }
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+    dict lappend edges $bus [list $bit $position]
+  }
+}
+verdict pin_sides [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] "; "] : "every port on its planned edge"}]
+set unordered {}
+dict for {bus bits} $edges {
+  set by_bit [lmap item [lsort -integer -index 0 $bits] {lindex $item 1}]
+  if {$by_bit ne [lsort -real $by_bit]} {
+    lappend unordered $bus
+  }
+}
+verdict pin_order [expr {[llength $unordered] == 0}] \
+  [expr {[llength $unordered] ? "out of bit order: $unordered" : "buses in bit order"}]
+
+# ROUTING LAYERS
+
+set tech [[ord::get_db] getTech]
+set top_signal [$tech findLayer [lindex [split $signal_layers -] end]]
+set top_allowed [[$tech findLayer Metal5] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {([$bterm getSigType] eq "SIGNAL" && $level > $top_allowed) || [[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+set special_top2 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
+        incr special_top2
+      }
+    }
+  }
+}
+set high_wires 0
+set in_nets 0
+set file [open $def_text_file]
+while {[gets $file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [regexp {\m(TopMetal1|TopMetal2)\M} $line]} {
+    incr high_wires
+  }
+}
+close $file
+set ok [expr {[$top_signal getRoutingLevel] <= $top_allowed && [llength $high_pins] == 0
+  && $special_top2 == 0 && $high_wires == 0 && $top_strap_layer ne "TopMetal2"}]
+verdict routing_layers $ok [format "signals up to %s, %d pins and %d signal wires above Metal5, %d grid shapes on TopMetal2" \
+  [$top_signal getName] [llength $high_pins] $high_wires $special_top2]
+
+# SCAN
+
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_sdf} $master]} {
+    lappend scan_flops $inst
+  } elseif {[regexp {^sg13g2_df} $master]} {
+    lappend plain [$inst getName]
+  }
+}
+verdict scan_flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, [llength $plain] plain flops[expr {[llength $plain] ? " such as [lindex $plain 0]" : ""}]"
+
+set enable_loads {}
+set inverted_enables 0
+foreach load [loads_through_repeaters [[$block findBTerm scan_en] getNet]] {
+  lassign $load kind iterm inverted
+  if {$kind eq "pin" && [[$iterm getMTerm] getName] eq "SCE"} {
+    dict set enable_loads [$iterm getInst] 1
+    incr inverted_enables $inverted
+  }
+}
+set worst_fanout 0
+set tree_nets [list [[$block findBTerm scan_en] getNet]]
+set tree_cells 0
+while {[llength $tree_nets] > 0} {
+  set net [lindex $tree_nets 0]
+  set tree_nets [lrange $tree_nets 1 end]
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr fanout
+      if {[is_repeater [$iterm getInst]]} {
+        incr tree_cells
+        lappend tree_nets [[[$iterm getInst] getFirstOutput] getNet]
+      }
+    }
+  }
+  set worst_fanout [expr {max($worst_fanout, $fanout)}]
+}
+verdict scan_enable [expr {[dict size $enable_loads] == [llength $scan_flops] && $inverted_enables == 0 && $worst_fanout <= 16}] \
+  "scan_en reaches [dict size $enable_loads] of [llength $scan_flops] SCE pins ($inverted_enables inverted) through a tree of $tree_cells cells, largest fanout $worst_fanout"
+
+set chain_count [expr {$scan_chains_core + 1}]
+set lengths {}
+set problems {}
+set on_chain {}
+for {set i 0} {$i < $chain_count} {incr i} {
+  set port [$block findBTerm "scan_in\[$i\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set roots {}
+  set last ""
+  set ended ""
+  while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+    set next {}
+    foreach load [loads_through_repeaters $net] {
+      lassign $load kind object inverted
+      if {$kind eq "port"} {
+        set ended [$object getName]
+      } elseif {[[$object getMTerm] getName] eq "SCD"} {
+        lappend next [$object getInst]
+      }
+    }
+    if {[llength $next] > 1} {
+      lappend problems "chain $i forks at [[lindex $next 0] getName]"
+      break
+    }
+    if {[llength $next] == 0} {
+      break
+    }
+    set flop [lindex $next 0]
+    incr length
+    dict set on_chain $flop 1
+    dict set roots [clock_root [$flop findITerm CLK]] 1
+    set last $flop
+    set net [[$flop findITerm Q] getNet]
+  }
+  lappend lengths $length
+  if {$ended ne "scan_out\[$i\]"} {
+    lappend problems "chain $i ends at '$ended', not scan_out\[$i\]"
+  }
+  set want [expr {$i == $scan_chain_event ? "event_clk" : "core_clk"}]
+  if {[dict keys $roots] ne [list $want]} {
+    lappend problems "chain $i is clocked by [dict keys $roots], not $want alone"
+  }
+  if {$last ne ""} {
+    lassign [driver_through_repeaters [$last findITerm D]] kind source
+    set first_stage [expr {$kind ne "inst"}]
+    if {$kind eq "inst"} {
+      set clk [$source findITerm CLK]
+      if {[string match "*tie*" [[$source getMaster] getName]]} {
+        set first_stage 1
+      } elseif {$clk ne "NULL" && [[$source getMaster] getType] eq "CORE" && [clock_root $clk] ne $want} {
+        set first_stage 1
+      }
+    }
+    if {$first_stage} {
+      lappend problems "chain $i ends on [$last getName], the first stage of a synchronizer"
+    }
+  }
+}
+set core_lengths [lrange $lengths 0 [expr {$scan_chains_core - 1}]]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+if {$spread > 1} {
+  lappend problems "core chains differ by $spread flops"
+}
+if {[dict size $on_chain] != [llength $scan_flops]} {
+  lappend problems "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops on no chain"
+}
+verdict scan_chains [expr {[llength $problems] == 0}] \
+  "lengths $lengths[expr {[llength $problems] ? "; [join [lrange $problems 0 5] {; }]" : ""}]"
+
+} message]} {
+  puts "FAIL check did not finish: $message"
+  exit 1
+}
+
+puts "floorplan check: $failures failed"
+exit [expr {$failures > 0 ? 1 : 0}]

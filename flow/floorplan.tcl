@@ -1,0 +1,415 @@
+set input 1_synth
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] channels.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {round($value * $::dbu / 5.0) * 5}]   ;# on the 5 nm manufacturing grid
+}
+
+# MACROS BY NAME
+
+# Pairs are keyed band0, band1, ... and broadband, each with an even and an odd macro.
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set key [pair_of_macro $inst]
+  if {[llength $key] == 0} {
+    error "macro [$inst getName] is not a band or broadband macro"
+  }
+  lassign $key pair bank
+  dict set pairs $pair $bank $inst
+  set master [$inst getMaster]
+  set macro_width [expr {[$master getWidth] / double($dbu)}]
+  set macro_height [expr {[$master getHeight] / double($dbu)}]
+  set macro_area [expr {$macro_area + $macro_width * $macro_height}]
+}
+set bands [llength [lsearch -all [dict keys $pairs] band*]]
+dict for {pair banks} $pairs {
+  if {![dict exists $banks even] || ![dict exists $banks odd]} {
+    error "macro pair $pair is incomplete"
+  }
+}
+puts "floorplan: $bands band pairs and the broadband pair, [format %.0f $macro_area] um2 of macros"
+
+# OUTLINE
+
+# Solve (a*H - 2m)(H - 2m) = A for the die height H, with the core area A from the
+# utilization and a margin m between core and die.
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set margin_x [expr {round($core_margin / $track_pitch_x) * $track_pitch_x}]
+set margin_y [expr {round($core_margin / $row_height) * $row_height}]
+set a $die_aspect
+set m $core_margin
+set b [expr {-2.0 * $m * ($a + 1.0)}]
+set c [expr {4.0 * $m * $m - $core_area}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $core_height / $track_pitch_x)}]
+set core_width [expr {$sites * $track_pitch_x}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_lx $margin_x
+set core_ly $margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+puts [format "floorplan: die %.2f x %.2f um (aspect %.3f), core %.2f x %.2f um, %d rows" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $rows]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# MACRO SANDWICHES
+
+# West column: band 0 north, broadband in the middle, band 1 south. East column:
+# band 2 north, band 3 south, and band 4 in the middle when there is one. With two
+# bands, or where three sandwiches do not fit a column, band 1 goes east.
+set sandwich [expr {2 * $macro_height + $channel_height}]
+set west {band0 broadband}
+set east {}
+for {set band 1} {$band < $bands} {incr band} {
+  lappend east band$band
+}
+if {$bands >= 3 && 3 * $sandwich + 4 * $halo_other <= $core_height} {
+  set west [linsert $west end [lindex $east 0]]
+  set east [lrange $east 1 end]
+}
+if {[llength $east] == 3} {
+  set east [list [lindex $east 0] [lindex $east 2] [lindex $east 1]]
+} elseif {[llength $east] > 3} {
+  error "$bands bands do not fit the two macro columns"
+}
+
+proc slot_bottoms {count} {
+  global core_ly core_uy core_height sandwich
+  set north [expr {$core_uy - $sandwich}]
+  switch $count {
+    0 {return {}}
+    1 {return [list $north]}
+    2 {return [list $north $core_ly]}
+    3 {return [list $north [expr {$core_ly + ($core_height - $sandwich) / 2}] $core_ly]}
+  }
+}
+
+proc place_pair {pair x bottom} {
+  global pairs macro_height channel_height
+  set odd [dict get $pairs $pair odd]
+  set even [dict get $pairs $pair even]
+  $odd setOrient MX
+  $odd setLocation [um $x] [um $bottom]
+  $odd setPlacementStatus FIRM
+  $even setOrient R0
+  $even setLocation [um $x] [um [expr {$bottom + $macro_height + $channel_height}]]
+  $even setPlacementStatus FIRM
+}
+
+set west_x $core_lx
+set east_x [expr {$core_ux - $macro_width}]
+foreach pair $west bottom [slot_bottoms [llength $west]] {
+  place_pair $pair $west_x $bottom
+  dict set slots $pair [list west $west_x $bottom]
+}
+foreach pair $east bottom [slot_bottoms [llength $east]] {
+  place_pair $pair $east_x $bottom
+  dict set slots $pair [list east $east_x $bottom]
+}
+dict for {pair slot} $slots {
+  puts "floorplan: $pair at $slot"
+}
+
+# SCAN FLOPS
+
+swap_scan_flops $scan_twins scan_en
+read_sdc $sdc_file
+
+# CHANNELS
+
+dict for {pair slot} $slots {
+  lassign $slot side x bottom
+  set region [odb::dbRegion_create $block channel_$pair]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [um $x] [um [expr {$bottom + $macro_height + $halo_pins}]] \
+    [um [expr {$x + $macro_width}]] [um [expr {$bottom + $macro_height + $channel_height - $halo_pins}]]
+  odb::dbGroup_create $region channel_$pair
+}
+set channel_cells [interface_cells]
+fill_channels
+dict for {pair cells} $channel_cells {
+  puts "floorplan: channel of $pair holds [llength $cells] interface cells"
+}
+
+# BAND AND EVENT REGIONS
+
+# Each band's logic is kept in the centre, on its column's side and its half of
+# the height. The region is widened past band_depth only where the band's cells
+# would not fit at the placement density.
+set center_lx [expr {$west_x + $macro_width + $halo_other}]
+set center_ux [expr {$east_x - $halo_other}]
+set core_mid [expr {$core_ly + $core_height / 2}]
+set in_channel {}
+dict for {pair cells} $channel_cells {
+  foreach cell $cells {
+    dict set in_channel $cell 1
+  }
+}
+
+# Synthesis keeps the module path in register names only. A register takes its
+# band from its name, and a gate takes the band of its loads when all of them
+# agree, pass by pass back through the logic cones. Logic that a band drives but
+# that feeds another unit (such as the record builder) stays free.
+set label {}
+set free {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [dict exists $in_channel $inst]} {
+    continue
+  }
+  if {[regexp {^u_band\\?\[(\d+)\\?\][./]} [$inst getName] -> band]} {
+    dict set label $inst $band
+  } elseif {[$inst findITerm SCD] eq "NULL"} {
+    lappend free $inst
+  }
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  set still {}
+  set found {}
+  foreach inst $free {
+    set seen {}
+    set unknown 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {![$other isInputSignal]} {
+          continue
+        }
+        set load [$other getInst]
+        if {[dict exists $label $load]} {
+          dict set seen [dict get $label $load] 1
+        } else {
+          set unknown 1
+        }
+      }
+    }
+    if {!$unknown && [dict size $seen] == 1} {
+      dict set found $inst [lindex [dict keys $seen] 0]
+    } else {
+      lappend still $inst
+    }
+  }
+  set label [dict merge $label $found]
+  set free $still
+  if {[dict size $found] == 0} {
+    break
+  }
+}
+for {set band 0} {$band < $bands} {incr band} {
+  set members($band) {}
+  set area($band) 0.0
+}
+dict for {inst band} $label {
+  lappend members($band) $inst
+  set master [$inst getMaster]
+  set area($band) [expr {$area($band) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+dict for {pair slot} $slots {
+  if {![regexp {band(\d+)} $pair -> band]} {
+    continue
+  }
+  lassign $slot side x bottom
+  set center [expr {$bottom + $sandwich / 2}]
+  if {abs($center - $core_mid) < $sandwich} {
+    set low [expr {$core_ly + $core_height / 3}]
+    set high [expr {$core_uy - $core_height / 3}]
+  } elseif {$center > $core_mid} {
+    set low $core_mid
+    set high $core_uy
+  } else {
+    set low $core_ly
+    set high $core_mid
+  }
+  set depth [expr {max($band_depth, $area($band) / $place_density / ($high - $low))}]
+  set depth [expr {min($depth, ($center_ux - $center_lx) / 2)}]
+  if {$side eq "west"} {
+    set box [list $center_lx $low [expr {$center_lx + $depth}] $high]
+  } else {
+    set box [list [expr {$center_ux - $depth}] $low $center_ux $high]
+  }
+  set region [odb::dbRegion_create $block logic_$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap v $box {um $v}]
+  set group [odb::dbGroup_create $region logic_$pair]
+  foreach inst $members($band) {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+  dict set band_boxes $pair $box
+  puts [format "floorplan: %s logic, %d cells, %.0f um2, in %s (depth %.0f um)" \
+    $pair [llength $members($band)] $area($band) $box $depth]
+}
+
+# FIFO write side (core flops that feed event_clk flops) and the event slice.
+set event_cells {}
+foreach cell [get_fanin -to [all_registers -clock event_clk -data_pins] -startpoints_only -only_cells] {
+  if {[get_full_name $cell] eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+    dict set event_cells $inst 1
+  }
+}
+foreach inst [all_registers -clock event_clk -edge_triggered] {
+  dict set event_cells [sta::sta_to_db_inst $inst] 1
+}
+set event_area 0.0
+foreach inst [dict keys $event_cells] {
+  set master [$inst getMaster]
+  set event_area [expr {$event_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+# With a fifth band in the east middle slot, the FIFO moves in to the centre,
+# between the band regions of both sides.
+set event_mid [expr {$core_ly + $core_height / 2}]
+set event_right [expr {[llength $east] < 3 ? $core_ux : $center_ux}]
+dict for {pair box} $band_boxes {
+  lassign $box x1 y1 x2 y2
+  if {$y1 < $event_mid && $y2 > $event_mid && $x2 > $event_right - $event_depth} {
+    set event_right [expr {min($event_right, $x1)}]
+  }
+}
+set event_left [expr {$event_right - $event_depth}]
+dict for {pair box} $band_boxes {
+  lassign $box x1 y1 x2 y2
+  if {$y1 < $event_mid + $event_depth && $y2 > $event_mid - $event_depth && $x2 <= $event_right} {
+    set event_left [expr {max($event_left, $x2)}]
+  }
+}
+set event_width [expr {$event_right - $event_left}]
+set event_height [expr {min(max(2 * $event_depth, $event_area / $place_density / $event_width), \
+  $core_height - 2 * $sandwich - 4 * $halo_other)}]
+set event_box [list $event_left [expr {$event_mid - $event_height / 2}] \
+  $event_right [expr {$event_mid + $event_height / 2}]]
+set region [odb::dbRegion_create $block event_slice]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap v $event_box {um $v}]
+set group [odb::dbGroup_create $region event_slice]
+foreach inst [dict keys $event_cells] {
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+}
+puts [format "floorplan: FIFO write side and event slice, %d cells, %.0f um2, in %s" \
+  [dict size $event_cells] $event_area $event_box]
+
+# HALOS
+
+# Rows stop halo_pins short of the channel side, so the capture flops sit right
+# under the pins, and halo_other short of the macro's other edges.
+cut_rows -halo_width_x $halo_other -halo_width_y $halo_pins
+dict for {pair slot} $slots {
+  lassign $slot side x bottom
+  set top [expr {$bottom + $sandwich}]
+  set left [expr {max($x - $halo_other, $core_lx)}]
+  set right [expr {min($x + $macro_width + $halo_other, $core_ux)}]
+  odb::dbBlockage_create $block [um $left] [um [expr {$top - $halo_other}]] [um $right] [um [expr {min($top + $halo_other, $core_uy)}]]
+  odb::dbBlockage_create $block [um $left] [um [expr {max($bottom - $halo_other, $core_ly)}]] [um $right] [um [expr {$bottom + $halo_other}]]
+}
+
+# PINS
+
+# Pins of one edge go in table order, bus bits ascending, centred on a point of
+# that edge. West and east pins are on the horizontal layer, south pins on the
+# vertical one.
+proc port_bits {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name] && [$bterm getSigType] eq "SIGNAL"} {
+      regexp {\[(\d+)\]$} $name -> bit
+      lappend names [list $name [expr {[info exists bit] ? $bit : 0}]]
+      unset -nocomplain bit
+    }
+  }
+  return [lmap item [lsort -integer -index 1 $names] {lindex $item 0}]
+}
+
+proc place_edge_pins {edge names center} {
+  global pin_pitch track_pitch_x track_pitch_y die_width die_height
+  global pin_layer_horizontal pin_layer_vertical
+  set start [expr {$center - ([llength $names] - 1) * $pin_pitch / 2.0}]
+  foreach name $names {
+    switch $edge {
+      west {
+        set y [expr {round($start / $track_pitch_y) * $track_pitch_y}]
+        place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $y] -pin_size {0.8 0.2}
+      }
+      east {
+        set y [expr {round($start / $track_pitch_y) * $track_pitch_y}]
+        place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_width $y] -pin_size {0.8 0.2}
+      }
+      south {
+        set x [expr {round($start / $track_pitch_x) * $track_pitch_x}]
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -pin_size {0.2 0.8}
+      }
+    }
+    set start [expr {$start + $pin_pitch}]
+  }
+}
+
+set broadband_channel [expr {[lindex [dict get $slots broadband] 2] + $sandwich / 2}]
+set demod {}
+foreach pattern {demod_valid demod_ready demod_config demod_last demod_data*} {
+  lappend demod {*}[port_bits $pattern]
+}
+place_edge_pins west $demod $broadband_channel
+
+set event {}
+foreach pattern {event_clk event_tvalid event_tready event_tlast event_tdata*} {
+  lappend event {*}[port_bits $pattern]
+}
+place_edge_pins east $event [expr {[lindex $event_box 1] / 2 + [lindex $event_box 3] / 2}]
+
+# Each scan pair sits under the strip of its chain, the event chain at the east
+# end. The clock, resets and test pins are in the middle of the south edge.
+set scan_pairs [expr {$scan_chains_core + 1}]
+for {set i 0} {$i < $scan_pairs} {incr i} {
+  set x [expr {$core_lx + ($i + 0.5) * $core_width / $scan_pairs}]
+  place_edge_pins south [list "scan_in\[$i\]" "scan_out\[$i\]"] $x
+}
+set control {}
+foreach pattern {core_rst_n scan_en core_clk test_mode event_rst_n} {
+  lappend control {*}[port_bits $pattern]
+}
+place_edge_pins south $control [expr {$die_width / 2}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports without a planned edge: $unplaced"
+}
+
+# POWER GRID
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+# SAVE
+
+write_db $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def

@@ -1,0 +1,81 @@
+# ENVIRONMENT
+
+set design das_frontend
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
+
+# The kit's views as the OpenROAD platform packs them, which sign-off reads too.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $platform/lef/$sram_master.lef
+set libs(slow) [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+set libs(fast) [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.v"}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/flow.sdc"}]
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# FLOORPLAN
+
+# Cell area in um2 from the estimate. Replace with the synthesized area, scan
+# flops included, when the outline is frozen.
+set cell_area 1.9e6
+set utilization 0.62
+set die_aspect 1.6
+set core_margin 25.0
+
+set site CoreSite
+set row_height 3.78
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+set channel_height 100.0       ;# between the two macros of a pair
+set halo_pins 2.0              ;# macro edge with the signal pins
+set halo_other 10.0            ;# the other three edges
+set band_depth 400.0           ;# band logic reach into the centre from its channel opening
+set event_depth 400.0          ;# FIFO write side and event slice, in from the east edge
+
+set pin_pitch 4.2
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# POWER GRID
+
+set rail_width 0.44
+set top_strap_layer TopMetal1
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set macro_strap_layer Metal5
+set macro_strap_width 1.6
+set macro_strap_pitch 20.0     ;# keeps a VDD! strap over the 38.8 um VDD! pin section either way up
+set macro_strap_offset 5.0
+
+# PLACEMENT
+
+# Metal1 carries the rails and cell pins, so the router starts at Metal2.
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set place_density 0.60
+set layer_adjust {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set sram_clock_early 1.0        ;# macro clock pins ahead of the registers, slow corner
+
+# SCAN
+
+set scan_chains_core 15
+set scan_chain_event 15        ;# index of the event_clk chain on scan_in and scan_out
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
