@@ -1,0 +1,115 @@
+# OWN CHECKS
+
+# Each target prints one PASS or FAIL line and fails with it. The layout checks
+# read the final database unless CHECK_LAYOUT names an earlier one, such as
+# $(BUILD_DIR)/3_place.odb while the flow does not reach the final stage.
+CHECKS_DIR := build/checks
+CHECK_THREADS := 4
+CHECK_LAYOUT := $(BUILD_DIR)/6_final.odb
+CHECK_DEF := $(BUILD_DIR)/6_final.def
+CHECK_GDS := $(BUILD_DIR)/6_final.gds
+CHECK_STAGE = $(basename $(notdir $(CHECK_LAYOUT)))
+CHECK_DIR = $(CHECKS_DIR)/$(CHECK_STAGE)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+CHECK_SESSION = laypnr -no_splash -exit -threads $(CHECK_THREADS)
+
+# Cell models come from Liberty, so that every flop samples before any output
+# moves, as in sign-off's gate runs. The kit's own models let bits race through
+# flops whose clock passes a gate or a tree in zero time.
+CELL_MODELS := $(CHECKS_DIR)/models/cells.v
+GATE_MODELS := $(CELL_MODELS) tb/models/sg13g2_slgcp_1.v \
+	$(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+GATE_SIM = poppy sim -nospecify --threads $(CHECK_THREADS) --timescale 1ns/1ps +define+FUNCTIONAL $(GATE_MODELS)
+
+# one line from a log: the verdict line, else the first error, else a pointer to the log
+first_line = { grep -m1 -E "$(2)" $(1) || grep -m1 -E "FAIL|FATAL|ERROR|error" $(1) || echo "see $(1)"; }
+
+.PHONY: checks scan-shift four-state idle-power clock-report top-metal2 check-netlist
+
+checks: scan-shift four-state idle-power clock-report top-metal2
+
+$(CELL_MODELS): $(STDCELL_SLOW_LIB)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; write_verilog -noattr $@"
+
+# NETLIST AND CHAINS
+
+# Written afresh from the layout each time, which takes seconds.
+check-netlist:
+	@test -f $(CHECK_LAYOUT) || { echo "FAIL netlist: no layout at $(CHECK_LAYOUT)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(CHECK_DIR) $(CHECK_SESSION) -log $(CHECK_DIR)/netlist.log \
+	  checks/scan_chains.tcl > $(CHECK_DIR)/netlist.out 2>&1 \
+	  || { $(call first_line,$(CHECK_DIR)/netlist.out,^FAIL); exit 1; }
+
+# SCAN SHIFT
+
+scan-shift: check-netlist $(CELL_MODELS)
+	@$(GATE_SIM) $(CHECK_DIR)/netlist.v tb/scan_shift_tb.sv --top scan_shift_tb \
+	  +chains=$(CHECK_DIR)/chains.txt > $(CHECK_DIR)/scan_shift.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(CHECK_DIR)/scan_shift.log; then \
+	  echo "PASS scan-shift: $$(grep -m1 '^SCAN PASS' $(CHECK_DIR)/scan_shift.log | cut -c11-), lengths" \
+	    "$$(cut -d' ' -f2 $(CHECK_DIR)/chains.txt | tr '\n' ' ')on $(CHECK_STAGE)"; \
+	else echo "FAIL scan-shift: $$($(call first_line,$(CHECK_DIR)/scan_shift.log,SCAN FAIL))"; exit 1; fi
+
+# FOUR-STATE RESET
+
+FOUR_STATE_RUNS := core_reset event_reset both_resets
+
+four-state: $(CELL_MODELS)
+	@test -f $(SYNTH_NETLIST) || { echo "FAIL four-state: no netlist at $(SYNTH_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/four_state
+	@for run in $(FOUR_STATE_RUNS); do \
+	  log=$(CHECKS_DIR)/four_state/$$run.log; \
+	  $(GATE_SIM) $(SYNTH_NETLIST) $(BENCH_FILES) tb/four_state_tb.sv --top four_state_tb \
+	    +test=$$run +period_ns=$(CORE_PERIOD) > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || ! grep -q "^FOUR-STATE PASS" $$log; then \
+	    echo "FAIL four-state: run $$run: $$($(call first_line,$$log,FOUR-STATE FAIL|BENCH FAIL))"; exit 1; fi; \
+	  edges="$$edges $$run $$(grep -m1 '^FOUR-STATE PASS' $$log | cut -d' ' -f3,6),"; \
+	done; \
+	echo "PASS four-state: no control output unknown after reset in runs$$edges core and event edges, synthesized netlist"
+
+# IDLE POWER
+
+# The first runs give the windows and prove the runs pass on this netlist. The
+# second runs record activity over the window alone.
+idle-power: check-netlist $(CELL_MODELS)
+	@for run in sustained idle; do \
+	  $(GATE_SIM) $(CHECK_DIR)/netlist.v $(BENCH_FILES) --top $(BENCH_TOP) +test=$$run +period_ns=$(CORE_PERIOD) \
+	    > $(CHECK_DIR)/$$run.log 2>&1 \
+	    || { echo "FAIL idle-power: run $$run: $$($(call first_line,$(CHECK_DIR)/$$run.log,BENCH FAIL))"; exit 1; }; \
+	  $(PYTHON) checks/activity_window.py window $$run $(CHECK_DIR)/$$run.log --stim tests/cases/$$run.stim \
+	    --period-ns $(CORE_PERIOD) > $(CHECK_DIR)/$$run.window || { cat $(CHECK_DIR)/$$run.window; exit 1; }; \
+	  read start_ps stop_ns < $(CHECK_DIR)/$$run.window; \
+	  $(GATE_SIM) $(CHECK_DIR)/netlist.v $(BENCH_FILES) tb/activity_tb.sv --top activity_tb +test=$$run \
+	    +period_ns=$(CORE_PERIOD) +stop_ns=$$stop_ns --activity $(CHECK_DIR)/$$run.saif \
+	    --activity-scope activity_tb.bench.dut --activity-from $$start_ps > $(CHECK_DIR)/$$run.activity.log 2>&1 \
+	    && grep -q "^ACTIVITY WINDOW END" $(CHECK_DIR)/$$run.activity.log \
+	    || { echo "FAIL idle-power: activity of $$run: $$($(call first_line,$(CHECK_DIR)/$$run.activity.log,BENCH FAIL))"; exit 1; }; \
+	  $(PYTHON) checks/activity_window.py saif $(CHECK_DIR)/$$run.saif $$start_ps $$stop_ns > /dev/null \
+	    || { $(PYTHON) checks/activity_window.py saif $(CHECK_DIR)/$$run.saif $$start_ps $$stop_ns; exit 1; }; \
+	done
+	@LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(CHECK_DIR) IDLE_SAIF=$(CHECK_DIR)/idle.saif FULL_SAIF=$(CHECK_DIR)/sustained.saif \
+	  SAIF_SCOPE=activity_tb/bench/dut $(CHECK_SESSION) -log $(CHECK_DIR)/idle_power.log checks/idle_power.tcl \
+	  > $(CHECK_DIR)/idle_power.out 2>&1; status=$$?; \
+	$(call first_line,$(CHECK_DIR)/idle_power.out,^(PASS|FAIL) idle-power); exit $$status
+
+# CLOCK TREES
+
+clock-report:
+	@test -f $(CHECK_LAYOUT) || { echo "FAIL clock-report: no layout at $(CHECK_LAYOUT)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@for corner in slow fast; do \
+	  rm -f $(CHECK_DIR)/clock_$$corner.txt; \
+	  CORNER=$$corner LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(CHECK_DIR) $(CHECK_SESSION) -log $(CHECK_DIR)/clock_$$corner.log \
+	    checks/clock_report.tcl > $(CHECK_DIR)/clock_$$corner.out 2>&1 \
+	    || { echo "$$($(call first_line,$(CHECK_DIR)/clock_$$corner.out,^FAIL))"; exit 1; }; \
+	done
+	@$(PYTHON) checks/clock_summary.py $(CHECK_DIR)/clock_slow.txt $(CHECK_DIR)/clock_fast.txt > $(CHECK_DIR)/clock_report.txt; \
+	status=$$?; tail -1 $(CHECK_DIR)/clock_report.txt; exit $$status
+
+# TOPMETAL2
+
+top-metal2:
+	@$(PYTHON) checks/top_metal2.py --def $(CHECK_DEF) --gds $(CHECK_GDS) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
