@@ -1,0 +1,163 @@
+DESIGN := das_frontend
+BUILD_DIR := build/$(DESIGN)
+STAMPS := $(BUILD_DIR)/stamps
+THREADS := 2
+PYTHON := python3
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# DESIGN DESCRIPTION
+
+design_json = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(str(x) for x in $(1)))")
+RTL_FILES := $(call design_json,d['files'])
+BENCH_TOP := $(call design_json,[d['bench']['top']])
+BENCH_FILES := $(call design_json,d['bench']['files'])
+CORE_PERIOD := $(call design_json,[d['clocks'][0]['period_ns']])
+
+# one line a run: a name, then its plusargs
+BENCH_RUNS = $(PYTHON) -c "import json; \
+	[print(p.replace('+', '').replace(' ', ',').replace('=', '_'), p) for p in json.load(open('design.json'))['bench']['plusargs']]"
+
+# The band count comes from the RTL unless BANDS is given, as for a trial synthesis.
+BANDS :=
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOW_SDC := constraints/flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+VIEWS_DIR := $(BUILD_DIR)/views
+BENCH_DIR := build/bench
+
+.DELETE_ON_ERROR:
+.PHONY: all cases bench synth floorplan place cts route final equivalence early early-synth signoff views clean FORCE
+
+all: place
+
+# CONTENT STAMPS
+
+# A stamp holds the sums of a stage's inputs and is rewritten only when they
+# change, so that a stage reruns on new content and never on a new date alone.
+define content_sum
+@mkdir -p $(@D); new=$@.$$$$; { sha256sum $(sort $(1)); echo "$(2)"; } > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
+not_yet = @test -f flow/$(1).tcl || { echo "$(1): not yet, flow/$(1).tcl is not written"; exit 1; }
+
+$(STAMPS)/bench.sum: FORCE
+	$(call content_sum,$(RTL_FILES) $(BENCH_FILES))
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_sum,$(RTL_FILES) $(FLOW_SDC) constraints/das_frontend.sdc tools/synth.tcl tools/unit_counts.py,BANDS=$(BANDS))
+
+$(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
+	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS))
+
+$(STAMPS)/place.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+
+$(STAMPS)/cts.sum: $(BUILD_DIR)/3_place.odb FORCE
+	$(call content_sum,$(BUILD_DIR)/3_place.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+
+$(STAMPS)/route.sum: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call content_sum,$(BUILD_DIR)/4_cts.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+
+$(STAMPS)/final.sum: $(BUILD_DIR)/5_route.odb FORCE
+	$(call content_sum,$(BUILD_DIR)/5_route.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+
+$(STAMPS)/views.sum: $(BUILD_DIR)/6_final.odb FORCE
+	$(call content_sum,$(BUILD_DIR)/6_final.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+
+# MODEL AND BENCH
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Kit models for the macro and the clock gate cell.
+BENCH_MODELS := $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+$(BENCH_DIR)/V$(BENCH_TOP): $(STAMPS)/bench.sum
+	rm -rf $(BENCH_DIR)/obj
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o ../V$(BENCH_TOP) \
+	  $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_DIR)/V$(BENCH_TOP)
+	@$(BENCH_RUNS) | while read -r name plusargs; do \
+	  $(BENCH_DIR)/V$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  if grep -v "^- " $(BENCH_DIR)/$$name.log | tail -1 | grep -qx "BENCH PASS"; then echo "$$name: BENCH PASS"; \
+	  else echo "$$name: failed, see $(BENCH_DIR)/$$name.log"; exit 1; fi; \
+	done
+
+# SYNTHESIS AND LAYOUT
+
+synth: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/unit_counts.txt
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb
+views: $(VIEWS_DIR)/$(DESIGN).lef
+
+# SIGN-OFF
+
+early: $(BUILD_DIR)/3_place.odb
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_synth
+
+signoff: final
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+
+# CONTINUOUS INTEGRATION
+
+# Each step prints one line, and the last line counts them. A step that cannot
+# run fails like one that finds a fault.
+CI_STEPS := model-tests bench-signoff synth place floorplan-check early equivalence
+
+ci:
+	@passed=0; failed=0; mkdir -p build/ci; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
+	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step FAILED, last lines of build/ci/$$step.log:"; tail -25 build/ci/$$step.log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-model-tests:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --out build/ci/cases
+	diff -r -x README.rst tests/cases build/ci/cases
+
+ci-bench-signoff:
+	signoff run -j 8 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+ci-synth: synth
+ci-place: place
+
+ci-floorplan-check: place
+	BUILD_DIR=$(BUILD_DIR) openroad -no_splash -exit checks/floorplan_check.tcl
+
+ci-early: early
+ci-equivalence: equivalence
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+clean:
+	rm -rf $(BUILD_DIR) $(BENCH_DIR) build/signoff_early build/signoff_early_synth
+
+include tools/tools.mk
