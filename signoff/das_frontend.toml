@@ -33,3 +33,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "event_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "event_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "demod_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "event_t*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
