@@ -161,3 +161,4 @@ clean:
 	rm -rf $(BUILD_DIR) $(BENCH_DIR) build/signoff_early build/signoff_early_synth
 
 include tools/tools.mk
+include tools/checks.mk
