@@ -14,8 +14,10 @@ by a summary word for the frame.
 
 Per-position state lives in single-port SRAMs and is read, updated and written
 back once per pulse. The block is one flat level in IHP SG13G2, closed at
-125 MHz with ten 512x64 macros for the planned four bands. ``BANDS`` is 4 as
-planned and may be set from 2 to 5 after the first synthesis.
+125 MHz. ``BANDS`` was planned at 4 and may be set from 2 to 5 after the first
+synthesis. The first synthesis gave 73,623 cells at four bands, so ``BANDS``
+is 5, with twelve 512x64 macros, which comes nearest the planned 105,000 cells
+(89,754 synthesized, run r01 of the run records).
 
 What is seen at the ports, the stream and configuration protocols, and the
 outcome wherever requests meet are specified in *das_frontend interface*.
