@@ -17,6 +17,59 @@ foreach {layer adjustment} $layer_adjust {
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == input && name == A_CLK"]
 set_clock_latency [expr {-$sram_clock_early}] $sram_clocks
 
+# BAND AND EVENT REGIONS
+
+# The placer is left to gather each band's logic itself. Fenced in their regions
+# the bands went over the target density once repair had sized them, and global
+# routing overflowed where the regions met the macro columns. Only the channel
+# groups are kept.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {[string match channel_* [$group getName]]} {
+    continue
+  }
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# COLUMN GAPS
+
+# Vertical wires cannot cross a macro below Metal5, so logic in the outer half
+# of a gap between two sandwiches could reach the rest of its column only along
+# the die edge, which then overflowed. That half is blocked, and the logic of a
+# gap sits near the centre.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    dict lappend columns [$box xMin] [list [$box yMin] [$box yMax] [$box xMax]]
+  }
+}
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set blocked 0
+dict for {left macros} $columns {
+  set macros [lsort -integer -index 0 $macros]
+  for {set i 0} {$i < [llength $macros] - 1} {incr i} {
+    lassign [lindex $macros $i] bottom top right
+    set next [lindex $macros [expr {$i + 1}] 0]
+    if {$next - $top <= ($channel_height + 1.0) * [$block getDbUnitsPerMicron]} {
+      continue
+    }
+    set half [expr {($right - $left) / 2}]
+    if {$left < $die_middle} {
+      odb::dbBlockage_create $block $left $top [expr {$left + $half}] $next
+    } else {
+      odb::dbBlockage_create $block [expr {$right - $half}] $top $right $next
+    }
+    incr blocked
+  }
+}
+puts "place: outer halves of $blocked column gaps blocked"
+
 # GLOBAL PLACEMENT
 
 global_placement -timing_driven -density $place_density

@@ -30,7 +30,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set cell_area 1.9e6
 set utilization 0.62
 set die_aspect 1.6
-set core_margin 25.0
+set core_margin 40.0              ;# wires that pass a macro column run along the die edge
 
 set site CoreSite
 set row_height 3.78
@@ -66,8 +66,42 @@ set macro_strap_offset 5.0
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 set place_density 0.60
-set layer_adjust {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global routing keeps every track. With any reserve it overflowed at the
+# channel mouths and over the macros' pin rows, which detailed routing then
+# closed without a violation.
+set layer_adjust {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set sram_clock_early 1.0        ;# macro clock pins ahead of the registers, slow corner
+
+# CLOCK TREE
+
+set clock_gate_master sg13g2_slgcp_1
+set clock_root_height 300.0     ;# unit gates above the core's south edge
+set clock_gate_pitch 12.0
+set clock_leaf_fanout 8         ;# the kit's Liberty fanout limit, which binds clock nets too
+set clock_leaf_diameter 60.0
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_first_buffer sg13g2_buf_4
+set sram_clock_buffer sg13g2_buf_16
+set sram_clock_pin_buffer sg13g2_buf_16
+set sram_clock_step 400.0       ;# between buffers of an early macro branch
+set sram_clock_delay_buffer sg13g2_buf_2
+set sram_clock_stage_delay 0.12 ;# one delay buffer at the slow corner
+set sram_hold_margin 0.25       ;# at the placement estimate, which reads about 0.15 ns better than global routes
+set sram_hold_cell sg13g2_dlygate4sd3_1
+set sram_hold_pin_buffer sg13g2_buf_2
+set sram_hold_cell_delay 0.25   ;# at the fast corner
+set sram_hold_cell_setup_delay 0.7   ;# the same cell at the slow corner
+set setup_margin 0.4            ;# the placement estimate reads about 0.4 ns better than global routes
+set hold_margin 0.05
+
+# ROUTING
+
+set route_setup_allowance 0.1  ;# setup miss at the global-route estimate that is left unrepaired
+
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30          ;# percent below the kit's antenna ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
 
 # SCAN
 
