@@ -25,9 +25,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
 
-# Cell area in um2 from the estimate. Replace with the synthesized area, scan
-# flops included, when the outline is frozen.
-set cell_area 1.9e6
+# Standard-cell area in um2 of the routed layout at RTL freeze (run r04), scan
+# flops, clock tree and repair included. It fixes the outline.
+set cell_area 1.875e6
 set utilization 0.62
 set die_aspect 1.6
 set core_margin 40.0              ;# wires that pass a macro column run along the die edge
