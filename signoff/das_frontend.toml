@@ -81,3 +81,34 @@ name = "event_t*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_code", "u_fifo.write_code"]
+reason = "FIFO pointers in reflected Gray code, one bit changes per step; each bit goes through a two-flop synchroniser and two more flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.held", "u_core_reset_sync.meta"]
+reason = "outside pin; the core reset is asserted asynchronously and released through its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["event_rst_n"]
+to = ["u_event_reset_sync.held", "u_event_reset_sync.meta"]
+reason = "outside pin; the event reset is asserted asynchronously and released through its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.held", "u_event_reset_sync.held"]
+reason = "each domain's synchronised reset is synchronised again into the other domain, where it clears that side's FIFO pointer and opens its clock gate"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+to = ["u_output.event_tdata", "u_output.event_tlast", "u_output.skid_data"]
+reason = "FIFO words are written at least four event cycles before the synchronised write pointer lets the event side select them, and stay unchanged until read"
