@@ -157,23 +157,41 @@ proc stitch_chain {block index flops clock} {
   set old [$port getNet]
   if {$old ne "NULL"} {
     $port disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        set driver [$iterm getInst]
-        if {[string match "*tie*" [[$driver getMaster] getName]]} {
-          $iterm disconnect
-          if {[llength [lsearch -all -inline -not [lmap i [$driver getITerms] {$i getNet}] NULL]] == 0} {
-            odb::dbInst_destroy $driver
-          }
-        }
-      }
-      if {[llength [$old getITerms]] == 0} {
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_dead_driver $old
   }
   $port connect $previous
   return [llength $flops]
+}
+
+# The RTL ties each scan_out low through a buffer. Once the port leaves that
+# net, the buffer and then the shared tie cell drive nothing, and the old net
+# would keep the port's name in a written netlist.
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      return
+    }
+  }
+  foreach iterm $drivers {
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_driver $input
+    }
+  }
+  odb::dbNet_destroy $net
 }
 
 proc stitch_scan_chains {core_chains event_chain} {
