@@ -66,9 +66,15 @@ bench-four-state: $(STAMPS)/bench.sum
 # runs in the real build folder with its inputs in in/.
 EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
 EQ_WALL_S := 3600
-EQ_NETLIST := $(SYNTH_NETLIST)
+FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 
-eqcheck: $(EQ_NETLIST)
+# The synthesized netlist by default; equivalence-final proves the routed one,
+# with its scan chains stitched and scan_en held at 0.
+equivalence: EQ_NETLIST := $(SYNTH_NETLIST)
+equivalence-final: EQ_NETLIST := $(FINAL_NETLIST)
+equivalence-final: $(BUILD_DIR)/6_final.odb
+
+equivalence equivalence-final: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN) --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
@@ -82,7 +88,7 @@ eqcheck: $(EQ_NETLIST)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; \
 	  [ $$status -eq 0 ] || { echo "eqcheck: exit $$status, not proved"; exit 1; }
 
-.PHONY: bench-four-state equivalence
+.PHONY: bench-four-state equivalence equivalence-final
 
 # TOOL PRESENCE
 
