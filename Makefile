@@ -123,8 +123,10 @@ signoff: final
 # CONTINUOUS INTEGRATION
 
 # Each step prints one line, and the last line counts them. A step that cannot
-# run fails like one that finds a fault.
-CI_STEPS := model-tests bench-signoff synth place floorplan-check early equivalence
+# run fails like one that finds a fault. Sign-off's verdict on the routed
+# layout fails the step unless every miss stands in signoff/pending.
+CI_STEPS := model-tests bench-signoff synth place floorplan-check early final \
+	layout-signoff equivalence-final scan-shift four-state top-metal2
 
 ci:
 	@passed=0; failed=0; mkdir -p build/ci; \
@@ -153,7 +155,16 @@ ci-floorplan-check: place
 	BUILD_DIR=$(BUILD_DIR) openroad -no_splash -exit checks/floorplan_check.tcl
 
 ci-early: early
-ci-equivalence: equivalence
+ci-final: final
+
+ci-layout-signoff: final
+	signoff run -j 8 $(SIGNOFF_CONFIG) --out build/signoff_layout \
+	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack
+
+ci-equivalence-final: equivalence-final
+ci-scan-shift: scan-shift
+ci-four-state: four-state
+ci-top-metal2: top-metal2
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
