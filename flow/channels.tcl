@@ -1,4 +1,9 @@
+# Synthesis names the tie cells of a macro's pins after the macro, so only a
+# block counts.
 proc pair_of_macro {inst} {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    return {}
+  }
   set name [$inst getName]
   if {[regexp {u_band\\?\[(\d+)\\?\][./]u_filter[./]u_sram_(even|odd)} $name -> band bank]} {
     return [list band$band $bank]
@@ -300,4 +305,76 @@ proc align_channel_cells {} {
     }
   }
   return $moved
+}
+
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The channel group of the pair whose macro pins the cell drives, or NULL.
+proc channel_of_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set key [pair_of_macro [$other getInst]]
+      if {[llength $key] > 0} {
+        return [[ord::get_db_block] findGroup channel_[lindex $key 0]]
+      }
+    }
+  }
+  return NULL
+}
+
+# New cells that stand inside a region join its group, or legalization would
+# push them out of it, up to hundreds of microns away from their loads. A cell
+# that drives a macro pin (a tie cell's buffer, a hold cell) or that repair put
+# on a macro joins the channel of the macro's pair. Cells elsewhere stay
+# outside: drawing every repair buffer of a macro's pin cones into its channel
+# moved some by a millimetre.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  # A macro counts with its halo, in which a cell at the pin edge ends up.
+  set halo [expr {round(($::halo_pins + 1.0) * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    set key [pair_of_macro $inst]
+    if {[llength $key] > 0} {
+      set box [$inst getBBox]
+      set group [$block findGroup channel_[lindex $key 0]]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set channel [channel_of_driver $inst]
+    if {$channel ne "NULL"} {
+      $channel addInst $inst
+      incr joined
+      continue
+    }
+    lassign [inst_point $inst] x y
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2 group
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
 }

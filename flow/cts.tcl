@@ -11,54 +11,6 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-proc inst_point {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# New cells that stand inside a region join its group, or legalization would
-# push them out of it, up to hundreds of microns away from their loads. A cell
-# that repair put on a macro (at one of its pins) joins the channel of the
-# macro's pair. Cells elsewhere stay outside: drawing every repair buffer of a
-# macro's pin cones into its channel moved some by a millimetre.
-proc join_regions {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach region [$block getRegions] {
-    set group [$block findGroup [$region getName]]
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-    }
-  }
-  # A macro counts with its halo, in which a cell at the pin edge ends up.
-  set halo [um [expr {$::halo_pins + 1.0}]]
-  foreach inst [$block getInsts] {
-    set key [pair_of_macro $inst]
-    if {[llength $key] > 0} {
-      set box [$inst getBBox]
-      set group [$block findGroup channel_[lindex $key 0]]
-      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] $group]
-    }
-  }
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    lassign [inst_point $inst] x y
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2 group
-      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  return $joined
-}
-
 # CLOCK ROOT
 
 # The unit clock gates sit beside the root of the core clock, above the middle
@@ -374,7 +326,7 @@ foreach inst [$block getInsts] {
 # SETUP REPAIR
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 puts "cts: [join_regions] repair cells joined their regions"
 detailed_placement

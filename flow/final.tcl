@@ -52,6 +52,10 @@ write_verilog -remove_cells [lsearch -all -inline -not $fill $antenna_diode] $bu
 
 # Extraction drops the router's patches, so it comes after the database is written.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 foreach clock {core_clk event_clk} {
   foreach corner {slow fast} {
     set setup [get_property [find_timing_paths -path_group $clock -path_delay max -corner $corner] slack]

@@ -131,10 +131,13 @@ dict for {pair slot} $slots {
 # SCAN FLOPS
 
 swap_scan_flops $scan_twins scan_en
-read_sdc $sdc_file
 
 # CHANNELS
 
+# Only the SRAM interface is fenced. Band logic held in regions of its own went
+# over the target density once repair had sized it, and global routing
+# overflowed where those regions met the macro columns, so the placer gathers
+# each band itself.
 dict for {pair slot} $slots {
   lassign $slot side x bottom
   set region [odb::dbRegion_create $block channel_$pair]
@@ -148,171 +151,6 @@ fill_channels
 dict for {pair cells} $channel_cells {
   puts "floorplan: channel of $pair holds [llength $cells] interface cells"
 }
-
-# BAND AND EVENT REGIONS
-
-# Each band's logic is kept in the centre, on its column's side and its half of
-# the height. The region is widened past band_depth only where the band's cells
-# would not fit at the placement density.
-set center_lx [expr {$west_x + $macro_width + $halo_other}]
-set center_ux [expr {$east_x - $halo_other}]
-set core_mid [expr {$core_ly + $core_height / 2}]
-set in_channel {}
-dict for {pair cells} $channel_cells {
-  foreach cell $cells {
-    dict set in_channel $cell 1
-  }
-}
-
-# Synthesis keeps the module path in register names only. A register takes its
-# band from its name, and a gate takes the band of its loads when all of them
-# agree, pass by pass back through the logic cones. Logic that a band drives but
-# that feeds another unit (such as the record builder) stays free.
-set label {}
-set free {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || [dict exists $in_channel $inst]} {
-    continue
-  }
-  if {[regexp {^u_band\\?\[(\d+)\\?\][./]} [$inst getName] -> band]} {
-    dict set label $inst $band
-  } elseif {[$inst findITerm SCD] eq "NULL"} {
-    lappend free $inst
-  }
-}
-for {set pass 0} {$pass < 40} {incr pass} {
-  set still {}
-  set found {}
-  foreach inst $free {
-    set seen {}
-    set unknown 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {![$other isInputSignal]} {
-          continue
-        }
-        set load [$other getInst]
-        if {[dict exists $label $load]} {
-          dict set seen [dict get $label $load] 1
-        } else {
-          set unknown 1
-        }
-      }
-    }
-    if {!$unknown && [dict size $seen] == 1} {
-      dict set found $inst [lindex [dict keys $seen] 0]
-    } else {
-      lappend still $inst
-    }
-  }
-  set label [dict merge $label $found]
-  set free $still
-  if {[dict size $found] == 0} {
-    break
-  }
-}
-for {set band 0} {$band < $bands} {incr band} {
-  set members($band) {}
-  set area($band) 0.0
-}
-dict for {inst band} $label {
-  lappend members($band) $inst
-  set master [$inst getMaster]
-  set area($band) [expr {$area($band) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
-dict for {pair slot} $slots {
-  if {![regexp {band(\d+)} $pair -> band]} {
-    continue
-  }
-  lassign $slot side x bottom
-  set center [expr {$bottom + $sandwich / 2}]
-  if {abs($center - $core_mid) < $sandwich} {
-    set low [expr {$core_ly + $core_height / 3}]
-    set high [expr {$core_uy - $core_height / 3}]
-  } elseif {$center > $core_mid} {
-    set low $core_mid
-    set high $core_uy
-  } else {
-    set low $core_ly
-    set high $core_mid
-  }
-  set depth [expr {max($band_depth, $area($band) / $place_density / ($high - $low))}]
-  set depth [expr {min($depth, ($center_ux - $center_lx) / 2)}]
-  if {$side eq "west"} {
-    set box [list $center_lx $low [expr {$center_lx + $depth}] $high]
-  } else {
-    set box [list [expr {$center_ux - $depth}] $low $center_ux $high]
-  }
-  set region [odb::dbRegion_create $block logic_$pair]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap v $box {um $v}]
-  set group [odb::dbGroup_create $region logic_$pair]
-  foreach inst $members($band) {
-    if {[$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-    }
-  }
-  dict set band_boxes $pair $box
-  puts [format "floorplan: %s logic, %d cells, %.0f um2, in %s (depth %.0f um)" \
-    $pair [llength $members($band)] $area($band) $box $depth]
-}
-
-# FIFO write side (core flops that feed event_clk flops) and the event slice.
-set event_cells {}
-foreach cell [get_fanin -to [all_registers -clock event_clk -data_pins] -startpoints_only -only_cells] {
-  if {[get_full_name $cell] eq ""} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst $cell]
-  if {$inst ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
-    dict set event_cells $inst 1
-  }
-}
-foreach inst [all_registers -clock event_clk -edge_triggered] {
-  dict set event_cells [sta::sta_to_db_inst $inst] 1
-}
-set event_area 0.0
-foreach inst [dict keys $event_cells] {
-  set master [$inst getMaster]
-  set event_area [expr {$event_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
-# With a fifth band in the east middle slot, the FIFO moves in to the centre,
-# between the band regions of both sides.
-set event_mid [expr {$core_ly + $core_height / 2}]
-set event_right [expr {[llength $east] < 3 ? $core_ux : $center_ux}]
-dict for {pair box} $band_boxes {
-  lassign $box x1 y1 x2 y2
-  if {$y1 < $event_mid && $y2 > $event_mid && $x2 > $event_right - $event_depth} {
-    set event_right [expr {min($event_right, $x1)}]
-  }
-}
-set event_left [expr {$event_right - $event_depth}]
-dict for {pair box} $band_boxes {
-  lassign $box x1 y1 x2 y2
-  if {$y1 < $event_mid + $event_depth && $y2 > $event_mid - $event_depth && $x2 <= $event_right} {
-    set event_left [expr {max($event_left, $x2)}]
-  }
-}
-set event_width [expr {$event_right - $event_left}]
-set event_height [expr {min(max(2 * $event_depth, $event_area / $place_density / $event_width), \
-  $core_height - 2 * $sandwich - 4 * $halo_other)}]
-set event_box [list $event_left [expr {$event_mid - $event_height / 2}] \
-  $event_right [expr {$event_mid + $event_height / 2}]]
-set region [odb::dbRegion_create $block event_slice]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap v $event_box {um $v}]
-set group [odb::dbGroup_create $region event_slice]
-foreach inst [dict keys $event_cells] {
-  if {[$inst getGroup] eq "NULL"} {
-    $group addInst $inst
-  }
-}
-puts [format "floorplan: FIFO write side and event slice, %d cells, %.0f um2, in %s" \
-  [dict size $event_cells] $event_area $event_box]
 
 # HALOS
 
@@ -380,7 +218,7 @@ set event {}
 foreach pattern {event_clk event_tvalid event_tready event_tlast event_tdata*} {
   lappend event {*}[port_bits $pattern]
 }
-place_edge_pins east $event [expr {[lindex $event_box 1] / 2 + [lindex $event_box 3] / 2}]
+place_edge_pins east $event [expr {$core_ly + $core_height / 2}]
 
 # Each scan pair sits under the strip of its chain, the event chain at the east
 # end. The clock, resets and test pins are in the middle of the south edge.

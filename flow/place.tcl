@@ -17,31 +17,13 @@ foreach {layer adjustment} $layer_adjust {
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == input && name == A_CLK"]
 set_clock_latency [expr {-$sram_clock_early}] $sram_clocks
 
-# BAND AND EVENT REGIONS
-
-# The placer is left to gather each band's logic itself. Fenced in their regions
-# the bands went over the target density once repair had sized them, and global
-# routing overflowed where the regions met the macro columns. Only the channel
-# groups are kept.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  if {[string match channel_* [$group getName]]} {
-    continue
-  }
-  set region [$group getRegion]
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
-
 # COLUMN GAPS
 
 # Vertical wires cannot cross a macro below Metal5, so logic in the outer half
 # of a gap between two sandwiches could reach the rest of its column only along
 # the die edge, which then overflowed. That half is blocked, and the logic of a
 # gap sits near the centre.
+set block [ord::get_db_block]
 set columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -87,7 +69,16 @@ stitch_scan_chains $scan_chains_core $scan_chain_event
 # repair_design also builds the scan_en tree, from the fanout limit of the library.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+
+# Setup repair hung a load beside the buffer on the core_rst_n port net, so
+# each net between a port and its buffer is kept as it is.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [is_repeater [[lindex [$net getITerms] 0] getInst]]} {
+    $net setDoNotTouch 1
+  }
+}
+repair_design -slew_margin $slew_margin
 puts "place: [fill_channels] cells joined the channels, [prune_channels] left them, [align_channel_cells] aligned"
 
 # DETAILED PLACEMENT

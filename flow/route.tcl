@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 set input 4_cts
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] channels.tcl]
 set start_time [clock seconds]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -47,8 +48,46 @@ report_worst "global route"
 
 # Only a clock that misses is repaired here, and setup only beyond the
 # allowance, because extraction after detailed routing reads better than the
-# global-route estimate. A repair resizes cells all over the design, and the
-# routes then overflow again.
+# global-route estimate. A repair resizes cells all over the design, so the
+# whole design is routed again after it. The incremental update reroutes only
+# the nets around the new cells, and left overflow where the first route had
+# none.
+# Hold repair put a single buffer on a macro input where there was room, and
+# its edge broke the pin's slew limit. Each buffer that drives one macro input
+# alone moves under the pin, in the channel, at the pin buffer's size at least.
+proc place_sram_pin_drivers {} {
+  global sram_master sram_hold_pin_buffer
+  set block [ord::get_db_block]
+  set stronger [[ord::get_db] findMaster $sram_hold_pin_buffer]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set channel [lindex [[[$block findGroup channel_[lindex [pair_of_macro $inst] 0]] getRegion] getBoundaries] 0]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || [$iterm isClocked] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set buffer [$driver getInst]
+      if {[[$buffer getMaster] getName] eq "sg13g2_buf_1"} {
+        $buffer swapMaster $stronger
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+      set y [expr {min(max([$box yMin], [$channel yMin]), [$channel yMax] - [[$buffer getMaster] getHeight])}]
+      $buffer setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+
 proc worst_slack_of {delay} {
   set slacks [lmap path [find_timing_paths -path_delay $delay] {get_property $path slack}]
   return [lindex [lsort -real $slacks] 0]
@@ -57,16 +96,18 @@ set setup_worst [worst_slack_of max]
 set hold_worst [worst_slack_of min]
 set setup_short [expr {$setup_worst < -$route_setup_allowance}]
 if {$setup_short || $hold_worst < 0.0} {
-  global_route -start_incremental
   if {$setup_short} {
     repair_timing -setup -setup_margin 0.0
   }
   if {$hold_worst < 0.0} {
     repair_timing -hold -hold_margin 0.0
   }
+  puts "route: [place_sram_pin_drivers] macro input drivers moved under their pins"
+  puts "route: [join_regions] repair cells joined their regions"
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
-  check_overflow $congestion_report "repair on global routes"
+  file delete $congestion_report
+  global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+  check_overflow $congestion_report "global routing after repair"
   estimate_parasitics -global_routing
   report_worst "repaired global route"
 }

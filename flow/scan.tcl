@@ -119,8 +119,9 @@ proc synchronizer_first_stage {inst clock} {
     if {[get_full_name $start] eq ""} {
       return 1
     }
+    # The timer gives the flop itself as the start of a constant D.
     set source [sta::sta_to_db_inst $start]
-    if {![info exists ::scan_clock($source)] || $::scan_clock($source) ne $clock} {
+    if {$source eq $inst || ![info exists ::scan_clock($source)] || $::scan_clock($source) ne $clock} {
       return 1
     }
   }

@@ -41,8 +41,6 @@ set track_pitch_y 0.42
 set channel_height 100.0       ;# between the two macros of a pair
 set halo_pins 2.0              ;# macro edge with the signal pins
 set halo_other 10.0            ;# the other three edges
-set band_depth 400.0           ;# band logic reach into the centre from its channel opening
-set event_depth 400.0          ;# FIFO write side and event slice, in from the east edge
 
 set pin_pitch 4.2
 set pin_layer_horizontal Metal3
@@ -66,6 +64,7 @@ set macro_strap_offset 5.0
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 set place_density 0.60
+set slew_margin 10              ;# percent; extracted slew ran 3% over a limit that the placement estimate met
 # Global routing keeps every track. With any reserve it overflowed at the
 # channel mouths and over the macros' pin rows, which detailed routing then
 # closed without a violation.
@@ -93,7 +92,7 @@ set sram_hold_pin_buffer sg13g2_buf_2
 set sram_hold_cell_delay 0.25   ;# at the fast corner
 set sram_hold_cell_setup_delay 0.7   ;# the same cell at the slow corner
 set setup_margin 0.4            ;# the placement estimate reads about 0.4 ns better than global routes
-set hold_margin 0.05
+set hold_margin 0.15            ;# as sram_hold_margin, for the gap between the placement and global-route estimates
 
 # ROUTING
 

@@ -23,7 +23,7 @@ if {$input eq "1_synth"} {
 
 # CONSTRAINTS
 
-# The floorplan reads them after the scan swap, which rebuilds every flop and
+# The floorplan times nothing, and its scan swap rebuilds every flop, which
 # would drop the exceptions that name them.
 if {$input ne "1_synth"} {
   read_sdc $sdc_file
