@@ -783,8 +783,11 @@ the demodulator pins, which are placed on the west edge within its height.
 ``A_DOUT[0]`` and ``A_DOUT[63]`` are 763 um apart. The capture flops sit in
 the channel under each pin, and the word is gathered and sent to the centre in
 the next cycle. Each band's filter, energy, accumulator and background logic
-is placed in the centre next to its detector, within about 400 um of its
-channel's opening. The broadband datapath sits at its channel's east opening.
+is placed in the centre with its detector by timing-driven placement, without
+fences. Fenced band regions packed the logic past its density and overflowed
+the router (run r04), and a reach of 400 um from the opening cannot hold at
+this density (review T5). The floorplan check reports each band's reach. The
+broadband datapath sits at its channel's east opening.
 
 The west column holds band 0 at the north edge, the broadband pair at
 mid-height and band 1 at the south edge. The east column holds bands 2 and 3
