@@ -19,6 +19,11 @@ synthesis. The first synthesis gave 73,623 cells at four bands, so ``BANDS``
 is 5, with twelve 512x64 macros, which comes nearest the planned 105,000 cells
 (89,754 synthesized, run r01 of the run records).
 
+The RTL is frozen at commit ebb24c2. The outline is fixed from the routed
+standard-cell area at the freeze, 1.875 mm2 (run r04), with the 1.801 mm2 of
+macros at 62% utilization and 1.6:1: a core of 5.929 mm2 and a die of
+3,192.00 x 1,988.28 um once snapped to the rows and sites.
+
 What is seen at the ports, the stream and configuration protocols, and the
 outcome wherever requests meet are specified in *das_frontend interface*.
 
@@ -830,8 +835,18 @@ Utilization counts cells, taps and macros over the core.
    rounded    = die 3,030 x 1,890 um, core 2,980 x 1,840 um
    check      = 3.401 / (2.980 x 1.840) = 62.0 %
 
-The outline is fixed at RTL freeze from the measured cell area, and every
-figure below that depends on it is derived again then. Outside the macros the
+The outline was fixed at RTL freeze from the measured cell area and five
+bands, with a 40 um core margin for the wires that pass the macro columns:
+
+.. code-block:: text
+
+   core area  = (1.875 + 1.801) / 0.62       = 5.929 mm2   (run r04)
+   (1.6 H - 80) (H - 80) = 5.929e6 um2   ->  H = 1,990 um
+   die        = 3,192.00 x 1,988.28 um after snapping, core 5.929 mm2
+   final      = (1.930 + 1.801) / 5.929      = 62.9 %      (run r05)
+
+The figures below this point are the plan's estimates at four bands, kept to
+show how the stack was sized. Outside the macros the
 core has 5.483 - 1.501 = 3.98 mm2 for 1.9 mm2 of cells, an average density of
 48%.
 
