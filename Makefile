@@ -109,6 +109,14 @@ route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
+# PICTURE
+
+# The README's picture of the routed layout; generated, committed with this rule.
+doc/layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	STAGE=6_final BUILD_DIR=$(BUILD_DIR) PICTURE_WIDTH=800 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/picture.log; exit 1; }
+
 # SIGN-OFF
 
 early: $(BUILD_DIR)/3_place.odb

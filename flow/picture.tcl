@@ -6,7 +6,9 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $build_dir/$stage.def
 
-save_image -width 1600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set picture [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$build_dir/$stage.png"}]
+save_image -width $width \
   -display_option {Layers/Metal1 false} \
   -display_option {Nets/Signal false} \
-  $build_dir/$stage.png
+  $picture
