@@ -113,3 +113,22 @@ clock-report:
 
 top-metal2:
 	@$(PYTHON) checks/top_metal2.py --def $(CHECK_DEF) --gds $(CHECK_GDS) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+# SRAM INPUT HOLD
+
+# Worst hold slack into the macro inputs by pin group, at each corner. A_BM is
+# tied to constants, so it is reported as untimed.
+sram-hold:
+	@test -f $(CHECK_LAYOUT) || { echo "FAIL sram-hold: no layout at $(CHECK_LAYOUT)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@for corner in slow fast; do \
+	  rm -f $(CHECK_DIR)/sram_hold_$$corner.txt; \
+	  CORNER=$$corner LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(CHECK_DIR) $(CHECK_SESSION) -log $(CHECK_DIR)/sram_hold_$$corner.log \
+	    checks/sram_hold.tcl > $(CHECK_DIR)/sram_hold_$$corner.out 2>&1 \
+	    || { echo "$$($(call first_line,$(CHECK_DIR)/sram_hold_$$corner.out,^FAIL))"; exit 1; }; \
+	done
+	@awk '!/^#/ && $$3 != "untimed" && $$3 < 0 {bad = 1} END {exit bad}' $(CHECK_DIR)/sram_hold_slow.txt $(CHECK_DIR)/sram_hold_fast.txt \
+	  && echo "PASS sram-hold: $$(grep -hv '^#' $(CHECK_DIR)/sram_hold_slow.txt | awk '{printf "slow %s %s, ", $$1, $$3}')$$(grep -hv '^#' $(CHECK_DIR)/sram_hold_fast.txt | awk '{printf "fast %s %s, ", $$1, $$3}')on $(CHECK_STAGE)" \
+	  || { echo "FAIL sram-hold: negative hold slack into a macro input, see $(CHECK_DIR)/sram_hold_*.txt"; exit 1; }
+
+.PHONY: sram-hold
