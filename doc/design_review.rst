@@ -29,7 +29,8 @@ T11 from a third review of the changed plan.
        unit's full latency, holds its gate open until the unit is empty. Every
        gate is open during the SRAM clear, and the records gate while a
        summary is pending.
-     - bench run lengths, bench run idle, idle power run
+     - bench runs lengths and idle; idle power check on the routed layout,
+       2.41% of full load (run r05)
    * - R2
      - A 230 um channel (0.18 mm2) holds about 0.11 mm2 of cells at 62%, but a
        band filter needs about 0.27 mm2, and the overflow can only leave by
@@ -38,7 +39,8 @@ T11 from a third review of the changed plan.
      - The channel, now about 100 um, holds only the SRAM interface (about
        0.03 mm2). The filter, energy, accumulator and background logic is
        placed in the centre beside its detector.
-     - placement density and congestion at global route (runs/)
+     - density and congestion at placement and global route, runs r03 to
+       r05 (zero overflow from r04 on)
    * - R3
      - Three sandwiches of 2 x 191.34 + 230 um stack to 1,838 um against a
        1,852 um core. Five percent less cell area, or three bands, makes the
@@ -47,7 +49,7 @@ T11 from a third review of the changed plan.
      - 100 um channels give a 1,448 um stack with gaps for logic and routing.
        Channel heights follow the outline fixed at RTL freeze, and at two or
        three bands the pairs are split across both columns.
-     - floorplan check in CI
+     - floorplan check in CI (macros inside the core, halos clear, run r05)
    * - R4
      - With a DC estimate of -0.5 and x = 32,767 the DC-free sample is 32,768,
        which wraps to -32,768. A false zero crossing is counted and the filter
@@ -90,7 +92,8 @@ T11 from a third review of the changed plan.
      - ``A_BM`` is tied to constants, the SRAM branch is about 1.0 ns early at
        the slow corner, and delay cells are budgeted under ``A_DIN`` and
        ``A_ADDR`` where that is not enough.
-     - routed hold by SRAM pin group at both corners (runs/)
+     - SRAM input hold by pin group at both corners, run r05 (worst
+       +0.132 ns on A_DIN at the fast corner)
    * - S1
      - The FIFO is empty with both pointers at code 40. A core reset clears the
        write pointer, and the event side catches the new pointer one cycle
