@@ -125,8 +125,13 @@ early: $(BUILD_DIR)/3_place.odb
 early-synth: $(SYNTH_NETLIST)
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_synth
 
+# The whole sign-off, then the project's own checks of what it does not measure.
+SIGNOFF_JOBS := 12
+
 signoff: final
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
+	BUILD_DIR=$(BUILD_DIR) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
+	$(MAKE) --no-print-directory checks sram-hold
 
 # CONTINUOUS INTEGRATION
 
