@@ -46,3 +46,21 @@ figure.
      - 26,446 tracks, 2.8% of the die over 100%
      - -
      - 1.790
+   * - `r04 <r04_first_route.rst>`_
+     - 9512422 (RTL b2eebe1)
+     - routed, GDS, whole sign-off
+     - +0.286 / sign-off slack PASS
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 1.875
+   * - `r05 <r05_closure.rst>`_
+     - e2cb219 (RTL ebb24c2, frozen)
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +0.356 / event met
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 1.930

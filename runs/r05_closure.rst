@@ -83,3 +83,45 @@ clock trees            core_clk registers 2.178 ns mean, 0.632 ns skew (slow);
 The SRAM clock lead is below the planned 1.0 ns at the slow corner and
 0.45 ns at the fast one, and the read and hold paths still pass, with hold
 delay cells under the macro inputs where the early clock was not enough.
+
+Sign-off
+--------
+
+The whole sign-off run on run 6 (``signoff run signoff/das_frontend.toml``,
+both modes, both corners, every group) ended::
+
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... setup_slack_ns=0.35588 hold_slack_ns=0.060665 power_mw=184.61 ...
+    SIGNOFF PASS das_frontend: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The DRC ran the kit's main, back-end and well rules. The extra rules were left
+out, as the configuration states, because they run on one core for over an
+hour on this die; they have not been run on this layout.
+
+The mutant run met both bars and left seven survivors. None has a better test
+yet, which is open work:
+
+* 8, the event-side copy of the core reset stuck inactive: it only keeps the
+  output slice's clock gate from opening during a core reset, and the slice
+  keeps its word either way, so no port shows it.
+* 12, the core reset synchroniser's first stage stuck at 1: the release comes
+  one cycle early, and the bench does not pin the cycle of the release.
+* 16, band 4 reading its even macro on odd positions too: a read that no
+  output uses.
+* 91 and 92, the detector drain counter stuck: the detector gate stays open
+  longer, which only the idle power check could show, and the bench cannot.
+* 95, band 2's background output loading on invalid cycles: the detector never
+  reads it then.
+* 96, band 3's leading running sum advancing on a bubble of the last pulse:
+  this one changes the arithmetic, and needs a band 3 event whose leading
+  window spans a bubble in the last pulse. The lengths case has bubbles, but
+  none that turns a band 3 decision.
