@@ -22,7 +22,10 @@ on the routed layout of run r05 (flow of commit e2cb219) gave **SIGNOFF PASS**
 with 29 checks passed, and the project's own checks passed on the same layout.
 The kit's extra DRC rules were not run (see `signoff/das_frontend.toml`), and
 the hand-off views other than the GDS and the netlist are not built yet
-(`doc/integration.rst`). `signoff/pending` lists what stays open.
+(`doc/integration.rst`). `signoff/pending` lists what stays open. The block is
+one flat level, so there is no timing across levels to run, and the
+constraints set no clock-path slew limit, so no clock-tree slew check of the
+project's own is needed beyond sign-off's clocks and electrical checks.
 
 | target | limit | measured | run |
 |---|---|---|---|
