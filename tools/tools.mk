@@ -67,25 +67,36 @@ bench-four-state: $(STAMPS)/bench.sum
 EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
 EQ_WALL_S := 3600
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
+EQ_FINAL_DIR = $(realpath $(BUILD_DIR))/eqcheck_final
 
-# The synthesized netlist by default; equivalence-final proves the routed one,
-# with its scan chains stitched and scan_en held at 0.
-equivalence: EQ_NETLIST := $(SYNTH_NETLIST)
-equivalence-final: EQ_NETLIST := $(FINAL_NETLIST)
-equivalence-final: $(BUILD_DIR)/6_final.odb
-
-equivalence equivalence-final: $(SYNTH_NETLIST)
+# The RTL against the synthesized netlist, registers free, guided by the
+# synthesis stages.
+equivalence: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN) --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/remove_output.py scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	$(PYTHON) tools/remove_output.py scan_out $(SYNTH_NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
 	  -e 's|@TOP@|$(DESIGN)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
 	  tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; \
+	  [ $$status -eq 0 ] || { echo "eqcheck: exit $$status, not proved"; exit 1; }
+
+# The routed netlist against the synthesized one, register by register, after
+# the RTL has been proved against the synthesized netlist. Together the two
+# prove the routed netlist equal to the RTL.
+equivalence-final: equivalence $(BUILD_DIR)/6_final.odb
+	rm -rf $(EQ_FINAL_DIR)
+	mkdir -p $(EQ_FINAL_DIR)/in
+	$(PYTHON) tools/remove_output.py scan_out $(SYNTH_NETLIST) $(EQ_FINAL_DIR)/in/synth.v
+	$(PYTHON) tools/remove_output.py scan_out $(FINAL_NETLIST) $(EQ_FINAL_DIR)/in/final.v
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
+	  -e 's|@TOP@|$(DESIGN)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck/paired.yaml > $(EQ_FINAL_DIR)/job.yaml
+	cd $(EQ_FINAL_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
 	  [ $$status -eq 0 ] || { echo "eqcheck: exit $$status, not proved"; exit 1; }
 
 .PHONY: bench-four-state equivalence equivalence-final
