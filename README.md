@@ -20,6 +20,8 @@ SRAM interface channel, and the band logic, control and FIFO in the centre.
 The RTL is frozen at commit ebb24c2 with `BANDS` = 5. The whole sign-off run
 on the routed layout of run r05 (flow of commit e2cb219) gave **SIGNOFF PASS**
 with 29 checks passed, and the project's own checks passed on the same layout.
+`make signoff` on a fresh clone of commit 6b144f3 rebuilt a byte-identical DEF
+and netlist and gave SIGNOFF PASS again, with the recorded figures matched.
 The kit's extra DRC rules were not run (see `signoff/das_frontend.toml`), and
 the hand-off views other than the GDS and the netlist are not built yet
 (`doc/integration.rst`). `signoff/pending` lists what stays open. The block is
