@@ -16,8 +16,11 @@ Per-position state lives in single-port SRAMs and is read, updated and written
 back once per pulse. The block is one flat level in IHP SG13G2, closed at
 125 MHz. ``BANDS`` was planned at 4 and may be set from 2 to 5 after the first
 synthesis. The first synthesis gave 73,623 cells at four bands, so ``BANDS``
-is 5, with twelve 512x64 macros, which comes nearest the planned 105,000 cells
-(89,754 synthesized, run r01 of the run records).
+is 5, with twelve 512x64 macros, which comes nearest the plan's 105,000 cells.
+The first synthesis at five bands counted 89,754 cells (run r01 of the run
+records), and that is the corrected planned size of the block, about 90,000
+cells. The size limit is set at 120,000 cells, and the size check's bar of 1.5
+times the setting (180,000) is twice the planned size.
 
 The RTL is frozen at commit ebb24c2. The outline is fixed from the routed
 standard-cell area at the freeze, 1.875 mm2 (run r04), with the 1.801 mm2 of

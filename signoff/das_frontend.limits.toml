@@ -1,6 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 210000
+# Planned size 90,000 cells at five bands, from the first synthesis; the size
+# check allows 1.5 times this setting, 180,000, twice the planned size.
+cells = 120000
 
 [limits]
 ir_drop_pct = 3
@@ -48,3 +50,9 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_sustained_msps"
 min = 102.4
+
+# Outline fixed at RTL freeze: 3,192.00 x 1,988.28 um, 1.6:1 at 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 6340000
+max = 6350000
