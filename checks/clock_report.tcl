@@ -15,39 +15,138 @@ read_mode_sdc func
 set_propagated_clock [all_clocks]
 set parasitics [annotate_parasitics [list $corner]]
 
-# SINKS BY CLOCK
+# BRANCHES
+
+# A sink belongs to the clock gate that its tree hangs from, else to the
+# ungated branch. Macro branches are named by their pair, from the gate copy
+# (sram_clock_<pair>_gate) that the clock tree stage put at the root.
+proc gate_above {net} {
+  global gate_of_net
+  set start $net
+  set seen {}
+  while {![info exists gate_of_net($net)]} {
+    lappend seen $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set gate_of_net($net) ""
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::clock_gate_master} {
+      set gate_of_net($net) $inst
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "[$inst getName] ([[$inst getMaster] getName]) on the clock of [$start getName] is neither a buffer nor a clock gate"
+    }
+    set net [$input getNet]
+  }
+  foreach visited $seen {
+    set gate_of_net($visited) $gate_of_net($net)
+  }
+  return $gate_of_net($net)
+}
+
+proc branch_name {gate} {
+  if {$gate eq ""} {
+    return ungated
+  }
+  set name [string map {\\ ""} [$gate getName]]
+  if {[regexp {^sram_clock_(.+)_gate$} $name -> pair]} {
+    return $pair
+  }
+  return [string map {.u_cell ""} $name]
+}
+
+# The unit gate that a macro branch copies shares its enable net.
+proc unit_of_copy {copy} {
+  set enable [[$copy findITerm GATE] getNet]
+  foreach iterm [$enable getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $copy && [[$iterm getMTerm] getName] eq "GATE" && ![string match sram_clock_* [$inst getName]]} {
+      return [branch_name $inst]
+    }
+  }
+  return ungated
+}
+
+# LATENCY BY BRANCH
 
 # Latency is the late rising arrival at each clock pin, derates included.
-# SRAM clock pins are counted apart from the registers.
+proc spread {arrivals} {
+  set sorted [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  return [format "%d %.4f %.4f %.4f %.4f" [llength $arrivals] [lindex $sorted 0] $mean \
+    [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
 set report [open [file join $out_dir clock_$corner.txt] w]
-puts $report "# $corner [file tail $layout] $parasitics"
+puts $report "# $corner [file tail $layout], $parasitics"
 foreach clock {core_clk event_clk} {
   set groups [dict create registers {} sram {}]
+  set branches [dict create]
+  set units [dict create]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    set group [expr {$master eq $sram_master ? "sram" : "registers"}]
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       error "$name has no arrival from $clock"
     }
+    set iterm [sta::sta_to_db_pin $pin]
+    set group [expr {[[[$iterm getInst] getMaster] getName] eq $sram_master ? "sram" : "registers"}]
+    set gate [gate_above [$iterm getNet]]
+    set branch [branch_name $gate]
+    if {$group eq "sram" && $clock_tree_built} {
+      if {$gate eq "" || ![string match sram_clock_* [$gate getName]]} {
+        error "$name is not on an early macro branch"
+      }
+      dict set units $branch [unit_of_copy $gate]
+    }
     dict lappend groups $group $arrival
+    dict lappend branches "$group $branch" $arrival
   }
   dict for {group arrivals} $groups {
-    set count [llength $arrivals]
-    if {$count == 0} {
-      puts $report "$clock $group 0"
-      continue
+    if {[llength $arrivals] == 0} {
+      puts $report "$clock $group all 0"
+    } else {
+      puts $report "$clock $group all [spread $arrivals]"
     }
-    set sorted [lsort -real $arrivals]
-    set total 0.0
-    foreach arrival $arrivals {
-      set total [expr {$total + $arrival}]
-    }
-    puts $report [format "%s %s %d %.4f %.4f %.4f %.4f" $clock $group $count \
-      [lindex $sorted 0] [expr {$total / $count}] [lindex $sorted end] \
-      [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
   }
+  foreach key [lsort [dict keys $branches]] {
+    puts $report "$clock $key [spread [dict get $branches $key]]"
+  }
+  dict for {pair unit} $units {
+    puts $report "$clock unit $pair $unit"
+  }
+}
+
+# HOLD CELLS
+
+# Hold repair names its buffers hold<n>, and the clock tree stage names the
+# delay cells and pin buffers under the macro inputs sram_hold*. Any other
+# delay cell is a buffer that repair resized.
+set hold_cells [dict create repair {0 0.0} sram_inputs {0 0.0} resized {0 0.0}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[regexp {^hold[0-9]+$} $name]} {
+    set kind repair
+  } elseif {[string match sram_hold* $name]} {
+    set kind sram_inputs
+  } elseif {[string match sg13g2_dlygate* [$master getName]]} {
+    set kind resized
+  } else {
+    continue
+  }
+  lassign [dict get $hold_cells $kind] count area
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  dict set hold_cells $kind [list [incr count] $area]
+}
+dict for {kind figures} $hold_cells {
+  puts $report [format "hold %s %d %.1f" $kind {*}$figures]
 }
 close $report
 

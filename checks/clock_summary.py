@@ -4,10 +4,13 @@ import argparse
 import re
 import sys
 
-HEADER = re.compile(r"# (\w+) (\S+) (.+)")
-EMPTY = re.compile(r"(\w+) (registers|sram) 0")
-GROUP = re.compile(r"(\w+) (registers|sram) (\d+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)")
+HEADER = re.compile(r"# (\w+) (\S+), (.+)")
+EMPTY = re.compile(r"(\w+) (registers|sram) (\S+) 0")
+BRANCH = re.compile(r"(\w+) (registers|sram) (\S+) (\d+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)")
+UNIT = re.compile(r"(\w+) unit (\S+) (\S+)")
+HOLD = re.compile(r"hold (\w+) (\d+) ([0-9.]+)")
 EXPECTED = [("core_clk", "registers"), ("core_clk", "sram"), ("event_clk", "registers")]
+HOLD_KINDS = ["repair", "sram_inputs", "resized"]
 
 
 def fail(message):
@@ -23,21 +26,32 @@ def read_corner(path):
     if not lines or not HEADER.fullmatch(lines[0]):
         fail(f"{path} has no header line")
     corner, layout, parasitics = HEADER.fullmatch(lines[0]).groups()
-    groups = {}
+    branches = {}
+    units = {}
+    hold = {}
     for line in lines[1:]:
-        if EMPTY.fullmatch(line):
-            clock, group = EMPTY.fullmatch(line).groups()
-            groups[(clock, group)] = None
-            continue
-        match = GROUP.fullmatch(line)
-        if not match:
+        if match := EMPTY.fullmatch(line):
+            clock, group, branch = match.groups()
+            branches[(clock, group, branch)] = None
+        elif match := BRANCH.fullmatch(line):
+            clock, group, branch, count, low, mean, high, skew = match.groups()
+            branches[(clock, group, branch)] = (int(count), float(low), float(mean), float(high), float(skew))
+        elif match := UNIT.fullmatch(line):
+            clock, pair, unit = match.groups()
+            units[(clock, pair)] = unit
+        elif match := HOLD.fullmatch(line):
+            kind, count, area = match.groups()
+            hold[kind] = (int(count), float(area))
+        else:
             fail(f"unparsed line in {path}: {line}")
-        clock, group, count, low, mean, high, skew = match.groups()
-        groups[(clock, group)] = (int(count), float(low), float(mean), float(high), float(skew))
-    for key in EXPECTED:
-        if groups.get(key) is None:
-            fail(f"{path} has no {key[1]} on {key[0]}")
-    return corner, layout, parasitics, groups
+    for clock, group in EXPECTED:
+        if branches.get((clock, group, "all")) is None:
+            fail(f"{path} has no {group} on {clock}")
+    for kind in HOLD_KINDS:
+        if kind not in hold:
+            fail(f"{path} does not count the {kind} hold cells")
+    return {"corner": corner, "layout": layout, "parasitics": parasitics,
+            "branches": branches, "units": units, "hold": hold}
 
 
 def main():
@@ -46,23 +60,65 @@ def main():
     args = parser.parse_args()
 
     corners = [read_corner(path) for path in args.reports]
-    names = [corner[0] for corner in corners]
+    names = [corner["corner"] for corner in corners]
     if sorted(names) != ["fast", "slow"]:
         fail(f"corners {names}, not slow and fast")
-    print(f"{'corner':6} {'clock':9} {'sinks':9} {'count':>6} {'min ns':>8} {'mean ns':>8} {'max ns':>8} {'skew ns':>8}")
-    summary = []
-    for corner, layout, parasitics, groups in corners:
-        for (clock, group), figures in sorted(groups.items()):
+    if len({(corner["layout"], corner["parasitics"]) for corner in corners}) != 1:
+        fail("the corners were measured on different layouts")
+    if len({tuple(sorted(corner["hold"].items())) for corner in corners}) != 1:
+        fail("the corners count different hold cells")
+
+    # LATENCY BY BRANCH
+
+    print(f"{'corner':6} {'clock':9} {'sinks':9} {'branch':26} {'count':>6} "
+          f"{'min ns':>8} {'mean ns':>8} {'max ns':>8} {'skew ns':>8}")
+    for corner in corners:
+        for (clock, group, branch), figures in sorted(corner["branches"].items()):
             if figures is None:
                 continue
             count, low, mean, high, skew = figures
-            print(f"{corner:6} {clock:9} {group:9} {count:6d} {low:8.3f} {mean:8.3f} {high:8.3f} {skew:8.3f}")
-            summary.append(f"{corner} {clock} {group} skew {skew:.3f} mean {mean:.3f}")
-        lead = groups[("core_clk", "registers")][2] - groups[("core_clk", "sram")][2]
-        print(f"{corner:6} SRAM clock pins ahead of the core_clk registers by {lead:.3f} ns (means)")
-        summary.append(f"{corner} SRAM lead {lead:.3f}")
-    layout, parasitics = corners[0][1], corners[0][2]
-    print(f"PASS clock-report: {'; '.join(summary)} ns, {layout}, {parasitics}")
+            print(f"{corner['corner']:6} {clock:9} {group:9} {branch:26} {count:6d} "
+                  f"{low:8.3f} {mean:8.3f} {high:8.3f} {skew:8.3f}")
+    print()
+
+    # MACRO CLOCK LEAD
+
+    # A pair's lead is taken over the mean of every core_clk register and over
+    # the mean of its own unit's registers, which capture the read data. Before
+    # the clock tree is built there is no early branch to hold to a lead.
+    print(f"{'corner':6} {'pair':26} {'lead ns':>8} {'unit':26} {'lead ns':>8}")
+    summary = []
+    for corner in corners:
+        branches = corner["branches"]
+        registers = branches[("core_clk", "registers", "all")][2]
+        leads = []
+        for (clock, group, pair), figures in sorted(branches.items()):
+            if clock != "core_clk" or group != "sram" or pair == "all":
+                continue
+            lead = registers - figures[2]
+            unit = corner["units"].get((clock, pair), "")
+            unit_figures = branches.get((clock, "registers", unit))
+            unit_lead = f"{unit_figures[2] - figures[2]:8.3f}" if unit_figures else f"{'-':>8}"
+            print(f"{corner['corner']:6} {pair:26} {lead:8.3f} {unit or '-':26} {unit_lead}")
+            if unit and lead <= 0.0:
+                fail(f"the {pair} macro clock trails the core_clk registers by {-lead:.3f} ns at the "
+                     f"{corner['corner']} corner")
+            leads.append(lead)
+        sram = branches[("core_clk", "sram", "all")][2]
+        summary.append(f"{corner['corner']} core_clk registers mean {registers:.3f} skew "
+                       f"{branches[('core_clk', 'registers', 'all')][4]:.3f}, SRAM lead {registers - sram:.3f} "
+                       f"(pairs {min(leads):.3f} to {max(leads):.3f})")
+    print()
+
+    # HOLD CELLS
+
+    hold = corners[0]["hold"]
+    for kind in HOLD_KINDS:
+        print(f"hold cells {kind:12} {hold[kind][0]:6d} {hold[kind][1]:10.1f} um2")
+    cells = sum(count for count, area in hold.values())
+    area = sum(area for count, area in hold.values())
+    print(f"PASS clock-report: {'; '.join(summary)} ns; {cells} hold cells, {area:.0f} um2; "
+          f"{corners[0]['layout']}, {corners[0]['parasitics']}")
 
 
 if __name__ == "__main__":

@@ -1,15 +1,30 @@
-set limit_pct 15.0
+set corner $::env(CORNER)
+set limit_pct $::env(LIMIT_PCT)
+set out_dir $::env(OUT_DIR)
 
 if {[catch {
 
 source [file join [file dirname [info script]] layout_session.tcl]
 
-# TYPICAL CORNER
+# ONE CORNER
 
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $platform/lib/${sram_master}_typ_1p20V_25C.lib
+# Each corner runs in a session of its own, so that no power is taken from
+# the other corner's Liberty.
+set libs(typical) [list \
+  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform/lib/${sram_master}_typ_1p20V_25C.lib]
+if {![info exists libs($corner)]} {
+  error "no libraries for corner $corner"
+}
+define_corners $corner
+foreach lib $libs($corner) {
+  if {![file exists $lib]} {
+    error "no library at $lib"
+  }
+  read_liberty -corner $corner $lib
+}
 read_mode_sdc func
-set parasitics [annotate_parasitics {}]
+set parasitics [annotate_parasitics [list $corner]]
 
 # POWER BY RUN
 
@@ -17,13 +32,14 @@ set parasitics [annotate_parasitics {}]
 # design, then sequential, combinational, clock, macro and pad cells.
 proc standard_cell_mw {saif scope} {
   read_saif -scope $scope $saif
-  set groups [sta::design_power [sta::cmd_corner]]
+  set groups [sta::design_power [sta::find_corner $::corner]]
   set total [lindex $groups 3]
   set macro [lindex $groups 19]
   set pad [lindex $groups 23]
   if {![string is double -strict $total] || $total <= 0.0} {
     error "no power from $saif"
   }
+  set ::macro_mw($saif) [expr {1000.0 * $macro}]
   return [expr {1000.0 * ($total - $macro - $pad)}]
 }
 
@@ -31,13 +47,19 @@ set scope $::env(SAIF_SCOPE)
 set idle_mw [standard_cell_mw $::env(IDLE_SAIF) $scope]
 set full_mw [standard_cell_mw $::env(FULL_SAIF) $scope]
 set ratio_pct [expr {100.0 * $idle_mw / $full_mw}]
-
 set verdict [expr {$ratio_pct <= $limit_pct ? "PASS" : "FAIL"}]
-puts [format "%s idle-power %.2f%% of full load (limit %.0f%%): idle %.3f mW, sustained %.3f mW of standard cells, typical corner, %s, %s" \
-  $verdict $ratio_pct $limit_pct $idle_mw $full_mw [file tail $layout] $parasitics]
+
+set result [open [file join $out_dir idle_power_$corner.txt] w]
+puts $result "# [file tail $layout], $parasitics"
+puts $result [format "%s %s %.3f %.3f %.2f %s" $corner $verdict $idle_mw $full_mw $ratio_pct $limit_pct]
+close $result
+puts [format "%s idle-power %s corner %.2f%% of full load (limit %s%%): idle %.3f mW, sustained %.3f mW of standard cells, %s, %s" \
+  $verdict $corner $ratio_pct $limit_pct $idle_mw $full_mw [file tail $layout] $parasitics]
+puts [format "macros at the %s corner, not judged: idle %.3f mW, sustained %.3f mW" \
+  $corner $macro_mw($::env(IDLE_SAIF)) $macro_mw($::env(FULL_SAIF))]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
 
 } message]} {
-  puts "FAIL idle-power did not finish: $message"
+  puts "FAIL idle-power $corner did not finish: $message"
   exit 1
 }

@@ -550,6 +550,271 @@ gates beside it. The SRAM clock pins are fed from an early branch, about
 fast corner. The early clock gives the read path its margin and also helps
 hold on the SRAM inputs (see `SRAM timing`_).
 
+Measured clock trees
+--------------------
+
+We measured the trees on the routed run r05 layout (flow of commit e2cb219)
+with extracted parasitics. Insertion is the late rising arrival at each clock
+pin with the 5% OCV derate. A register is counted in the branch of the unit
+gate that its tree hangs from, and a macro in the early branch of its pair.
+The clock report (``clock-report``) prints these figures.
+
+.. list-table:: Insertion delay by branch (ns), measured on the routed layout
+   :header-rows: 1
+   :widths: 30 10 21 9 21 9
+
+   * - branch
+     - sinks
+     - slow, mean (min to max)
+     - slow skew
+     - fast, mean (min to max)
+     - fast skew
+   * - ``core_clk`` registers, all
+     - 16,633
+     - 2.178 (2.003 to 2.635)
+     - 0.632
+     - 0.957 (0.885 to 1.113)
+     - 0.228
+   * - ungated
+     - 247
+     - 2.205 (2.100 to 2.510)
+     - 0.411
+     - 0.950 (0.899 to 1.097)
+     - 0.198
+   * - broadband gate
+     - 477
+     - 2.244 (2.125 to 2.635)
+     - 0.510
+     - 0.985 (0.928 to 1.113)
+     - 0.185
+   * - band 0 filter gate
+     - 1,653
+     - 2.090 (2.003 to 2.265)
+     - 0.262
+     - 0.944 (0.911 to 1.027)
+     - 0.116
+   * - band 1 filter gate
+     - 1,543
+     - 2.143 (2.087 to 2.396)
+     - 0.309
+     - 0.951 (0.922 to 1.039)
+     - 0.117
+   * - band 2 filter gate
+     - 1,543
+     - 2.173 (2.067 to 2.445)
+     - 0.377
+     - 0.968 (0.925 to 1.056)
+     - 0.131
+   * - band 3 filter gate
+     - 1,543
+     - 2.145 (2.063 to 2.344)
+     - 0.281
+     - 0.946 (0.911 to 1.043)
+     - 0.132
+   * - band 4 filter gate
+     - 1,543
+     - 2.127 (2.037 to 2.248)
+     - 0.210
+     - 0.920 (0.885 to 0.989)
+     - 0.104
+   * - band 0 detector gate
+     - 1,427
+     - 2.187 (2.144 to 2.206)
+     - 0.062
+     - 0.964 (0.943 to 0.975)
+     - 0.032
+   * - band 1 detector gate
+     - 1,004
+     - 2.261 (2.199 to 2.282)
+     - 0.083
+     - 0.979 (0.953 to 0.987)
+     - 0.033
+   * - band 2 detector gate
+     - 1,004
+     - 2.250 (2.217 to 2.260)
+     - 0.043
+     - 0.979 (0.964 to 0.984)
+     - 0.020
+   * - band 3 detector gate
+     - 1,004
+     - 2.255 (2.212 to 2.278)
+     - 0.066
+     - 0.971 (0.956 to 0.979)
+     - 0.024
+   * - band 4 detector gate
+     - 1,004
+     - 2.223 (2.184 to 2.237)
+     - 0.053
+     - 0.967 (0.949 to 0.973)
+     - 0.024
+   * - records gate
+     - 1,765
+     - 2.191 (2.150 to 2.207)
+     - 0.057
+     - 0.961 (0.945 to 0.969)
+     - 0.023
+   * - configuration gate
+     - 876
+     - 2.165 (2.092 to 2.221)
+     - 0.129
+     - 0.949 (0.922 to 0.974)
+     - 0.052
+   * - ``core_clk`` macro pins, all
+     - 12
+     - 1.345 (1.155 to 1.552)
+     - 0.398
+     - 0.591 (0.504 to 0.686)
+     - 0.182
+   * - broadband pair
+     - 2
+     - 1.315 (1.315 to 1.316)
+     - 0.001
+     - 0.579 (0.579 to 0.580)
+     - 0.001
+   * - band 0 pair
+     - 2
+     - 1.551 (1.550 to 1.552)
+     - 0.002
+     - 0.686 (0.685 to 0.686)
+     - 0.001
+   * - band 1 pair
+     - 2
+     - 1.192 (1.191 to 1.192)
+     - 0.001
+     - 0.517 (0.516 to 0.517)
+     - 0.001
+   * - band 2 pair
+     - 2
+     - 1.547 (1.547 to 1.548)
+     - 0.001
+     - 0.685 (0.685 to 0.685)
+     - 0.000
+   * - band 3 pair
+     - 2
+     - 1.155 (1.155 to 1.155)
+     - 0.001
+     - 0.504 (0.504 to 0.504)
+     - 0.000
+   * - band 4 pair
+     - 2
+     - 1.307 (1.307 to 1.308)
+     - 0.001
+     - 0.574 (0.574 to 0.575)
+     - 0.001
+   * - ``event_clk`` registers, all
+     - 123
+     - 1.240 (1.218 to 1.255)
+     - 0.037
+     - 0.542 (0.533 to 0.548)
+     - 0.015
+   * - ungated
+     - 55
+     - 1.222 (1.218 to 1.225)
+     - 0.006
+     - 0.535 (0.533 to 0.537)
+     - 0.004
+   * - event gate
+     - 68
+     - 1.254 (1.252 to 1.255)
+     - 0.003
+     - 0.548 (0.547 to 0.548)
+     - 0.002
+
+The register skew of 0.632 ns at the slow corner comes mostly from the
+broadband branch (0.510 ns) and the ungated branch (0.411 ns). Every detector
+branch and the records branch stay under 0.09 ns.
+
+The lead of a pair is taken over the mean of all ``core_clk`` registers, as
+planned, and also over its own unit's registers (the band filter or the
+broadband unit), which capture the read data. Over all pairs it is 0.834 ns at
+the slow corner and 0.366 ns at the fast one, against the planned 1.0 ns and
+0.45 ns.
+
+.. list-table:: SRAM clock lead (ns), measured on the routed layout
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - pair
+     - slow, all registers
+     - slow, own unit
+     - fast, all registers
+     - fast, own unit
+   * - broadband
+     - 0.863
+     - 0.929
+     - 0.378
+     - 0.406
+   * - band 0
+     - 0.627
+     - 0.538
+     - 0.271
+     - 0.258
+   * - band 1
+     - 0.987
+     - 0.951
+     - 0.440
+     - 0.434
+   * - band 2
+     - 0.631
+     - 0.625
+     - 0.272
+     - 0.283
+   * - band 3
+     - 1.023
+     - 0.990
+     - 0.453
+     - 0.442
+   * - band 4
+     - 0.871
+     - 0.820
+     - 0.383
+     - 0.346
+
+The south pairs (bands 1 and 3) meet the plan. The north pairs (bands 0 and 2)
+lead by only 0.63 ns at the slow corner, because their branches cross the
+core from the root at the south edge, with seven buffer stages against three
+and four for bands 1 and 3. The clock tree stage slows a branch that leads by
+too much, but has no means to speed up one that leads too little, and its log
+already gave both north pairs 0.64 ns. With L = 2.18 ns
+and a 0.63 ns lead, the read path's clock credit (see `SRAM timing`_) is
+about 0.44 ns instead of 0.85 ns. Sign-off met setup and hold on this layout,
+so the shortfall costs margin and not timing.
+
+The hold cells that the flow added are found in the database by instance name
+and master:
+
+.. list-table:: Hold cells in the routed layout
+   :header-rows: 1
+   :widths: 44 30 12 14
+
+   * - cells
+     - found by
+     - count
+     - area (um2)
+   * - buffers and delay cells from hold repair
+     - name ``hold<n>``
+     - 1,518
+     - 15,248
+   * - delay cells under the macro inputs and their pin buffers
+     - name ``sram_hold*``
+     - 622
+     - 7,900
+   * - port buffers that repair swapped for delay cells
+     - master ``sg13g2_dlygate4sd*``, any other name
+     - 23
+     - 359
+   * - total
+     -
+     - 2,163
+     - 23,507
+
+Hold repair added 1,434 of its buffers at the clock tree stage and 84 after
+global routing, as its logs report. Under the macro inputs there are 311
+``sg13g2_dlygate4sd3_1``, each followed by a ``sg13g2_buf_2`` that drives the
+pin, which take 0.005 mm2 of the 0.012 mm2 budgeted. All hold cells together
+take 1.2% of the 1.930 mm2 of standard cells.
+
+
 
 Resets
 ======
