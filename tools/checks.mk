@@ -73,7 +73,11 @@ four-state: $(CELL_MODELS)
 # IDLE POWER
 
 # The first runs give the windows and prove the runs pass on this netlist. The
-# second runs record activity over the window alone.
+# second runs record activity over the window alone. The same activity is then
+# priced at each corner in a session of its own.
+IDLE_POWER_CORNERS := typical slow
+IDLE_POWER_LIMIT := 15
+
 idle-power: check-netlist $(CELL_MODELS)
 	@for run in sustained idle; do \
 	  $(GATE_SIM) $(CHECK_DIR)/netlist.v $(BENCH_FILES) --top $(BENCH_TOP) +test=$$run +period_ns=$(CORE_PERIOD) \
@@ -90,13 +94,29 @@ idle-power: check-netlist $(CELL_MODELS)
 	  $(PYTHON) checks/activity_window.py saif $(CHECK_DIR)/$$run.saif $$start_ps $$stop_ns > /dev/null \
 	    || { $(PYTHON) checks/activity_window.py saif $(CHECK_DIR)/$$run.saif $$start_ps $$stop_ns; exit 1; }; \
 	done
-	@LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(CHECK_DIR) IDLE_SAIF=$(CHECK_DIR)/idle.saif FULL_SAIF=$(CHECK_DIR)/sustained.saif \
-	  SAIF_SCOPE=activity_tb/bench/dut $(CHECK_SESSION) -log $(CHECK_DIR)/idle_power.log checks/idle_power.tcl \
-	  > $(CHECK_DIR)/idle_power.out 2>&1; status=$$?; \
-	$(call first_line,$(CHECK_DIR)/idle_power.out,^(PASS|FAIL) idle-power); exit $$status
+	@status=0; for corner in $(IDLE_POWER_CORNERS); do \
+	  rm -f $(CHECK_DIR)/idle_power_$$corner.txt; \
+	  CORNER=$$corner LIMIT_PCT=$(IDLE_POWER_LIMIT) LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(CHECK_DIR) \
+	    IDLE_SAIF=$(CHECK_DIR)/idle.saif FULL_SAIF=$(CHECK_DIR)/sustained.saif SAIF_SCOPE=activity_tb/bench/dut \
+	    $(CHECK_SESSION) -log $(CHECK_DIR)/idle_power_$$corner.log checks/idle_power.tcl \
+	    > $(CHECK_DIR)/idle_power_$$corner.out 2>&1 || status=1; \
+	  test -f $(CHECK_DIR)/idle_power_$$corner.txt \
+	    || { $(call first_line,$(CHECK_DIR)/idle_power_$$corner.out,^FAIL idle-power); exit 1; }; \
+	done; \
+	cd $(CHECK_DIR) && awk -v status=$$status -v limit=$(IDLE_POWER_LIMIT) -v corners=$(words $(IDLE_POWER_CORNERS)) \
+	  '/^#/ {layout = substr($$0, 3); next} \
+	   NF != 6 || $$2 != "PASS" {bad = 1} \
+	   {figures = figures sep sprintf("%s %s%% (idle %s of %s mW)", $$1, $$5, $$3, $$4); sep = ", "; count++} \
+	   END {bad = bad || status || count != corners; \
+	     printf "%s idle-power: %s, limit %s%% at each corner, %s\n", bad ? "FAIL" : "PASS", figures, limit, layout; exit bad}' \
+	  $(foreach corner,$(IDLE_POWER_CORNERS),idle_power_$(corner).txt)
 
 # CLOCK TREES
 
+# Insertion by clock gate branch and macro pair at each corner, the lead of
+# each pair and the hold cells in the layout. Once the tree is built, a macro
+# clock pin off its pair's early branch, or a pair not ahead of the core_clk
+# registers, fails the report.
 clock-report:
 	@test -f $(CHECK_LAYOUT) || { echo "FAIL clock-report: no layout at $(CHECK_LAYOUT)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
