@@ -418,12 +418,15 @@ foreach bterm [$block getBTerms] {
   if {!$ok} {
     lappend misplaced "$name is not on the $want edge"
   }
+  if {$x1 < $die_lx || $y1 < $die_ly || $x2 > $die_ux || $y2 > $die_uy} {
+    lappend misplaced "$name reaches outside the die"
+  }
   if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
     dict lappend edges $bus [list $bit $position]
   }
 }
 verdict pin_sides [expr {[llength $misplaced] == 0}] \
-  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] "; "] : "every port on its planned edge"}]
+  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] "; "] : "every port on its planned edge and inside the die"}]
 set unordered {}
 dict for {bus bits} $edges {
   set by_bit [lmap item [lsort -integer -index 0 $bits] {lindex $item 1}]

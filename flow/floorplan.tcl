@@ -184,23 +184,29 @@ proc port_bits {pattern} {
   return [lmap item [lsort -integer -index 1 $names] {lindex $item 0}]
 }
 
+# The location is the pin's centre, so it sits half a depth inside the edge to
+# keep the whole shape within the outline.
+set pin_width 0.2
+set pin_depth 0.8
+set pin_inset [expr {$pin_depth / 2.0}]
+
 proc place_edge_pins {edge names center} {
   global pin_pitch track_pitch_x track_pitch_y die_width die_height
-  global pin_layer_horizontal pin_layer_vertical
+  global pin_layer_horizontal pin_layer_vertical pin_width pin_depth pin_inset
   set start [expr {$center - ([llength $names] - 1) * $pin_pitch / 2.0}]
   foreach name $names {
     switch $edge {
       west {
         set y [expr {round($start / $track_pitch_y) * $track_pitch_y}]
-        place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $y] -pin_size {0.8 0.2}
+        place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $pin_inset $y] -pin_size [list $pin_depth $pin_width]
       }
       east {
         set y [expr {round($start / $track_pitch_y) * $track_pitch_y}]
-        place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_width $y] -pin_size {0.8 0.2}
+        place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [expr {$die_width - $pin_inset}] $y] -pin_size [list $pin_depth $pin_width]
       }
       south {
         set x [expr {round($start / $track_pitch_x) * $track_pitch_x}]
-        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -pin_size {0.2 0.8}
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $pin_inset] -pin_size [list $pin_width $pin_depth]
       }
     }
     set start [expr {$start + $pin_pitch}]
