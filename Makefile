@@ -27,7 +27,9 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SDC := constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+# The view scripts run after the layout and must not make it stale.
+VIEW_SCRIPTS := $(wildcard flow/*views*.tcl)
+FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS),$(wildcard flow/*.tcl))
 VIEWS_DIR := $(BUILD_DIR)/views
 BENCH_DIR := build/bench
 
@@ -69,7 +71,7 @@ $(STAMPS)/final.sum: $(BUILD_DIR)/5_route.odb FORCE
 	$(call content_sum,$(BUILD_DIR)/5_route.odb $(SDC_FILES) $(FLOW_SCRIPTS))
 
 $(STAMPS)/views.sum: $(BUILD_DIR)/6_final.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/6_final.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+	$(call content_sum,$(BUILD_DIR)/6_final.odb $(SDC_FILES) $(FLOW_SCRIPTS) $(VIEW_SCRIPTS))
 
 # MODEL AND BENCH
 
@@ -128,10 +130,22 @@ early-synth: $(SYNTH_NETLIST)
 # The whole sign-off, then the project's own checks of what it does not measure.
 SIGNOFF_JOBS := 12
 
-signoff: final
+signoff: final views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
 	BUILD_DIR=$(BUILD_DIR) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
 	$(MAKE) --no-print-directory checks sram-hold
+
+# VIEW READ-BACK
+
+# The committed Liberty views read at a top as the chip reads them, against the
+# flat routed block at the same mode and corner. READBACK_ARGS can put another
+# file in a view's place, as in --lib func_fast=views/das_frontend_func_slow.lib.
+READBACK_ARGS :=
+
+view-readback: views
+	@$(PYTHON) checks/view_readback.py --views views --build $(VIEWS_DIR) --out build/V_readback $(READBACK_ARGS)
+
+.PHONY: view-readback
 
 # CONTINUOUS INTEGRATION
 
@@ -170,7 +184,7 @@ ci-floorplan-check: place
 ci-early: early
 ci-final: final
 
-ci-layout-signoff: final
+ci-layout-signoff: final views
 	signoff run -j 8 $(SIGNOFF_CONFIG) --out build/signoff_layout \
 	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack
 

@@ -17,34 +17,156 @@ Views
 =====
 
 Every view is written from ``build/das_frontend/6_final.odb``, the database
-that ``make signoff`` checks. A view counts as handed off only when that run
-passes. Until then the views come from the best routed database and carry the
-same status as the block.
+that ``make signoff`` checks, by ``make views``. It runs the router in one
+session for the layout views and the parasitics, one for each mode's SDC and
+one for each mode and corner's timing model, with 4 threads each, and writes
+into ``build/das_frontend/views/``. ``make signoff`` builds the views first.
+A view counts as handed off only when that run passes.
 
-=============================  ===============================================  ===============  ==============
-view                           file                                             target           state
-=============================  ===============================================  ===============  ==============
-GDS                            ``build/das_frontend/6_final.gds``               ``make final``   not yet built
-netlist                        ``build/das_frontend/6_final.v``                 ``make final``   not yet built
-LEF                            ``build/das_frontend/views/das_frontend.lef``    ``make views``   not yet built
-Liberty, slow (1.08 V, 125 C)  ``build/das_frontend/views/``                    ``make views``   not yet built
-Liberty, fast (1.32 V, -40 C)  ``build/das_frontend/views/``                    ``make views``   not yet built
-SPEF                           ``build/das_frontend/views/``                    ``make views``   not yet built
-SDC, ``func`` and ``shift``    ``build/das_frontend/views/``                    ``make views``   not yet built
-=============================  ===============================================  ===============  ==============
+==========================  ====================================  =========  ===========
+view                        file                                  committed  size
+==========================  ====================================  =========  ===========
+GDS                         ``das_frontend.gds``                  no         129 MB
+netlist                     ``das_frontend.v``                    no         14.8 MB
+netlist with supplies       ``das_frontend_pg.v``                 no         18.1 MB
+LEF abstract                ``das_frontend.lef``                  yes        76 kB
+Liberty, ``func``, slow     ``das_frontend_func_slow.lib``        yes        291 kB
+Liberty, ``func``, fast     ``das_frontend_func_fast.lib``        yes        306 kB
+Liberty, ``shift``, slow    ``das_frontend_shift_slow.lib``       yes        295 kB
+Liberty, ``shift``, fast    ``das_frontend_shift_fast.lib``       yes        309 kB
+SPEF, slow (maximum RC)     ``das_frontend_slow.spef``            no         163 MB
+SPEF, fast (minimum RC)     ``das_frontend_fast.spef``            no         152 MB
+SDC, ``func``               ``das_frontend_func.sdc``             yes        230 kB
+SDC, ``shift``              ``das_frontend_shift.sdc``            yes        230 kB
+pin order                   ``das_frontend_pins.txt``             yes        15 kB
+==========================  ====================================  =========  ===========
 
-The final stage merges the kit's standard-cell and SRAM layouts into the GDS
-and puts every port shape on the pin datatype, so that the chip's router and
-LVS see it. The netlist leaves out the filler cells. The fast Liberty rests
-on the kit's SRAM model at -55 C. The views stage has no script yet, and
-``make views`` stops with "not yet". Its file names other than the LEF are
-not fixed.
+The committed files are copies in ``views/`` at the root of the repository.
+Each begins with a comment that names the script that wrote it and its
+sources, and the script writes that line itself, so the built and committed
+copies are identical. After a new layout we copy them again:
 
-The source constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``)
-source a Tcl file of the sign-off installation to find the mean clock arrival.
-The chip should therefore read the written SDC and not the sources. The
-timing views are written without the input driver, because the chip adds its
-own.
+.. code-block:: sh
+
+   make views
+   for view in lef lib sdc; do cp build/das_frontend/views/*.$view views/; done
+   cp build/das_frontend/views/*_pins.txt views/
+
+Layout views
+------------
+
+* The GDS is the final stage's merged layout, copied as it is.
+* Both netlists leave out the filler cells, which hold no devices, and keep
+  the antenna diodes. The plain netlist equals ``6_final.v``. The other
+  connects ``VDD`` and ``VSS`` on every cell and ``VDD!``, ``VDDARRAY!`` and
+  ``VSS!`` on the macros, for the chip's LVS.
+* The LEF abstract has the frozen outline (3,192.00 x 1,988.28 um), every
+  signal pin on its edge and layer, and ``VDD`` and ``VSS`` as the 41
+  TopMetal1 straps of each net. Metal1 to Metal5 and TopMetal1 are obstructed
+  over the whole die except around each pin, which is cleared by its layer's
+  minimum spacing so that the chip's router can reach it. Nothing is drawn on
+  TopMetal2. The router's abstract writer blocks the pins too, so the script
+  draws the obstructions again.
+* The pin order lists every signal pin with its direction, edge, layer,
+  centre and size, in order along each edge (south to north on the west and
+  east edges, west to east on the south edge), and then the supply straps
+  from west to east. It is read from the database.
+
+Timing models
+-------------
+
+The chip times scan shift as well as the functional mode, and the two modes
+have different arcs (in ``shift`` each reset input also reaches the other
+clock's registers, because ``test_mode`` bypasses the synchronizers), so there
+is one Liberty file for each mode and corner. The chip loads the file
+of the mode and corner it times. Each is written by ``write_timing_model`` in a
+session that has only its own corner's libraries loaded, because with both
+loaded the fast view takes the slow clock to output and hides hold misses at
+the chip. The slow corner is the kit's 1.08 V, 125 C set and the fast corner
+its 1.32 V, -40 C set, with the SRAM at -55 C, its only fast view.
+
+The sessions read ``constraints/func.sdc`` or ``constraints/shift.sdc`` with
+``::timing_view`` set to 1, so no input driver is counted into the arcs, and
+the routed parasitics of their own corner. The block's 5% derates are in the
+input checks of the models but not in their clock to output arcs, so the chip
+must apply the same derates to the block's cell as to its own cells. The
+models leave out the internal clock crossing exceptions, which touch no port.
+
+Parasitics
+----------
+
+The kit's flow has one set of extraction rules, calibrated at nominal, and no
+minimum or maximum model to choose with ``define_process_corner``. We extract
+the routed layout twice, with copies of those rules in which every coupling
+and fringe capacitance is scaled by 1.12 (slow, maximum RC) and by 0.88 (fast,
+minimum RC), the same spread as the sign-off corners. Resistance stays at
+nominal. The total net capacitance is 1,108.6 pF at the slow corner and
+871.0 pF at the fast corner, against 989.8 pF at nominal. The kit's min and max
+rules for the open extractor were not used, because their nominal set differs
+from the calibrated rules by up to a factor of three on some coupling terms.
+
+Constraints
+-----------
+
+The source constraints find the mean clock arrival with a Tcl file of the
+sign-off installation, which the chip team does not have. The written SDC of
+each mode is ``write_sdc`` output from a session with both corners and their
+parasitics loaded, so it holds the evaluated constraints: clocks,
+uncertainty, derates, case analysis, drivers, loads, exceptions and the port
+budgets as numbers. It sources nothing. Each budget keeps its
+``-reference_pin``, the register clock pin nearest the mean arrival at both
+corners, so it still counts from the mean arrival when the flat block is
+timed. The driver lines are written without their library, so that the file
+reads at either corner.
+
+Checks
+------
+
+* ``make views`` was run twice on the same database, and every view was
+  byte-identical.
+* Sign-off's ``rebuilt`` check compares the committed copies with the ones
+  just built.
+* ``make view-readback`` reads the LEF and each committed Liberty file at a
+  small top, with the block as a cell and every pin on a port, and reports
+  the boundary figures below. It reports the same figures on the flat routed
+  netlist with the corner's SPEF, timed by OpenROAD's ``sta``. Both sides take
+  the clocks, uncertainty, derates, case analysis, loads and budgets of the
+  written SDC, with the budgets counted from the clock edge at the pin,
+  because the reference register is not visible through a view. It also reads
+  each written SDC whole on the flat netlist at each corner. It prints one
+  PASS or FAIL line, and the table is in ``build/V_readback/readback.txt``.
+
+==================  ==========================================================
+figure              groups
+==================  ==========================================================
+worst setup and     ``demod_*`` inputs, ``event_tready``, ``scan_in[0]`` to
+hold slack          ``[14]``, ``scan_in[15]``
+clock to output,    ``demod_ready``, ``event_t*`` outputs, ``scan_out[0]`` to
+late and early      ``[14]``, ``scan_out[15]``
+==================  ==========================================================
+
+The reset inputs are not compared, because the flat block bounds them with
+``set_max_delay`` and the view gives them setup arcs. A view may read worse than
+the flat block by up to 40 ps and better by at most 5 ps. The two timers
+price some conditional cell arcs apart, which costs the view 31 ps of hold
+slack on the ``event_tready`` path at the slow corner. The router's own timer
+gives the flat block exactly the view's figure there. A view that reads
+better than the flat block would hide a miss at the chip, so that side is held
+to 5 ps, against at most 0.6 ps seen.
+
+======  ======  =============  ===============  ==================
+mode    corner  setup slack    hold slack       clock to output
+======  ======  =============  ===============  ==================
+func    slow    -0.4 to +0.3   -30.8 to -0.2    -1.0 to +1.9
+func    fast    -0.2 to +0.1   -13.8 to +0.2    -0.8 to +1.6
+shift   slow    -0.5 to +0.3   -30.8 to -0.2    -1.0 to +1.9
+shift   fast    -0.2 to +0.1   -13.8 to +0.2    -0.8 to +1.7
+======  ======  =============  ===============  ==================
+
+The figures are the view minus the flat block, in ps, over the groups above.
+With the slow ``func`` model given as the fast one
+(``make view-readback READBACK_ARGS="--lib func_fast=views/das_frontend_func_slow.lib"``),
+15 of the 16 fast ``func`` figures fail, by 0.13 ns to 2.3 ns.
 
 Outline and pins
 ================

@@ -117,3 +117,19 @@ reason = "FIFO words are written at least four event cycles before the synchroni
 # main, back-end and well rules run on every sign-off, as at a release.
 [decks]
 extra_rules = false
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/das_frontend/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/das_frontend/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/das_frontend/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*_pins.txt"
+built = "build/das_frontend/views/*_pins.txt"
