@@ -43,10 +43,26 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sum
 	$(call not_yet,final)
 	$(call LAYOUT,$(BUILD_DIR)/5_route.odb,final)
 
+# VIEWS
+
+# One session for the layout views and the parasitics, then one for each
+# mode's SDC and one for each mode and corner's timing model.
+VIEW_THREADS := 4
+VIEW_SESSION = BUILD_DIR=$(BUILD_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEW_THREADS) $(1) \
+	laypnr -no_splash -exit -threads $(VIEW_THREADS) -log $(BUILD_DIR)/$(2).log flow/$(3).tcl \
+	> /dev/null || { tail -30 $(BUILD_DIR)/$(2).log; exit 1; }
+
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.sum
 	$(call not_yet,views)
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,$(BUILD_DIR)/6_final.odb,views)
+	$(call VIEW_SESSION,,views,views)
+	for mode in func shift; do \
+	  $(call VIEW_SESSION,VIEW_MODE=$$mode,views_$$mode,views_sdc); \
+	  for corner in slow fast; do \
+	    $(call VIEW_SESSION,VIEW_MODE=$$mode VIEW_CORNER=$$corner,views_$${mode}_$$corner,views_timing); \
+	  done; \
+	done
 
 # FOUR-STATE BENCH
 
