@@ -99,6 +99,32 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP)
 	  else echo "$$name: failed, see $(BENCH_DIR)/$$name.log"; exit 1; fi; \
 	done
 
+# INTERNAL BENCH
+
+# The second bench judges enables and registers inside the design. Sign-off
+# runs it on a flattened copy for mutants, where the band filters' probes have
+# nothing to bind to; here it runs on the RTL, and a run that skips them fails.
+INTERNAL_TOP := das_frontend_internal_tb
+INTERNAL_FILES := tb/das_frontend_internal_tb.sv
+
+$(BENCH_DIR)/V$(INTERNAL_TOP): $(STAMPS)/bench.sum $(INTERNAL_FILES)
+	rm -rf $(BENCH_DIR)/internal_obj
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --top-module $(INTERNAL_TOP) -Mdir $(BENCH_DIR)/internal_obj -o ../V$(INTERNAL_TOP) \
+	  $(BENCH_MODELS) $(RTL_FILES) $(INTERNAL_FILES) > $(BENCH_DIR)/internal_build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/internal_build.log; exit 1; }
+
+internal-bench: $(BENCH_DIR)/V$(INTERNAL_TOP)
+	@$(BENCH_DIR)/V$(INTERNAL_TOP) +seed=1 > $(BENCH_DIR)/internal.log 2>&1; \
+	if grep -q "not checked" $(BENCH_DIR)/internal.log; then echo "internal: FAIL, a check was skipped:" \
+	  "$$(grep -m1 'not checked' $(BENCH_DIR)/internal.log)"; exit 1; \
+	elif grep -v "^- " $(BENCH_DIR)/internal.log | tail -1 | grep -qx "BENCH PASS"; then \
+	  echo "internal: BENCH PASS, $$(grep -m1 '^reads' $(BENCH_DIR)/internal.log)"; \
+	else echo "internal: failed, see $(BENCH_DIR)/internal.log"; exit 1; fi
+
+.PHONY: internal-bench
+
 # SYNTHESIS AND LAYOUT
 
 synth: $(SYNTH_NETLIST)
@@ -171,6 +197,7 @@ ci-model-tests:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --out build/ci/cases
 	diff -r -x README.rst tests/cases build/ci/cases
+	$(MAKE) --no-print-directory internal-bench
 
 ci-bench-signoff:
 	signoff run -j 8 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench

@@ -62,7 +62,8 @@
       "+test=both_resets",
       "+test=saturation",
       "+test=background",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=bubble"
     ],
     "timescale": "1ns/1ps"
   },

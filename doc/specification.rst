@@ -186,6 +186,12 @@ The accumulator restarts with the zero-crossing count, at the position's first
 visit in each frame, so energy left by a short last pulse or an absence does
 not reach a later frame's test, apart from the tag limit above.
 
+The filter's outputs to the detector (position, ``E``, ``bg``, loaded bit,
+count and end flag) are registered and load only with a valid cell of the
+frame's last pulse. Between valid cells they hold the last valid cell's
+values, through bubbles, the tail, the other pulses and the SRAM clear after
+a core reset, which leaves them at zero.
+
 
 Detector
 ========
@@ -390,6 +396,11 @@ b, and ``u_broadband.u_sram_even`` and ``u_sram_odd``.
 
 Band words are always written whole. The broadband mask is
 ``0x0000_FFFF_FFFF_FFFF``.
+
+A macro is read (``A_REN`` high) only in cycles whose phase equals its bank,
+so the even macro of a pair is never enabled for a read of an odd position,
+whether or not a write-back falls in that cycle. This holds for the broadband
+pair and for every band pair.
 
 After ``core_rst_n`` is released, ``frame_control`` writes zero to every
 address of every macro, both banks at once, which takes 512 cycles. All core
@@ -815,7 +826,6 @@ pin, which take 0.005 mm2 of the 0.012 mm2 budgeted. All hold cells together
 take 1.2% of the 1.930 mm2 of standard cells.
 
 
-
 Resets
 ======
 
@@ -846,6 +856,28 @@ Event reset alone
 
 Both resets
    Everything is cleared, as for a core reset, and the slice is empty.
+
+The core side leaves reset at a fixed edge after the release. We count rising
+edges of ``core_clk`` from the first one after ``core_rst_n`` rises, which is
+edge 1. A release that meets an edge within the synchronizer's setup and hold
+window may be counted from the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - core edge
+     - after the release of ``core_rst_n``
+   * - 1 and 2
+     - ``reset_sync`` releases the core logic, which first acts at edge 3
+   * - 3 to 514
+     - SRAM clear, one address of every macro at each edge, every core gate
+       open
+   * - 515
+     - ``demod_ready`` rises, and the unit gates follow their drain counters
+
+``demod_ready`` is low at every edge before 515 and high after edge 515, so
+the first beat can be accepted at edge 516.
 
 Minimum length
 --------------
@@ -959,9 +991,13 @@ for a detector including the 18-cell tail and for the records including the
 record stages. Each enable flop takes the counter's next value, so it is set
 at the same edge as the issue register in ``demod_input``. That register is on
 the ungated branch, so the enable flop leads the first gated stage by one
-edge, and the gate is open at the first edge that acts on the beat. An
-assertion in ``das_frontend`` checks that a valid issue never meets a closed
-broadband gate, and others check each unit's outputs against the next gate.
+edge, and the gate is open at the first edge that acts on the beat. The
+enable flop falls at the edge given in the table, counted from the issue,
+unless another beat is issued before it. The unit therefore receives every
+core edge up to and including that one, and none after it until the next
+issue. An assertion in ``das_frontend`` checks that a valid issue never meets
+a closed broadband gate, and others check each unit's outputs against the
+next gate.
 
 The records gate is also open while a summary is pending, and while the core
 side sees the event reset and for 7 cycles after it sees the release
@@ -972,8 +1008,12 @@ start.
 
 The event gate covers only the output slice. Its enable flop is set while the
 FIFO is not empty, while ``event_tvalid`` is high, and while the event side
-sees the core reset. The FIFO's emptiness is compared one stage ahead of the
-read, so the gate is already open in the first cycle that a word is offered.
+sees the core reset. The gate-steering ``sync_bit`` passes a core reset to the
+event side at the second event edge after the assertion, so the gate is open
+from the third edge for as long as ``core_rst_n`` stays low, even with the
+FIFO and the slice empty. The FIFO's emptiness is compared one stage ahead of
+the read, so the gate is already open in the first cycle that a word is
+offered.
 
 Each enable is registered in a flop on the ungated branch beside its gate, so
 the clock-gating check sees a short path. Synthesis adds enable-based gates

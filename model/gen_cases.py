@@ -4,6 +4,7 @@ import math
 import os
 import random
 import sys
+from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -13,6 +14,8 @@ BANDS = 5
 RESET_NS = 80
 SYNC_BEATS = 8
 PULSE_PERIOD = 1250
+BUBBLE_BAND = 3
+BUBBLE_AFTER = 5
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # Stimulus opcodes, bits [39:36] of a 40-bit line
@@ -134,6 +137,18 @@ def configure(case, registers=None, bands=None):
     for band, coefficients in (bands or {}).items():
         for k, value in enumerate(coefficients):
             case.write(m.COEFFICIENT_BASE + 8 * band + k, value & 0xFFFF)
+
+
+def keep_last_pulses(model):
+    """Keeps the settings and cells of every frame's last pulse in model.last_pulses."""
+    finish = model.finish_frame
+    model.last_pulses = []
+
+    def finish_and_keep():
+        model.last_pulses.append((model.active.copy(), list(model.cells)))
+        return finish()
+
+    model.finish_frame = finish_and_keep
 
 
 # SIGNALS
@@ -507,6 +522,24 @@ def random_mix(seed=1):
     return case
 
 
+def bubble():
+    case = Case("bubble")
+    keep_last_pulses(case.model)
+    fiber = Fiber(101, noise=15)
+    fiber.tone(1, FREQUENCIES[3], 1200, start=16)
+    fiber.tone(5, FREQUENCIES[3], 2500, start=16)
+    configure(case, bands={3: m.resonator(FREQUENCIES[3], 0.85)})
+    case.sync()
+
+    # In frame 1's last pulse, position 5 is followed by a bubble. Cell 1 raises
+    # a band 3 event only while its leading window (cells 4 to 19) holds cell 5
+    # once, so a window that also takes the held energy at the bubble drops it.
+    frame(case, fiber, 64)
+    frame(case, fiber, 64, pauses={15: {BUBBLE_AFTER + 1: 1}})
+    case.idle(600)
+    return case
+
+
 RUNS = {
     "sustained": sustained,
     "idle": idle,
@@ -519,6 +552,7 @@ RUNS = {
     "saturation": saturation,
     "background": background,
     "random": random_mix,
+    "bubble": bubble,
 }
 
 
@@ -547,6 +581,64 @@ def frame_records(case):
     return counts
 
 
+def lead_sums_on_bubbles(energies, censor_shift, bubbles):
+    """Leading sums of a window that also takes the held value at each bubble, with its line unchanged."""
+    sums = []
+    total = 0
+    line = deque()
+    for k, value in enumerate(energies):
+        steps = 1 + bubbles.get(k, 0)
+        for step in range(steps):
+            full = len(line) == m.WINDOW
+            mean = total >> 4
+            entering = mean if full and value > (mean << censor_shift) else value
+            total = (total - (line[0] if full else 0) + entering) & 0xFFFFF
+            if step == 0:
+                if full:
+                    line.popleft()
+                line.append(entering)
+        sums.append(total)
+    return sums
+
+
+def decisions(energies, backgrounds, loaded, settings, lead_sums, lag_sums):
+    count = len(energies)
+    lead_offset = m.GUARD + m.WINDOW
+    lag_offset = m.GUARD + 1
+    events = []
+    for p in range(count):
+        lead = lead_sums[p + lead_offset] if p + lead_offset <= count - 1 else None
+        lag = lag_sums[p - lag_offset] if p - lag_offset >= m.WINDOW - 1 else None
+        if lead is not None and lag is not None:
+            reference = (lead + lag) >> 5
+        elif lead is not None or lag is not None:
+            reference = (lead if lead is not None else lag) >> 4
+        else:
+            reference = None
+        spatial = reference is not None and 16 * energies[p] > settings.spatial_scale * reference
+        temporal = 16 * energies[p] > settings.temporal_scale * backgrounds[p]
+        events.append(bool(loaded[p]) and temporal and spatial)
+    return events
+
+
+def bubble_turns_decision(case):
+    """True when a leading window that advances on the bubble changes a band decision, for one or two bubbles."""
+    settings, cells = case.model.last_pulses[1]
+    energies = [c[1][BUBBLE_BAND] for c in cells]
+    backgrounds = [c[2][BUBBLE_BAND] for c in cells]
+    loaded = [c[3] for c in cells]
+    sums = m.window_sums(energies, settings.censor_shift)
+    expected = m.detect(energies, backgrounds, loaded, settings.censor_shift,
+                        settings.temporal_scale, settings.spatial_scale)
+    if decisions(energies, backgrounds, loaded, settings, sums, sums) != expected:
+        return False
+    for count in (1, 2):
+        advanced = lead_sums_on_bubbles(energies, settings.censor_shift, {BUBBLE_AFTER: count})
+        if decisions(energies, backgrounds, loaded, settings, advanced, sums) == expected:
+            return False
+    return True
+
+
 def differs(builder, variant):
     return builder().expected != builder(variant=(variant,)).expected
 
@@ -566,6 +658,8 @@ def check(cases):
     background_records = {(w >> 22, w & 0x7F) for w in cases["background"].records()}
     if any(p == 300 for p, _ in background_records):
         problems.append("background: steady position 300 raised an event")
+    if not bubble_turns_decision(cases["bubble"]):
+        problems.append("bubble: a leading window that advances on the bubble turns no band decision")
     for builder, variant in ((background, "global_loaded"), (background, "no_acc_restart"),
                              (background, "no_visit_restart"),
                              (config_changes, "no_clamp"), (core_reset, "no_pulse_sync"),

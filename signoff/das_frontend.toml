@@ -113,6 +113,11 @@ from = ["u_fifo.storage"]
 to = ["u_output.event_tdata", "u_output.event_tlast", "u_output.skid_data"]
 reason = "FIFO words are written at least four event cycles before the synchronised write pointer lets the event side select them, and stay unchanged until read"
 
+[[extra_bench]]
+top = "das_frontend_internal_tb"
+files = ["tb/das_frontend_internal_tb.sv"]
+plusargs = ["+seed=1"]
+
 # The kit's extra rules run on one core and take over an hour on this die; the
 # main, back-end and well rules run on every sign-off, as at a release.
 [decks]

@@ -10,6 +10,7 @@ module das_frontend_tb;
   localparam int FRAME_DEPTH = 512;
   localparam int SEGMENT_DEPTH = 64;
   localparam int CLEAR_CYCLES = 512;
+  localparam int READY_EDGES = 515;     // core edges from the core reset's release to demod_ready
   localparam real EVENT_PERIOD = 10.0;
   localparam real CORE_OFFSET = 0.5;
   localparam real EVENT_OFFSET = 1.3;
@@ -114,6 +115,7 @@ module das_frontend_tb;
   longint      last_accept_cycle;
   longint      positions_accepted;
   int          release_cycles;
+  int          release_edges;
   bit          core_reset_seen;
   bit          event_reset_seen;
   int          event_reset_events;
@@ -452,7 +454,10 @@ module das_frontend_tb;
 
   // CORE SIDE MONITOR
 
-  always @(posedge core_clk) core_cycles = core_cycles + 1;
+  always @(posedge core_clk) begin
+    core_cycles = core_cycles + 1;
+    release_edges = core_rst_n === 1'b1 ? release_edges + 1 : 0;
+  end
 
   always @(negedge core_clk) begin
     if (core_rst_n !== 1'b1)
@@ -465,8 +470,11 @@ module das_frontend_tb;
         fail("demod_ready unknown after reset");
       if (core_rst_n !== 1'b1 && demod_ready !== 1'b0)
         fail("demod_ready high while core_rst_n is asserted");
-      else if (core_rst_n === 1'b1 && release_cycles <= CLEAR_CYCLES && demod_ready !== 1'b0)
-        fail($sformatf("demod_ready high %0d cycles after core reset, during the SRAM clear", release_cycles));
+      else if (core_rst_n === 1'b1 && release_edges < READY_EDGES && demod_ready !== 1'b0)
+        fail($sformatf("demod_ready high at core edge %0d after the core reset's release, expected from edge %0d",
+                       release_edges, READY_EDGES));
+      else if (core_rst_n === 1'b1 && release_edges == READY_EDGES && demod_ready !== 1'b1)
+        fail($sformatf("demod_ready low at core edge %0d after the core reset's release", READY_EDGES));
     end
   end
 
