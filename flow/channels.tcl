@@ -187,7 +187,10 @@ proc fill_channels {} {
 
 # Repair can rewire a channel cell so that it serves the pair no more. Such a
 # cell leaves the group, and legalization then moves it out of the channel.
-proc prune_channels {} {
+# After the clock tree, a cell stays while any signal or clock net joins it to
+# the pair, wide ones included, so that tie and tree buffers of channel flops
+# keep their places and only strangers leave.
+proc prune_channels {{any_net 0}} {
   set block [ord::get_db_block]
   set removed 0
   foreach group [$block getGroups] {
@@ -200,7 +203,8 @@ proc prune_channels {} {
       foreach inst [$group getInsts] {
         set serves 0
         foreach iterm [$inst getITerms] {
-          if {![narrow_net [$iterm getNet]]} {
+          set net [$iterm getNet]
+          if {$any_net ? ($net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}) : ![narrow_net $net]} {
             continue
           }
           foreach other [[$iterm getNet] getITerms] {

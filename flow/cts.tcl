@@ -329,7 +329,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 puts "cts: [join_regions] repair cells joined their regions"
-puts "cts: [prune_channels] cells left the channels"
+puts "cts: [prune_channels 1] cells left the channels"
 detailed_placement
 
 # SRAM HOLD
@@ -381,7 +381,7 @@ foreach round {1 2} {
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $hold_margin
   puts "cts: [join_regions] hold cells joined their regions"
-  puts "cts: [prune_channels] cells left the channels"
+  puts "cts: [prune_channels 1] cells left the channels"
   detailed_placement
 }
 optimize_mirroring
