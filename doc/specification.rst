@@ -1002,9 +1002,14 @@ next gate.
 The records gate is also open while a summary is pending, and while the core
 side sees the event reset and for 7 cycles after it sees the release
 (``EVENT_RESET_HOLD``), so that the FIFO's own synchronizer on the write side
-sees the release too. Every core gate is open during the SRAM clear. The
-configuration gate opens for a value beat and for the copy at a frame's
-start.
+sees the release too. The core side sees an event reset at the second core
+edge after the assertion, so the enable flop is set at the third. The event
+side leaves reset at the second event edge after ``event_rst_n`` rises, and
+the core side sees that at the second core edge after it. With no drain count
+running and no summary pending, the enable flop then falls at the ninth core
+edge after the event side leaves reset. Every core gate is open during the
+SRAM clear. The configuration gate opens for a value beat and for the copy at
+a frame's start.
 
 The event gate covers only the output slice. Its enable flop is set while the
 FIFO is not empty, while ``event_tvalid`` is high, and while the event side
@@ -1051,7 +1056,10 @@ chains and one event chain. Chains never mix clocks, so no lockup latch is
 needed, and no chain ends on the first stage of a synchronizer. The scan ports
 are declared in the RTL, with ``scan_out`` tied low until the chains are
 stitched. ``test_mode`` bypasses the reset synchronizers and opens every clock
-gate.
+gate. With ``test_mode`` high every gate passes every edge of its clock,
+whatever its enable and ``scan_en``. Once both resets are released and have
+passed their synchronizers, raising ``test_mode`` changes nothing else,
+because each synchronizer then gives the same level as its pin.
 
 
 Floorplan

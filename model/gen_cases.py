@@ -16,6 +16,9 @@ SYNC_BEATS = 8
 PULSE_PERIOD = 1250
 BUBBLE_BAND = 3
 BUBBLE_AFTER = 5
+TAG_POSITION = 70
+TAG_LENGTH = 80
+ALTERNATE_START = 20
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # Stimulus opcodes, bits [39:36] of a 40-bit line
@@ -48,11 +51,27 @@ EXP_END = 0xF
 
 # CASE BUILDER
 
+class FaultyModel(m.DasFrontend):
+    """The model with faults of the RTL that no variant of the model itself covers."""
+
+    def process(self, p, x):
+        # frame tags compared without bit 2, so frames f and f + 4 alias
+        if "tag_bit2" in self.variant and (self.tag[p] ^ self.frame_number) & ~4 == 0:
+            self.tag[p] = self.frame_number
+        super().process(p, x)
+
+    def start_pulse(self):
+        super().start_pulse()
+        if "b1_bit13" in self.variant:
+            self.active = self.active.copy()
+            self.active.coefficients[4][1] = m.signed16(self.active.coefficients[4][1] & ~0x2000)
+
+
 class Case:
     def __init__(self, name, flags=0, bands=BANDS, variant=()):
         self.name = name
         self.flags = flags
-        self.model = m.DasFrontend(bands, variant)
+        self.model = (FaultyModel if variant else m.DasFrontend)(bands, variant)
         self.stimulus = [(OP_HEADER << 36) | flags]
         self.expected = []
         self.segment_frames = 0
@@ -256,6 +275,7 @@ def config_changes(variant=()):
     case.write(0x06, 0x1234)
     case.write(0x15, 0x4000)
     case.write(0x30, 0x4000)
+    case.write(0x31, 0xE000)
 
     # frame 2: address beat inside a pulse, then a lone value beat, then good writes
     frame(case, fiber, length, pulses=3)
@@ -332,8 +352,24 @@ def stall():
     frame(case, fiber, length)
     case.tready(100)
     frame(case, fiber, length)
+    case.idle(1500)
+
+    # frame 12 does the same with records at every other position, so each
+    # record meets the FIFO with no write in the cycle before
+    fiber.tones = {}
+    for position in range(ALTERNATE_START, length, 2):
+        fiber.tone(position, FREQUENCIES[0], 2000, start=fiber.pulse, scale=lambda n: 1.0 + 0.25 * (n // 16))
+    frame(case, fiber, length)
+    case.idle(1500)
+    case.tready(0)
+    frame(case, fiber, length)
+    frame(case, fiber, length)
+    case.idle(200)
+    case.tready(100)
+    frame(case, fiber, length)
     case.idle(600)
     case.op(OP_KEPT, (49 << 16) | 2)
+    case.op(OP_KEPT, (49 << 16) | 13)
     return case
 
 
@@ -522,8 +558,8 @@ def random_mix(seed=1):
     return case
 
 
-def bubble():
-    case = Case("bubble")
+def bubble(variant=()):
+    case = Case("bubble", variant=variant)
     keep_last_pulses(case.model)
     fiber = Fiber(101, noise=15)
     fiber.tone(1, FREQUENCIES[3], 1200, start=16)
@@ -536,6 +572,15 @@ def bubble():
     # once, so a window that also takes the held energy at the bubble drops it.
     frame(case, fiber, 64)
     frame(case, fiber, 64, pauses={15: {BUBBLE_AFTER + 1: 1}})
+
+    # Positions 64 to 79 are last seen in frame 2, skip frames 3 to 5 and come
+    # back in frame 6 after its first pulse, so only the frame tag restarts
+    # their counts. Tags that ignore bit 2 take frame 6 for frame 2.
+    frame(case, fiber, TAG_LENGTH)
+    for _ in range(3):
+        frame(case, fiber, 64)
+    fiber.tone(TAG_POSITION, FREQUENCIES[3], 2500, start=fiber.pulse)
+    frame(case, fiber, 0, lengths=[64] + [TAG_LENGTH] * 15)
     case.idle(600)
     return case
 
@@ -658,12 +703,15 @@ def check(cases):
     background_records = {(w >> 22, w & 0x7F) for w in cases["background"].records()}
     if any(p == 300 for p, _ in background_records):
         problems.append("background: steady position 300 raised an event")
+    alternate = [w >> 22 for w in cases["stall"].records() if w & 0x7F == 13][:50]
+    if len(alternate) < 50 or any(b - a < 2 for a, b in zip(alternate, alternate[1:])):
+        problems.append("stall: frame 13 has no 50 records at alternate positions")
     if not bubble_turns_decision(cases["bubble"]):
         problems.append("bubble: a leading window that advances on the bubble turns no band decision")
     for builder, variant in ((background, "global_loaded"), (background, "no_acc_restart"),
                              (background, "no_visit_restart"),
-                             (config_changes, "no_clamp"), (core_reset, "no_pulse_sync"),
-                             (saturation, "wrap_dc")):
+                             (config_changes, "no_clamp"), (config_changes, "b1_bit13"),
+                             (core_reset, "no_pulse_sync"), (saturation, "wrap_dc"), (bubble, "tag_bit2")):
         if not differs(builder, variant):
             problems.append(f"{builder.__name__}: stimulus does not expose {variant}")
     return problems

@@ -12,6 +12,7 @@ package das_frontend_internal_pkg;
   localparam int MACROS = 12;          // broadband 0 and 1, band b at 2 + 2b and 3 + 2b, odd bank odd
 
   logic  gate_enable [GATES];
+  int    gate_pulses [GATES];       // rising edges of each gated clock
   logic  macro_read [MACROS];
   int    gate_probes;
   int    macro_probes;
@@ -48,7 +49,8 @@ endpackage
 // PROBES
 
 module das_frontend_gate_probe (
-  input logic gate
+  input logic gate,
+  input logic gclk
 );
 
   import das_frontend_internal_pkg::*;
@@ -82,6 +84,10 @@ module das_frontend_gate_probe (
   always @(negedge das_frontend_internal_tb.event_clk)
     if (unit == GATE_EVENT)
       gate_enable[unit] = gate;
+
+  always @(posedge gclk)
+    if (unit >= 0)
+      gate_pulses[unit]++;
 
 endmodule
 
@@ -155,7 +161,7 @@ module das_frontend_filter_probe (
 
 endmodule
 
-bind sg13g2_slgcp_1 das_frontend_gate_probe u_probe (.gate(GATE));
+bind sg13g2_slgcp_1 das_frontend_gate_probe u_probe (.gate(GATE), .gclk(GCLK));
 
 bind RM_IHPSG13_1P_512x64_c2_bm_bist das_frontend_macro_probe u_probe (.men(A_MEN), .wen(A_WEN), .ren(A_REN));
 
@@ -178,6 +184,9 @@ module das_frontend_internal_tb;
   localparam int BROADBAND_DRAIN = 9;
   localparam int FILTER_DRAIN = 22;
   localparam int DETECTOR_DRAIN = 42;
+  localparam int TEST_MODE_CYCLES = 20;
+  localparam int RECORDS_RELEASE_EDGE = 9;  // core edges after the event side leaves reset
+  localparam int RECORDS_ASSERT_EDGE = 3;
   localparam int READY_EDGES = 515;
   localparam real EVENT_PERIOD = 10.0;
   localparam real RESET_NS = 80.0;
@@ -197,6 +206,7 @@ module das_frontend_internal_tb;
   logic        event_tready = 1'b1;
   logic [31:0] event_tdata;
   logic        event_tlast;
+  logic        test_mode = 1'b0;
   logic [15:0] scan_out;
 
   das_frontend dut (
@@ -213,7 +223,7 @@ module das_frontend_internal_tb;
     .event_tready (event_tready),
     .event_tdata  (event_tdata),
     .event_tlast  (event_tlast),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      (16'd0),
     .scan_out     (scan_out)
@@ -329,6 +339,18 @@ module das_frontend_internal_tb;
     core_reset_event_edges = core_rst_n !== 1'b1 ? core_reset_event_edges + 1 : 0;
   end
 
+  // TEST MODE AND EVENT RESET
+
+  int pulses_before [GATES];
+  int expected_pulses;
+  int event_edges;
+  int event_edges_before;
+  int test_mode_checked;
+  int records_gate_checked;
+
+  always @(posedge event_clk)
+    event_edges++;
+
   // OUTPUT WORDS
 
   int summaries;
@@ -423,6 +445,59 @@ module das_frontend_internal_tb;
     wait_summaries(2);
     repeat (200) @(negedge core_clk);
 
+    // test mode on an idle block, scan enable low and both clocks running
+    step = "test mode";
+    for (int unit = 0; unit < GATES; unit++)
+      if (gate_enable[unit] !== 1'b0)
+        fail($sformatf("clock gate %0d enabled on an idle block", unit));
+    for (int unit = 0; unit < GATES; unit++)
+      pulses_before[unit] = gate_pulses[unit];
+    event_edges_before = event_edges;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    repeat (TEST_MODE_CYCLES) @(negedge core_clk);
+    test_mode = 1'b0;
+    for (int unit = 0; unit < GATES; unit++) begin
+      expected_pulses = unit == GATE_EVENT ? event_edges - event_edges_before : TEST_MODE_CYCLES;
+      if (gate_pulses[unit] - pulses_before[unit] < expected_pulses - 1)
+        fail($sformatf("clock gate %0d passed %0d of %0d clock edges with test_mode high",
+                       unit, gate_pulses[unit] - pulses_before[unit], expected_pulses));
+      test_mode_checked++;
+    end
+    repeat (20) @(negedge core_clk);
+    for (int unit = 0; unit < GATES; unit++)
+      pulses_before[unit] = gate_pulses[unit];
+    repeat (20) @(negedge core_clk);
+    for (int unit = 0; unit < GATES; unit++)
+      if (gate_pulses[unit] != pulses_before[unit])
+        fail($sformatf("clock gate %0d still running after test_mode fell", unit));
+
+    // Event reset alone on an idle block. Each edge is judged a quarter period
+    // after the falling edge at which the probes sample.
+    step = "event reset";
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    event_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= 10; edge_count++) begin
+      @(posedge core_clk);
+      #(core_period * 0.75);
+      if (edge_count >= RECORDS_ASSERT_EDGE && gate_enable[GATE_RECORDS] !== 1'b1)
+        fail($sformatf("records gate closed at core edge %0d of the event reset", edge_count));
+    end
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    event_rst_n = 1'b1;
+    repeat (2) @(posedge event_clk);
+    for (int edge_count = 1; edge_count <= 3 * RECORDS_RELEASE_EDGE; edge_count++) begin
+      @(posedge core_clk);
+      #(core_period * 0.75);
+      if (gate_enable[GATE_RECORDS] !== (edge_count < RECORDS_RELEASE_EDGE))
+        fail($sformatf("records gate enable %b at core edge %0d after the event side left reset, expected to fall at edge %0d",
+                       gate_enable[GATE_RECORDS], edge_count, RECORDS_RELEASE_EDGE));
+      records_gate_checked++;
+    end
+    repeat (20) @(negedge core_clk);
+
     // core reset with the FIFO and slice empty and the filters stopped after a last pulse
     step = "core reset";
     if (event_tvalid !== 1'b0 || gate_enable[GATE_EVENT] !== 1'b0)
@@ -443,9 +518,10 @@ module das_frontend_internal_tb;
     // every check must have had something to judge
     if (gate_probes != GATES || macro_probes != MACROS)
       fail($sformatf("%0d gate probes and %0d macro probes bound", gate_probes, macro_probes));
-    if (reads_checked < 1000 || gate_closes < 2 || event_gate_checked < 3)
-      fail($sformatf("too little exercised: %0d reads, %0d gate closes, %0d event gate samples",
-                     reads_checked, gate_closes, event_gate_checked));
+    if (reads_checked < 1000 || gate_closes < 2 || event_gate_checked < 3 || test_mode_checked != GATES
+        || records_gate_checked == 0)
+      fail($sformatf("too little exercised: %0d reads, %0d gate closes, %0d event gate samples, %0d gates in test mode",
+                     reads_checked, gate_closes, event_gate_checked, test_mode_checked));
     if (wrapper_probes == 0 && filter_probes == 0)
       $display("design flattened: detector input holds not checked");
     else if (filter_probes != BANDS || holds_checked < 1000)
@@ -453,8 +529,8 @@ module das_frontend_internal_tb;
     if (summaries != 2)
       fail($sformatf("%0d summaries, expected 2", summaries));
     if (!failed) begin
-      $display("reads %0d, gate closes %0d, holds %0d, event gate samples %0d",
-               reads_checked, gate_closes, holds_checked, event_gate_checked);
+      $display("reads %0d, gate closes %0d, holds %0d, event gate samples %0d, records gate samples %0d",
+               reads_checked, gate_closes, holds_checked, event_gate_checked, records_gate_checked);
       $display("BENCH PASS");
       $finish(0);
     end

@@ -9,6 +9,7 @@ module das_frontend_tb;
   localparam int EXPECT_DEPTH = 8192;
   localparam int FRAME_DEPTH = 512;
   localparam int SEGMENT_DEPTH = 64;
+  localparam int KEPT_DEPTH = 4;
   localparam int CLEAR_CYCLES = 512;
   localparam int READY_EDGES = 515;     // core edges from the core reset's release to demod_ready
   localparam real EVENT_PERIOD = 10.0;
@@ -125,8 +126,9 @@ module das_frontend_tb;
   bit          held_pending;
   logic [32:0] held_word;
   int          calibrated_latency = -1;
-  int          kept_frame = -1;
-  int          kept_count;
+  int          kept_total = 0;
+  int          kept_frame [0:KEPT_DEPTH-1];
+  int          kept_count [0:KEPT_DEPTH-1];
   int          pulses_since_reset;
   int          pulse_stalls;
   int unsigned random_state;
@@ -702,8 +704,13 @@ module das_frontend_tb;
             $display("FIGURE idle_to_ns %0d", longint'($realtime));
         end
         OP_KEPT: begin
-          kept_frame = int'(value[15:0]);
-          kept_count = int'(value[31:16]);
+          if (kept_total >= KEPT_DEPTH) begin
+            fail("too many kept-record checks");
+            return;
+          end
+          kept_frame[kept_total] = int'(value[15:0]);
+          kept_count[kept_total] = int'(value[31:16]);
+          kept_total++;
         end
         OP_END: begin
           demod_valid = 1'b0;
@@ -771,10 +778,12 @@ module das_frontend_tb;
     if (test_name == "event_reset" && lossy_missing() == 0)
       // event_reset run: the reset in mid-burst must cut words out of the FIFO or the slice
       fail("event reset cut no burst");
-    if (kept_frame >= 0 && (frame_seen[kept_frame] != kept_count || frame_prefix[kept_frame] != kept_count))
-      // stall run: a frame that starts on an empty FIFO under a stall keeps exactly its first 49 records
-      fail($sformatf("frame %0d kept %0d records (%0d from the first), expected its first %0d",
-                     frame_number[kept_frame], frame_seen[kept_frame], frame_prefix[kept_frame], kept_count));
+    // stall run: a frame that starts on an empty FIFO under a stall keeps exactly its first 49 records
+    for (int k = 0; k < kept_total; k++)
+      if (frame_seen[kept_frame[k]] != kept_count[k] || frame_prefix[kept_frame[k]] != kept_count[k])
+        fail($sformatf("frame %0d kept %0d records (%0d from the first), expected its first %0d",
+                       frame_number[kept_frame[k]], frame_seen[kept_frame[k]], frame_prefix[kept_frame[k]],
+                       kept_count[k]));
     if (test_name == "stall" && (records_dropped == 0 || summaries_merged == 0))
       // stall run: drops with a summary on a full FIFO, and a pending summary merged with the next
       fail($sformatf("stall run reached %0d drops and %0d merged summaries", records_dropped, summaries_merged));
