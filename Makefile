@@ -159,7 +159,7 @@ SIGNOFF_JOBS := 12
 signoff: final views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
 	BUILD_DIR=$(BUILD_DIR) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
-	$(MAKE) --no-print-directory checks sram-hold
+	$(MAKE) --no-print-directory checks sram-hold view-readback
 
 # VIEW READ-BACK
 
@@ -179,7 +179,7 @@ view-readback: views
 # run fails like one that finds a fault. Sign-off's verdict on the routed
 # layout fails the step unless every miss stands in signoff/pending.
 CI_STEPS := model-tests bench-signoff synth place floorplan-check early final \
-	layout-signoff equivalence-final scan-shift four-state top-metal2
+	layout-signoff equivalence-final scan-shift four-state top-metal2 view-readback
 
 ci:
 	@passed=0; failed=0; mkdir -p build/ci; \
@@ -213,12 +213,13 @@ ci-final: final
 
 ci-layout-signoff: final views
 	signoff run -j 8 $(SIGNOFF_CONFIG) --out build/signoff_layout \
-	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack
+	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,rebuilt
 
 ci-equivalence-final: equivalence-final
 ci-scan-shift: scan-shift
 ci-four-state: four-state
 ci-top-metal2: top-metal2
+ci-view-readback: view-readback
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 

@@ -10,8 +10,9 @@ port behaviour are in *das_frontend specification* and *das_frontend
 interface*. These notes give what the chip needs to place the block, connect
 it and time it.
 
-The block is not signed off yet (see `Status`_). Figures that depend on the
-routed layout are marked as not yet measured.
+Every figure below comes from run r07 of the run records: the layout of
+commit 05a90bc (RTL frozen at ebb24c2), which the whole sign-off run passed.
+The views are written from that database.
 
 Views
 =====
@@ -26,16 +27,16 @@ A view counts as handed off only when that run passes.
 ==========================  ====================================  =========  ===========
 view                        file                                  committed  size
 ==========================  ====================================  =========  ===========
-GDS                         ``das_frontend.gds``                  no         129 MB
+GDS                         ``das_frontend.gds``                  no         127 MB
 netlist                     ``das_frontend.v``                    no         14.8 MB
-netlist with supplies       ``das_frontend_pg.v``                 no         18.1 MB
-LEF abstract                ``das_frontend.lef``                  yes        76 kB
-Liberty, ``func``, slow     ``das_frontend_func_slow.lib``        yes        291 kB
-Liberty, ``func``, fast     ``das_frontend_func_fast.lib``        yes        306 kB
-Liberty, ``shift``, slow    ``das_frontend_shift_slow.lib``       yes        295 kB
-Liberty, ``shift``, fast    ``das_frontend_shift_fast.lib``       yes        309 kB
-SPEF, slow (maximum RC)     ``das_frontend_slow.spef``            no         163 MB
-SPEF, fast (minimum RC)     ``das_frontend_fast.spef``            no         152 MB
+netlist with supplies       ``das_frontend_pg.v``                 no         18.0 MB
+LEF abstract                ``das_frontend.lef``                  yes        75 kB
+Liberty, ``func``, slow     ``das_frontend_func_slow.lib``        yes        289 kB
+Liberty, ``func``, fast     ``das_frontend_func_fast.lib``        yes        305 kB
+Liberty, ``shift``, slow    ``das_frontend_shift_slow.lib``       yes        292 kB
+Liberty, ``shift``, fast    ``das_frontend_shift_fast.lib``       yes        308 kB
+SPEF, slow (maximum RC)     ``das_frontend_slow.spef``            no         162 MB
+SPEF, fast (minimum RC)     ``das_frontend_fast.spef``            no         151 MB
 SDC, ``func``               ``das_frontend_func.sdc``             yes        230 kB
 SDC, ``shift``              ``das_frontend_shift.sdc``            yes        230 kB
 pin order                   ``das_frontend_pins.txt``             yes        15 kB
@@ -100,8 +101,8 @@ minimum or maximum model to choose with ``define_process_corner``. We extract
 the routed layout twice, with copies of those rules in which every coupling
 and fringe capacitance is scaled by 1.12 (slow, maximum RC) and by 0.88 (fast,
 minimum RC), the same spread as the sign-off corners. Resistance stays at
-nominal. The total net capacitance is 1,108.6 pF at the slow corner and
-871.0 pF at the fast corner, against 989.8 pF at nominal. The kit's min and max
+nominal. The total net capacitance of run r07's layout is 1,103.8 pF at the
+slow corner and 867.2 pF at the fast corner. The kit's min and max
 rules for the open extractor were not used, because their nominal set differs
 from the calibrated rules by up to a factor of three on some coupling terms.
 
@@ -147,80 +148,91 @@ late and early      ``[14]``, ``scan_out[15]``
 
 The reset inputs are not compared, because the flat block bounds them with
 ``set_max_delay`` and the view gives them setup arcs. A view may read worse than
-the flat block by up to 40 ps and better by at most 5 ps. The two timers
-price some conditional cell arcs apart, which costs the view 31 ps of hold
-slack on the ``event_tready`` path at the slow corner. The router's own timer
-gives the flat block exactly the view's figure there. A view that reads
-better than the flat block would hide a miss at the chip, so that side is held
-to 5 ps, against at most 0.6 ps seen.
+the flat block by up to 60 ps and better by at most 5 ps. The timer that
+writes the views prices some conditional cell arcs apart from OpenROAD's
+``sta``, which costs the view 39.6 ps of hold slack on the ``demod_*`` inputs
+at the slow corner. The router's own flat timing gives the block exactly the
+view's figure there. A view that reads better than the flat block would hide
+a miss at the chip, so that side is held to 5 ps, against at most 0.6 ps
+seen.
+
+On run r07's layout (commit 05a90bc) every one of the 64 figures passed:
 
 ======  ======  =============  ===============  ==================
 mode    corner  setup slack    hold slack       clock to output
 ======  ======  =============  ===============  ==================
-func    slow    -0.4 to +0.3   -30.8 to -0.2    -1.0 to +1.9
-func    fast    -0.2 to +0.1   -13.8 to +0.2    -0.8 to +1.6
-shift   slow    -0.5 to +0.3   -30.8 to -0.2    -1.0 to +1.9
-shift   fast    -0.2 to +0.1   -13.8 to +0.2    -0.8 to +1.7
+func    slow    +0.0 to +0.3   -39.6 to -0.1    -0.5 to +2.8
+func    fast    +0.0 to +0.2   -10.1 to -0.1    -0.4 to +1.7
+shift   slow    -0.1 to +0.3   -39.6 to -0.1    -0.5 to +2.8
+shift   fast    +0.0 to +0.2   -10.1 to -0.1    -0.5 to +1.6
 ======  ======  =============  ===============  ==================
 
 The figures are the view minus the flat block, in ps, over the groups above.
 With the slow ``func`` model given as the fast one
 (``make view-readback READBACK_ARGS="--lib func_fast=views/das_frontend_func_slow.lib"``),
-15 of the 16 fast ``func`` figures fail, by 0.13 ns to 2.3 ns.
+the check printed FAIL with 15 faults on run r07's layout, the first on the
+``demod_*`` setup slack (4.245 ns read through the view against 4.475 ns
+flat).
 
 Outline and pins
 ================
 
-The outline is a rectangle at 1.6:1 with 62% utilization. The floorplan script
-derives it from the cell area, and it is fixed at RTL freeze from the
-measured area (*das_frontend specification*, section Outline).
+The outline is a rectangle at 1.6:1, fixed at RTL freeze from the measured
+cell area (*das_frontend specification*, section Outline).
 
 =======================================  ==============================================
 item                                     value
 =======================================  ==============================================
-outline at the last placement (r03)      3,158.88 x 1,973.16 um, estimated cell area
-frozen outline                           not yet measured
-signal layers                            Metal1 to Metal5 (routed on Metal2 to Metal5,
-                                         clocks on Metal3 to Metal5)
+die                                      3,192.00 x 1,988.28 um (6.347 mm2), origin at
+                                         its south-west corner
+core                                     3,112.32 x 1,905.12 um from (39.84, 41.58) um
+utilization                              62.8% (1.924 mm2 of cells, 1.801 mm2 of macros)
+signal layers                            Metal1 to Metal5 (routed on Metal2 to Metal5)
 power layers                             Metal5 and TopMetal1
 pin layers                               Metal3 on the west and east edges, Metal2 on
-                                         the south edge
-pin size and pitch                       0.2 um wide, 0.8 um deep, 4.2 um apart, on
-                                         the routing tracks
+                                         the south edge, none on the north edge
+pin shape                                0.2 um wide, 0.8 um deep, inside the outline
+                                         and touching its edge, 4.2 um apart
+TopMetal2                                nothing drawn, free for the chip
 =======================================  ==============================================
 
-Every signal port has a pin on one edge, and none goes on the north edge. A
-group is placed in the order below, with bus bits ascending, and centred on
-the point given.
+``views/das_frontend_pins.txt`` lists every pin with its centre, in order along
+each edge. In summary:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 48 42
+   :widths: 9 8 45 38
 
    * - edge
+     - pins
      - order
-     - centre
+     - centres
    * - west
+     - 20
      - ``demod_valid``, ``demod_ready``, ``demod_config``, ``demod_last``,
        ``demod_data[0]`` to ``[15]``, south to north
-     - middle of the broadband macro pair's channel
+     - x = 0.4 um, y = 954.24 to 1,034.04 um
    * - east
+     - 36
      - ``event_clk``, ``event_tvalid``, ``event_tready``, ``event_tlast``,
        ``event_tdata[0]`` to ``[31]``, south to north
-     - middle of the FIFO write side and event slice region
+     - x = 3,191.6 um, y = 920.64 to 1,067.64 um
    * - south
+     - 5
      - ``core_rst_n``, ``scan_en``, ``core_clk``, ``test_mode``,
        ``event_rst_n``, west to east
-     - middle of the die
+     - y = 0.4 um, x = 1,587.36 to 1,604.64 um
    * - south
-     - ``scan_in[i]`` then ``scan_out[i]``, one pair for each chain, chain 0
-       at the west end and chain 15 at the east end
-     - pair i at ``(i + 0.5) / 16`` of the core width from the core's west
-       side
+     - 32
+     - ``scan_in[i]`` then ``scan_out[i]``, chain 0 at the west end and chain
+       15 at the east end
+     - y = 0.4 um, x = 134.88 to 3,057.12 um, pairs about 194.6 um apart
 
-At five bands both pin groups on the west and east edges fall near the middle
-of the die height. The chip's signals reach the block only at these pins,
-and any chip route over the block must use TopMetal2.
+The chip's signals reach the block only at these pins. Any chip route over
+the block must use TopMetal2. The chip's TopMetal2 shapes over the block
+follow the kit's rules among themselves (TM2.b, 2.0 um, and where a line is
+wider than 5.0 um with more than 50 um of parallel run, TM2.bR, 5.0 um). The
+block has no TopMetal2 shape for them to keep clear of.
 
 Power
 =====
@@ -232,29 +244,61 @@ sees only these pins:
 =========  ======================================================================
 pin        shape
 =========  ======================================================================
-``VDD``    vertical TopMetal1 straps, 2.2 um wide, one every 75.6 um
-``VSS``    vertical TopMetal1 straps, 2.2 um wide, one every 75.6 um, between the
-           ``VDD`` straps
+``VDD``    41 vertical TopMetal1 straps, 2.2 um wide and 1,905.56 um long, one
+           every 75.6 um, the first centred at x = 91.24 um
+``VSS``    41 straps of the same size, between the ``VDD`` straps, the first
+           centred at x = 53.44 um
 =========  ======================================================================
 
-The straps run the height of the core, with the first at an offset of 13.6 um
-from its west side. The chip connects to them from TopMetal2, which belongs to
-the chip. Nothing of the block is drawn on TopMetal2, and the chip's TopMetal2
-straps over the block must keep the kit's spacing rule TM2.bR.
-
-Static IR drop inside the block, from its TopMetal1 pins to the cells, must be
-at most 3% on each rail. The drops of the chip grid and the block grid add,
-so the chip's own grid must stay within the chip's total budget less 3%,
-measured at the block's pins. A chip that holds itself to 3% in total would
-leave nothing for its own grid.
+The chip connects to the straps from TopMetal2. The drops of the chip grid
+and the block grid add, so the chip's own grid must stay within the chip's
+total budget less the block's share, measured at the block's pins.
 
 =======================================  ===================  ===================
 figure                                   ``VDD``              ``VSS``
 =======================================  ===================  ===================
 block static IR drop, limit              3%                   3%
-block static IR drop, measured           not yet measured     not yet measured
+block static IR drop, r07 sign-off       0.29% (3.45 mV)      0.24% (2.94 mV)
 chip grid, allowed at the block's pins   chip total less 3%   chip total less 3%
 =======================================  ===================  ===================
+
+The sign-off run fed the grid at all 82 TopMetal1 straps with ideal supplies,
+from the sustained run's activity at the typical corner.
+
+.. list-table:: Power, run r07
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - typical (1.2 V, 25 C)
+     - slow (1.08 V, 125 C)
+     - source
+   * - whole block, sustained run
+     - 183.8 mW
+     - not measured
+     - sign-off power check
+   * - standard cells, full load
+     - 116.8 mW
+     - 93.5 mW
+     - idle-power check
+   * - standard cells, idle
+     - 2.712 mW (2.32%)
+     - 2.220 mW (2.37%)
+     - idle-power check
+   * - macros, full load and idle
+     - 55.9 mW and 0.005 mW
+     - 45.1 mW and 0.031 mW
+     - idle-power check, not judged
+   * - leakage, whole block
+     - 0.029 mW
+     - not measured
+     - sign-off power check
+
+The idle-power check prices the same sustained and idle windows at each
+corner from the routed netlist's activity and extracted parasitics. The
+specification's limit on idle standard-cell power is 15% of full load at
+each corner. The sign-off power figure covers the whole sustained run, the
+idle-power check only its loaded window, so the two do not add up.
 
 Clocks and resets
 =================
@@ -264,23 +308,50 @@ independent sources and have no phase or frequency relation. The only paths
 between them are inside the block (*das_frontend specification*, section
 Clocks), and no boundary path runs from one clock to the other.
 
-=================================  ==================  ==================
-figure                             ``core_clk``        ``event_clk``
-=================================  ==================  ==================
-mean insertion delay, slow corner  not yet measured    not yet measured
-mean insertion delay, fast corner  not yet measured    not yet measured
-skew at the registers, slow        not yet measured    not yet measured
-skew at the registers, fast        not yet measured    not yet measured
-clock pin capacitance              not yet measured    not yet measured
-=================================  ==================  ==================
+.. list-table:: Clock figures, run r07
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
-``core_rst_n`` and ``event_rst_n`` are asserted low and asynchronously, and
-each is released through a synchronizer in its own domain. Each must be held
-low for at least 80 ns, alone or together (*das_frontend specification*,
-section Minimum length). That length counts edges of both clocks, so both
-clocks must run while either reset is asserted. No port accepts a transfer
-while the logic behind it is in reset, and the outcome at each port is in
-*das_frontend interface*, section Resets.
+   * - figure
+     - ``core_clk`` slow
+     - ``core_clk`` fast
+     - ``event_clk`` slow
+     - ``event_clk`` fast
+   * - mean insertion delay at the registers (sign-off)
+     - 2.125 ns
+     - 0.908 ns
+     - 1.193 ns
+     - 0.503 ns
+   * - skew at the registers (clock report)
+     - 0.584 ns
+     - 0.251 ns
+     - 0.053 ns
+     - 0.022 ns
+   * - mean arrival at the SRAM clock pins (clock report)
+     - 1.339 ns
+     - 0.589 ns
+     - none
+     - none
+   * - clock pin capacitance (Liberty view)
+     - 99.5 fF
+     - 95.3 fF
+     - 91.8 fF
+     - 78.0 fF
+
+The typical corner's mean insertion delays are 1.352 ns (``core_clk``) and
+0.754 ns (``event_clk``). Sign-off's registers on port paths lie within
+0.098 ns of the mean at every corner. The chip must balance its clock to the
+block's mean insertion delay, because the port budgets count from it.
+
+``core_rst_n`` and ``event_rst_n`` are asserted low and asynchronously, in
+any order, and each is released through a synchronizer in its own domain.
+Each must be held low for at least 80 ns, alone or together (*das_frontend
+specification*, section Minimum length), and both clocks must run while
+either reset is asserted. After ``core_rst_n`` rises the block clears its
+SRAMs, and ``demod_ready`` rises at the 515th ``core_clk`` edge (*das_frontend
+specification*, section Resets), so the first beat can be accepted at the
+516th. No port accepts a transfer while the logic behind it is in reset, and
+the outcome at each port is in *das_frontend interface*, section Resets.
 
 Port budgets
 ============
@@ -302,7 +373,9 @@ ports         clock          chip share  block share  assumed at the pin
 The minimum input and output delays are 0 ns, so the chip must hold every
 input until the block's clock edge has reached its registers. Every port of
 these two groups is registered at the boundary (*das_frontend interface*,
-section Ports).
+section Ports). The worst boundary slacks of run r07 at the slow corner are
++4.23 ns of setup on ``demod_*`` and +4.01 ns on ``event_tready``, read
+through the views with the budgets counted from the clock pin.
 
 Modes and scan
 ==============
@@ -317,22 +390,23 @@ mode        ``test_mode``   ``scan_en``   clocks
 ==========  ==============  ============  ========================
 
 There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-14 are on ``core_clk`` and chain 15 on ``event_clk``. The scan port budgets
-are in *das_frontend interface*, section Ports. At the last placement the
-core chains held 1,108 or 1,109 flops and the event chain 123. The lengths
-handed off are those of the signed-off database.
+14 are on ``core_clk`` and hold 1,108 or 1,109 flops each (chains 0 and 7
+hold 1,108), and chain 15 is on ``event_clk`` with 123 flops, 16,756 flops in
+all. The scan-shift check flushes every chain of the routed netlist. The
+scan port budgets are in *das_frontend interface*, section Ports.
 
 In ``shift`` mode ``test_mode`` bypasses the reset synchronizers, so an
 asserted reset clears the chains directly. Both resets must be held high
-while shifting.
+while shifting. With ``test_mode`` high every clock gate passes every edge.
 
 What the chip provides
 ======================
 
 * ``core_clk`` at 125 MHz and ``event_clk`` at 100 MHz, both running through
-  every reset. The constraints give no clock slew at the pins, and every
-  input, the clock pins included, is timed with an ``sg13g2_buf_4`` driver.
-  The chip should drive each clock pin at least that strongly.
+  every reset, balanced to the block's insertion delay. The constraints give
+  no clock slew at the pins, and every input, the clock pins included, is
+  timed with an ``sg13g2_buf_4`` driver. The chip should drive each clock pin
+  at least that strongly.
 * Resets held low for at least 80 ns.
 * ``test_mode`` and ``scan_en`` static at 0 in functional operation. Both
   change only while the clocks are stopped, because the block has no hold
@@ -344,9 +418,7 @@ What the chip provides
 Status
 ======
 
-The block is not signed off. The flow has run through placement (run r03 of
-the run records), and the clock tree, routing, final stage, views and the
-sign-off run have not run yet. Every open item stands with its figure in
-``signoff/pending``, and the targets against measured results are in the
-README. The views above will be rebuilt from the signed-off database before
-they are handed off.
+The layout of run r07 passed the whole sign-off run (``SIGNOFF PASS``, 31
+checks) and every own check, and the views above were written from it and
+read back. What stays open is listed with its figure in ``signoff/pending``,
+and the README gives the targets against the measured results.

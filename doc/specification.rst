@@ -564,13 +564,13 @@ hold on the SRAM inputs (see `SRAM timing`_).
 Measured clock trees
 --------------------
 
-We measured the trees on the routed run r05 layout (flow of commit e2cb219)
-with extracted parasitics. Insertion is the late rising arrival at each clock
-pin with the 5% OCV derate. A register is counted in the branch of the unit
-gate that its tree hangs from, and a macro in the early branch of its pair.
-The clock report (``clock-report``) prints these figures.
+We measured the trees on the routed layout of run r07 (commit 05a90bc) with
+extracted parasitics. Insertion is the late rising arrival at each clock pin
+with the 5% OCV derate. A register is counted in the branch of the unit gate
+that its tree hangs from, and a macro in the early branch of its pair. The
+clock report (``clock-report``) prints these figures.
 
-.. list-table:: Insertion delay by branch (ns), measured on the routed layout
+.. list-table:: Insertion delay by branch (ns), run r07
    :header-rows: 1
    :widths: 30 10 21 9 21 9
 
@@ -582,166 +582,167 @@ The clock report (``clock-report``) prints these figures.
      - fast skew
    * - ``core_clk`` registers, all
      - 16,633
-     - 2.178 (2.003 to 2.635)
-     - 0.632
-     - 0.957 (0.885 to 1.113)
-     - 0.228
+     - 2.148 (1.933 to 2.517)
+     - 0.584
+     - 0.939 (0.862 to 1.113)
+     - 0.251
    * - ungated
      - 247
-     - 2.205 (2.100 to 2.510)
-     - 0.411
-     - 0.950 (0.899 to 1.097)
-     - 0.198
+     - 2.178 (2.110 to 2.517)
+     - 0.407
+     - 0.950 (0.917 to 1.113)
+     - 0.196
    * - broadband gate
      - 477
-     - 2.244 (2.125 to 2.635)
-     - 0.510
-     - 0.985 (0.928 to 1.113)
-     - 0.185
+     - 2.177 (2.056 to 2.431)
+     - 0.375
+     - 0.972 (0.916 to 1.060)
+     - 0.143
    * - band 0 filter gate
      - 1,653
-     - 2.090 (2.003 to 2.265)
-     - 0.262
-     - 0.944 (0.911 to 1.027)
-     - 0.116
+     - 2.068 (1.992 to 2.200)
+     - 0.208
+     - 0.919 (0.888 to 1.011)
+     - 0.123
    * - band 1 filter gate
      - 1,543
-     - 2.143 (2.087 to 2.396)
-     - 0.309
-     - 0.951 (0.922 to 1.039)
-     - 0.117
+     - 2.138 (1.933 to 2.306)
+     - 0.373
+     - 0.940 (0.862 to 1.025)
+     - 0.163
    * - band 2 filter gate
      - 1,543
-     - 2.173 (2.067 to 2.445)
-     - 0.377
-     - 0.968 (0.925 to 1.056)
-     - 0.131
+     - 2.051 (1.940 to 2.219)
+     - 0.279
+     - 0.913 (0.871 to 1.005)
+     - 0.134
    * - band 3 filter gate
      - 1,543
-     - 2.145 (2.063 to 2.344)
-     - 0.281
-     - 0.946 (0.911 to 1.043)
-     - 0.132
+     - 2.146 (2.009 to 2.273)
+     - 0.264
+     - 0.941 (0.906 to 1.019)
+     - 0.113
    * - band 4 filter gate
      - 1,543
-     - 2.127 (2.037 to 2.248)
-     - 0.210
-     - 0.920 (0.885 to 0.989)
-     - 0.104
+     - 2.189 (2.093 to 2.307)
+     - 0.214
+     - 0.949 (0.912 to 1.029)
+     - 0.117
    * - band 0 detector gate
      - 1,427
-     - 2.187 (2.144 to 2.206)
-     - 0.062
-     - 0.964 (0.943 to 0.975)
-     - 0.032
+     - 2.150 (2.097 to 2.208)
+     - 0.111
+     - 0.942 (0.918 to 0.963)
+     - 0.046
    * - band 1 detector gate
      - 1,004
-     - 2.261 (2.199 to 2.282)
-     - 0.083
-     - 0.979 (0.953 to 0.987)
-     - 0.033
+     - 2.209 (2.187 to 2.227)
+     - 0.040
+     - 0.952 (0.943 to 0.962)
+     - 0.019
    * - band 2 detector gate
      - 1,004
-     - 2.250 (2.217 to 2.260)
-     - 0.043
-     - 0.979 (0.964 to 0.984)
-     - 0.020
+     - 2.214 (2.191 to 2.224)
+     - 0.034
+     - 0.958 (0.948 to 0.963)
+     - 0.015
    * - band 3 detector gate
      - 1,004
-     - 2.255 (2.212 to 2.278)
-     - 0.066
-     - 0.971 (0.956 to 0.979)
-     - 0.024
+     - 2.209 (2.146 to 2.246)
+     - 0.100
+     - 0.942 (0.917 to 0.958)
+     - 0.040
    * - band 4 detector gate
      - 1,004
-     - 2.223 (2.184 to 2.237)
-     - 0.053
-     - 0.967 (0.949 to 0.973)
-     - 0.024
+     - 2.204 (2.163 to 2.252)
+     - 0.089
+     - 0.953 (0.936 to 0.972)
+     - 0.036
    * - records gate
      - 1,765
-     - 2.191 (2.150 to 2.207)
-     - 0.057
-     - 0.961 (0.945 to 0.969)
-     - 0.023
+     - 2.152 (2.116 to 2.185)
+     - 0.069
+     - 0.940 (0.925 to 0.952)
+     - 0.026
    * - configuration gate
      - 876
-     - 2.165 (2.092 to 2.221)
-     - 0.129
-     - 0.949 (0.922 to 0.974)
-     - 0.052
+     - 2.108 (2.042 to 2.139)
+     - 0.096
+     - 0.918 (0.889 to 0.930)
+     - 0.042
    * - ``core_clk`` macro pins, all
      - 12
-     - 1.345 (1.155 to 1.552)
-     - 0.398
-     - 0.591 (0.504 to 0.686)
+     - 1.339 (1.159 to 1.549)
+     - 0.391
+     - 0.589 (0.504 to 0.686)
      - 0.182
    * - broadband pair
      - 2
-     - 1.315 (1.315 to 1.316)
-     - 0.001
-     - 0.579 (0.579 to 0.580)
-     - 0.001
+     - 1.315 (1.315 to 1.315)
+     - 0.000
+     - 0.579 (0.579 to 0.579)
+     - 0.000
    * - band 0 pair
      - 2
-     - 1.551 (1.550 to 1.552)
-     - 0.002
-     - 0.686 (0.685 to 0.686)
+     - 1.544 (1.544 to 1.544)
      - 0.001
+     - 0.683 (0.683 to 0.683)
+     - 0.000
    * - band 1 pair
      - 2
-     - 1.192 (1.191 to 1.192)
+     - 1.159 (1.159 to 1.159)
      - 0.001
-     - 0.517 (0.516 to 0.517)
+     - 0.504 (0.504 to 0.504)
      - 0.001
    * - band 2 pair
      - 2
-     - 1.547 (1.547 to 1.548)
+     - 1.549 (1.548 to 1.549)
      - 0.001
-     - 0.685 (0.685 to 0.685)
+     - 0.686 (0.686 to 0.686)
      - 0.000
    * - band 3 pair
      - 2
-     - 1.155 (1.155 to 1.155)
+     - 1.169 (1.169 to 1.170)
      - 0.001
-     - 0.504 (0.504 to 0.504)
-     - 0.000
+     - 0.509 (0.508 to 0.509)
+     - 0.001
    * - band 4 pair
      - 2
-     - 1.307 (1.307 to 1.308)
+     - 1.296 (1.296 to 1.297)
      - 0.001
-     - 0.574 (0.574 to 0.575)
+     - 0.571 (0.570 to 0.571)
      - 0.001
    * - ``event_clk`` registers, all
      - 123
-     - 1.240 (1.218 to 1.255)
-     - 0.037
-     - 0.542 (0.533 to 0.548)
-     - 0.015
+     - 1.192 (1.161 to 1.214)
+     - 0.053
+     - 0.521 (0.508 to 0.531)
+     - 0.022
    * - ungated
      - 55
-     - 1.222 (1.218 to 1.225)
-     - 0.006
-     - 0.535 (0.533 to 0.537)
+     - 1.167 (1.161 to 1.170)
+     - 0.008
+     - 0.510 (0.508 to 0.512)
      - 0.004
    * - event gate
      - 68
-     - 1.254 (1.252 to 1.255)
-     - 0.003
-     - 0.548 (0.547 to 0.548)
+     - 1.213 (1.210 to 1.214)
+     - 0.004
+     - 0.530 (0.529 to 0.531)
      - 0.002
 
-The register skew of 0.632 ns at the slow corner comes mostly from the
-broadband branch (0.510 ns) and the ungated branch (0.411 ns). Every detector
-branch and the records branch stay under 0.09 ns.
+The register skew of 0.584 ns at the slow corner comes mostly from the
+ungated branch (0.407 ns), the broadband branch (0.375 ns) and the band 1
+filter branch (0.373 ns). Every detector branch and the records branch stay
+under 0.12 ns.
 
 The lead of a pair is taken over the mean of all ``core_clk`` registers, as
 planned, and also over its own unit's registers (the band filter or the
-broadband unit), which capture the read data. Over all pairs it is 0.834 ns at
-the slow corner and 0.366 ns at the fast one, against the planned 1.0 ns and
+broadband unit), which capture the read data. Over all pairs it is 0.810 ns at
+the slow corner and 0.350 ns at the fast one, against the planned 1.0 ns and
 0.45 ns.
 
-.. list-table:: SRAM clock lead (ns), measured on the routed layout
+.. list-table:: SRAM clock lead (ns), run r07
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -751,50 +752,52 @@ the slow corner and 0.366 ns at the fast one, against the planned 1.0 ns and
      - fast, all registers
      - fast, own unit
    * - broadband
-     - 0.863
-     - 0.929
-     - 0.378
-     - 0.406
+     - 0.833
+     - 0.862
+     - 0.360
+     - 0.393
    * - band 0
-     - 0.627
-     - 0.538
-     - 0.271
-     - 0.258
+     - 0.605
+     - 0.524
+     - 0.256
+     - 0.236
    * - band 1
-     - 0.987
-     - 0.951
-     - 0.440
-     - 0.434
-   * - band 2
-     - 0.631
-     - 0.625
-     - 0.272
-     - 0.283
-   * - band 3
-     - 1.023
      - 0.990
-     - 0.453
-     - 0.442
+     - 0.979
+     - 0.435
+     - 0.436
+   * - band 2
+     - 0.600
+     - 0.502
+     - 0.253
+     - 0.226
+   * - band 3
+     - 0.979
+     - 0.977
+     - 0.430
+     - 0.432
    * - band 4
-     - 0.871
-     - 0.820
-     - 0.383
-     - 0.346
+     - 0.852
+     - 0.893
+     - 0.368
+     - 0.378
 
 The south pairs (bands 1 and 3) meet the plan. The north pairs (bands 0 and 2)
-lead by only 0.63 ns at the slow corner, because their branches cross the
+lead by only 0.60 ns at the slow corner, because their branches cross the
 core from the root at the south edge, with seven buffer stages against three
 and four for bands 1 and 3. The clock tree stage slows a branch that leads by
-too much, but has no means to speed up one that leads too little, and its log
-already gave both north pairs 0.64 ns. With L = 2.18 ns
-and a 0.63 ns lead, the read path's clock credit (see `SRAM timing`_) is
-about 0.44 ns instead of 0.85 ns. Sign-off met setup and hold on this layout,
-so the shortfall costs margin and not timing.
+too much, but has no means to speed up one that leads too little. With
+L = 2.15 ns and a 0.60 ns lead, the read path's clock credit (see `SRAM
+timing`_) is about 0.4 ns instead of 0.85 ns, and the worst setup path of
+run r07 is band 2's read path (+0.247 ns). Sign-off met setup and hold, so
+the shortfall costs margin and not timing. The same figures on run r05's
+layout were 0.632 ns of skew and a lead of 0.834 ns (slow) and 0.366 ns
+(fast).
 
 The hold cells that the flow added are found in the database by instance name
 and master:
 
-.. list-table:: Hold cells in the routed layout
+.. list-table:: Hold cells in the routed layout, run r07
    :header-rows: 1
    :widths: 44 30 12 14
 
@@ -804,26 +807,26 @@ and master:
      - area (um2)
    * - buffers and delay cells from hold repair
      - name ``hold<n>``
-     - 1,518
-     - 15,248
+     - 1,500
+     - 14,111
    * - delay cells under the macro inputs and their pin buffers
      - name ``sram_hold*``
-     - 622
-     - 7,900
+     - 545
+     - 6,926
    * - port buffers that repair swapped for delay cells
      - master ``sg13g2_dlygate4sd*``, any other name
-     - 23
-     - 359
+     - 12
+     - 181
    * - total
      -
-     - 2,163
-     - 23,507
+     - 2,057
+     - 21,218
 
-Hold repair added 1,434 of its buffers at the clock tree stage and 84 after
-global routing, as its logs report. Under the macro inputs there are 311
-``sg13g2_dlygate4sd3_1``, each followed by a ``sg13g2_buf_2`` that drives the
-pin, which take 0.005 mm2 of the 0.012 mm2 budgeted. All hold cells together
-take 1.2% of the 1.930 mm2 of standard cells.
+Hold repair added all 1,500 of its buffers at the clock tree stage, and none
+after global routing, as its logs report. Under the macro inputs there are
+273 ``sg13g2_dlygate4sd3_1`` on 272 pins, each pin then driven by a
+``sg13g2_buf_2``. All hold cells together take 1.1% of the 1.924 mm2 of
+standard cells.
 
 
 Resets
@@ -1030,6 +1033,13 @@ FIFO's read side and every synchronizer except the FIFO write side's stay on
 the ungated clocks. Idle standard-cell power must be at most 15% of the power
 at full load (1,024 positions at 100 kHz).
 
+The limit holds at the typical and at the slow corner, where leakage is
+highest. On run r07's layout the idle-power check measured 2.32% at the
+typical corner (2.712 of 116.817 mW) and 2.37% at the slow corner (2.220 of
+93.512 mW). What stays is mostly the clock of the ungated registers and the
+root of the tree. Leakage at the slow corner was 0.138 mW at full load on run
+r05's layout.
+
 
 Modes and scan
 ==============
@@ -1159,7 +1169,7 @@ bands, with a 40 um core margin for the wires that pass the macro columns:
    core area  = (1.875 + 1.801) / 0.62       = 5.929 mm2   (run r04)
    (1.6 H - 80) (H - 80) = 5.929e6 um2   ->  H = 1,990 um
    die        = 3,192.00 x 1,988.28 um after snapping, core 5.929 mm2
-   final      = (1.930 + 1.801) / 5.929      = 62.9 %      (run r05)
+   final      = (1.924 + 1.801) / 5.929      = 62.8 %      (run r07)
 
 The figures below this point are the plan's estimates at four bands, kept to
 show how the stack was sized. Outside the macros the

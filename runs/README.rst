@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack figures are at the slow
-corner in the func mode, from the stage's own report; placement figures use
+corner in the func mode, hold at the fast corner, from sign-off for the routed
+runs from r05 on and from the stage's own report before; placement figures use
 estimated parasitics and the planned 1.0 ns early SRAM clock as pin latency.
 Cell area excludes the macros. A dash means that the stage did not measure the
 figure.
@@ -58,9 +59,27 @@ figure.
    * - `r05 <r05_closure.rst>`_
      - e2cb219 (RTL ebb24c2, frozen)
      - routed, GDS, whole sign-off: SIGNOFF PASS
-     - +0.356 / event met
+     - +0.356 / +2.448
      - 0.000
      - +0.061
      - 0
      - 0
      - 1.930
+   * - `r06 <r06_clean_rebuild.rst>`_
+     - 6b144f3 (fresh clone)
+     - ``make ci``, then ``make signoff`` on its build folder: SIGNOFF PASS
+     - +0.356 / +2.448
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 1.930
+   * - `r07 <r07_pins_and_closure.rst>`_
+     - 05a90bc, benches b45b147
+     - pins inside the outline, renewed limits, views: SIGNOFF PASS
+     - +0.247 / +2.792
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 1.924

@@ -11,48 +11,62 @@ SRAMs, read and written back once per pulse.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run r05: bands 0 and 1 with the broadband
+The picture is the routed layout of run r07: bands 0 and 1 with the broadband
 pair in the west column, bands 2, 4 and 3 in the east, each pair facing its
 SRAM interface channel, and the band logic, control and FIFO in the centre.
 
 ## Status
 
-The RTL is frozen at commit ebb24c2 with `BANDS` = 5. The whole sign-off run
-on the routed layout of run r05 (flow of commit e2cb219) gave **SIGNOFF PASS**
-with 29 checks passed, and the project's own checks passed on the same layout.
-`make signoff` on a fresh clone of commit 6b144f3 rebuilt a byte-identical DEF
-and netlist and gave SIGNOFF PASS again, with the recorded figures matched.
-The kit's extra DRC rules were not run (see `signoff/das_frontend.toml`), and
-the hand-off views other than the GDS and the netlist are not built yet
-(`doc/integration.rst`). `signoff/pending` lists what stays open. The block is
+The RTL is frozen at commit ebb24c2 with `BANDS` = 5. The figures below come
+from run r07: the layout of commit 05a90bc, signed off whole with the benches
+of commit b45b147, where `signoff run signoff/das_frontend.toml` gave
+**SIGNOFF PASS** (31 checks) and recorded its figures in `runs/signoff.csv`.
+The project's own checks passed on the same layout. The hand-off views (GDS,
+netlists, LEF, Liberty at the slow and fast corners for both modes, SPEF,
+SDC and pin order) are written from that database by `make views`, and
+sign-off shows the committed copies in `views/` equal to them
+(`doc/integration.rst`).
+
+Closed: every target below, the renewed limits (size and die area), the
+views and their read-back. Open, in `signoff/pending`: one survivor of the
+default mutant draw and five of a second draw, each with its reason, and the
+kit's extra DRC rules until their run on this layout has passed. The block is
 one flat level, so there is no timing across levels to run, and the
-constraints set no clock-path slew limit, so no clock-tree slew check of the
-project's own is needed beyond sign-off's clocks and electrical checks.
+constraints set no clock-path slew limit beyond sign-off's, which its clocks
+check judges.
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup, slow corner | 8.0 ns period | +0.356 ns worst slack, every mode and corner | r05, sign-off |
-| event clock, setup, slow corner | 10.0 ns period | met in sign-off; +2.548 ns in the flow's extracted report | r05 |
-| hold, slow and fast corners | met | +0.061 ns worst slack (fast corner) | r05, sign-off |
-| sustained throughput | 102.4 MS/s or more | 102.400 MS/s | bench run sustained |
-| idle standard-cell power | 15% of full load at most | 2.41% (2.843 of 117.8 mW, typical) | r05, idle power check |
-| outline | 1.6:1 | 3,192.00 x 1,988.28 um (1.605) | r05, floorplan check |
-| utilization | 62% | 62.9% (1.930 mm2 cells, 1.801 mm2 macros) | r05, floorplan check |
-| signal layers | Metal1 to Metal5, nothing on TopMetal2 | met | r05, sign-off routing and own check |
-| static IR drop | 3% per rail | 0.24% (2.93 mV), fed from the TopMetal1 pins | r05, sign-off |
-| DRC and LVS | no marker | drc 3 of 3, lvs 10 of 10 | r05, sign-off |
-| cells | about 105,000 | 89,742 synthesized at `BANDS` = 5, the largest accepted | r01 |
+| core clock, setup, slow corner | 8.0 ns period | +0.247 ns worst slack, every mode | r07, 05a90bc, sign-off |
+| event clock, setup, slow corner | 10.0 ns period | +2.792 ns worst slack | r07, 05a90bc, sign-off |
+| hold, every corner | met | +0.062 ns worst slack (fast corner) | r07, 05a90bc, sign-off |
+| sustained throughput | 102.4 MS/s or more | 102.400 MS/s | r07, b45b147, bench run sustained |
+| idle standard-cell power | 15% of full load at most | 2.32% typical (2.712 of 116.8 mW), 2.37% slow (2.220 of 93.5 mW) | r07, 05a90bc, idle-power check |
+| outline | 1.6:1, die area 6.340 to 6.350 mm2 | 3,192.00 x 1,988.28 um (1.605), 6.347 mm2 | r07, 05a90bc, sign-off goals |
+| utilization | 62% | 62.8% (1.924 mm2 cells, 1.801 mm2 macros) | r07, 05a90bc, floorplan check |
+| signal layers | Metal1 to Metal5, nothing on TopMetal2 | met | r07, 05a90bc, sign-off routing and own check |
+| static IR drop | 3% per rail | 0.29% VDD (3.45 mV), 0.24% VSS, fed from the TopMetal1 pins | r07, 05a90bc, sign-off |
+| DRC and LVS | no marker | drc 3 of 3 (main, back-end and well rules), lvs 10 of 10 | r07, 05a90bc, sign-off |
+| cells | planned about 90,000, size bar 180,000 | 89,742 synthesized at `BANDS` = 5 | r07, sign-off size |
+| mutants | 26 of 30 and 14 of 20 | 30 and 19 (default draw), 27 and 18 (seed 2) | r07, b45b147 |
 
-The design is about 15,000 cells below the planned size even at five bands,
-because each band came out smaller than its estimate (run r01). Nothing was
-added to close the gap.
+The planned size is the first synthesis at five bands (89,754 cells, run
+r01), which replaced the plan's first estimate of 105,000. Nothing was added
+to reach a count.
+
+## Tools
+
+Sign-off is the installed `signoff` command, which the project needs and does
+not contain. The team's synthesis, place-and-route, simulation and
+equivalence tools, their versions and which step each runs are in
+`tools/README.rst`, with the make includes that call them.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog, one module per file |
-| `tb/` | the self-checking testbench and the gate-level benches |
+| `tb/` | the self-checking testbench, the second bench and the gate-level benches |
 | `model/` | the reference model and the generator of the bench cases |
 | `tests/cases/` | generated bench stimulus and expected words |
 | `constraints/` | SDC for the func and shift modes and for the flow |
@@ -60,6 +74,7 @@ added to close the gap.
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
+| `views/` | the committed hand-off views: LEF, Liberty, SDC and pin order |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the make includes for the team's tools, the synthesis script, versions |
 
@@ -75,10 +90,14 @@ The test command, which CI runs:
 
     make ci
 
-It checks the model and the generated cases, runs the bench, coverage and
-mutants through sign-off, builds the layout at full size through detailed
-routing, runs sign-off's layout and timing checks on it, proves the routed
-netlist equal to the RTL and runs the floorplan, scan shift, four-state and
-TopMetal2 checks. `make signoff` rebuilds every stage that changed and runs
-the whole sign-off and the own checks. Other targets: `make cases`,
-`make bench`, `make synth`, `make place`, `make final`.
+It checks the model and the generated cases, runs the second bench on the
+RTL, runs the bench, coverage and mutants through sign-off, builds the layout
+at full size through detailed routing and its views, runs sign-off's layout
+and timing checks and its comparison of the committed views on it, proves the
+routed netlist equal to the RTL and runs the floorplan, scan shift,
+four-state, TopMetal2 and view read-back checks. It took 996 s on a fresh
+clone (`tools/README.rst`). `make signoff` rebuilds every stage that changed
+and the views, and runs the whole sign-off and the own checks. Other
+targets: `make cases`, `make bench`, `make internal-bench`, `make synth`,
+`make place`, `make final`, `make views`, `make view-readback`,
+`make idle-power`, `make clock-report`.
