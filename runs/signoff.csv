@@ -3,16 +3,16 @@ das_frontend,bench_cycles,43859
 das_frontend,bench_idle_from_ns,6233
 das_frontend,bench_idle_to_ns,86233
 das_frontend,bench_sustained_msps,102.4
-das_frontend,cell_area_um2,1.93003e+06
+das_frontend,cell_area_um2,1.92437e+06
 das_frontend,core_area_um2,5.92934e+06
 das_frontend,die_area_um2,6.34659e+06
 das_frontend,excepted_endpoints,4752
 das_frontend,exceptions,16
-das_frontend,hold_slack_ns,0.060665
+das_frontend,hold_slack_ns,0.061793
 das_frontend,max_delays_ns,8
 das_frontend,period_ns,8
-das_frontend,power_mw,184.609
-das_frontend,setup_slack_ns,0.355877
+das_frontend,power_mw,183.789
+das_frontend,setup_slack_ns,0.246716
 das_frontend,synth_cells,89742
 das_frontend,timed_endpoints,73328
-das_frontend,wire_length_um,6.28892e+06
+das_frontend,wire_length_um,6.28297e+06
