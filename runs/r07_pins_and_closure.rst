@@ -139,6 +139,13 @@ second draw caught 23 and 17.
 The kit's extra DRC rules
 -------------------------
 
-They ran on this layout's GDS in a run of their own, with a copy of the
-configuration in the build folder that sets ``[decks] extra_rules`` to true.
-See the README for the result.
+They ran on this layout's GDS in a run of their own (``--only drc`` with its
+own output folder), with a copy of the configuration in the build folder that
+sets ``[decks] extra_rules`` to true. The run took 62 minutes and ended::
+
+    PASS  drc          3 of 3 items passed, 3720 s
+
+Its deck item ran 862 KLayout rules and every part's report held no marker,
+against 590 rules in the every-run deck. A first extra run on the r05 layout was
+stopped when the pins moved, and one on the babe115 layout when the channel
+prune changed, since neither layout is handed off.

@@ -118,8 +118,11 @@ top = "das_frontend_internal_tb"
 files = ["tb/das_frontend_internal_tb.sv"]
 plusargs = ["+seed=1"]
 
-# The kit's extra rules run on one core and take over an hour on this die; the
-# main, back-end and well rules run on every sign-off, as at a release.
+# The kit's extra rules take about an hour on this die, so every sign-off runs
+# the main, back-end and well rules, as a release does. The extra rules ran
+# once on the layout of run r07 (commit 05a90bc) with this key set to true in
+# a copy of this file: 862 rules, no marker. They run again after any change
+# of the layout, before a release.
 [decks]
 extra_rules = false
 

@@ -28,9 +28,10 @@ sign-off shows the committed copies in `views/` equal to them
 (`doc/integration.rst`).
 
 Closed: every target below, the renewed limits (size and die area), the
-views and their read-back. Open, in `signoff/pending`: one survivor of the
-default mutant draw and five of a second draw, each with its reason, and the
-kit's extra DRC rules until their run on this layout has passed. The block is
+views and their read-back, and the kit's extra DRC rules, which passed on
+this layout in a run of their own (862 rules, no marker, run r07). Open, in
+`signoff/pending`: one survivor of the default mutant draw and five of a
+second draw, each with its reason. The block is
 one flat level, so there is no timing across levels to run, and the
 constraints set no clock-path slew limit beyond sign-off's, which its clocks
 check judges.
@@ -46,7 +47,7 @@ check judges.
 | utilization | 62% | 62.8% (1.924 mm2 cells, 1.801 mm2 macros) | r07, 05a90bc, floorplan check |
 | signal layers | Metal1 to Metal5, nothing on TopMetal2 | met | r07, 05a90bc, sign-off routing and own check |
 | static IR drop | 3% per rail | 0.29% VDD (3.45 mV), 0.24% VSS, fed from the TopMetal1 pins | r07, 05a90bc, sign-off |
-| DRC and LVS | no marker | drc 3 of 3 (main, back-end and well rules), lvs 10 of 10 | r07, 05a90bc, sign-off |
+| DRC and LVS | no marker | drc 3 of 3 (main, back-end and well rules, and the extra rules in a run of their own), lvs 10 of 10 | r07, 05a90bc, sign-off |
 | cells | planned about 90,000, size bar 180,000 | 89,742 synthesized at `BANDS` = 5 | r07, sign-off size |
 | mutants | 26 of 30 and 14 of 20 | 30 and 19 (default draw), 27 and 18 (seed 2) | r07, b45b147 |
 
