@@ -83,3 +83,12 @@ figure.
      - 0
      - 0
      - 1.924
+   * - `r08 <r08_signoff_from_empty.rst>`_
+     - ad85b45 (fresh clone, empty build folder)
+     - ``make signoff`` from nothing: SIGNOFF PASS, own checks PASS
+     - +0.247 / +2.792
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 1.924

@@ -65,24 +65,24 @@ Worst paths
 
 Sign-off's worst paths, from its timing reports (func mode, slack in ns):
 
-====================  ======  ===========================================================
-group, corner         slack   path and what limits it
-====================  ======  ===========================================================
-core_clk setup, slow  +0.247  band 2's even macro ``A_DOUT[18]`` to ``capture_q[18]``:
-                              the macro's 6.755 ns clock to output, three cells, and a
-                              capture clock only 0.24 ns later than the macro's, since
-                              the north pairs' early branch leads by 0.60 ns
-event_clk setup, slow +2.792  ``event_tready`` through the skid buffer's select to
-                              ``skid_data[32]``: the 5.0 ns port budget
-path delay, slow      +3.071  FIFO ``storage[38][1]`` to ``skid_data[1]``: the 8.0 ns
-                              bound on the read multiplexer across the crossing
-core_clk hold, fast   +0.062  ``u_band[2].u_filter.end_q[6]`` to the scan input of
-                              ``u_band[2].u_detector.line_energy_q[0][6]``: a scan
-                              neighbour on a later detector branch, hold repair's margin
-event_clk hold, fast  +0.160  ``u_core_reset_event_sync.q`` to
-                              ``u_fifo.write_code_seen[6]``: one flop to the next on the
-                              same leaf
-====================  ======  ===========================================================
+=====================  ======  ===========================================================
+group, corner          slack   path and what limits it
+=====================  ======  ===========================================================
+core_clk setup, slow   +0.247  band 2's even macro ``A_DOUT[18]`` to ``capture_q[18]``:
+                               the macro's 6.755 ns clock to output, three cells, and a
+                               capture clock only 0.24 ns later than the macro's, since
+                               the north pairs' early branch leads by 0.60 ns
+event_clk setup, slow  +2.792  ``event_tready`` through the skid buffer's select to
+                               ``skid_data[32]``: the 5.0 ns port budget
+path delay, slow       +3.071  FIFO ``storage[38][1]`` to ``skid_data[1]``: the 8.0 ns
+                               bound on the read multiplexer across the crossing
+core_clk hold, fast    +0.062  ``u_band[2].u_filter.end_q[6]`` to the scan input of
+                               ``u_band[2].u_detector.line_energy_q[0][6]``: a scan
+                               neighbour on a later detector branch, hold repair's margin
+event_clk hold, fast   +0.160  ``u_core_reset_event_sync.q`` to
+                               ``u_fifo.write_code_seen[6]``: one flop to the next on the
+                               same leaf
+=====================  ======  ===========================================================
 
 At the slow corner the core_clk hold slack is +0.176 ns and at the fast
 corner the setup slack is +3.553 ns. The shift mode's worst setup is the
@@ -114,12 +114,12 @@ Mutants
 The mutant check ran with its default draw and with ``--seed 2`` on the
 benches of commit b45b147:
 
-=========  ===========  ==============  =========================================
-draw       all (of 30)  control (of 20) survivors
-=========  ===========  ==============  =========================================
-default    30           19              95
-seed 2     27           18              0, 3, 25, 102, 106
-=========  ===========  ==============  =========================================
+=========  ===========  ===============  =========================================
+draw       all (of 30)  control (of 20)  survivors
+=========  ===========  ===============  =========================================
+default    30           19               95
+seed 2     27           18               0, 3, 25, 102, 106
+=========  ===========  ===============  =========================================
 
 * 95 and 102: band 2's background and band 3's energy output load without a
   valid cell. No port shows it. The second bench's check of the detector
