@@ -92,3 +92,12 @@ figure.
      - 0
      - 0
      - 1.924
+   * - `r09 <r09_release_1_0.rst>`_
+     - 0fedb8c (fresh clone, empty build folder)
+     - release 1.0: ``make signoff`` and ``--release``, both SIGNOFF PASS
+     - +0.247 / +2.792
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 1.924

@@ -55,6 +55,15 @@ The planned size is the first synthesis at five bands (89,754 cells, run
 r01), which replaced the plan's first estimate of 105,000. Nothing was added
 to reach a count.
 
+## Release 1.0
+
+Release 1.0 is commit 0fedb8c. On a fresh clone of it with an empty build
+folder, `make signoff` and then `signoff run signoff/das_frontend.toml
+--release` both gave SIGNOFF PASS (31 checks), with the recorded figures
+matched and every own check passing (run r09). The hand-off views are those
+in `views/` and the ones `make views` writes from that layout, as
+`doc/integration.rst` lists.
+
 ## Tools
 
 Sign-off is the installed `signoff` command, which the project needs and does
