@@ -105,8 +105,8 @@ RTL, runs the bench, coverage and mutants through sign-off, builds the layout
 at full size through detailed routing and its views, runs sign-off's layout
 and timing checks and its comparison of the committed views on it, proves the
 routed netlist equal to the RTL and runs the floorplan, scan shift,
-four-state, TopMetal2 and view read-back checks. It took 996 s on a fresh
-clone (`tools/README.rst`). `make signoff` rebuilds every stage that changed
+four-state, TopMetal2 and view read-back checks. It took 1,200 s on a fresh
+clone of commit c82168a (`tools/README.rst`). `make signoff` rebuilds every stage that changed
 and the views, and runs the whole sign-off and the own checks. Other
 targets: `make cases`, `make bench`, `make internal-bench`, `make synth`,
 `make place`, `make final`, `make views`, `make view-readback`,
