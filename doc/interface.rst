@@ -210,8 +210,9 @@ A configuration write is an address beat followed, as the next accepted beat,
 by its value beat. Cycles with ``demod_valid`` low may come between them. Both
 must be sent between pulses, that is after a pulse's last beat and before the
 next pulse's first beat. The value goes into the shadow register at the
-address, clamped to the register's range, and a write to an unmapped address
-has no effect and is no error. The addresses, ranges and reset values are in
+address, clamped to the register's range. A write to an unmapped address
+changes no register and is no error, but it still counts as a pending write for
+the copy (`Timing of demod_ready`_). The addresses, ranges and reset values are in
 *das_frontend specification*, section Configuration registers.
 
 The shadow registers are copied to the active set at the first position beat
@@ -262,22 +263,53 @@ synchronization after a core reset go to frame 0. The count saturates at 511.
 Timing of demod_ready
 ---------------------
 
-``demod_ready`` comes from a flop. The source must never assume it high. It is
-low in these cases and high otherwise:
+``demod_ready`` comes from a flop, and the source must never assume it high.
+It falls with the assertion of ``core_rst_n`` and stays low through the reset
+synchronizer and the SRAM clear. Counting core edges from the first rising
+edge of ``core_clk`` after ``core_rst_n`` rises, which is edge 1, it rises at
+edge 515 (*das_frontend specification*, section Resets).
 
-* while ``core_rst_n`` is low (cleared with the assertion), and after the
-  release for the two cycles of the reset synchronizer and the 512 cycles of
-  the SRAM clear, so it rises about 515 core cycles after the release;
-* for one cycle, at most once per pulse, when a pulse's first beat arrives on
-  the wrong cycle parity while the input and alignment registers are both
-  full;
-* at the start of a frame while a configuration write is pending. The frame's
-  first beat and at most one more are accepted, and then ``demod_ready`` is
-  low until the previous frame has left the pipelines, the detectors and the
-  record builder and the copy is made. This ends about 50 core cycles after
-  the last beat of the previous frame (*das_frontend specification*, section
-  Configuration registers), and a pending summary never extends it. With the
-  225 spare cycles of a full-load pulse period it costs no throughput.
+From then on ``demod_ready`` follows from the accepted beats alone, so a
+testbench can predict it in every cycle. The block holds at most two beats,
+one in the input register and one in the alignment register, and issues
+position p of a pulse into the pipeline only at an edge whose number has the
+parity of p. At each edge, in this order:
+
+#. The beat in the alignment register is issued if the edge has its parity,
+   unless it is held for the copy.
+#. The beat in the input register leaves it if the alignment register was
+   empty or has just issued. A position beat is then issued at once if the
+   alignment register was empty, the edge has its parity and the beat is not
+   held. Otherwise it moves into the alignment register. Any other beat
+   (flagged, discarded during pulse synchronization, or at position 1024 and
+   above) leaves without an issue.
+#. A beat accepted at the edge enters the input register.
+
+After the edge ``demod_ready`` is low if both registers hold a beat and the
+beat in the alignment register either does not have the parity of the next
+edge or is a frame's first position while a write is pending. Otherwise it is
+high.
+
+A write is pending from the edge at which its value beat leaves the input
+register until the next frame's first position (position 0 of its first
+pulse) is issued, which makes the copy. Every configuration write counts, also
+one to an unmapped address. While a write is pending, the frame's first
+position is held at the edge right after the value beat left and at every edge
+up to and including the 46th after the last issue.
+
+In normal operation this gives two kinds of low cycles:
+
+* One cycle, at most once per pulse, when a pulse's first position moves into
+  the alignment register with a beat behind it, as the previous pulse's last
+  position of the same parity leaves it. That happens only after a pulse with
+  an odd number of positions that passed through the alignment register.
+* At the start of a frame with a write pending, the frame's first beat and at
+  most one more are accepted, and then ``demod_ready`` is low until the copy.
+  The copy waits until the previous frame has left the pipelines, the
+  detectors and the record builder, about 50 core cycles after its last beat
+  (*das_frontend specification*, section Configuration registers). A pending
+  summary never extends the wait, and with the 225 spare cycles of a full-load
+  pulse period it costs no throughput.
 
 At full load (1,024 positions every 1,250 core cycles) the block takes every
 position without loss.
@@ -312,9 +344,17 @@ AXI4-Stream signals.
 
 The frame number counts frames since the core reset from 0 and wraps at 4096.
 Each frame gives its records in position order, one for each position of its
-last pulse that raised an event in any band, and then its summary word, also
-when it has no record. Frame 0 never has a record, because every position
-first loads its backgrounds on the last pulse of its first frame.
+last pulse that raised an event in any band and is not below
+``FIRST_POSITION``, and then its summary word, also when it has no record.
+``FIRST_POSITION`` (address 0x07, new in release 1.1, reset 0) blanks the
+lead-in cable. A position below it gives no record, does not count as dropped
+and leaves the summary word unchanged, while its state is updated and it still
+serves as a reference cell for its neighbours. The value that decides frame F's
+records is the one active during frame F, and a write takes effect from the next
+frame like every other register (`Configuration writes`_).
+
+Frame 0 never has a record, because every position first loads its backgrounds
+on the last pulse of its first frame.
 
 Full FIFO
 ---------
@@ -323,7 +363,8 @@ Words cross through a 48-entry FIFO into a two-entry output slice.
 
 * A record is written only while at least two FIFO entries are free and no
   summary is pending. Otherwise it is dropped and counted in the dropped
-  records of its own frame.
+  records of its own frame. Only positions at or above ``FIRST_POSITION``
+  give records, so a blanked position takes no entry and is never counted.
 * A summary is written if at least one entry is free. Otherwise it is
   pending, and it is written as soon as an entry frees, behind the words
   already in the FIFO.
@@ -338,7 +379,8 @@ The write side sees the read pointer four core cycles late, so a freed entry
 can be used only after that. Which records are dropped therefore depends on
 when ``event_tready`` was high. For frames whose dropped count does not
 saturate and during which no event reset is asserted, the dropped counts and
-the records delivered add up to the number of records that the frames raised.
+the records delivered add up to the number of records that the frames raised
+at positions at or above ``FIRST_POSITION``.
 For example, with ``event_tready`` low from before a frame's first record until
 after its summary, and the FIFO and slice empty at the start, the first 49
 records are kept (two in the slice and 47 in the FIFO), any later record of

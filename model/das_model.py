@@ -277,7 +277,7 @@ class DasFrontend:
         energies = []
         backgrounds = []
         for b in range(self.bands):
-            w, _, energy = filter_step(s, self.w1[b][p], self.w2[b][p], settings.coefficients[b])
+            w, _, energy = self.filter_step(b, s, self.w1[b][p], self.w2[b][p], settings.coefficients[b])
             self.w2[b][p] = self.w1[b][p]
             self.w1[b][p] = w
             total = min(0xFFFF, (0 if restart and "no_acc_restart" not in self.variant else self.acc[b][p]) + energy)
@@ -290,6 +290,9 @@ class DasFrontend:
                 self.acc[b][p] = total
         if self.last:
             self.cells.append((p, energies, backgrounds, loaded, self.zc[p]))
+
+    def filter_step(self, band, x, w1, w2, coef):
+        return filter_step(x, w1, w2, coef)
 
     def finish_frame(self):
         settings = self.active

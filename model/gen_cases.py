@@ -19,6 +19,7 @@ BUBBLE_AFTER = 5
 TAG_POSITION = 70
 TAG_LENGTH = 80
 ALTERNATE_START = 20
+CONFIG_PULSES = 84
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # Stimulus opcodes, bits [39:36] of a 40-bit line
@@ -59,6 +60,16 @@ class FaultyModel(m.DasFrontend):
         if "tag_bit2" in self.variant and (self.tag[p] ^ self.frame_number) & ~4 == 0:
             self.tag[p] = self.frame_number
         super().process(p, x)
+
+    def filter_step(self, band, x, w1, w2, coef):
+        if "a1w1_bit1" not in self.variant or band != 0:
+            return super().filter_step(band, x, w1, w2, coef)
+        # band 0 loses bit 1 of the low-byte partial product of a1*w1
+        b0, b1, b2, a1, a2 = coef
+        a1w1 = (a1 >> 8) * w1 * 256 + ((a1 & 0xFF) * w1 & ~2)
+        w = m.sat16((((x << 14) - a1w1 - a2 * w2) + (1 << 13)) >> 14)
+        y = m.sat16(((b0 * w + b1 * w1 + b2 * w2) + (1 << 13)) >> 14)
+        return w, y, (y * y) >> 14
 
     def start_pulse(self):
         super().start_pulse()
@@ -249,12 +260,25 @@ def idle():
     return case
 
 
+def rounding_edge(fiber):
+    # Position 1 carries a band 0 tone that rises in frame 4. Sample 78 sets the
+    # state so that pulse 79's a1*w1 term sits at a rounding step of w, with
+    # bit 1 of its low partial product set, and sample 83 puts frame 4's band 0
+    # energy at exactly twice its background, so one LSB decides the record.
+    for n in range(CONFIG_PULSES):
+        amplitude = 4500 if n >= CONFIG_PULSES - 16 else 3000
+        fiber.overrides[(1, n)] = round(amplitude * math.sin(2 * math.pi * FREQUENCIES[0] * n))
+    fiber.overrides[(1, 78)] += 2010
+    fiber.overrides[(1, 83)] = 17012
+
+
 def config_changes(variant=()):
     case = Case("config", variant=variant)
     fiber = Fiber(23)
     for position, band in ((20, 0), (50, 1), (77, 2), (110, 3)):
         fiber.tone(position, FREQUENCIES[band], 2500, start=16, scale=lambda n: 1.0 + (n % 16) / 8)
     fiber.tone(95, FREQUENCIES[0], 1500, scale=lambda n: 1.0 + 0.5 * (n // 16))
+    rounding_edge(fiber)
     configure(case, {0x02: 3}, resonator_bank(BANDS))
     case.sync()
     length = 128
@@ -278,7 +302,8 @@ def config_changes(variant=()):
     case.write(0x31, 0xE000)
 
     # frame 2: address beat inside a pulse, then a lone value beat, then good writes
-    frame(case, fiber, length, pulses=3)
+    # The frame's first beat waits for the copy with an idle cycle behind it.
+    frame(case, fiber, length, pulses=3, pauses={0: {1: 1}})
     case.pulse(fiber.samples(length), gap=2, inserts={40: [(0x04, 0)]})
     case.beat(0x0010, 1, 1)
     case.write(0x04, 0x20)
@@ -297,7 +322,12 @@ def config_changes(variant=()):
     frame(case, fiber, length, pulses=8)
     configure(case, bands={1: m.resonator(0.25, 0.8)})
     frame(case, fiber, length, pulses=8)
-    frame(case, fiber, length, pulses=16)
+
+    # After a pause, an unmapped write alone holds frame 4's first beat, which
+    # follows its value beat with no gap.
+    case.idle(60)
+    case.write(0x06, 0)
+    frame(case, fiber, length, pulses=16, gaps=[0] + [2] * 15)
     case.idle(600)
     return case
 
@@ -711,6 +741,7 @@ def check(cases):
     for builder, variant in ((background, "global_loaded"), (background, "no_acc_restart"),
                              (background, "no_visit_restart"),
                              (config_changes, "no_clamp"), (config_changes, "b1_bit13"),
+                             (config_changes, "a1w1_bit1"),
                              (core_reset, "no_pulse_sync"), (saturation, "wrap_dc"), (bubble, "tag_bit2")):
         if not differs(builder, variant):
             problems.append(f"{builder.__name__}: stimulus does not expose {variant}")

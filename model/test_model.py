@@ -84,6 +84,18 @@ def test_reference_near_ends():
     assert not events[2]
 
 
+def test_temporal_threshold_is_strict():
+    energies = [0] * 40
+    backgrounds = [0] * 40
+    energies[20] = 5146
+    backgrounds[20] = 2573
+    events = m.detect(energies, backgrounds, [1] * 40, 2, 0x20, 0x20)
+    assert not events[20]
+    energies[20] = 5147
+    events = m.detect(energies, backgrounds, [1] * 40, 2, 0x20, 0x20)
+    assert events[20]
+
+
 # FILTER AND ACCUMULATOR SATURATION
 
 def test_pass_through_energy():

@@ -480,6 +480,152 @@ module das_frontend_tb;
     end
   end
 
+  // DEMOD_READY RULE
+
+  // The input and alignment registers are followed from the beats at the port,
+  // and demod_ready must match the rule of *das_frontend interface*, section
+  // Timing of demod_ready, after every core edge from READY_EDGES on.
+  localparam int HOLD_EDGES = 46;       // edges after the last issue that hold a frame's first position
+
+  int          rule_edge;
+  bit          rule_ready;              // demod_ready in the cycle before the edge
+  bit          rule_expected;
+  bit          input_full;
+  logic [17:0] input_beat;              // config, last, data
+  bit          align_full;
+  int          align_position;
+  bit          align_frame_start;
+  bit          rule_syncing;
+  int          rule_position;
+  bit          rule_have_address;
+  logic [7:0]  rule_address;
+  int          rule_pulse;
+  bit          rule_first_pulse;
+  bit          rule_last_pulse;
+  int          active_frame_pulses;
+  int          shadow_frame_pulses;
+  bit          write_pending;
+  int          value_edge;
+  int          issue_edge;
+
+  function automatic void rule_reset();
+    rule_edge = 0;
+    input_full = 1'b0;
+    align_full = 1'b0;
+    rule_syncing = 1'b1;
+    rule_position = 0;
+    rule_have_address = 1'b0;
+    rule_pulse = 0;
+    rule_first_pulse = 1'b1;
+    rule_last_pulse = 1'b0;
+    active_frame_pulses = 16;
+    shadow_frame_pulses = 16;
+    write_pending = 1'b0;
+    value_edge = -HOLD_EDGES - 1;
+    issue_edge = -HOLD_EDGES - 1;
+  endfunction
+
+  // pair state, position and pulse count as a beat leaves the input register
+  function automatic void rule_leave();
+    bit flagged;
+    bit last;
+    bit in_pulse;
+    flagged = input_beat[17];
+    last = input_beat[16];
+    in_pulse = rule_position != 0;
+
+    if (flagged && last && !in_pulse && rule_have_address) begin
+      if (rule_address == 8'h00)
+        shadow_frame_pulses = input_beat[15:0] < 16 ? 16 : input_beat[15:0] > 1024 ? 1024 : int'(input_beat[15:0]);
+      write_pending = 1'b1;
+      value_edge = rule_edge;
+    end
+    rule_have_address = flagged && !last && !in_pulse;
+    if (rule_have_address)
+      rule_address = input_beat[7:0];
+
+    if (!flagged && rule_syncing) begin
+      rule_syncing = !last;
+    end else if (!flagged && last) begin
+      rule_position = 0;
+      if (rule_last_pulse) begin
+        rule_pulse = 0;
+        rule_first_pulse = 1'b1;
+        rule_last_pulse = 1'b0;
+      end else begin
+        rule_last_pulse = rule_pulse + 2 == active_frame_pulses;
+        rule_pulse++;
+        rule_first_pulse = 1'b0;
+      end
+    end else if (!flagged && rule_position < 1024) begin
+      rule_position++;
+    end
+  endfunction
+
+  function automatic void rule_step(input bit accept);
+    bit held;
+    bit align_issue;
+    bit input_leave;
+    bit position_beat;
+    bit frame_start;
+    bit direct_issue;
+    int position;
+
+    held = write_pending && (value_edge == rule_edge - 1 || issue_edge >= rule_edge - HOLD_EDGES);
+    align_issue = align_full && rule_edge % 2 == align_position % 2 && !(align_frame_start && held);
+    input_leave = input_full && (!align_full || align_issue);
+    position = rule_position % 1024;
+    position_beat = !input_beat[17] && !rule_syncing && rule_position < 1024;
+    frame_start = rule_first_pulse && position == 0;
+    direct_issue = input_leave && position_beat && !align_full && rule_edge % 2 == position % 2
+                   && !(frame_start && held);
+
+    // issue and copy
+    if (align_issue || direct_issue) begin
+      issue_edge = rule_edge;
+      if ((align_issue ? align_frame_start : frame_start) && write_pending) begin
+        active_frame_pulses = shadow_frame_pulses;
+        write_pending = 1'b0;
+      end
+    end
+
+    // registers
+    if (align_issue)
+      align_full = 1'b0;
+    if (input_leave && position_beat && !direct_issue) begin
+      align_full = 1'b1;
+      align_position = position;
+      align_frame_start = frame_start;
+    end
+    if (input_leave)
+      rule_leave();
+    if (accept) begin
+      input_full = 1'b1;
+      input_beat = {demod_config, demod_last, demod_data};
+    end else if (input_leave) begin
+      input_full = 1'b0;
+    end
+
+    rule_expected = !(input_full && align_full)
+                    || ((rule_edge + 1) % 2 == align_position % 2 && !(align_frame_start && write_pending));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      rule_reset();
+    end else begin
+      rule_edge++;
+      rule_step(demod_valid === 1'b1 && rule_ready);
+    end
+  end
+
+  always @(negedge core_clk) begin
+    rule_ready = demod_ready === 1'b1;
+    if (!finished && core_rst_n === 1'b1 && rule_edge >= READY_EDGES && demod_ready !== rule_expected)
+      fail($sformatf("demod_ready %b after core edge %0d, the rule gives %b (input register %0d, alignment register %0d)",
+                     demod_ready, rule_edge, rule_expected, input_full, align_full));
+  end
+
   // RESETS
 
   // Resets are asserted early in the high phase of their own clock, after the
