@@ -8,6 +8,8 @@ CHECK_THREADS := 4
 CHECK_LAYOUT := $(BUILD_DIR)/6_final.odb
 CHECK_DEF := $(BUILD_DIR)/6_final.def
 CHECK_GDS := $(BUILD_DIR)/6_final.gds
+CHECK_SYNTH_NETLIST := $(SYNTH_NETLIST)
+CHECK_BENCH_FILES := $(BENCH_FILES)
 CHECK_STAGE = $(basename $(notdir $(CHECK_LAYOUT)))
 CHECK_DIR = $(CHECKS_DIR)/$(CHECK_STAGE)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -58,17 +60,17 @@ scan-shift: check-netlist $(CELL_MODELS)
 FOUR_STATE_RUNS := core_reset event_reset both_resets
 
 four-state: $(CELL_MODELS)
-	@test -f $(SYNTH_NETLIST) || { echo "FAIL four-state: no netlist at $(SYNTH_NETLIST)"; exit 1; }
+	@test -f $(CHECK_SYNTH_NETLIST) || { echo "FAIL four-state: no netlist at $(CHECK_SYNTH_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/four_state
 	@for run in $(FOUR_STATE_RUNS); do \
 	  log=$(CHECKS_DIR)/four_state/$$run.log; \
-	  $(GATE_SIM) $(SYNTH_NETLIST) $(BENCH_FILES) tb/four_state_tb.sv --top four_state_tb \
+	  $(GATE_SIM) $(CHECK_SYNTH_NETLIST) $(CHECK_BENCH_FILES) tb/four_state_tb.sv --top four_state_tb \
 	    +test=$$run +period_ns=$(CORE_PERIOD) > $$log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || ! grep -q "^FOUR-STATE PASS" $$log; then \
 	    echo "FAIL four-state: run $$run: $$($(call first_line,$$log,FOUR-STATE FAIL|BENCH FAIL))"; exit 1; fi; \
 	  edges="$$edges $$run $$(grep -m1 '^FOUR-STATE PASS' $$log | cut -d' ' -f3,6),"; \
 	done; \
-	echo "PASS four-state: no control output unknown after reset in runs$$edges core and event edges, synthesized netlist"
+	echo "PASS four-state: no control output unknown after reset in runs$$edges core and event edges, $(CHECK_SYNTH_NETLIST)"
 
 # IDLE POWER
 
@@ -80,13 +82,13 @@ IDLE_POWER_LIMIT := 15
 
 idle-power: check-netlist $(CELL_MODELS)
 	@for run in sustained idle; do \
-	  $(GATE_SIM) $(CHECK_DIR)/netlist.v $(BENCH_FILES) --top $(BENCH_TOP) +test=$$run +period_ns=$(CORE_PERIOD) \
+	  $(GATE_SIM) $(CHECK_DIR)/netlist.v $(CHECK_BENCH_FILES) --top $(BENCH_TOP) +test=$$run +period_ns=$(CORE_PERIOD) \
 	    > $(CHECK_DIR)/$$run.log 2>&1 \
 	    || { echo "FAIL idle-power: run $$run: $$($(call first_line,$(CHECK_DIR)/$$run.log,BENCH FAIL))"; exit 1; }; \
 	  $(PYTHON) checks/activity_window.py window $$run $(CHECK_DIR)/$$run.log --stim tests/cases/$$run.stim \
 	    --period-ns $(CORE_PERIOD) > $(CHECK_DIR)/$$run.window || { cat $(CHECK_DIR)/$$run.window; exit 1; }; \
 	  read start_ps stop_ns < $(CHECK_DIR)/$$run.window; \
-	  $(GATE_SIM) $(CHECK_DIR)/netlist.v $(BENCH_FILES) tb/activity_tb.sv --top activity_tb +test=$$run \
+	  $(GATE_SIM) $(CHECK_DIR)/netlist.v $(CHECK_BENCH_FILES) tb/activity_tb.sv --top activity_tb +test=$$run \
 	    +period_ns=$(CORE_PERIOD) +stop_ns=$$stop_ns --activity $(CHECK_DIR)/$$run.saif \
 	    --activity-scope activity_tb.bench.dut --activity-from $$start_ps > $(CHECK_DIR)/$$run.activity.log 2>&1 \
 	    && grep -q "^ACTIVITY WINDOW END" $(CHECK_DIR)/$$run.activity.log \

@@ -4,16 +4,25 @@ SYNTH_THREADS := 8
 STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
+# synthesis into a folder ($(1)) of a file list ($(2))
+define synthesize
+	rm -rf $(1)
+	mkdir -p $(1)
+	SYNTH_DIR=$(1) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(FLOW_SDC) \
+	RTL_FILES="$(2)" BANDS=$(BANDS) \
+	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]|PROOF-001" $(1)/synth.log
+	$(PYTHON) tools/unit_counts.py $(1)/$(DESIGN).v --liberty $(STDCELL_SLOW_LIB) --liberty $(SRAM_SLOW_LIB) \
+	  --out $(1)/unit_counts.txt
+endef
+
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(FLOW_SDC) \
-	RTL_FILES="$(RTL_FILES)" BANDS=$(BANDS) \
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log
-	$(PYTHON) tools/unit_counts.py $@ --liberty $(STDCELL_SLOW_LIB) --liberty $(SRAM_SLOW_LIB) \
-	  --out $(SYNTH_DIR)/unit_counts.txt
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+
+# The patched copy of release 1.1, synthesized by the same script.
+$(ECO_NETLIST): $(ECO_STAMPS)/synth.sum
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 # LAYOUT
 
@@ -43,26 +52,43 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sum
 	$(call not_yet,final)
 	$(call LAYOUT,$(BUILD_DIR)/5_route.odb,final)
 
+# ECO
+
+# The ECO stage works on release 1.0's routed database and writes the ECO's
+# final database, DEF, netlist, GDS and picture into its own folder.
+$(ECO_DIR)/6_final.odb: $(ECO_STAMPS)/eco.sum
+	BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC) INPUT_DB=$(BUILD_DIR)/6_final.odb \
+	ECO_CONES=$(ECO_DIR)/eco_cones.tcl laypnr -no_splash -exit -threads $(THREADS) -log $(ECO_DIR)/eco.log \
+	  flow/eco.tcl > /dev/null || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+
 # VIEWS
 
 # One session for the layout views and the parasitics, then one for each
-# mode's SDC and one for each mode and corner's timing model.
+# mode's SDC and one for each mode and corner's timing model, from the layout
+# in $(1) into the views folder $(2).
 VIEW_THREADS := 4
-VIEW_SESSION = BUILD_DIR=$(BUILD_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEW_THREADS) $(1) \
-	laypnr -no_splash -exit -threads $(VIEW_THREADS) -log $(BUILD_DIR)/$(2).log flow/$(3).tcl \
-	> /dev/null || { tail -30 $(BUILD_DIR)/$(2).log; exit 1; }
+VIEW_SESSION = BUILD_DIR=$(1) VIEWS_DIR=$(2) THREADS=$(VIEW_THREADS) $(3) \
+	laypnr -no_splash -exit -threads $(VIEW_THREADS) -log $(1)/$(4).log flow/$(5).tcl \
+	> /dev/null || { tail -30 $(1)/$(4).log; exit 1; }
+
+define build_views
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(call VIEW_SESSION,$(1),$(2),,views,views)
+	for mode in func shift; do \
+	  $(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode,views_$$mode,views_sdc); \
+	  for corner in slow fast; do \
+	    $(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode VIEW_CORNER=$$corner,views_$${mode}_$$corner,views_timing); \
+	  done; \
+	done
+endef
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.sum
 	$(call not_yet,views)
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	$(call VIEW_SESSION,,views,views)
-	for mode in func shift; do \
-	  $(call VIEW_SESSION,VIEW_MODE=$$mode,views_$$mode,views_sdc); \
-	  for corner in slow fast; do \
-	    $(call VIEW_SESSION,VIEW_MODE=$$mode VIEW_CORNER=$$corner,views_$${mode}_$$corner,views_timing); \
-	  done; \
-	done
+	$(call build_views,$(BUILD_DIR),$(VIEWS_DIR))
+
+$(ECO_VIEWS_DIR)/$(DESIGN).lef: $(ECO_STAMPS)/views.sum
+	$(call build_views,$(ECO_DIR),$(ECO_VIEWS_DIR))
 
 # FOUR-STATE BENCH
 
@@ -85,37 +111,57 @@ EQ_WALL_S := 3600
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 EQ_FINAL_DIR = $(realpath $(BUILD_DIR))/eqcheck_final
 
-# The RTL against the synthesized netlist, registers free, guided by the
-# synthesis stages.
-equivalence: $(SYNTH_NETLIST)
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
+# The RTL ($(2)) against the synthesized netlist in $(3), registers free,
+# guided by the synthesis stages, in the folder $(1).
+define prove_rtl
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	gatesyn ref --top $(DESIGN) --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/remove_output.py scan_out $(SYNTH_NETLIST) $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	$(PYTHON) tools/remove_output.py scan_out $(3)/$(DESIGN).v $(1)/in/net.v
+	cp -r $(3)/stages $(1)/in/stages
 	sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
 	  -e 's|@TOP@|$(DESIGN)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
-	  tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; \
+	  tools/eqcheck/job.yaml > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; \
 	  [ $$status -eq 0 ] || { echo "eqcheck: exit $$status, not proved"; exit 1; }
+endef
 
-# The routed netlist against the synthesized one, register by register, after
-# the RTL has been proved against the synthesized netlist. Together the two
-# prove the routed netlist equal to the RTL.
+# The routed netlist ($(3)) against the synthesized one ($(2)), register by
+# register, in the folder $(1).
+define prove_paired
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(PYTHON) tools/remove_output.py scan_out $(2) $(1)/in/synth.v
+	$(PYTHON) tools/remove_output.py scan_out $(3) $(1)/in/final.v
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
+	  -e 's|@TOP@|$(DESIGN)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck/paired.yaml > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
+	  [ $$status -eq 0 ] || { echo "eqcheck: exit $$status, not proved"; exit 1; }
+endef
+
+equivalence: $(SYNTH_NETLIST)
+	$(call prove_rtl,$(EQ_DIR),$(RTL_FILES),$(SYNTH_DIR))
+
+# After the RTL has been proved against the synthesized netlist, the two
+# proofs together prove the routed netlist equal to the RTL.
 equivalence-final: equivalence $(BUILD_DIR)/6_final.odb
-	rm -rf $(EQ_FINAL_DIR)
-	mkdir -p $(EQ_FINAL_DIR)/in
-	$(PYTHON) tools/remove_output.py scan_out $(SYNTH_NETLIST) $(EQ_FINAL_DIR)/in/synth.v
-	$(PYTHON) tools/remove_output.py scan_out $(FINAL_NETLIST) $(EQ_FINAL_DIR)/in/final.v
-	sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
-	  -e 's|@TOP@|$(DESIGN)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
-	  tools/eqcheck/paired.yaml > $(EQ_FINAL_DIR)/job.yaml
-	cd $(EQ_FINAL_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
-	  [ $$status -eq 0 ] || { echo "eqcheck: exit $$status, not proved"; exit 1; }
+	$(call prove_paired,$(EQ_FINAL_DIR),$(SYNTH_NETLIST),$(FINAL_NETLIST))
 
-.PHONY: bench-four-state equivalence equivalence-final
+# The same two proofs for the ECO: the patched RTL against its synthesis, and
+# the ECO's routed netlist against that synthesis.
+ECO_EQ_DIR = $(realpath $(ECO_DIR))/eqcheck
+ECO_EQ_FINAL_DIR = $(realpath $(ECO_DIR))/eqcheck_final
+
+eco-equivalence: $(ECO_NETLIST)
+	$(call prove_rtl,$(ECO_EQ_DIR),$(ECO_RTL_FILES),$(ECO_SYNTH_DIR))
+
+eco-equivalence-final: eco-equivalence $(ECO_DIR)/6_final.odb
+	$(call prove_paired,$(ECO_EQ_FINAL_DIR),$(ECO_NETLIST),$(ECO_DIR)/6_final.v)
+
+.PHONY: bench-four-state equivalence equivalence-final eco-equivalence eco-equivalence-final
 
 # TOOL PRESENCE
 
