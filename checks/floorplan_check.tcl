@@ -589,10 +589,19 @@ for {set i 0} {$i < $chain_count} {incr i} {
     }
   }
 }
+# An ECO adds its flops to the chains that pass them. The chains were balanced
+# before it, so the longest may grow by the flops added and no more.
+set added [expr {[info exists ::env(SCAN_FLOPS_ADDED)] ? $::env(SCAN_FLOPS_ADDED) : 0}]
 set core_lengths [lrange $lengths 0 [expr {$scan_chains_core - 1}]]
-set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
-if {$spread > 1} {
+set longest [tcl::mathfunc::max {*}$core_lengths]
+set spread [expr {$longest - [tcl::mathfunc::min {*}$core_lengths]}]
+set core_flops [tcl::mathop::+ {*}$core_lengths]
+set longest_before [expr {($core_flops - $added + $scan_chains_core - 1) / $scan_chains_core}]
+if {$spread > 1 + $added} {
   lappend problems "core chains differ by $spread flops"
+}
+if {$longest > $longest_before + $added} {
+  lappend problems "the longest core chain has $longest flops, more than $longest_before and the $added added"
 }
 if {[dict size $on_chain] != [llength $scan_flops]} {
   lappend problems "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops on no chain"

@@ -8,7 +8,8 @@ the plan step by step and shows a fault. Every fix is now part of
 *das_frontend specification* or *das_frontend interface*, and each row names
 the bench run or layout run that covers it, or says that none does yet. R1 to
 R8 come from the review of the plan, S1 to S5 from a second review, and T1 to
-T11 from a third review of the changed plan.
+T11 from a third review of the changed plan. E1 to E5 come from the review of
+the release 1.1 change, and E6 lists the other failures that its tests cover.
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +237,72 @@ T11 from a third review of the changed plan.
        register branch and about 1.74 ns of margin, an estimate until the
        routed run.
      - routed setup on the SRAM read paths at the slow corner (runs/)
+   * - E1
+     - The register's first planned address, 0x06, is the one that the
+       released ``config`` and ``random`` cases write to show that an
+       unmapped write does nothing. There it would clamp 0x1234 to 1,023 and
+       blank every record of frames 2 to 4, so a released case would fail.
+     - high
+     - ``FIRST_POSITION`` is at 0x07, which no released case writes, and 0x06
+       stays unmapped.
+     - every released case unchanged on the patched RTL (bench, all twelve
+       runs) and on the ECO netlist (gate simulation of the ECO's sign-off);
+       ``config_blanking`` writes 0x06 and 0x87 and expects no change
+   * - E2
+     - Twenty new scan flops cannot join the chains and keep them within one
+       flop of each other, and spreading them over all fifteen chains runs
+       scan wires from every strip to the centre.
+     - high
+     - Each new flop joins the chain that passes it, ahead of the nearest core
+       flop. The ECO's floorplan check lets the longest chain grow by the
+       flops added and no more, and the new scan links get hold repair.
+     - ECO floorplan check (chains 1,108 to 1,117), scan shift through every
+       chain of the ECO netlist, fast-corner hold on the new scan links in
+       run r10
+   * - E3
+     - A second set of committed views beside release 1.0's makes the
+       released configuration compare two LEFs with the one it builds, and
+       its rebuilt check fails.
+     - high
+     - Release 1.1's views are committed in ``views/release_1_1/`` and named
+       under ``[[rebuilt]]`` of the ECO's configuration only.
+     - both configurations' rebuilt checks in one ``make signoff``
+   * - E4
+     - The bench has twelve runs, the most that sign-off accepts, so one more
+       case for the change fails the design check.
+     - medium
+     - The change's cases join the ``config`` run and the FIFO case the
+       ``stall`` run, each played after the released case of its run.
+     - the design and bench checks of both configurations; twelve runs take
+       4.0 s together in Verilator
+   * - E5
+     - A configuration write inside a pulse is dropped and counted as an
+       input error, so a test that writes "during the last pulse" and expects
+       the new value in the next frame fails.
+     - medium
+     - The boundary case writes between the last two pulses of frame F and
+       again right behind frame F's last beat. A write inside a pulse is a
+       case of its own.
+     - ``config_blanking`` (frame 2 keeps 41, frame 3 takes 120; a write of
+       300 inside a pulse gives two input errors and no change)
+   * - E6
+     - Other ways the change can go wrong: the copy lands while the previous
+       frame's tail is still being decided; a write above 1,023 wraps instead
+       of clamping; a blanked position is counted as dropped, or takes a FIFO
+       entry, near the FIFO's full limit; blanked cells leave the detector
+       windows or stop updating their backgrounds.
+     - medium
+     - The copy waits for the records drain counter, so the whole frame is
+       decided with one value. The value clamps like the other registers.
+       The mask is cleared before the write decision, so a blanked position
+       never reaches the FIFO or the dropped count. Only the record is
+       blanked.
+     - ``config_blanking`` (a write right behind the last beat would change
+       records among its frame's last 16 positions if it acted early; 0x0400
+       clamps to 1,023;
+       positions 25 and 92), ``stall_blanking`` (a frame that overflows on
+       its unblanked records alone, frames blanked whole at a full FIFO, a
+       frame that leaves exactly one entry)
 
 The second review's cases were taken from reading the plan, and all five were
 settled in the specification before the RTL was written. The third review's

@@ -285,6 +285,16 @@ last pulse with a nonzero mask gives one record, in position order. After the
 frame's last decision the frame's summary follows, also for a frame with no
 record.
 
+From release 1.1 the mask of a position below ``FIRST_POSITION`` is cleared
+before the write decision, so the lead-in cable between the interrogator and
+the perimeter raises no record. Such a position gives no record in any band and
+is not a dropped record. Its DC estimate, zero-crossing count, filter state,
+energy and background are updated as before, and it still enters the leading
+and lagging windows of other cells. The compare is made on the detector's
+position in the record builder's input stage, against the active register, so
+the record timing is that of release 1.0. With ``FIRST_POSITION`` at 0 the
+block behaves exactly as release 1.0.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 66 20
@@ -484,9 +494,11 @@ all 16 bits as signed Q2.14 and are not clamped.
 With a write pending, the frame's first beat waits in the alignment register
 until the records drain counter (`Clock gating`_) has run out, which means the
 pipelines, the detectors and the record builder have flushed the previous
-frame's cells. That is at most 46 cycles after the last issue. The copy never
-waits for a pending summary, because no configuration register affects the
-record builder or the FIFO.
+frame's cells. That is at most 46 cycles after the last issue. Every record of
+the previous frame has then been decided with the old values, including
+``FIRST_POSITION``, which is the only register that the record builder reads
+(release 1.1). The copy never waits for a pending summary, because no register
+affects the FIFO or a summary already decided.
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +539,11 @@ record builder or the FIFO.
      - 8
      - 0x30
      - unsigned Q4.4, 0 to 0xFF (reset is 3.0)
+   * - 0x07
+     - ``FIRST_POSITION``
+     - 10
+     - 0
+     - 0 to 1,023, positions below it give no record (new in release 1.1)
    * - 0x10 + 8b + k
      - band b coefficient k
      - 16
@@ -534,8 +551,8 @@ record builder or the FIFO.
      - signed Q2.14, k = 0 ``b0``, 1 ``b1``, 2 ``b2``, 3 ``a1``, 4 ``a2``
 
 Band 0 uses 0x10 to 0x14, band 1 0x18 to 0x1C, and so on to band 4 at 0x30 to
-0x34. Addresses of bands at or above ``BANDS``, k = 5 to 7, and every other
-address are unmapped. The registers cannot be read back. Since every
+0x34. Address 0x06, addresses of bands at or above ``BANDS``, k = 5 to 7, and
+every other address are unmapped. The registers cannot be read back. Since every
 coefficient resets to zero, a band that is never configured gives zero energy
 and raises no event.
 
@@ -1319,3 +1336,50 @@ At full load a pulse of 1,024 positions arrives every 1,250 core cycles
 (100 kHz), which is 102.4 MS/s. A pulse takes at most 1,025 cycles including
 one parity wait, which leaves 225 cycles for gaps, configuration writes and
 the wait for a frame switch with a write pending.
+
+
+Release 1.1 ECO
+===============
+
+Release 1.1 adds ``FIRST_POSITION`` (section `Configuration registers`_) to the
+released block as an ECO on release 1.0's routed database, so that a chip
+that already holds release 1.0 sees no change at the pins or in the outline.
+The frozen RTL and scripts stay as they are, and ``make`` still rebuilds
+release 1.0 exactly. The RTL, model and bench changes are a patch,
+``eco/blanking.patch``, which ``make eco`` applies to a copy of the sources.
+
+The patched copy is synthesized with the release's script, and that netlist
+is the reference of the ECO. The patch changes the next state of the five
+``band_mask`` registers of the record builder and adds twenty flops, the
+shadow and active ``FIRST_POSITION``. The ECO copies the fan-in cones of these
+registers from the reference netlist back to the nearest register or port,
+102 cells after its fan-out buffers are left out, and removes the five gates
+of release 1.0 that drove the ``band_mask`` inputs and then drive nothing.
+
+We placed the cells from the data flow. The shadow flops sit by the write
+decode (``write_value_q``), and the active flops by the ``band_mask``
+registers that read them, so the transfer between them is one register to
+register path of a whole cycle. The clamp and compare cells settle at the
+mean of the pins they connect. Every start cell is locked while the new cells
+are legalized into the free sites that the removed fillers leave. The new
+flops take the configuration clock from the nearest leaf of its tree with
+room for a load, and their reset and scan enable in the same way. A new net
+that the reference drives through buffers gets a buffer of its own where it
+has over eight loads.
+
+Each new flop joins the core chain that passes it, just ahead of the nearest
+core flop, so the chains stay local and full scan stays. The chains were
+balanced before, and the ECO's floorplan check lets the longest grow by the
+flops added and no more. The scan links into and out of the new flops, the
+new register inputs and the changed ``band_mask`` inputs are timed at the fast
+corner, and a delay cell goes in front of each that has less than 0.10 ns of
+hold slack on the placement estimate. Only the nets whose pins changed lose
+their wires and are routed again.
+
+The ECO has its own sign-off configuration with the same limits, and a
+``[frozen]`` table whose start is release 1.0's routed DEF. It keeps the
+ports, pins, pin order, outline, clock tree and placement, with the five
+removed gates and the twenty new clock sinks listed. Its goals bound the ECO
+by the change: at most 162 cells added (the 102 cone cells, 20 flops and one
+hold cell on each of the 40 new scan links), 5 removed, none moved, and at
+most 448 nets routed again (twice the 224 nets whose pins change).
