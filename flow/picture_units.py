@@ -1,0 +1,404 @@
+import argparse
+import math
+import os
+import re
+import sys
+
+os.environ.setdefault("QT_QPA_PLATFORM", "offscreen")
+
+import klayout.db as kdb
+import klayout.QtCore as QtCore
+import klayout.QtGui as QtGui
+import numpy as np
+from openroad import Design, Tech
+
+# Run as: openroad -python -no_splash -exit flow/picture_units.py LAYOUT.def PICTURE.png [--cells PATTERN ...]
+parser = argparse.ArgumentParser(prog="picture_units.py")
+parser.add_argument("layout", help="placed or routed DEF")
+parser.add_argument("picture", help="PNG to write")
+parser.add_argument("--cells", nargs="+", default=[], metavar="PATTERN",
+                    help="instance names of ECO cells, with * and ? as the only wildcards; draws the region around them")
+parser.add_argument("--margin", type=float, default=60.0, help="um around the ECO cells")
+parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
+args = parser.parse_args()
+
+# COLOURS
+
+# A band's filter takes the full colour and its detector the light shade.
+BAND_COLOURS = [
+    ("#1f77b4", "#9ecae1"),
+    ("#ff7f0e", "#fdc086"),
+    ("#2ca02c", "#a1d99b"),
+    ("#d62728", "#f4a6a6"),
+    ("#9467bd", "#cbb6e3"),
+]
+COLOURS = {
+    "broadband": "#8c564b",
+    "control": "#bcbd22",
+    "records": "#17becf",
+    "clock": "#e377c2",
+    "other": "#b4b4b4",
+}
+for band, (filter_colour, detector_colour) in enumerate(BAND_COLOURS):
+    COLOURS[f"band{band} filter"] = filter_colour
+    COLOURS[f"band{band} detector"] = detector_colour
+MACRO_FILL = "#e4e4e4"
+MACRO_EDGE = "#505050"
+TEXT = "#202020"
+
+# Density of cells in a pixel that is drawn in full colour. The rows hold
+# about 60% cells, so a pixel at half coverage is already inside a unit.
+SOLID = 0.5
+FADE = 0.35        # strength of the unit colours around ECO cells
+
+# LAYOUT
+
+tech = Tech()
+platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
+for lef in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"):
+    tech.readLef(f"{platform}/lef/{lef}")
+design = Design(tech)
+design.readDef(args.layout)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+
+# UNITS BY NAME
+
+UNIT_NAMES = [
+    (re.compile(r"u_band\[(\d+)\]\.u_filter\."), "band{} filter"),
+    (re.compile(r"u_band\[(\d+)\]\.u_detector\."), "band{} detector"),
+    (re.compile(r"u_broadband\."), "broadband"),
+    (re.compile(r"u_(control|input|\w*reset\w*)\."), "control"),
+    (re.compile(r"u_(records|fifo|output)\."), "records"),
+]
+CLOCK_NAMES = re.compile(r"clk(buf|load|net)")
+SYNTHESIS_NAMES = re.compile(r"_\d+_$")
+
+
+def unit_of(name):
+    for pattern, unit in UNIT_NAMES:
+        match = pattern.match(name)
+        if match:
+            return unit.format(*match.groups())
+    return None
+
+
+def pair_of_macro(name):
+    match = re.match(r"u_band\[(\d+)\]\.u_filter\.u_sram_(even|odd)", name)
+    if match:
+        return f"band {match.group(1)}"
+    if re.match(r"u_broadband\.u_sram_(even|odd)", name):
+        return "broadband"
+    sys.exit(f"picture_units: macro {name} is not a band or broadband macro")
+
+
+def glob_pattern(pattern):
+    return re.compile("".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern) + "$")
+
+
+eco_patterns = [glob_pattern(pattern) for pattern in args.cells]
+
+# CELLS
+
+# Each cell is fixed to a group, walked (synthesis left it unnamed, or an ECO
+# added it), or passed (a repair cell, grey, but the walk goes through it).
+boxes = []
+groups = []
+roles = []
+inputs = []
+eco = []
+macros = []
+driver = {}
+for inst in block.getInsts():
+    master = inst.getMaster()
+    kind = master.getType()
+    if kind in ("CORE_SPACER", "CORE_WELLTAP") or kind.startswith("ENDCAP"):
+        continue
+    name = inst.getName().replace("\\", "")
+    box = inst.getBBox()
+    box = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    if kind == "BLOCK":
+        macros.append((name, box, inst))
+        continue
+
+    index = len(boxes)
+    nets = []
+    drives_clock = False
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
+            continue
+        if iterm.isOutputSignal():
+            driver[net.getId()] = index
+            drives_clock |= net.getSigType() == "CLOCK"
+        elif iterm.isInputSignal() and net.getSigType() == "SIGNAL" and not iterm.isClocked():
+            nets.append(net.getId())
+
+    is_eco = any(pattern.match(name) for pattern in eco_patterns)
+    unit = unit_of(name)
+    master_name = master.getName()
+    is_register = master.findMTerm("CLK") is not None and master.findMTerm("GCLK") is None
+    if drives_clock or CLOCK_NAMES.match(name):
+        group, role = "clock", "fixed"
+    elif master_name.startswith("sg13g2_tie"):
+        group, role = "other", "fixed"
+    elif unit is not None:
+        group, role = unit, "fixed"
+    elif SYNTHESIS_NAMES.match(name) or is_eco:
+        group, role = None, "walk"
+    elif is_register:
+        group, role = "control", "fixed"
+    else:
+        group, role = "other", "pass"
+
+    boxes.append(box)
+    groups.append(group)
+    roles.append(role)
+    inputs.append(nets)
+    eco.append(is_eco)
+
+# UNNAMED LOGIC
+
+# Each unnamed gate goes to the unit of the nearest register, macro or output
+# port that it feeds, found by a walk back from all of them at once. Clock
+# pins are left out, so the walk never enters the clock tree.
+level = []
+for index, role in enumerate(roles):
+    if role == "fixed" and groups[index] not in ("clock", "other"):
+        level.extend((net, groups[index]) for net in inputs[index])
+for bterm in block.getBTerms():
+    net = bterm.getNet()
+    if bterm.getIoType() == "OUTPUT" and net is not None:
+        port = bterm.getName()
+        unit = "records" if port.startswith("event_t") else "control"
+        level.append((net.getId(), unit))
+for name, box, inst in macros:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isInputSignal() and net is not None and net.getSigType() == "SIGNAL":
+            level.append((net.getId(), unit_of(name)))
+
+visited = [role not in ("walk", "pass") for role in roles]
+while level:
+    following = []
+    for net, unit in level:
+        index = driver.get(net)
+        if index is None or visited[index]:
+            continue
+        visited[index] = True
+        if roles[index] == "walk":
+            groups[index] = unit
+        following.extend((source, unit) for source in inputs[index])
+    level = following
+groups = [group or "other" for group in groups]
+
+counts = {}
+for group in groups:
+    counts[group] = counts.get(group, 0) + 1
+bands = sorted({int(re.match(r"band(\d+)", group).group(1)) for group in groups if group.startswith("band")})
+if len(bands) > len(BAND_COLOURS):
+    sys.exit(f"picture_units: {len(bands)} bands and colours for {len(BAND_COLOURS)}")
+for group in sorted(counts):
+    print(f"picture_units: {group:16} {counts[group]:7} cells")
+
+# REGION
+
+eco_cells = [index for index, flag in enumerate(eco) if flag]
+if eco_patterns and not eco_cells:
+    sys.exit(f"picture_units: no cell of {args.layout} matches {' '.join(args.cells)}")
+if eco_cells:
+    margin = args.margin * dbu
+    left = max(die.xMin(), min(boxes[i][0] for i in eco_cells) - margin)
+    bottom = max(die.yMin(), min(boxes[i][1] for i in eco_cells) - margin)
+    right = min(die.xMax(), max(boxes[i][2] for i in eco_cells) + margin)
+    top = min(die.yMax(), max(boxes[i][3] for i in eco_cells) + margin)
+else:
+    left, bottom, right, top = die.xMin(), die.yMin(), die.xMax(), die.yMax()
+
+PAD = 10
+room = args.width - 2 * PAD
+scale = min(room / (right - left), room / (top - bottom))   # pixels per database unit
+panel_height = math.ceil((top - bottom) * scale)
+panel_width = math.ceil((right - left) * scale)
+
+legend_rows = 4 if eco_cells else 3
+ROW = 18
+width = args.width
+height = PAD + panel_height + PAD + legend_rows * ROW + PAD
+
+
+def to_pixels(x, y):
+    return PAD + (x - left) * scale, PAD + (top - y) * scale
+
+
+def pixel_rect(box, grow=0.0):
+    x1, y1 = to_pixels(box[0], box[3])
+    x2, y2 = to_pixels(box[2], box[1])
+    return QtCore.QRectF(x1 - grow, y1 - grow, x2 - x1 + 2 * grow, y2 - y1 + 2 * grow)
+
+
+# CELL DENSITY
+
+# Coverage is rasterized on a grid of SUB units a pixel, in picture
+# coordinates with y downward.
+SUB = 1000
+
+
+# Where a pixel is wider than a micron, a 3 x 3 mean closes the gaps that fill
+# cells leave between the rows, so that each unit shows as an area.
+def smooth(cells):
+    padded = np.pad(cells, 1, mode="edge")
+    return sum(padded[dy:dy + height, dx:dx + width] for dy in range(3) for dx in range(3)) / 9.0
+
+
+to_canvas = kdb.ICplxTrans(scale * SUB, 0, True,
+                           kdb.Vector(round((PAD - left * scale) * SUB), round((PAD + top * scale) * SUB)))
+window = kdb.Box(left, bottom, right, top)
+coverage = {}
+for group in COLOURS:
+    region = kdb.Region()
+    for index, box in enumerate(boxes):
+        if groups[index] == group:
+            region.insert(kdb.Box(*box))
+    if region.is_empty():
+        continue
+    region = (region & kdb.Region(window)).transformed(to_canvas)
+    cells = np.array(region.rasterize(kdb.Point(0, 0), kdb.Vector(SUB, SUB), width, height)) / (SUB * SUB)
+    if scale * dbu < 1.0:
+        cells = smooth(cells)
+    coverage[group] = cells
+
+total = sum(coverage.values())
+mixed = np.zeros((height, width, 3))
+for group, cells in coverage.items():
+    colour = [int(COLOURS[group][i:i + 2], 16) for i in (1, 3, 5)]
+    mixed += cells[:, :, None] * np.array(colour, dtype=np.float64)
+mixed /= np.maximum(total, 1e-9)[:, :, None]
+alpha = np.clip(total / SOLID, 0.0, 1.0) * (FADE if eco_cells else 1.0)
+pixels = 255.0 * (1.0 - alpha[:, :, None]) + mixed * alpha[:, :, None]
+pixels = np.rint(pixels).astype(np.uint8)
+
+application = QtGui.QGuiApplication([])
+image = QtGui.QImage()
+image.loadFromData(b"P6\n%d %d\n255\n" % (width, height) + pixels.tobytes())
+image = image.convertToFormat(QtGui.QImage.Format_RGB32)
+painter = QtGui.QPainter(image)
+painter.setRenderHint(QtGui.QPainter.Antialiasing)
+painter.setRenderHint(QtGui.QPainter.TextAntialiasing)
+
+
+def font(size, bold=False):
+    chosen = QtGui.QFont("DejaVu Sans")
+    chosen.setPixelSize(size)
+    chosen.setBold(bold)
+    return chosen
+
+
+def pen(colour, thickness=1.0):
+    chosen = QtGui.QPen(QtGui.QColor(colour))
+    chosen.setWidthF(thickness)
+    return chosen
+
+
+def text_width(text, size, bold=False):
+    return QtGui.QFontMetrics(font(size, bold)).horizontalAdvance(text)
+
+
+def write(text, x, y, size=12, bold=False, colour=TEXT):
+    painter.setFont(font(size, bold))
+    painter.setPen(pen(colour))
+    painter.drawText(QtCore.QPointF(x, y), text)
+
+
+panel = QtCore.QRectF(PAD, PAD, panel_width, panel_height)
+painter.setClipRect(panel)
+
+# MACROS
+
+for name, box, _ in macros:
+    painter.setPen(pen(MACRO_EDGE))
+    painter.setBrush(QtGui.QBrush(QtGui.QColor(MACRO_FILL)))
+    painter.drawRect(pixel_rect(box))
+    x1, y1 = to_pixels(max(box[0], left), min(box[3], top))
+    x2, y2 = to_pixels(min(box[2], right), max(box[1], bottom))
+    label = pair_of_macro(name)
+    size = max(9, min(15, int((y2 - y1) * 0.3)))
+    if text_width(label, size, True) < x2 - x1 - 4 and y2 - y1 > size + 2:
+        write(label, (x1 + x2 - text_width(label, size, True)) / 2, (y1 + y2) / 2 + size * 0.36, size, True)
+
+# ECO CELLS
+
+# Each ECO cell is outlined half a micron out, or a pixel where that is less,
+# so that one cell still shows on a wide region.
+if eco_cells:
+    grow = max(1.0, 0.5 * dbu * scale)
+    painter.setPen(pen("#000000", 1.2))
+    for index in eco_cells:
+        painter.setBrush(QtGui.QBrush(QtGui.QColor(COLOURS[groups[index]])))
+        painter.drawRect(pixel_rect(boxes[index], grow))
+
+painter.setClipping(False)
+painter.setBrush(QtCore.Qt.NoBrush)
+painter.setPen(pen("#606060"))
+painter.drawRect(panel)
+
+# LEGEND
+
+y = PAD + panel_height + PAD
+if eco_cells:
+    write(f"ECO cells ({len(eco_cells)}): {', '.join(args.cells)}. Region ({left / dbu:.0f}, {bottom / dbu:.0f}) "
+          f"to ({right / dbu:.0f}, {top / dbu:.0f}) um, unit colours faded.", PAD, y + 12)
+    y += ROW
+
+
+def swatch(x, row, colour, outline=None):
+    painter.setPen(pen(outline) if outline else QtCore.Qt.NoPen)
+    painter.setBrush(QtGui.QBrush(QtGui.QColor(colour)))
+    painter.drawRect(QtCore.QRectF(x, y + row * ROW + 3, 16, 10))
+
+
+column = 64
+x = PAD
+write("filter", x, y + ROW + 12)
+write("detector", x, y + 2 * ROW + 12)
+for band in bands:
+    x = PAD + column + band * 56
+    write(f"band {band}", x, y + 12)
+    swatch(x + 10, 1, COLOURS[f"band{band} filter"])
+    swatch(x + 10, 2, COLOURS[f"band{band} detector"])
+
+entries = [
+    [("broadband", COLOURS["broadband"], None), ("control, input, resets", COLOURS["control"], None),
+     ("records, FIFO, output", COLOURS["records"], None)],
+    [("clock tree", COLOURS["clock"], None), ("repair, hold, tie", COLOURS["other"], None),
+     ("SRAM macro", MACRO_FILL, MACRO_EDGE)],
+]
+if eco_cells:
+    entries.append([("ECO cell, unit colour", "#ffffff", "#000000")])
+x = PAD + column + len(bands) * 56 + 16
+for entry in entries:
+    for row, (label, colour, outline) in enumerate(entry):
+        swatch(x, row, colour, outline)
+        write(label, x + 22, y + row * ROW + 12)
+    x += max(text_width(label, 12) for label, colour, outline in entry) + 22 + 20
+
+# SCALE BAR
+
+span = (right - left) / dbu / 6
+decade = 10 ** math.floor(math.log10(span))
+length = max(step * decade for step in (1, 2, 5) if step * decade <= span)
+bar = length * dbu * scale
+x = width - PAD - bar
+bar_y = y + 2 * ROW + 8
+painter.setPen(pen(TEXT, 1.5))
+painter.drawLine(QtCore.QLineF(x, bar_y, x + bar, bar_y))
+painter.drawLine(QtCore.QLineF(x, bar_y - 4, x, bar_y + 4))
+painter.drawLine(QtCore.QLineF(x + bar, bar_y - 4, x + bar, bar_y + 4))
+label = f"{length:g} um"
+write(label, x + bar / 2 - text_width(label, 12) / 2, bar_y - 6)
+
+painter.end()
+if not image.save(args.picture, "PNG"):
+    sys.exit(f"picture_units: cannot write {args.picture}")
+print(f"picture_units: {args.picture}, {width} x {height} px, {len(eco_cells)} ECO cells")
