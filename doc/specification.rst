@@ -1365,7 +1365,12 @@ are legalized into the free sites that the removed fillers leave. The new
 flops take the configuration clock from the nearest leaf of its tree with
 room for a load, and their reset and scan enable in the same way. A new net
 that the reference drives through buffers gets a buffer of its own where it
-has over eight loads.
+has over eight loads. The new flops form two clusters, and each cluster gets
+leaf buffers of the configuration clock's own leaf master, one for every eight
+flops, fed from the nearest net of that tree that drives leaf buffers. A first
+try hung the new flops on the existing leaves, which stretched those leaves
+across the clusters, and 16 clock pins went over the 150 ps slew limit at the
+typical corner.
 
 Each new flop joins the core chain that passes it, just ahead of the nearest
 core flop, so the chains stay local and full scan stays. The chains were
@@ -1379,7 +1384,8 @@ their wires and are routed again.
 The ECO has its own sign-off configuration with the same limits, and a
 ``[frozen]`` table whose start is release 1.0's routed DEF. It keeps the
 ports, pins, pin order, outline, clock tree and placement, with the five
-removed gates and the twenty new clock sinks listed. Its goals bound the ECO
-by the change: at most 162 cells added (the 102 cone cells, 20 flops and one
-hold cell on each of the 40 new scan links), 5 removed, none moved, and at
-most 448 nets routed again (twice the 224 nets whose pins change).
+removed gates, the twenty new clock sinks and the four new leaf buffers
+listed. Its goals bound the ECO by the change: at most 167 cells added (the
+102 cone cells, 20 flops, 4 clock leaf buffers, one fanout buffer and one hold
+cell on each of the 40 new scan links), 5 removed, none moved, and at most 446
+nets routed again (twice the 223 nets whose pins change).

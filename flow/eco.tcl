@@ -371,8 +371,13 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
+set clock_sources {}
 foreach source $sources {
   lassign $source inst pin net clock
+  if {$clock} {
+    lappend clock_sources $source
+    continue
+  }
   set iterm [$inst findITerm $pin]
   $iterm connect [tap $net $spot($inst) $clock]
   touch [$iterm getNet]
@@ -441,6 +446,121 @@ if {$fanout_buffers > 0} {
   legalize $added
 }
 puts "eco: $fanout_buffers fanout buffers"
+
+# CLOCK
+
+# New flops on the existing leaves stretched them across the new clusters, and
+# their edges passed the clock slew limit at the typical corner (16 pins over
+# 150 ps). Each cluster of new flops gets leaf buffers of its own instead, one
+# for every eight flops, of the master of the leaves of its clock, and fed from
+# the nearest net of that tree that drives leaf buffers.
+proc leaf_parents {root} {
+  set parents {}
+  foreach item [tree_nets $root 0] {
+    set net [lindex $item 0]
+    if {[load_count $net] >= $::eco_max_fanout} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [repeater_parity [$iterm getInst]] eq "0" \
+            && [drives_registers [[[$iterm getInst] findITerm X] getNet]]} {
+        lappend parents $net
+        break
+      }
+    }
+  }
+  return $parents
+}
+
+proc nearest_load {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [inst_point [$iterm getInst]] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+set by_clock [dict create]
+foreach source $clock_sources {
+  lassign $source inst pin net
+  dict lappend by_clock [$net getName] $inst
+}
+set clock_buffers 0
+set cluster_gap [expr {100 * $dbu}]
+dict for {name flops} $by_clock {
+  set reference [$block findNet $name]
+  set leaf_master [[[$reference getFirstOutput] getInst] getMaster]
+  set parents [leaf_parents [lindex [tree_root $reference] 0]]
+
+  set sorted [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [inst_point $flop] 0]}]]
+  set clusters {}
+  set cluster {}
+  set last ""
+  foreach item $sorted {
+    lassign $item flop x
+    if {$last ne "" && $x - $last > $cluster_gap} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $flop
+    set last $x
+  }
+  lappend clusters $cluster
+
+  foreach cluster $clusters {
+    set count [expr {([llength $cluster] + $eco_max_fanout - 1) / $eco_max_fanout}]
+    set size [expr {([llength $cluster] + $count - 1) / $count}]
+    for {set first 0} {$first < [llength $cluster]} {incr first $size} {
+      set group [lrange $cluster $first [expr {$first + $size - 1}]]
+      set sx 0
+      set sy 0
+      foreach flop $group {
+        lassign [inst_point $flop] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set x [expr {$sx / [llength $group]}]
+      set y [expr {$sy / [llength $group]}]
+      set parent ""
+      set best 0
+      foreach candidate $parents {
+        if {[load_count $candidate] >= $eco_max_fanout} {
+          continue
+        }
+        set distance [nearest_load $candidate $x $y]
+        if {$parent eq "" || $distance < $best} {
+          set parent $candidate
+          set best $distance
+        }
+      }
+      if {$parent eq ""} {
+        error "eco: no net of the tree of $name can feed another leaf buffer"
+      }
+      incr clock_buffers
+      set buffer [odb::dbInst_create $block $leaf_master eco_clock_buffer_$clock_buffers]
+      set leaf [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $leaf
+      foreach flop $group {
+        [$flop findITerm CLK] connect $leaf
+      }
+      touch $parent
+      touch $leaf
+      set spot($buffer) [list $x $y]
+      lappend added $buffer
+    }
+  }
+}
+legalize $added
+puts "eco: $clock_buffers clock buffers"
 
 # SCAN
 
@@ -593,7 +713,7 @@ foreach inst [$block getInsts] {
 }
 
 set summary [list \
-  "eco: [llength $eco_cells] cone cells, [llength $new_registers] flops, $fanout_buffers fanout buffers, $hold_cells hold cells added" \
+  "eco: [llength $eco_cells] cone cells, [llength $new_registers] flops, $clock_buffers clock buffers, $fanout_buffers fanout buffers, $hold_cells hold cells added" \
   "eco: [llength $removed] cells swept: $removed" \
   "eco: $rerouted nets routed again" \
   "eco: $violations router violations" \

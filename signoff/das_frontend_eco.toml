@@ -145,17 +145,19 @@ built = "build/das_frontend_eco/views/*_pins.txt"
 start = "build/das_frontend/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_091775_", "_091776_", "_091777_", "_091778_", "_091779_",
-  "u_control.first_position*", "u_control.shadow_first_position*"]
-reason = """release 1.1 is an ECO on release 1.0's routed layout, so the ports, pins, outline, clock tree and every placed cell stay. The five cells removed are release 1.0's gates for the band mask inputs (det_valid and det_event of each band), which the blanking replaces and which then drive nothing. The twenty new configuration flops are new sinks of the configuration clock."""
+  "u_control.first_position*", "u_control.shadow_first_position*", "eco_clock_buffer_*"]
+reason = """release 1.1 is an ECO on release 1.0's routed layout, so the ports, pins, outline, clock tree and every placed cell stay. The five cells removed are release 1.0's gates for the band mask inputs (det_valid and det_event of each band), which the blanking replaces and which then drive nothing. The twenty new configuration flops are new sinks of the configuration clock, on four new leaf buffers of its tree."""
 
 # The ECO's size, derived from the change: the cones of the patched netlist
-# (102 cells after its buffers), 20 flops, and at most one hold cell on each of
-# the 40 scan links into and out of the new flops. The nets routed again are
-# at most twice the 224 nets whose pins the ECO changes, which leaves as many
-# for the neighbours that the router moves.
+# (102 cells after its buffers), 20 flops, a clock leaf buffer for every eight
+# new flops of each of the two clusters (4), a buffer for the one new net over
+# the fanout limit, and at most one hold cell on each of the 40 scan links into
+# and out of the new flops. The nets routed again are at most twice the 223
+# nets whose pins the ECO changes, which leaves as many for the neighbours
+# that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 162
+max = 167
 
 [[goal]]
 figure = "cells_removed"
@@ -167,4 +169,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 448
+max = 446
