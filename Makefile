@@ -244,12 +244,14 @@ $(ECO_STAMPS)/views.sum: $(ECO_DIR)/6_final.odb FORCE
 eco: $(ECO_DIR)/6_final.odb
 eco-views: $(ECO_VIEWS_DIR)/$(DESIGN).lef
 
-# The own checks on the ECO's layout, with its netlist and the patched bench.
+# The own checks on the ECO's layout, with the patched bench. The four-state
+# runs take the netlist written from the ECO's layout, since the ECO's cells
+# exist only there.
 ECO_CHECK_VARS = CHECK_LAYOUT=$(ECO_DIR)/6_final.odb CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_GDS=$(ECO_DIR)/6_final.gds \
-	CHECKS_DIR=build/checks_eco CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_BENCH_FILES="$(ECO_BENCH_FILES)"
+	CHECKS_DIR=build/checks_eco CHECK_SYNTH_NETLIST=build/checks_eco/6_final/netlist.v CHECK_BENCH_FILES="$(ECO_BENCH_FILES)"
 
 eco-checks: eco
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) checks sram-hold
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-netlist checks sram-hold
 
 eco-floorplan-check: eco
 	BUILD_DIR=$(ECO_DIR) LAYOUT=$(ECO_DIR)/6_final.def SCAN_FLOPS_ADDED=$$(sed -n 's/^# new registers: //p' $(ECO_DIR)/eco_cones.tcl) \
@@ -334,17 +336,18 @@ ci-eco-bench-signoff: eco-source
 ci-eco: eco
 ci-eco-floorplan-check: eco-floorplan-check
 
+# The goals hold the ECO to its size and need the bench's throughput figure.
 ci-eco-layout-signoff: eco eco-views
 	signoff run -j 8 $(ECO_CONFIG) --out build/signoff_eco_layout \
-	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,rebuilt,frozen,goals
+	  --only design,bench,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,rebuilt,frozen,goals
 
 ci-eco-equivalence-final: eco-equivalence-final
 
 ci-eco-scan-shift: eco
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-shift
 
-ci-eco-four-state: eco-synth
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) four-state
+ci-eco-four-state: eco
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-netlist four-state
 
 ci-eco-view-readback: eco-view-readback
 
