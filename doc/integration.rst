@@ -415,10 +415,49 @@ What the chip provides
 * The supply on the TopMetal1 straps from TopMetal2, within the IR-drop share
   above.
 
+Release 1.1
+===========
+
+Release 1.1 is an ECO on release 1.0's routed layout (*das_frontend
+specification*, section Release 1.1 ECO, and run r10 of the run records). For
+the chip team:
+
+* Nothing changes at the pins or in the outline. The LEF and the pin order in
+  ``views/release_1_1/`` equal release 1.0's but for the first line, which
+  names the database they were written from. Ports, pin shapes, supply straps
+  and obstructions are the same.
+* The block has one more configuration register, ``FIRST_POSITION`` at
+  address 0x07 (*das_frontend interface*, sections Output stream and Full
+  FIFO). Its reset value 0 gives release 1.0's behaviour, so firmware written
+  for release 1.0 runs unchanged.
+* The timing models are new and must replace release 1.0's. At the ports the
+  setup, hold and clock-to-output tables moved by 14 ps at most, and the
+  minimum pulse width of ``core_clk`` by up to 0.14 ns, because the ECO added
+  four leaf buffers to the configuration clock's tree. The written SDC names
+  another register clock pin as the reference of the port budgets, the one
+  nearest the new mean arrival; the budgets themselves are unchanged.
+* The scan chains are longer, so the chip's scan patterns must be generated
+  again for release 1.1. The 20 new flops joined four core chains:
+
+  ======  ======  ======  ======  ======  ======  ======  ======  ======
+  chain   0       1       2       3       4       5       6       7       8 to 14
+  ======  ======  ======  ======  ======  ======  ======  ======  ======
+  1.0     1,108   1,109   1,109   1,109   1,109   1,109   1,109   1,108   1,109
+  1.1     1,108   1,109   1,111   1,117   1,109   1,109   1,114   1,113   1,109
+  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+  Chain 15 (``event_clk``) keeps 123 flops, 16,776 flops in all.
+* The GDS, the netlists and the SPEF are written from the ECO's database by
+  ``make eco-views`` into ``build/das_frontend_eco/views/``, in the same
+  forms as release 1.0's. The netlist has 132 more cells and 5 fewer.
+
 Status
 ======
 
 The layout of run r07 passed the whole sign-off run (``SIGNOFF PASS``, 31
 checks) and every own check, and the views above were written from it and
-read back. What stays open is listed with its figure in ``signoff/pending``,
+read back. Release 1.1's layout (run r10) passed the ECO's own sign-off
+configuration (``SIGNOFF PASS``, 31 checks, with its frozen table and goals)
+and the same own checks, and its views were read back the same way (64
+figures within 39.6 ps). What stays open is listed with its figure in ``signoff/pending``,
 and the README gives the targets against the measured results.

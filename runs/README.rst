@@ -101,3 +101,12 @@ figure.
      - 0
      - 0
      - 1.924
+   * - `r10 <r10_eco_release_1_1.rst>`_
+     - 24b11fe (release 1.1 ECO on release 1.0's layout)
+     - ECO routed: SIGNOFF PASS of the ECO configuration, own checks PASS
+     - +0.246 / +2.792
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 1.927

@@ -15,41 +15,74 @@ The picture is the routed layout of run r07: bands 0 and 1 with the broadband
 pair in the west column, bands 2, 4 and 3 in the east, each pair facing its
 SRAM interface channel, and the band logic, control and FIFO in the centre.
 
+![Standard cells by unit](doc/units_1_0.png)
+
+The second picture shows the same layout's standard cells coloured by unit,
+with each SRAM labelled by its pair (`make doc/units_1_0.png`). Registers
+carry their unit in their names, and every other gate takes the unit of the
+nearest register, macro or output port that it feeds. Each band filter sits
+against its own pair, the filters of bands 0 and 1 in the north-west and
+south-west of the centre and those of bands 2 and 3 in the north-east and
+south-east, with band 4's filter in the east middle. The detectors lie inward
+of their filters, the FIFO and output logic in the north centre with the
+record builder at its south-west corner, and the broadband logic and the
+demodulator input beside the broadband pair, next to the stream's pins on the
+west edge. Frame control sits in small patches over the centre.
+
+## Releases
+
+| release | commit | what | sign-off |
+|---|---|---|---|
+| 1.0 | 0fedb8c | the block at RTL freeze (ebb24c2), layout of run r07 | SIGNOFF PASS, 31 checks, and `--release` (run r09) |
+| 1.1 | the release run r11 names it | `FIRST_POSITION` (address 0x07), an ECO on release 1.0's routed layout | SIGNOFF PASS of the ECO configuration, 31 checks (run r10) |
+
+Release 1.1 blanks the lead-in cable: positions below `FIRST_POSITION` give no
+record, and everything else is as in release 1.0, to which the reset value 0
+returns. The change is made the way a block already in a chip database is
+changed. The frozen RTL and scripts stay as they are, so `make` still rebuilds
+release 1.0's routed database byte for byte, and `eco/blanking.patch` holds
+the RTL, model and bench change that `make eco` applies to a copy. The ECO
+stage adds 132 cells to release 1.0's routed database, removes 5, moves none
+and routes 260 nets again, with the pins, pin order and outline unchanged
+(run r10). Its own sign-off configuration, `signoff/das_frontend_eco.toml`,
+holds release 1.0's layout as its frozen start.
+
+![ECO region](doc/eco_region_1_1.png)
+
+The ECO's region: the shadow copy of the register by the write decode (west),
+the active copy by the record builder (north-east), and the compare between
+them, near band 0's detector, whose position it reads.
+
 ## Status
 
-The RTL is frozen at commit ebb24c2 with `BANDS` = 5. The figures below come
-from run r07: the layout of commit 05a90bc, signed off whole with the benches
-of commit b45b147, where `signoff run signoff/das_frontend.toml` gave
-**SIGNOFF PASS** (31 checks) and recorded its figures in `runs/signoff.csv`.
-The project's own checks passed on the same layout. The hand-off views (GDS,
-netlists, LEF, Liberty at the slow and fast corners for both modes, SPEF,
-SDC and pin order) are written from that database by `make views`, and
-sign-off shows the committed copies in `views/` equal to them
-(`doc/integration.rst`).
+The RTL is frozen at commit ebb24c2 with `BANDS` = 5. Both releases are
+signed off: each `signoff run` gave **SIGNOFF PASS** (31 checks) and recorded
+its figures in `runs/signoff.csv`, and the project's own checks passed on both
+layouts. The hand-off views (GDS, netlists, LEF, Liberty at the slow and fast
+corners for both modes, SPEF, SDC and pin order) are written from each
+release's database, and sign-off shows the committed copies in `views/` (1.0)
+and `views/release_1_1/` (1.1) equal to them (`doc/integration.rst`).
 
-Closed: every target below, the renewed limits (size and die area), the
-views and their read-back, and the kit's extra DRC rules, which passed on
-this layout in a run of their own (862 rules, no marker, run r07). Open, in
-`signoff/pending`: one survivor of the default mutant draw and five of a
-second draw, each with its reason. The block is
-one flat level, so there is no timing across levels to run, and the
+Open, in `signoff/pending`: surviving mutants, each with its reason. The block
+is one flat level, so there is no timing across levels to run, and the
 constraints set no clock-path slew limit beyond sign-off's, which its clocks
 check judges.
 
-| target | limit | measured | run, commit |
+| target | limit | release 1.0 (r07, 05a90bc) | release 1.1 (r10) |
 |---|---|---|---|
-| core clock, setup, slow corner | 8.0 ns period | +0.247 ns worst slack, every mode | r07, 05a90bc, sign-off |
-| event clock, setup, slow corner | 10.0 ns period | +2.792 ns worst slack | r07, 05a90bc, sign-off |
-| hold, every corner | met | +0.062 ns worst slack (fast corner) | r07, 05a90bc, sign-off |
-| sustained throughput | 102.4 MS/s or more | 102.400 MS/s | r07, b45b147, bench run sustained |
-| idle standard-cell power | 15% of full load at most | 2.32% typical (2.712 of 116.8 mW), 2.37% slow (2.220 of 93.5 mW) | r07, 05a90bc, idle-power check |
-| outline | 1.6:1, die area 6.340 to 6.350 mm2 | 3,192.00 x 1,988.28 um (1.605), 6.347 mm2 | r07, 05a90bc, sign-off goals |
-| utilization | 62% | 62.8% (1.924 mm2 cells, 1.801 mm2 macros) | r07, 05a90bc, floorplan check |
-| signal layers | Metal1 to Metal5, nothing on TopMetal2 | met | r07, 05a90bc, sign-off routing and own check |
-| static IR drop | 3% per rail | 0.29% VDD (3.45 mV), 0.24% VSS, fed from the TopMetal1 pins | r07, 05a90bc, sign-off |
-| DRC and LVS | no marker | drc 3 of 3 (main, back-end and well rules, and the extra rules in a run of their own), lvs 10 of 10 | r07, 05a90bc, sign-off |
-| cells | planned about 90,000, size bar 180,000 | 89,742 synthesized at `BANDS` = 5 | r07, sign-off size |
-| mutants | 26 of 30 and 14 of 20 | 30 and 19 (default draw), 27 and 18 (seed 2) | r07, b45b147 |
+| core clock, setup, slow corner | 8.0 ns period | +0.247 ns worst slack, every mode | +0.246 ns |
+| event clock, setup, slow corner | 10.0 ns period | +2.792 ns worst slack | +2.792 ns |
+| hold, every corner | met | +0.062 ns worst slack (fast corner) | +0.062 ns |
+| sustained throughput | 102.4 MS/s or more | 102.400 MS/s (bench run sustained, b45b147) | 102.400 MS/s |
+| idle standard-cell power | 15% of full load at most | 2.32% typical (2.712 of 116.8 mW), 2.37% slow (2.220 of 93.5 mW) | 2.32% typical (2.716 of 116.8 mW), 2.38% slow (2.223 of 93.5 mW) |
+| outline | 1.6:1, die area 6.340 to 6.350 mm2 | 3,192.00 x 1,988.28 um (1.605), 6.347 mm2 | unchanged |
+| utilization | 62% | 62.8% (1.924 mm2 cells, 1.801 mm2 macros) | 62.9% (1.927 mm2 cells) |
+| signal layers | Metal1 to Metal5, nothing on TopMetal2 | met | met |
+| static IR drop | 3% per rail | 0.29% VDD (3.45 mV), 0.24% VSS, fed from the TopMetal1 pins | 0.29% VDD (3.45 mV), 0.24% VSS |
+| DRC and LVS | no marker | drc 3 of 3 (main, back-end and well rules, and the extra rules in a run of their own), lvs 10 of 10 | drc 3 of 3, lvs 10 of 10 (the extra rules: run r11) |
+| cells | planned about 90,000, size bar 180,000 | 89,742 synthesized at `BANDS` = 5 | 89,990 synthesized (patched copy) |
+| mutants | 26 of 30 and 14 of 20 | 30 and 19 (default draw), 28 and 19 (seed 2, bench of 76de4aa) | 30 and 19 (default draw), 28 and 19 (seed 2), on the patched RTL |
+| power at full load | reported | 183.8 mW | 183.8 mW |
 
 The planned size is the first synthesis at five bands (89,754 cells, run
 r01), which replaced the plan's first estimate of 105,000. Nothing was added
@@ -63,6 +96,16 @@ folder, `make signoff` and then `signoff run signoff/das_frontend.toml
 matched and every own check passing (run r09). The hand-off views are those
 in `views/` and the ones `make views` writes from that layout, as
 `doc/integration.rst` lists.
+
+## Release 1.1
+
+Release 1.1 is made from a fresh clone with an empty build folder, in which
+`make signoff` builds release 1.0 and then the ECO and runs both sign-off
+configurations and the own checks on both layouts, and `signoff run
+signoff/das_frontend_eco.toml --release` follows. Run r11 records it. The
+views of release 1.1 are those in `views/release_1_1/` and the ones
+`make eco-views` writes from the ECO's layout; `doc/integration.rst` says
+what changed for the chip team.
 
 ## Tools
 
@@ -80,11 +123,12 @@ equivalence tools, their versions and which step each runs are in
 | `model/` | the reference model and the generator of the bench cases |
 | `tests/cases/` | generated bench stimulus and expected words |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, views, GDS and picture scripts |
+| `eco/` | release 1.1's change to the RTL, model and bench, as a patch |
 | `checks/` | the project's own checks of what sign-off does not measure |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both releases, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | the committed hand-off views: LEF, Liberty, SDC and pin order |
+| `views/` | the committed hand-off views (LEF, Liberty, SDC and pin order) of release 1.0, and of release 1.1 in `views/release_1_1/` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the make includes for the team's tools, the synthesis script, versions |
 
@@ -105,9 +149,15 @@ RTL, runs the bench, coverage and mutants through sign-off, builds the layout
 at full size through detailed routing and its views, runs sign-off's layout
 and timing checks and its comparison of the committed views on it, proves the
 routed netlist equal to the RTL and runs the floorplan, scan shift,
-four-state, TopMetal2 and view read-back checks. It took 1,200 s on a fresh
-clone of commit c82168a (`tools/README.rst`). `make signoff` rebuilds every stage that changed
-and the views, and runs the whole sign-off and the own checks. Other
-targets: `make cases`, `make bench`, `make internal-bench`, `make synth`,
-`make place`, `make final`, `make views`, `make view-readback`,
-`make idle-power`, `make clock-report`.
+four-state, TopMetal2 and view read-back checks. It then does the same for
+release 1.1: the patched model and cases, the patched bench with coverage and
+mutants, the ECO stage on the layout just built, the ECO's layout checks with
+its frozen table and goals, both equivalence proofs, and the floorplan, scan
+shift, four-state and read-back checks on the ECO. The time of the last CI
+run is in `tools/README.rst`. `make signoff` rebuilds every stage that
+changed, the ECO and the views of both releases, and runs both sign-off
+configurations and the own checks on both layouts. Other targets: `make
+cases`, `make bench`, `make internal-bench`, `make synth`, `make place`,
+`make final`, `make views`, `make view-readback`, `make idle-power`, `make
+clock-report`, `make eco`, `make eco-views`, `make eco-checks`, `make
+pictures`.
