@@ -110,3 +110,12 @@ figure.
      - 0
      - 0
      - 1.927
+   * - `r11 <r11_release_1_1.rst>`_
+     - 29fe54f (fresh clone, empty build folder)
+     - release 1.1: ``make signoff`` (both releases) and ``--release`` of the ECO, all SIGNOFF PASS
+     - +0.246 / +2.792
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 1.927

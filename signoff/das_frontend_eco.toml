@@ -118,8 +118,10 @@ top = "das_frontend_internal_tb"
 files = ["build/das_frontend_eco/src/tb/das_frontend_internal_tb.sv"]
 plusargs = ["+seed=1"]
 
-# The extra rules run once on the ECO's layout before the release, with this
-# key set to true in a copy of this file.
+# The kit's extra rules take over an hour on this die. They ran once on the
+# ECO's layout of run r10 (commit 24b11fe) with this key set to true in a copy
+# of this file: 862 rules, no marker (run r11). They run again after any
+# change of the layout, before a release.
 [decks]
 extra_rules = false
 

@@ -9,32 +9,30 @@ leaves as a 32-bit record on an AXI4-Stream port in the event processor's
 100 MHz clock domain. Per-position state lives in twelve 512x64 single-port
 SRAMs, read and written back once per pulse.
 
-![Routed layout](doc/layout.png)
-
-The picture is the routed layout of run r07: bands 0 and 1 with the broadband
-pair in the west column, bands 2, 4 and 3 in the east, each pair facing its
-SRAM interface channel, and the band logic, control and FIFO in the centre.
-
 ![Standard cells by unit](doc/units_1_0.png)
 
-The second picture shows the same layout's standard cells coloured by unit,
-with each SRAM labelled by its pair (`make doc/units_1_0.png`). Registers
-carry their unit in their names, and every other gate takes the unit of the
-nearest register, macro or output port that it feeds. Each band filter sits
-against its own pair, the filters of bands 0 and 1 in the north-west and
-south-west of the centre and those of bands 2 and 3 in the north-east and
-south-east, with band 4's filter in the east middle. The detectors lie inward
-of their filters, the FIFO and output logic in the north centre with the
-record builder at its south-west corner, and the broadband logic and the
-demodulator input beside the broadband pair, next to the stream's pins on the
-west edge. Frame control sits in small patches over the centre.
+The picture shows release 1.0's routed layout (run r07) with its standard
+cells coloured by unit and each SRAM labelled by its pair (`make
+doc/units_1_0.png`). Registers carry their unit in their names, and every
+other gate takes the unit of the nearest register, macro or output port that
+it feeds. The west macro column holds bands 0 and 1 with the broadband pair
+between them, the east column bands 2, 4 and 3. Each band filter sits against
+its own pair, the filters of bands 0 and 1 in the north-west and south-west
+of the centre and those of bands 2 and 3 in the north-east and south-east,
+with band 4's filter in the east middle. The detectors lie inward of their
+filters, the FIFO and output logic in the north centre with the record
+builder at its south-west corner, and the broadband logic and the demodulator
+input beside the broadband pair, next to the stream's pins on the west edge.
+Frame control sits in small patches over the centre. The routed layout with
+its grid is `doc/layout.png`, and release 1.1's ECO region
+`doc/eco_region_1_1.png` (run r10).
 
 ## Releases
 
 | release | commit | what | sign-off |
 |---|---|---|---|
 | 1.0 | 0fedb8c | the block at RTL freeze (ebb24c2), layout of run r07 | SIGNOFF PASS, 31 checks, and `--release` (run r09) |
-| 1.1 | the release run r11 names it | `FIRST_POSITION` (address 0x07), an ECO on release 1.0's routed layout | SIGNOFF PASS of the ECO configuration, 31 checks (run r10) |
+| 1.1 | 29fe54f | `FIRST_POSITION` (address 0x07), an ECO on release 1.0's routed layout (run r10) | SIGNOFF PASS of both configurations, and `--release` of the ECO's, 32 checks (run r11) |
 
 Release 1.1 blanks the lead-in cable: positions below `FIRST_POSITION` give no
 record, and everything else is as in release 1.0, to which the reset value 0
@@ -47,18 +45,17 @@ and routes 260 nets again, with the pins, pin order and outline unchanged
 (run r10). Its own sign-off configuration, `signoff/das_frontend_eco.toml`,
 holds release 1.0's layout as its frozen start.
 
-![ECO region](doc/eco_region_1_1.png)
-
-The ECO's region: the shadow copy of the register by the write decode (west),
-the active copy by the record builder (north-east), and the compare between
-them, near band 0's detector, whose position it reads.
+In the ECO's region the shadow copy of the register sits by the write decode,
+the active copy by the record builder, and the compare between them, near
+band 0's detector, whose position it reads.
 
 ## Status
 
 The RTL is frozen at commit ebb24c2 with `BANDS` = 5. Both releases are
-signed off: each `signoff run` gave **SIGNOFF PASS** (31 checks) and recorded
-its figures in `runs/signoff.csv`, and the project's own checks passed on both
-layouts. The hand-off views (GDS, netlists, LEF, Liberty at the slow and fast
+signed off: each `signoff run` gave **SIGNOFF PASS** (31 checks for release
+1.0, 32 for release 1.1's configuration, whose record check now has its
+figures) with its figures in `runs/signoff.csv`, and the project's own checks
+passed on both layouts (run r11). The hand-off views (GDS, netlists, LEF, Liberty at the slow and fast
 corners for both modes, SPEF, SDC and pin order) are written from each
 release's database, and sign-off shows the committed copies in `views/` (1.0)
 and `views/release_1_1/` (1.1) equal to them (`doc/integration.rst`).
@@ -68,7 +65,7 @@ is one flat level, so there is no timing across levels to run, and the
 constraints set no clock-path slew limit beyond sign-off's, which its clocks
 check judges.
 
-| target | limit | release 1.0 (r07, 05a90bc) | release 1.1 (r10) |
+| target | limit | release 1.0 (r07, 05a90bc) | release 1.1 (r10, r11) |
 |---|---|---|---|
 | core clock, setup, slow corner | 8.0 ns period | +0.247 ns worst slack, every mode | +0.246 ns |
 | event clock, setup, slow corner | 10.0 ns period | +2.792 ns worst slack | +2.792 ns |
@@ -79,7 +76,7 @@ check judges.
 | utilization | 62% | 62.8% (1.924 mm2 cells, 1.801 mm2 macros) | 62.9% (1.927 mm2 cells) |
 | signal layers | Metal1 to Metal5, nothing on TopMetal2 | met | met |
 | static IR drop | 3% per rail | 0.29% VDD (3.45 mV), 0.24% VSS, fed from the TopMetal1 pins | 0.29% VDD (3.45 mV), 0.24% VSS |
-| DRC and LVS | no marker | drc 3 of 3 (main, back-end and well rules, and the extra rules in a run of their own), lvs 10 of 10 | drc 3 of 3, lvs 10 of 10 (the extra rules: run r11) |
+| DRC and LVS | no marker | drc 3 of 3 (main, back-end and well rules, and the extra rules in a run of their own), lvs 10 of 10 | drc 3 of 3 (and the extra rules, 862, in a run of their own), lvs 10 of 10 |
 | cells | planned about 90,000, size bar 180,000 | 89,742 synthesized at `BANDS` = 5 | 89,990 synthesized (patched copy) |
 | mutants | 26 of 30 and 14 of 20 | 30 and 19 (default draw), 28 and 19 (seed 2, bench of 76de4aa) | 30 and 19 (default draw), 28 and 19 (seed 2), on the patched RTL |
 | power at full load | reported | 183.8 mW | 183.8 mW |
@@ -99,13 +96,16 @@ in `views/` and the ones `make views` writes from that layout, as
 
 ## Release 1.1
 
-Release 1.1 is made from a fresh clone with an empty build folder, in which
-`make signoff` builds release 1.0 and then the ECO and runs both sign-off
-configurations and the own checks on both layouts, and `signoff run
-signoff/das_frontend_eco.toml --release` follows. Run r11 records it. The
-views of release 1.1 are those in `views/release_1_1/` and the ones
-`make eco-views` writes from the ECO's layout; `doc/integration.rst` says
-what changed for the chip team.
+Release 1.1 is commit 29fe54f. On a fresh clone of it with an empty build
+folder, `make signoff` rebuilt release 1.0 byte for byte and then the ECO,
+and both sign-off configurations gave SIGNOFF PASS (31 checks for release 1.0,
+32 for the ECO's, each with its recorded figures matched), with every own
+check passing on both layouts; `signoff run signoff/das_frontend_eco.toml
+--release` then gave SIGNOFF PASS, 32 checks (run r11). The kit's extra DRC
+rules passed on the ECO's layout in a run of their own (862 rules, no
+marker). The views of release 1.1 are those in `views/release_1_1/` and the
+ones `make eco-views` writes from the ECO's layout; `doc/integration.rst`
+says what changed for the chip team.
 
 ## Tools
 
