@@ -172,3 +172,23 @@ line.
 The kit's extra DRC rules were run on this GDS in a run of their own, with a
 copy of the configuration that turns them on (``--only drc``, 3 jobs); run r11
 gives the result.
+
+Weaknesses noticed
+------------------
+
+* The case for mutant 25 rests on a window of six values of one sample in
+  the config run. A change earlier in that run or in the model moves it, and
+  the generator then refuses the case rather than passing it silently.
+* The bench now predicts ``demod_ready`` exactly, so any change of its timing
+  fails the bench, also one that the interface would allow after a new
+  revision of the document.
+* A copy of the active set that does not wait for the records drain counter
+  passes all twelve released cases; only the added ``config_blanking`` and
+  ``stall_blanking`` cases catch it, in a scratch RTL copy.
+* With the released cases' noise of about 20 LSB every band energy rounds to
+  zero, so the detector windows stay empty and the spatial test almost always
+  passes in them. ``config_blanking`` sets a band 4 floor tone to test the
+  windows with blanked cells in them.
+* The ECO's legalizer moved 8 of the new cells over 12 rows (up to 103.5 um),
+  because each cluster of ten flops starts at one point; the paths through
+  them keep over 2.9 ns of setup slack.
