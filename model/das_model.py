@@ -16,6 +16,7 @@ REGISTERS = {
     0x03: ("censor_shift", 1, 4),
     0x04: ("temporal_scale", 0, 255),
     0x05: ("spatial_scale", 0, 255),
+    0x07: ("first_position", 0, 1023),
 }
 COEFFICIENT_BASE = 0x10
 COEFFICIENT_NAMES = ("b0", "b1", "b2", "a1", "a2")
@@ -125,6 +126,7 @@ class Settings:
     temporal_scale: int = 0x30
     spatial_scale: int = 0x30
     coefficients: list = field(default_factory=list)
+    first_position: int = 0
 
     def __post_init__(self):
         if not self.coefficients:
@@ -133,7 +135,7 @@ class Settings:
     def copy(self):
         return Settings(self.bands, self.frame_pulses, self.dc_shift, self.bg_shift,
                         self.censor_shift, self.temporal_scale, self.spatial_scale,
-                        [list(c) for c in self.coefficients])
+                        [list(c) for c in self.coefficients], self.first_position)
 
     def write(self, address, value, clamp=True):
         value &= 0xFFFF
@@ -228,6 +230,8 @@ class DasFrontend:
             self.error()
         else:
             self.shadow.write(self.pair_address, data, clamp="no_clamp" not in self.variant)
+            if "blank_immediate" in self.variant:
+                self.active.first_position = self.shadow.first_position
             self.pair_address = None
 
     def start_pulse(self):
@@ -305,14 +309,23 @@ class DasFrontend:
                 if event:
                     masks[k] |= 1 << b
         words = []
+        blanked = 0
         for (p, _, _, _, zc), mask in zip(cells, masks):
-            if mask:
+            if mask and self.blanked(p):
+                blanked += 1
+            elif mask:
                 words.append((0, record_word(p, mask, zc, self.frame_number)))
-        words.append((1, summary_word(self.frame_number, 0, self.frame_errors)))
+        dropped = blanked if "blank_dropped" in self.variant else 0
+        words.append((1, summary_word(self.frame_number, dropped, self.frame_errors)))
         self.frames.append({"frame": self.frame_number, "records": len(words) - 1,
-                            "errors": self.frame_errors, "length": len(cells)})
+                            "errors": self.frame_errors, "length": len(cells), "blanked": blanked})
         self.cells = None
         return words
+
+    def blanked(self, p):
+        if "blank_inclusive" in self.variant:
+            return p <= self.active.first_position
+        return p < self.active.first_position
 
 
 # RESONATOR COEFFICIENTS

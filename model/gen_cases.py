@@ -615,6 +615,259 @@ def bubble(variant=()):
     return case
 
 
+# FIRST POSITION
+
+FIFO_WORDS = 50        # 48 FIFO entries and the two-word output slice
+TAIL_POSITIONS = 16    # last positions of a pulse decided after a write behind its last beat
+
+
+class BlankingFaults(FaultyModel):
+    """Blanking faults of the RTL beyond the model's own variants."""
+
+    def process(self, p, x):
+        backgrounds = [self.bg[b][p] for b in range(self.bands)]
+        super().process(p, x)
+        # blanked positions keep their background, as if the write-back were gated
+        if "blank_frozen" in self.variant and self.last and p < self.active.first_position:
+            for b in range(self.bands):
+                self.bg[b][p] = backgrounds[b]
+
+    def finish_frame(self):
+        # blanked cells leave the detectors' windows as zero energy
+        if "blank_windows" in self.variant:
+            self.cells = [(p, [0] * self.bands if p < self.active.first_position else energies, backgrounds,
+                           loaded, zc) for p, energies, backgrounds, loaded, zc in self.cells]
+        return super().finish_frame()
+
+
+def blanking_case(name, flags=0, variant=()):
+    case = Case(name, flags)
+    if variant:
+        case.model = BlankingFaults(BANDS, variant)
+    keep_last_pulses(case.model)
+    case.boundaries = []
+    case.stalls = []
+    return case
+
+
+def burst(fiber, position, bands, amplitude, frame_index):
+    for band in bands:
+        fiber.tone(position, FREQUENCIES[band], amplitude, start=16 * frame_index, stop=16 * frame_index + 16)
+
+
+def write_behind_last_beat(case, value):
+    """FIRST_POSITION written right behind a frame's last beat. The next frame must follow with no gap."""
+    case.boundaries.append((len(case.model.frames) - 1, value))
+    case.write(0x07, value)
+
+
+def stalled_fifo(frames, variant=()):
+    """Kept and dropped records of frames decided with event_tready low from an empty FIFO and slice."""
+    words = 0
+    pending = False
+    results = []
+    for entry in frames:
+        kept = dropped = 0
+        for blanked in [True] * entry["blanked"] + [False] * entry["records"]:
+            room = not pending and words <= FIFO_WORDS - 2
+            if blanked:
+                if "blank_dropped_without_room" in variant and not room:
+                    dropped += 1
+            elif room:
+                words += 1
+                kept += 1
+            else:
+                dropped += 1
+        if not pending and words < FIFO_WORDS:
+            words += 1
+        else:
+            pending = True
+        results.append((kept, dropped, words))
+    return results
+
+
+def stalled(case, build):
+    """Frames built with event_tready low from an empty FIFO, each to keep exactly its first records."""
+    first = len(case.model.frames)
+    case.tready(0)
+    build()
+    case.idle(200)
+    case.tready(100)
+    section = case.model.frames[first:]
+    case.stalls.append(section)
+    for index, (kept, _, _) in enumerate(stalled_fifo(section)):
+        if section[index]["records"]:
+            case.op(OP_KEPT, (kept << 16) | (first + index))
+
+
+def config_blanking(variant=()):
+    case = blanking_case("config_blanking", variant=variant)
+    fiber = Fiber(113)
+    for position, bands in ((40, (0, 3)), (41, (1, 4)), (42, (0, 2, 4))):
+        burst(fiber, position, bands, 350, 1)
+    for position in (10, 15):
+        burst(fiber, position, (2,), 600, 1)
+    for position, bands in ((30, (1,)), (45, (2, 4)), (55, (0,)), (65, (3,)), (113, (1, 3)), (116, (0,)),
+                            (119, (2, 4))):
+        burst(fiber, position, bands, 600, 2)
+    for position, bands in ((55, (1,)), (65, (2,)), (119, (0, 3)), (120, (1, 4)), (121, (0, 2))):
+        burst(fiber, position, bands, 600, 3)
+    for position, bands in ((500, (1,)), (1021, (0, 3)), (1022, (1, 4)), (1023, (0, 2))):
+        burst(fiber, position, bands, 600, 4)
+
+    # Position 25 is blanked while its background rises, then falls quiet
+    # once frame 5 unblanks it. A steady band 4 floor keeps the detectors'
+    # windows above zero, so that blanked cells below 91 still hold position
+    # 92 under its spatial threshold in frame 6.
+    fiber.tone(25, FREQUENCIES[1], 1200, start=16, stop=80)
+    fiber.tone(25, FREQUENCIES[1], 600, start=80)
+    for position in range(128):
+        if position != 92:
+            fiber.tone(position, FREQUENCIES[4], 300)
+    burst(fiber, 92, (4,), 420, 6)
+    for position, bands in ((50, (1, 3)), (70, (0, 4))):
+        burst(fiber, position, bands, 600, 5)
+
+    configure(case, {0x02: 2, 0x07: 41}, resonator_bank(BANDS))
+    case.sync()
+    length = 128
+
+    # frames 0 and 1 at 41, a write inside a pulse
+    frame(case, fiber, length)
+    frame(case, fiber, length, inserts={5: {30: [(0x07, 0), (300, 1)]}})
+
+    # frame 2 at 41 through two writes
+    frame(case, fiber, length, pulses=15)
+    case.write(0x07, 100)
+    case.pulse(fiber.samples(length), gap=2)
+    write_behind_last_beat(case, 120)
+
+    # frame 3 at 120, loading positions up to 1023
+    frame(case, fiber, length, pulses=8, gap=0)
+    case.write(0x07, 0x0400)
+    frame(case, fiber, length, pulses=7)
+    frame(case, fiber, 1024, pulses=1)
+
+    # frame 4 at the clamped 1023, then 0 through address 0xFF07
+    frame(case, fiber, 1024, pulses=8)
+    case.write(0xFF07, 0)
+    case.write(0x06, 80)
+    case.write(0x87, 80)
+    frame(case, fiber, 1024, pulses=8)
+
+    # frame 5 at 0, frame 6 at 91
+    frame(case, fiber, length, pulses=8)
+    case.write(0x07, 91)
+    frame(case, fiber, length, pulses=8)
+    frame(case, fiber, length)
+    case.idle(600)
+    return case
+
+
+def stall_blanking(variant=()):
+    case = blanking_case("stall_blanking", FLAG_DROPS, variant=variant)
+    fiber = Fiber(127)
+    for position in range(20, 128):
+        fiber.tone(position, FREQUENCIES[0], 2000, start=16, scale=lambda n: 1.0 + 0.25 * (n // 16))
+    configure(case, {0x04: 0x08, 0x05: 0x08, 0x07: 60}, resonator_bank(BANDS))
+    case.sync()
+    length = 128
+
+    # frame 1 at 60, events at every position from 20 on
+    frame(case, fiber, length)
+    frame(case, fiber, length, pulses=15)
+    case.write(0x07, 50)
+    case.pulse(fiber.samples(length), gap=2)
+    case.idle(1500)
+
+    # Frame 2 overflows with its unblanked records alone. Frames 3 and 4 are
+    # blanked whole by the clamped 0x0400 and meet a full FIFO, so their
+    # summaries are pending and merge.
+    def overflow():
+        frame(case, fiber, length, pulses=8)
+        case.write(0x07, 0x0400)
+        frame(case, fiber, length, pulses=8)
+        frame(case, fiber, length)
+        frame(case, fiber, length)
+
+    stalled(case, overflow)
+    frame(case, fiber, length, pulses=8)
+    case.write(0x07, 80)
+    frame(case, fiber, length, pulses=8)
+    case.idle(1500)
+
+    # Frame 6 keeps its 48 records at 80 and up and leaves one entry free, so
+    # frame 7's blanked positions meet a FIFO without room for a record and
+    # its summary takes the last entry.
+    def near_full():
+        frame(case, fiber, length)
+        write_behind_last_beat(case, 124)
+        frame(case, fiber, length, gap=0)
+
+    stalled(case, near_full)
+    frame(case, fiber, length)
+    case.idle(600)
+    return case
+
+
+BLANKING_VARIANTS = ("blank_inclusive", "blank_dropped", "blank_immediate", "no_clamp")
+
+
+def event_masks(settings, cells):
+    masks = {}
+    for b in range(BANDS):
+        events = m.detect([c[1][b] for c in cells], [c[2][b] for c in cells], [c[3] for c in cells],
+                          settings.censor_shift, settings.temporal_scale, settings.spatial_scale)
+        for cell, event in zip(cells, events):
+            if event:
+                masks[cell[0]] = masks.get(cell[0], 0) | 1 << b
+    return masks
+
+
+def boundary_exposed(case):
+    """True when the value written behind each boundary's last beat would change records of that frame's tail."""
+    for index, value in case.boundaries:
+        settings, cells = case.model.last_pulses[index]
+        tail = cells[-1][0] + 1 - TAIL_POSITIONS
+        if not any(p >= tail and (p < value) != (p < settings.first_position) for p in event_masks(settings, cells)):
+            return False
+    return bool(case.boundaries)
+
+
+def blanking_problems(cases):
+    problems = []
+    config = cases["config_blanking"]
+    frames = [(settings.first_position, event_masks(settings, cells)) for settings, cells in config.model.last_pulses]
+    if not any(first and all(bin(masks.get(first + k, 0)).count("1") >= 2 for k in (-1, 0, 1))
+               for first, masks in frames):
+        problems.append("config_blanking: no frame has events in several bands below, at and above FIRST_POSITION")
+    if not any(first == 1023 and {1022, 1023} <= set(masks) for first, masks in frames):
+        problems.append("config_blanking: no events at 1022 and 1023 while FIRST_POSITION is clamped to 1023")
+
+    for name, extra in (("config_blanking", ("blank_windows", "blank_frozen")), ("stall_blanking", ())):
+        case = cases[name]
+        if not boundary_exposed(case):
+            problems.append(f"{name}: a write behind a last beat would change no record of that frame's tail")
+        builder = RUNS[name]
+        reference = builder().expected
+        for variant in BLANKING_VARIANTS + extra:
+            if builder(variant=(variant,)).expected == reference:
+                problems.append(f"{name}: stimulus does not expose {variant}")
+
+    sections = cases["stall_blanking"].stalls
+    results = [stalled_fifo(section) for section in sections]
+    if all(stalled_fifo(section, ("blank_dropped_without_room",)) == result
+           for section, result in zip(sections, results)):
+        problems.append("stall_blanking: no blanked position meets a FIFO without room for a record")
+    if not any(dropped and entry["blanked"] for section, result in zip(sections, results)
+               for entry, (_, dropped, _) in zip(section, result)):
+        problems.append("stall_blanking: no frame with blanked positions overflows the FIFO")
+    if not any(words == FIFO_WORDS - 1 and following["blanked"] for section, result in zip(sections, results)
+               for (_, _, words), following in zip(result, section[1:])):
+        problems.append("stall_blanking: no frame leaves one FIFO entry to the blanked positions of the next")
+    return problems
+
+
 RUNS = {
     "sustained": sustained,
     "idle": idle,
@@ -628,6 +881,8 @@ RUNS = {
     "background": background,
     "random": random_mix,
     "bubble": bubble,
+    "config_blanking": config_blanking,
+    "stall_blanking": stall_blanking,
 }
 
 
@@ -745,6 +1000,7 @@ def check(cases):
                              (core_reset, "no_pulse_sync"), (saturation, "wrap_dc"), (bubble, "tag_bit2")):
         if not differs(builder, variant):
             problems.append(f"{builder.__name__}: stimulus does not expose {variant}")
+    problems += blanking_problems(cases)
     return problems
 
 

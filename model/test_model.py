@@ -169,6 +169,103 @@ def test_record_layout():
     assert m.summary_word(4097, 3, 600) == (1 << 20) | (3 << 9) | (600 & 0x1FF)
 
 
+# FIRST POSITION
+
+def test_first_position_clamps():
+    settings = m.Settings()
+    assert settings.first_position == 0
+    settings.write(0x07, 1023)
+    assert settings.first_position == 1023
+    settings.write(0x07, 0x0400)
+    assert settings.first_position == 1023
+    settings.write(0x07, 0x0400, clamp=False)
+    assert settings.first_position == 0
+    assert not settings.write(0x06, 0x0010)
+    assert settings.first_position == 0
+
+
+def loud_cells(first_position, variant=()):
+    """Frame 1 of a block whose cells 3 to 7 are loud in band 0, decided at the given first position."""
+    block = m.DasFrontend(bands=2, variant=variant)
+    block.frame_number = 1
+    block.active.first_position = first_position
+    block.cells = [(p, [1000 if 3 <= p <= 7 else 0, 0], [0, 0], 1, p) for p in range(40)]
+    return block.finish_frame()
+
+
+def blanking_faults(words, first_position):
+    faults = []
+    positions = [word >> 22 for last, word in words if not last]
+    expected = [p for p in range(3, 8) if p >= first_position]
+    if positions != expected:
+        faults.append(f"records at {positions}, expected {expected}")
+    dropped = (words[-1][1] >> 9) & 0x7FF
+    if dropped:
+        faults.append(f"{dropped} dropped")
+    return faults
+
+
+def test_blanking_edge():
+    for first_position in (0, 3, 5, 7, 8, 1023):
+        assert blanking_faults(loud_cells(first_position), first_position) == [], first_position
+
+
+def test_blanking_check_sees_faults():
+    for variant in ("blank_inclusive", "blank_dropped"):
+        assert blanking_faults(loud_cells(5, (variant,)), 5), variant
+
+
+def pulse(block, length, loud=None, inserts=()):
+    words = []
+    for p in range(length):
+        if p in inserts:
+            block.beat(0x07, 0, 1)
+            block.beat(300, 1, 1)
+        words += block.beat(1000 if p == loud else 0, int(p == length - 1), 0)
+    return words
+
+
+def first_position_steps(variant=()):
+    """Active first position after a write between two pulses of frame 0, then in frame 1."""
+    block = m.DasFrontend(bands=2, variant=variant)
+    block.syncing = False
+    pulse(block, 64)
+    block.beat(0x07, 0, 1)
+    block.beat(9, 1, 1)
+    during = block.active.first_position
+    for _ in range(16):
+        pulse(block, 64)
+    return during, block.active.first_position
+
+
+def test_first_position_takes_next_frame():
+    assert first_position_steps() == (0, 9)
+    assert first_position_steps(("blank_immediate",)) != (0, 9)
+
+
+def test_write_inside_pulse_dropped():
+    block = m.DasFrontend(bands=2)
+    block.syncing = False
+    pulse(block, 64, inserts=(30,))
+    assert block.frame_errors == 2
+    assert block.shadow.first_position == 0
+
+
+def test_blanked_position_keeps_state():
+    block = m.DasFrontend(bands=2)
+    block.syncing = False
+    block.shadow.write(0x10, 0x4000)
+    block.shadow.write(0x07, 6)
+    for _ in range(16):
+        pulse(block, 64)
+    for _ in range(16):
+        words = pulse(block, 64, loud=5)
+    assert block.frames[1]["blanked"] == 1
+    assert words == [(1, m.summary_word(1, 0, 0))]
+    assert block.bg[0][5] == 48
+    assert block.dc[5] > 0
+
+
 if __name__ == "__main__":
     failures = 0
     for name, function in sorted(globals().items()):

@@ -139,6 +139,7 @@ module das_frontend #(
   logic [7:0]          temporal_scale;
   logic [7:0]          spatial_scale;
   logic [BANDS*80-1:0] coefficients;
+  logic [9:0]          first_position;
   logic [8:0]          frame_errors;
   logic                summary_pending;
 
@@ -200,6 +201,7 @@ module das_frontend #(
     .temporal_scale  (temporal_scale),
     .spatial_scale   (spatial_scale),
     .coefficients    (coefficients),
+    .first_position  (first_position),
     .frame_errors    (frame_errors),
     .summary_pending (summary_pending),
     .event_reset_seen(~event_reset_core_n),
@@ -347,6 +349,7 @@ module das_frontend #(
     .det_valid      (det_valid),
     .det_event      (det_event),
     .det_pos        (det_pos[0]),
+    .first_position (first_position),
     .det_zc         (det_zc[0]),
     .det_done       (det_done[0]),
     .frame_errors   (frame_errors),

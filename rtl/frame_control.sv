@@ -29,6 +29,7 @@ module frame_control #(
   output logic [7:0]           temporal_scale,
   output logic [7:0]           spatial_scale,
   output logic [BANDS*80-1:0]  coefficients,
+  output logic [9:0]           first_position,
   output logic [8:0]           frame_errors,
 
   input  logic                 summary_pending,
@@ -114,6 +115,7 @@ module frame_control #(
   logic [2:0]  clamped_censor_shift;
   logic [7:0]  clamped_temporal_scale;
   logic [7:0]  clamped_spatial_scale;
+  logic [9:0]  clamped_first_position;
 
   always_comb begin
     if (write_value_q < 16'd16) begin
@@ -159,6 +161,12 @@ module frame_control #(
     end else begin
       clamped_spatial_scale = write_value_q[7:0];
     end
+
+    if (write_value_q > 16'd1023) begin
+      clamped_first_position = 10'd1023;
+    end else begin
+      clamped_first_position = write_value_q[9:0];
+    end
   end
 
   // SHADOW REGISTERS
@@ -169,6 +177,7 @@ module frame_control #(
   logic [2:0]         shadow_censor_shift;
   logic [7:0]         shadow_temporal_scale;
   logic [7:0]         shadow_spatial_scale;
+  logic [9:0]         shadow_first_position;
   logic [BANDS*80-1:0] shadow_coefficients;
 
   always_ff @(posedge config_clk or negedge rst_n) begin
@@ -179,6 +188,7 @@ module frame_control #(
       shadow_censor_shift <= 3'd2;
       shadow_temporal_scale <= 8'h30;
       shadow_spatial_scale <= 8'h30;
+      shadow_first_position <= '0;
     end else if (write_q) begin
       case (write_address_q)
         8'h00: shadow_frame_pulses <= clamped_frame_pulses;
@@ -187,6 +197,7 @@ module frame_control #(
         8'h03: shadow_censor_shift <= clamped_censor_shift;
         8'h04: shadow_temporal_scale <= clamped_temporal_scale;
         8'h05: shadow_spatial_scale <= clamped_spatial_scale;
+        8'h07: shadow_first_position <= clamped_first_position;
         default: ;
       endcase
     end
@@ -219,6 +230,7 @@ module frame_control #(
       censor_shift <= 3'd2;
       temporal_scale <= 8'h30;
       spatial_scale <= 8'h30;
+      first_position <= '0;
       coefficients <= '0;
     end else if (copy_q) begin
       frame_pulses <= shadow_frame_pulses;
@@ -227,6 +239,7 @@ module frame_control #(
       censor_shift <= shadow_censor_shift;
       temporal_scale <= shadow_temporal_scale;
       spatial_scale <= shadow_spatial_scale;
+      first_position <= shadow_first_position;
       coefficients <= shadow_coefficients;
     end
   end

@@ -7,6 +7,7 @@ module record_builder #(
   input  logic [BANDS-1:0] det_valid,
   input  logic [BANDS-1:0] det_event,
   input  logic [9:0]       det_pos,
+  input  logic [9:0]       first_position,
   input  logic [9:0]       det_zc,
   input  logic             det_done,
   input  logic [8:0]       frame_errors,
@@ -29,9 +30,15 @@ module record_builder #(
   logic        frame_done;
   logic [8:0]  errors;
 
+  // Positions ahead of first_position lie on the lead-in cable. They give no
+  // record and count as no drop, while the detectors still treat them as cells.
+  logic blanked;
+
+  assign blanked = det_pos < first_position;
+
   always_comb begin
     band_mask_in = '0;
-    band_mask_in[BANDS-1:0] = det_valid & det_event;
+    band_mask_in[BANDS-1:0] = det_valid & det_event & {BANDS{!blanked}};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

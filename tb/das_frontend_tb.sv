@@ -870,6 +870,88 @@ module das_frontend_tb;
     end
   endtask
 
+  // ADDED CASES
+
+  // A run may carry a case of its own behind the released one. It is played
+  // in the same simulation after a reset of both domains, with the checker
+  // loaded afresh, and the run fails if its files are missing.
+  function automatic string added_case(input string run);
+    case (run)
+      "config": return "config_blanking";
+      "stall": return "stall_blanking";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic bit file_present(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic play_added_case(input string name);
+    string stim_path;
+    string expect_path;
+    int waited;
+    stim_path = $sformatf("tests/cases/%s.stim", name);
+    expect_path = $sformatf("tests/cases/%s.expect", name);
+    if (!file_present(stim_path) || !file_present(expect_path)) begin
+      fail($sformatf("added case %s has no stimulus or expected words in tests/cases", name));
+      return;
+    end
+    $display("%s done with %0d words, %s follows", test_name, words_received, name);
+
+    // the released case has drained, so the reset loses no word
+    demod_valid = 1'b0;
+    assert_both_resets(RESET_NS, 1'b0);
+    wait (core_rst_n === 1'b1 && event_rst_n === 1'b1);
+    @(negedge core_clk);
+
+    test_name = name;
+    stim[0] = '0;
+    expect_mem[0] = '0;
+    $readmemh(stim_path, stim);
+    $readmemh(expect_path, expect_mem);
+    if (stim[0][39:36] !== OP_HEADER) begin
+      fail($sformatf("stimulus of %s has no header", name));
+      return;
+    end
+    flags = int'(stim[0][31:0]);
+    segments_ended = 0;
+    words_received = 0;
+    summaries_merged = 0;
+    records_dropped = 0;
+    kept_total = 0;
+    calibrated_latency = -1;
+    ready_percent = 100;
+    load_expected();
+    run_stimulus();
+
+    waited = 0;
+    while (!finished && !stream_complete()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 60000)
+        fail($sformatf("stream incomplete after the stimulus: frame %0d of %0d, %0d words received",
+                       current_frame, frame_count, words_received));
+    end
+    repeat (3000) @(negedge core_clk);
+
+    for (int k = 0; k < kept_total; k++)
+      if (frame_seen[kept_frame[k]] != kept_count[k] || frame_prefix[kept_frame[k]] != kept_count[k])
+        fail($sformatf("frame %0d kept %0d records (%0d from the first), expected its first %0d",
+                       frame_number[kept_frame[k]], frame_seen[kept_frame[k]], frame_prefix[kept_frame[k]],
+                       kept_count[k]));
+    if (name == "stall_blanking" && (records_dropped == 0 || summaries_merged == 0 || kept_total == 0))
+      fail($sformatf("stall_blanking reached %0d drops, %0d merged summaries and %0d kept-record checks",
+                     records_dropped, summaries_merged, kept_total));
+    $display("%s done with %0d words, records dropped %0d, merged summaries %0d", name, words_received,
+             records_dropped, summaries_merged);
+  endtask
+
   // RUN
 
   initial begin
@@ -937,6 +1019,8 @@ module das_frontend_tb;
       fail("demod_ready low at the end of the idle run");
     if ((flags & FLAG_DROPS) != 0)
       $display("records dropped %0d, merged summaries %0d, words %0d", records_dropped, summaries_merged, words_received);
+    if (added_case(test_name) != "")
+      play_added_case(added_case(test_name));
     pass();
   end
 
