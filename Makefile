@@ -27,10 +27,9 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SDC := constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-# The view and ECO scripts run after the layout and must not make it stale.
+# The view scripts run after the layout and must not make it stale.
 VIEW_SCRIPTS := $(wildcard flow/*views*.tcl)
-ECO_SCRIPTS := flow/eco.tcl flow/eco_cones.py
-FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS),$(wildcard flow/*.tcl))
 VIEWS_DIR := $(BUILD_DIR)/views
 BENCH_DIR := build/bench
 
@@ -138,7 +137,7 @@ route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
-# PICTURE
+# PICTURES
 
 # The README's picture of the routed layout; generated, committed with this rule.
 doc/layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
@@ -148,11 +147,15 @@ doc/layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 
 # Standard cells coloured by unit, with the macros labelled by pair. OpenROAD
 # cannot read the router's database, so the DEF written beside it is read.
-# Generated, committed with this rule and the ECO's below.
-doc/units_1_0.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py
+# Generated, committed with this rule. Release 1.0's picture stays as
+# doc/units_1_0.png.
+doc/units.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py
 	openroad -python -no_splash -exit flow/picture_units.py $(BUILD_DIR)/6_final.def $@ \
 	  > $(BUILD_DIR)/picture_units.log 2>&1 || { tail -5 $(BUILD_DIR)/picture_units.log; exit 1; }
 
+pictures: doc/layout.png doc/units.png
+
+.PHONY: pictures
 
 # SIGN-OFF
 
@@ -165,14 +168,10 @@ early-synth: $(SYNTH_NETLIST)
 # The whole sign-off, then the project's own checks of what it does not measure.
 SIGNOFF_JOBS := 12
 
-# Release 1.0 first, then the release 1.1 ECO on it, each with its own
-# configuration and the same own checks.
-signoff: final views eco eco-views
+signoff: final views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
 	BUILD_DIR=$(BUILD_DIR) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
 	$(MAKE) --no-print-directory checks sram-hold view-readback
-	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG)
-	$(MAKE) --no-print-directory eco-floorplan-check eco-checks eco-view-readback
 
 # VIEW READ-BACK
 
@@ -186,105 +185,13 @@ view-readback: views
 
 .PHONY: view-readback
 
-# RELEASE 1.1 ECO
-
-# Release 1.1 adds FIRST_POSITION as an ECO on release 1.0's routed database.
-# The frozen sources stay as they are; the change is a patch applied to a copy,
-# whose synthesized netlist is the reference of the ECO. ECO_CHANGED names the
-# registers whose next state the patch changes; new registers are found alone.
-ECO_PATCH := eco/blanking.patch
-ECO_CHANGED := u_records.band_mask*
-ECO_DIR := build/$(DESIGN)_eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_VIEWS_DIR := $(ECO_DIR)/views
-ECO_COMMITTED_VIEWS := views/release_1_1
-ECO_COPIED := design.json $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) $(wildcard tb/*.f) tb/models/sg13g2_slgcp_1.v
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-
-$(ECO_STAMPS)/source.sum: FORCE
-	$(call content_sum,$(ECO_COPIED) $(ECO_PATCH))
-
-# The copy's design description names the copy's files; the cases stay in
-# tests/cases, where the bench reads them from the project's root.
-$(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	tar -c $(ECO_COPIED) | tar -x -C $(ECO_SRC)
-	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
-	$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + '/'; \
-	  d['files'] = [p + f for f in d['files']]; d['bench']['files'] = [p + f for f in d['bench']['files']]; \
-	  d['model'] = p + d['model']; json.dump(d, open(sys.argv[1], 'w'), indent=2)" $@ $(ECO_SRC)
-
-eco-source: $(ECO_SRC)/design.json
-
-$(ECO_STAMPS)/synth.sum: $(ECO_SRC)/design.json FORCE
-	$(call content_sum,$(ECO_RTL_FILES) $(FLOW_SDC) constraints/das_frontend.sdc tools/synth.tcl tools/unit_counts.py)
-
-eco-synth: $(ECO_NETLIST)
-	@cat $(ECO_SYNTH_DIR)/unit_counts.txt
-
-# The changed registers' cones, copied from the patched netlist.
-$(ECO_DIR)/eco_cones.tcl: $(ECO_NETLIST) $(SYNTH_NETLIST) flow/eco_cones.py
-	$(PYTHON) flow/eco_cones.py --before $(SYNTH_NETLIST) --after $(ECO_NETLIST) \
-	  --registers-before $(SYNTH_DIR)/registers.tsv --registers-after $(ECO_SYNTH_DIR)/registers.tsv \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef \
-	  $(addprefix --changed ,$(ECO_CHANGED)) --out $@
-
-$(ECO_STAMPS)/eco.sum: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/eco_cones.tcl FORCE
-	$(call content_sum,$(BUILD_DIR)/6_final.odb $(ECO_DIR)/eco_cones.tcl $(SDC_FILES) $(FLOW_SCRIPTS) $(ECO_SCRIPTS) flow/gds.py)
-
-$(ECO_STAMPS)/views.sum: $(ECO_DIR)/6_final.odb FORCE
-	$(call content_sum,$(ECO_DIR)/6_final.odb $(SDC_FILES) $(FLOW_SCRIPTS) $(VIEW_SCRIPTS))
-
-eco: $(ECO_DIR)/6_final.odb
-eco-views: $(ECO_VIEWS_DIR)/$(DESIGN).lef
-
-# The own checks on the ECO's layout, with the patched bench. The four-state
-# runs take the netlist written from the ECO's layout, since the ECO's cells
-# exist only there.
-ECO_CHECK_VARS = CHECK_LAYOUT=$(ECO_DIR)/6_final.odb CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_GDS=$(ECO_DIR)/6_final.gds \
-	CHECKS_DIR=build/checks_eco CHECK_SYNTH_NETLIST=build/checks_eco/6_final/netlist.v CHECK_BENCH_FILES="$(ECO_BENCH_FILES)"
-
-eco-checks: eco
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-netlist checks sram-hold
-
-eco-floorplan-check: eco
-	BUILD_DIR=$(ECO_DIR) LAYOUT=$(ECO_DIR)/6_final.def SCAN_FLOPS_ADDED=$$(sed -n 's/^# new registers: //p' $(ECO_DIR)/eco_cones.tcl) \
-	  openroad -no_splash -exit checks/floorplan_check.tcl
-
-eco-view-readback: eco-views
-	@$(PYTHON) checks/view_readback.py --views $(ECO_COMMITTED_VIEWS) --build $(ECO_VIEWS_DIR) --out build/V_readback_eco $(READBACK_ARGS)
-
-eco-model-tests: eco-source
-	cd $(ECO_SRC) && $(PYTHON) model/test_model.py
-	rm -rf $(ECO_DIR)/cases
-	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --out $(abspath $(ECO_DIR))/cases
-	diff -r -x README.rst tests/cases $(ECO_DIR)/cases
-
-# The region of the ECO with its cells outlined, for its run record.
-doc/eco_region_1_1.png: $(ECO_DIR)/6_final.odb flow/picture_units.py
-	openroad -python -no_splash -exit flow/picture_units.py $(ECO_DIR)/6_final.def $@ --margin 60 \
-	  --cells 'eco_*' 'u_control.*first_position*' > $(ECO_DIR)/picture_units.log 2>&1 \
-	  || { tail -5 $(ECO_DIR)/picture_units.log; exit 1; }
-
-pictures: doc/layout.png doc/units_1_0.png doc/eco_region_1_1.png
-
-.PHONY: eco-source eco-synth eco eco-views eco-checks eco-floorplan-check eco-view-readback eco-model-tests pictures
-
 # CONTINUOUS INTEGRATION
 
 # Each step prints one line, and the last line counts them. A step that cannot
 # run fails like one that finds a fault. Sign-off's verdict on the routed
 # layout fails the step unless every miss stands in signoff/pending.
 CI_STEPS := model-tests bench-signoff synth place floorplan-check early final \
-	layout-signoff equivalence-final scan-shift four-state top-metal2 view-readback \
-	eco-model-tests eco-bench-signoff eco eco-floorplan-check eco-layout-signoff eco-equivalence-final \
-	eco-scan-shift eco-four-state eco-view-readback
+	layout-signoff equivalence-final scan-shift four-state top-metal2 view-readback
 
 ci:
 	@passed=0; failed=0; mkdir -p build/ci; \
@@ -298,12 +205,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The cases of release 1.1 (*_blanking.*) come from the patched generator,
-# which eco-model-tests runs.
 ci-model-tests:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --out build/ci/cases
-	diff -r -x README.rst -x '*_blanking.*' tests/cases build/ci/cases
+	diff -r -x README.rst tests/cases build/ci/cases
 	$(MAKE) --no-print-directory internal-bench
 
 ci-bench-signoff:
@@ -328,33 +233,10 @@ ci-four-state: four-state
 ci-top-metal2: top-metal2
 ci-view-readback: view-readback
 
-ci-eco-model-tests: eco-model-tests
-
-ci-eco-bench-signoff: eco-source
-	signoff run -j 8 $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_eco_bench
-
-ci-eco: eco
-ci-eco-floorplan-check: eco-floorplan-check
-
-# The goals hold the ECO to its size and need the bench's throughput figure.
-ci-eco-layout-signoff: eco eco-views
-	signoff run -j 8 $(ECO_CONFIG) --out build/signoff_eco_layout \
-	  --only design,bench,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,rebuilt,frozen,goals
-
-ci-eco-equivalence-final: eco-equivalence-final
-
-ci-eco-scan-shift: eco
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-shift
-
-ci-eco-four-state: eco
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-netlist four-state
-
-ci-eco-view-readback: eco-view-readback
-
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(BENCH_DIR) build/signoff_early build/signoff_early_synth
+	rm -rf $(BUILD_DIR) $(BENCH_DIR) build/signoff_early build/signoff_early_synth
 
 include tools/tools.mk
 include tools/checks.mk

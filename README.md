@@ -12,20 +12,20 @@ SRAMs, read and written back once per pulse.
 ![Standard cells by unit](doc/units_1_0.png)
 
 The picture shows release 1.0's routed layout (run r07) with its standard
-cells coloured by unit and each SRAM labelled by its pair (`make
-doc/units_1_0.png`). Registers carry their unit in their names, and every
-other gate takes the unit of the nearest register, macro or output port that
-it feeds. The west macro column holds bands 0 and 1 with the broadband pair
-between them, the east column bands 2, 4 and 3. Each band filter sits against
-its own pair, the filters of bands 0 and 1 in the north-west and south-west
-of the centre and those of bands 2 and 3 in the north-east and south-east,
-with band 4's filter in the east middle. The detectors lie inward of their
-filters, the FIFO and output logic in the north centre with the record
-builder at its south-west corner, and the broadband logic and the demodulator
-input beside the broadband pair, next to the stream's pins on the west edge.
-Frame control sits in small patches over the centre. The routed layout with
-its grid is `doc/layout.png`, and release 1.1's ECO region
-`doc/eco_region_1_1.png` (run r10).
+cells coloured by unit and each SRAM labelled by its pair. `make
+doc/units.png` draws the same picture of the current layout. Registers carry
+their unit in their names, and every other gate takes the unit of the nearest
+register, macro or output port that it feeds. The west macro column holds
+bands 0 and 1 with the broadband pair between them, the east column bands 2, 4
+and 3. Each band filter sits against its own pair, the filters of bands 0 and
+1 in the north-west and south-west of the centre and those of bands 2 and 3 in
+the north-east and south-east, with band 4's filter in the east middle. The
+detectors lie inward of their filters, the FIFO and output logic in the north
+centre with the record builder at its south-west corner, and the broadband
+logic and the demodulator input beside the broadband pair, next to the
+stream's pins on the west edge. Frame control sits in small patches over the
+centre. The routed layout with its grid is `doc/layout.png`, and release 1.1's
+ECO region `doc/eco_region_1_1.png` (run r10).
 
 ## Releases
 
@@ -34,31 +34,25 @@ its grid is `doc/layout.png`, and release 1.1's ECO region
 | 1.0 | 0fedb8c | the block at RTL freeze (ebb24c2), layout of run r07 | SIGNOFF PASS, 31 checks, and `--release` (run r09) |
 | 1.1 | 29fe54f | `FIRST_POSITION` (address 0x07), an ECO on release 1.0's routed layout (run r10) | SIGNOFF PASS of both configurations, and `--release` of the ECO's, 32 checks (run r11) |
 
-Release 1.1 blanks the lead-in cable: positions below `FIRST_POSITION` give no
-record, and everything else is as in release 1.0, to which the reset value 0
-returns. The change is made the way a block already in a chip database is
-changed. The frozen RTL and scripts stay as they are, so `make` still rebuilds
-release 1.0's routed database byte for byte, and `eco/blanking.patch` holds
-the RTL, model and bench change that `make eco` applies to a copy. The ECO
-stage adds 132 cells to release 1.0's routed database, removes 5, moves none
-and routes 260 nets again, with the pins, pin order and outline unchanged
-(run r10). Its own sign-off configuration, `signoff/das_frontend_eco.toml`,
-holds release 1.0's layout as its frozen start.
-
-In the ECO's region the shadow copy of the register sits by the write decode,
-the active copy by the record builder, and the compare between them, near
-band 0's detector, whose position it reads.
+Release 1.1 blanks the lead-in cable. Positions below `FIRST_POSITION` give
+no record, and the reset value 0 keeps the behaviour of release 1.0. It was
+made as an ECO on release 1.0's routed database, which added 132 cells,
+removed 5 and moved none, with the pins, pin order and outline unchanged (run
+r10). Its change to the RTL, model and bench is now part of the sources, and
+the next release is built from them by the normal flow.
 
 ## Status
 
-The RTL is frozen at commit ebb24c2 with `BANDS` = 5. Both releases are
-signed off: each `signoff run` gave **SIGNOFF PASS** (31 checks for release
-1.0, 32 for release 1.1's configuration, whose record check now has its
-figures) with its figures in `runs/signoff.csv`, and the project's own checks
-passed on both layouts (run r11). The hand-off views (GDS, netlists, LEF, Liberty at the slow and fast
-corners for both modes, SPEF, SDC and pin order) are written from each
-release's database, and sign-off shows the committed copies in `views/` (1.0)
-and `views/release_1_1/` (1.1) equal to them (`doc/integration.rst`).
+Release 1.0's RTL was frozen at commit ebb24c2 with `BANDS` = 5, and the
+sources now hold release 1.1's change as well. Both releases are signed off:
+each `signoff run` gave **SIGNOFF PASS** (31 checks for release 1.0, 32 for
+release 1.1's configuration, whose record check now has its figures) with its
+figures in `runs/signoff.csv`, and the project's own checks passed on both
+layouts (run r11). The hand-off views (GDS, netlists, LEF, Liberty at the slow
+and fast corners for both modes, SPEF, SDC and pin order) are written from
+each release's database (`doc/integration.rst`). The committed copies in
+`views/` are release 1.0's, and release 1.1's are in `views/release_1_1/` at
+commit 29fe54f.
 
 Open, in `signoff/pending`: surviving mutants, each with its reason. The block
 is one flat level, so there is no timing across levels to run, and the
@@ -85,27 +79,17 @@ The planned size is the first synthesis at five bands (89,754 cells, run
 r01), which replaced the plan's first estimate of 105,000. Nothing was added
 to reach a count.
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is commit 0fedb8c. On a fresh clone of it with an empty build
-folder, `make signoff` and then `signoff run signoff/das_frontend.toml
---release` both gave SIGNOFF PASS (31 checks), with the recorded figures
-matched and every own check passing (run r09). The hand-off views are those
-in `views/` and the ones `make views` writes from that layout, as
-`doc/integration.rst` lists.
+Release 1.0 is commit 0fedb8c and release 1.1 is commit 29fe54f. From a clean
+clone of either commit, `make final views` rebuilds release 1.0's database and
+views byte for byte, and `make eco eco-views` rebuilds release 1.1's, with
+release 1.0's layout built first as its start (run r11 showed both). Their
+sign-off records stay runs r09 and r11.
 
-## Release 1.1
-
-Release 1.1 is commit 29fe54f. On a fresh clone of it with an empty build
-folder, `make signoff` rebuilt release 1.0 byte for byte and then the ECO,
-and both sign-off configurations gave SIGNOFF PASS (31 checks for release 1.0,
-32 for the ECO's, each with its recorded figures matched), with every own
-check passing on both layouts; `signoff run signoff/das_frontend_eco.toml
---release` then gave SIGNOFF PASS, 32 checks (run r11). The kit's extra DRC
-rules passed on the ECO's layout in a run of their own (862 rules, no
-marker). The views of release 1.1 are those in `views/release_1_1/` and the
-ones `make eco-views` writes from the ECO's layout; `doc/integration.rst`
-says what changed for the chip team.
+A sign-off run at either commit now fails the lock check. The lock follows the
+current bench, which is release 1.1's patched bench folded into `tb/`, and
+both commits still hold release 1.0's bench there.
 
 ## Tools
 
@@ -123,12 +107,11 @@ equivalence tools, their versions and which step each runs are in
 | `model/` | the reference model and the generator of the bench cases |
 | `tests/cases/` | generated bench stimulus and expected words |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, views, GDS and picture scripts |
-| `eco/` | release 1.1's change to the RTL, model and bench, as a patch |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views, GDS and picture scripts |
 | `checks/` | the project's own checks of what sign-off does not measure |
-| `signoff/` | the sign-off configurations of both releases, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | the committed hand-off views (LEF, Liberty, SDC and pin order) of release 1.0, and of release 1.1 in `views/release_1_1/` |
+| `views/` | the committed hand-off views (LEF, Liberty, SDC and pin order) of release 1.0 |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the make includes for the team's tools, the synthesis script, versions |
 
@@ -149,15 +132,10 @@ RTL, runs the bench, coverage and mutants through sign-off, builds the layout
 at full size through detailed routing and its views, runs sign-off's layout
 and timing checks and its comparison of the committed views on it, proves the
 routed netlist equal to the RTL and runs the floorplan, scan shift,
-four-state, TopMetal2 and view read-back checks. It then does the same for
-release 1.1: the patched model and cases, the patched bench with coverage and
-mutants, the ECO stage on the layout just built, the ECO's layout checks with
-its frozen table and goals, both equivalence proofs, and the floorplan, scan
-shift, four-state and read-back checks on the ECO. The time of the last CI
-run is in `tools/README.rst`. `make signoff` rebuilds every stage that
-changed, the ECO and the views of both releases, and runs both sign-off
-configurations and the own checks on both layouts. Other targets: `make
-cases`, `make bench`, `make internal-bench`, `make synth`, `make place`,
-`make final`, `make views`, `make view-readback`, `make idle-power`, `make
-clock-report`, `make eco`, `make eco-views`, `make eco-checks`, `make
-pictures`.
+four-state, TopMetal2 and view read-back checks. Every committed case,
+release 1.1's included, must come out of the generator unchanged. The time of
+the last CI run is in `tools/README.rst`. `make signoff` rebuilds every stage
+that changed and the views, and runs sign-off and the own checks on the
+layout. Other targets: `make cases`, `make bench`, `make internal-bench`,
+`make synth`, `make place`, `make final`, `make views`, `make view-readback`,
+`make idle-power`, `make clock-report`, `make pictures`.
