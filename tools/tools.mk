@@ -20,10 +20,6 @@ endef
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
-# The patched copy of release 1.1, synthesized by the same script.
-$(ECO_NETLIST): $(ECO_STAMPS)/synth.sum
-	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
-
 # LAYOUT
 
 # Each stage script reads $(BUILD_DIR)/<n>_<stage>.odb (the netlist for the
@@ -52,15 +48,6 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sum
 	$(call not_yet,final)
 	$(call LAYOUT,$(BUILD_DIR)/5_route.odb,final)
 
-# ECO
-
-# The ECO stage works on release 1.0's routed database and writes the ECO's
-# final database, DEF, netlist, GDS and picture into its own folder.
-$(ECO_DIR)/6_final.odb: $(ECO_STAMPS)/eco.sum
-	BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC) INPUT_DB=$(BUILD_DIR)/6_final.odb \
-	ECO_CONES=$(ECO_DIR)/eco_cones.tcl laypnr -no_splash -exit -threads $(THREADS) -log $(ECO_DIR)/eco.log \
-	  flow/eco.tcl > /dev/null || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
-
 # VIEWS
 
 # One session for the layout views and the parasitics, then one for each
@@ -86,9 +73,6 @@ endef
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.sum
 	$(call not_yet,views)
 	$(call build_views,$(BUILD_DIR),$(VIEWS_DIR))
-
-$(ECO_VIEWS_DIR)/$(DESIGN).lef: $(ECO_STAMPS)/views.sum
-	$(call build_views,$(ECO_DIR),$(ECO_VIEWS_DIR))
 
 # FOUR-STATE BENCH
 
@@ -150,18 +134,7 @@ equivalence: $(SYNTH_NETLIST)
 equivalence-final: equivalence $(BUILD_DIR)/6_final.odb
 	$(call prove_paired,$(EQ_FINAL_DIR),$(SYNTH_NETLIST),$(FINAL_NETLIST))
 
-# The same two proofs for the ECO: the patched RTL against its synthesis, and
-# the ECO's routed netlist against that synthesis.
-ECO_EQ_DIR = $(realpath $(ECO_DIR))/eqcheck
-ECO_EQ_FINAL_DIR = $(realpath $(ECO_DIR))/eqcheck_final
-
-eco-equivalence: $(ECO_NETLIST)
-	$(call prove_rtl,$(ECO_EQ_DIR),$(ECO_RTL_FILES),$(ECO_SYNTH_DIR))
-
-eco-equivalence-final: eco-equivalence $(ECO_DIR)/6_final.odb
-	$(call prove_paired,$(ECO_EQ_FINAL_DIR),$(ECO_NETLIST),$(ECO_DIR)/6_final.v)
-
-.PHONY: bench-four-state equivalence equivalence-final eco-equivalence eco-equivalence-final
+.PHONY: bench-four-state equivalence equivalence-final
 
 # TOOL PRESENCE
 
