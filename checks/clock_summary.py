@@ -57,9 +57,21 @@ def read_corner(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+")
+    parser.add_argument("--max-skew", type=float, help="core_clk register skew, slow corner, ns")
+    parser.add_argument("--lead", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        help="each pair's lead over its own unit's registers, slow corner, ns")
+    parser.add_argument("--max-insertion", type=float, help="mean core_clk register insertion, slow corner, ns")
+    parser.add_argument("--max-hold-cells", type=int, help="hold cells of every kind")
     args = parser.parse_args()
 
     corners = [read_corner(path) for path in args.reports]
+    stage = re.match(r"(\d)_", corners[0]["layout"])
+    if stage is None:
+        fail(f"cannot tell the stage of {corners[0]['layout']}")
+    targets = [args.max_skew, args.lead, args.max_insertion, args.max_hold_cells]
+    if int(stage.group(1)) < 4 and any(target is not None for target in targets):
+        print(f"note: the targets are not judged on {corners[0]['layout']}, which has no clock tree")
+        args.max_skew = args.lead = args.max_insertion = args.max_hold_cells = None
     names = [corner["corner"] for corner in corners]
     if sorted(names) != ["fast", "slow"]:
         fail(f"corners {names}, not slow and fast")
@@ -88,6 +100,7 @@ def main():
     # the clock tree is built there is no early branch to hold to a lead.
     print(f"{'corner':6} {'pair':26} {'lead ns':>8} {'unit':26} {'lead ns':>8}")
     summary = []
+    misses = []
     for corner in corners:
         branches = corner["branches"]
         registers = branches[("core_clk", "registers", "all")][2]
@@ -100,6 +113,12 @@ def main():
             unit_figures = branches.get((clock, "registers", unit))
             unit_lead = f"{unit_figures[2] - figures[2]:8.3f}" if unit_figures else f"{'-':>8}"
             print(f"{corner['corner']:6} {pair:26} {lead:8.3f} {unit or '-':26} {unit_lead}")
+            if args.lead and corner["corner"] == "slow":
+                if not unit_figures:
+                    misses.append(f"{pair} has no unit to lead")
+                elif not args.lead[0] <= unit_figures[2] - figures[2] <= args.lead[1]:
+                    misses.append(f"{pair} leads {unit} by {unit_figures[2] - figures[2]:.3f} ns, "
+                                  f"not {args.lead[0]:.2f} to {args.lead[1]:.2f}")
             if unit and lead <= 0.0:
                 fail(f"the {pair} macro clock trails the core_clk registers by {-lead:.3f} ns at the "
                      f"{corner['corner']} corner")
@@ -108,6 +127,12 @@ def main():
         summary.append(f"{corner['corner']} core_clk registers mean {registers:.3f} skew "
                        f"{branches[('core_clk', 'registers', 'all')][4]:.3f}, SRAM lead {registers - sram:.3f} "
                        f"(pairs {min(leads):.3f} to {max(leads):.3f})")
+        if corner["corner"] == "slow":
+            count, low, mean, high, skew = branches[("core_clk", "registers", "all")]
+            if args.max_skew is not None and skew > args.max_skew:
+                misses.append(f"core_clk register skew {skew:.3f} ns over {args.max_skew:.2f}")
+            if args.max_insertion is not None and mean > args.max_insertion:
+                misses.append(f"mean core_clk register insertion {mean:.3f} ns over {args.max_insertion:.2f}")
     print()
 
     # HOLD CELLS
@@ -117,6 +142,10 @@ def main():
         print(f"hold cells {kind:12} {hold[kind][0]:6d} {hold[kind][1]:10.1f} um2")
     cells = sum(count for count, area in hold.values())
     area = sum(area for count, area in hold.values())
+    if args.max_hold_cells is not None and cells > args.max_hold_cells:
+        misses.append(f"{cells} hold cells, over {args.max_hold_cells}")
+    if misses:
+        fail("; ".join(misses) + f" (slow corner; {corners[0]['layout']}, {corners[0]['parasitics']})")
     print(f"PASS clock-report: {'; '.join(summary)} ns; {cells} hold cells, {area:.0f} um2; "
           f"{corners[0]['layout']}, {corners[0]['parasitics']}")
 
