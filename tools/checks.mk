@@ -79,6 +79,8 @@ four-state: $(CELL_MODELS)
 # priced at each corner in a session of its own.
 IDLE_POWER_CORNERS := typical slow
 IDLE_POWER_LIMIT := 15
+# Sustained and idle standard-cell power of release 1.1 at the typical corner, in mW.
+IDLE_POWER_CEILING_typical := 116.831 2.716
 
 idle-power: check-netlist $(CELL_MODELS)
 	@for run in sustained idle; do \
@@ -98,7 +100,8 @@ idle-power: check-netlist $(CELL_MODELS)
 	done
 	@status=0; for corner in $(IDLE_POWER_CORNERS); do \
 	  rm -f $(CHECK_DIR)/idle_power_$$corner.txt; \
-	  CORNER=$$corner LIMIT_PCT=$(IDLE_POWER_LIMIT) LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(CHECK_DIR) \
+	  case $$corner in typical) ceiling="$(IDLE_POWER_CEILING_typical)";; *) ceiling="";; esac; \
+	  CORNER=$$corner LIMIT_PCT=$(IDLE_POWER_LIMIT) CEILING_MW="$$ceiling" LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(CHECK_DIR) \
 	    IDLE_SAIF=$(CHECK_DIR)/idle.saif FULL_SAIF=$(CHECK_DIR)/sustained.saif SAIF_SCOPE=activity_tb/bench/dut \
 	    $(CHECK_SESSION) -log $(CHECK_DIR)/idle_power_$$corner.log checks/idle_power.tcl \
 	    > $(CHECK_DIR)/idle_power_$$corner.out 2>&1 || status=1; \
@@ -119,6 +122,8 @@ idle-power: check-netlist $(CELL_MODELS)
 # each pair and the hold cells in the layout. Once the tree is built, a macro
 # clock pin off its pair's early branch, or a pair not ahead of the core_clk
 # registers, fails the report.
+CLOCK_TARGETS := --max-skew 0.30 --lead 0.80 1.15 --max-insertion 2.40 --max-hold-cells 1000
+
 clock-report:
 	@test -f $(CHECK_LAYOUT) || { echo "FAIL clock-report: no layout at $(CHECK_LAYOUT)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
@@ -128,7 +133,8 @@ clock-report:
 	    checks/clock_report.tcl > $(CHECK_DIR)/clock_$$corner.out 2>&1 \
 	    || { echo "$$($(call first_line,$(CHECK_DIR)/clock_$$corner.out,^FAIL))"; exit 1; }; \
 	done
-	@$(PYTHON) checks/clock_summary.py $(CHECK_DIR)/clock_slow.txt $(CHECK_DIR)/clock_fast.txt > $(CHECK_DIR)/clock_report.txt; \
+	@$(PYTHON) checks/clock_summary.py $(CHECK_DIR)/clock_slow.txt $(CHECK_DIR)/clock_fast.txt $(CLOCK_TARGETS) \
+	  > $(CHECK_DIR)/clock_report.txt; \
 	status=$$?; tail -1 $(CHECK_DIR)/clock_report.txt; exit $$status
 
 # TOPMETAL2
