@@ -382,3 +382,11 @@ proc join_regions {} {
   }
   return $joined
 }
+
+# A clock branch is named after its unit gate in plain characters, since the
+# names of new cells and nets must not read as hierarchy or bus bits in a
+# netlist or a parasitics file (u_band[2].u_filter_gate becomes band_2_filter).
+proc clock_branch_name {gate} {
+  set name [string map {\\ "" .u_cell "" _gate "" u_ ""} [$gate getName]]
+  return [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+}

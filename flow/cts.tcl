@@ -66,14 +66,299 @@ foreach gate $gates {
   $gate setPlacementStatus FIRM
 }
 
-# CLOCK TREES
+# ROOT BUFFERS
+
+# The clock port feeds the macro branches' gate copies directly, so that the
+# macros get their clock early. Two root buffers beside it feed the unit gates
+# and the ungated registers' trunks, within the fanout limit of 8. All of them
+# stand by the clock pin, which keeps the port's net short and its edge sharp.
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_cell {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc place_buffer {name master input x y} {
+  set inst [place_cell $name $master $x $y]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect [clock_net ${name}_clock]
+  return $inst
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set port_net [$clock_port getNet]
+set root_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+set root_buffers {}
+for {set k 0} {$k < $clock_root_buffers} {incr k} {
+  set x [expr {$root_x + ($k - ($clock_root_buffers - 1) / 2.0) * [um 20.0]}]
+  lappend root_buffers [place_buffer clock_root_$k $clock_root_buffer $port_net [expr {round($x)}] [expr {[$core_box yMin] + [um 10.0]}]]
+}
+
+# TRUNKS
+
+# Each unit gate, and the root for the ungated registers, drives one trunk
+# buffer, which feeds a trunk to each tap. A tap serves the branch's registers
+# in one macro channel, or one cluster of the rest, and the tree builder then
+# builds the leaves below each tap alone.
+proc clusters {points count} {
+  set centres [lrange [lsort -real -index 1 $points] 0 0]
+  while {[llength $centres] < $count} {
+    set far {}
+    set distance -1
+    foreach point $points {
+      set nearest Inf
+      foreach centre $centres {
+        set d [expr {abs([lindex $point 1] - [lindex $centre 1]) + abs([lindex $point 2] - [lindex $centre 2])}]
+        set nearest [expr {min($nearest, $d)}]
+      }
+      if {$nearest > $distance} {
+        set distance $nearest
+        set far $point
+      }
+    }
+    lappend centres $far
+  }
+  set centres [lmap centre $centres {lrange $centre 1 2}]
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat [llength $centres] {}]
+    foreach point $points {
+      set best 0
+      set nearest Inf
+      set k 0
+      foreach centre $centres {
+        set d [expr {abs([lindex $point 1] - [lindex $centre 0]) + abs([lindex $point 2] - [lindex $centre 1])}]
+        if {$d < $nearest} {
+          set nearest $d
+          set best $k
+        }
+        incr k
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set members [lsearch -all -inline -not -exact $members {}]
+    set centres [lmap group $members {list [mean [lmap p $group {lindex $p 1}]] [mean [lmap p $group {lindex $p 2}]]}]
+  }
+  return $members
+}
+
+proc span {points index} {
+  set values [lsort -real [lmap p $points {lindex $p $index}]]
+  return [expr {[lindex $values end] - [lindex $values 0]}]
+}
+
+proc build_trunk {name input x0 y0 x1 y1} {
+  global dbu clock_trunk_step clock_trunk_buffer clock_tap_buffer
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set stages [expr {max(1, int(ceil($length / double($clock_trunk_step * $dbu))))}]
+  set net $input
+  for {set k 1} {$k <= $stages} {incr k} {
+    set reach [expr {$length * $k / double($stages)}]
+    if {$reach <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $reach}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($reach - $rise)}]
+      set y $y1
+    }
+    set master [expr {$k == $stages ? $clock_tap_buffer : $clock_trunk_buffer}]
+    set buffer [place_buffer ${name}_$k $master $net [expr {round($x)}] [expr {round($y)}]]
+    set net [[$buffer findITerm X] getNet]
+  }
+  return $net
+}
+
+# Sinks by branch. The macro clock pins stay on their gate until the macro
+# branches are built below.
+proc gate_sinks {gate} {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::sram_master} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+
+set branches [dict create]
+foreach gate $gates {
+  dict set branches [clock_branch_name $gate] [list core_clk $gate [gate_sinks $gate]]
+}
+set ungated {}
+set slot 0
+foreach load $root_loads {
+  $load disconnect
+  if {[[$load getInst] findITerm GCLK] eq "NULL"} {
+    lappend ungated $load
+    continue
+  }
+  $load connect [[[lindex $root_buffers [expr {$slot % $clock_root_buffers}]] findITerm X] getNet]
+  incr slot
+}
+dict set branches ungated [list core_clk [lindex $root_buffers [expr {$slot % $clock_root_buffers}]] $ungated]
+
+# The event clock's gate and its ungated registers sit together, so both of
+# its heads stand by the gate.
+set event_net [[$block findBTerm event_clk] getNet]
+set event_ungated {}
+foreach iterm [$event_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    set event_gate $inst
+    dict set branches [clock_branch_name $inst] [list event_clk $inst [gate_sinks $inst]]
+  } else {
+    lappend event_ungated $iterm
+  }
+}
+foreach iterm $event_ungated {
+  $iterm disconnect
+}
+dict set branches event_ungated [list event_clk $event_gate $event_ungated]
+
+set tap_nets [dict create]
+set tap_sinks [dict create]
+set tap_trunks [dict create]
+set tap_lengths [dict create]
+set tap_clocks [dict create]
+set tap_heads [dict create]
+set channel_taps {}
+dict for {branch entry} $branches {
+  lassign $entry clock driver sinks
+  set points {}
+  set channels [dict create]
+  foreach iterm $sinks {
+    lassign [inst_point [$iterm getInst]] x y
+    set group [[$iterm getInst] getGroup]
+    if {$group ne "NULL" && [string match channel_* [$group getName]]} {
+      dict lappend channels [$group getName] [list $iterm $x $y]
+    } else {
+      lappend points [list $iterm $x $y]
+    }
+  }
+  set groups [dict values $channels]
+  if {[llength $points] > 0} {
+    set reach [expr {$branch in {ungated event_ungated} ? $clock_free_tap_reach : $clock_tap_reach}]
+    set columns [expr {max(1, int(ceil([span $points 1] / ($reach * $dbu))))}]
+    set rows [expr {max(1, int(ceil([span $points 2] / ($reach * $dbu))))}]
+    lappend groups {*}[clusters $points [expr {min($columns * $rows, $clock_taps_per_branch - [llength $groups])}]]
+  }
+
+  switch $branch {
+    ungated {set output [[$driver findITerm X] getNet]}
+    event_ungated {set output $event_net}
+    default {set output [[$driver findITerm GCLK] getNet]}
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  lassign [inst_point $driver] x y
+  set head [place_buffer clock_${branch}_head $clock_trunk_buffer $output $x [expr {$y + [um 8.0]}]]
+  set source [[$head findITerm X] getNet]
+  lassign [inst_point $head] x0 y0
+  set tap 0
+  foreach group $groups {
+    set x1 [expr {round([mean [lmap p $group {lindex $p 1}]])}]
+    set y1 [expr {round([mean [lmap p $group {lindex $p 2}]])}]
+    set tap_net [build_trunk clock_${branch}_tap${tap} $source $x0 $y0 $x1 $y1]
+    foreach point $group {
+      [lindex $point 0] connect $tap_net
+    }
+    dict set tap_clocks [$tap_net getName] $clock
+    dict set tap_heads [$tap_net getName] $head
+    if {[[[lindex $group 0 0] getInst] getGroup] ne "NULL"} {
+      lappend channel_taps $tap_net
+    } else {
+      dict lappend tap_nets [expr {$branch in {ungated event_ungated}}] [$tap_net getName]
+    }
+    dict set tap_sinks [$tap_net getName] [lmap p $group {lindex $p 0}]
+    dict set tap_trunks [$tap_net getName] [list $source [$block findInst clock_${branch}_tap${tap}_1]]
+    dict set tap_lengths [$tap_net getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    incr tap
+  }
+  puts "cts: $branch, [llength $sinks] registers on [llength $groups] taps"
+}
+puts "cts: [join_regions] trunk cells joined their regions"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# CHANNEL TREES
+
+# The tree builder keeps its buffers out of the fenced channels, so the
+# registers of a macro channel get their leaves by script: runs of eight along
+# the channel, then up to eight leaves on each middle buffer.
+proc cluster_buffers {name master input loads} {
+  set count [expr {int(ceil([llength $loads] / double($::clock_leaf_fanout)))}]
+  set buffers {}
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {$k * [llength $loads] / $count}]
+    set last [expr {($k + 1) * [llength $loads] / $count - 1}]
+    set group [lrange $loads $first $last]
+    set x [expr {round([mean [lmap iterm $group {lindex [inst_point [$iterm getInst]] 0}]])}]
+    set y [expr {round([mean [lmap iterm $group {lindex [inst_point [$iterm getInst]] 1}]])}]
+    set buffer [place_buffer ${name}$k $master $input $x $y]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm X] getNet]
+    }
+    lappend buffers [$buffer findITerm A]
+  }
+  return $buffers
+}
+
+foreach tap_net $channel_taps {
+  set sinks {}
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm [lindex [inst_point [$iterm getInst]] 0]]
+    }
+  }
+  set sinks [lmap item [lsort -integer -index 1 $sinks] {lindex $item 0}]
+  set name [string range [$tap_net getName] 0 end-6]
+  set leaves [cluster_buffers ${name}_leaf $clock_channel_leaf_buffer $tap_net $sinks]
+  if {[llength $leaves] > $clock_leaf_fanout} {
+    cluster_buffers ${name}_middle $clock_channel_middle_buffer $tap_net $leaves
+  }
+}
+
+# LEAVES
 
 # Leaf clusters stay within the kit's fanout limit of 8, which binds clock nets
 # too. Clock nets get no wider spacing, which would cost tracks that the macro
 # channel openings do not have.
-clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout \
-  -sink_clustering_max_diameter $clock_leaf_diameter \
+clock_tree_synthesis -clk_nets [dict get $tap_nets 0] \
+  -sink_clustering_size $clock_leaf_fanout -sink_clustering_max_diameter $clock_leaf_diameter \
   -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none
+
+# The free-running registers are few and spread out, and their trees toggle
+# while the block idles, so they get wider clusters of smaller buffers.
+clock_tree_synthesis -clk_nets [dict get $tap_nets 1] \
+  -sink_clustering_size $clock_leaf_fanout -sink_clustering_max_diameter $clock_free_leaf_diameter \
+  -root_buf $clock_free_root_buffer -buf_list $clock_free_buffers -apply_ndr none
 
 # The tree builder keeps its buffers out of the channels, which are fenced,
 # so a channel's flops hung on leaves hundreds of microns away. A buffer whose
@@ -81,7 +366,7 @@ clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout \
 proc pull_leaves_into_channels {} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![is_repeater $inst]} {
+    if {[$inst getGroup] ne "NULL" || ![is_repeater $inst] || [$inst getPlacementStatus] eq "FIRM"} {
       continue
     }
     set net [[$inst getFirstOutput] getNet]
@@ -113,10 +398,6 @@ proc pull_leaves_into_channels {} {
   return $moved
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 puts "cts: [pull_leaves_into_channels] tree buffers moved into the channels, [join_regions] tree cells joined their regions"
 detailed_placement
 
@@ -133,49 +414,10 @@ unset_clock_latency $sram_clocks
 
 # SRAM EARLY BRANCH
 
-# The tree balanced the macro clock pins against the registers, and the unit
-# gates sit some levels down it. Each pair is taken off its leaf and fed by a
-# copy of its unit gate, with the same enable and test enable, at the clock
-# root, and from there by its own chain of buffers with one buffer beside each
-# macro. The branch then arrives sram_clock_early ahead of the register tree.
-proc clock_pins {clock macros} {
-  set pins {}
-  foreach cell [all_registers -clock $clock -edge_triggered] {
-    if {([get_property $cell ref_name] eq $::sram_master) == $macros} {
-      lappend pins {*}[get_pins -of_objects $cell -filter "is_register_clock == 1"]
-    }
-  }
-  return $pins
-}
-
-proc spread {values} {
-  set sorted [lsort -real $values]
-  return [list [lindex $sorted 0] [lindex $sorted end]]
-}
-
-proc late_arrival {pins} {
-  return [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
-}
-
-proc place_cell {name master x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-proc place_buffer {name master input x y} {
-  set inst [place_cell $name $master $x $y]
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect [clock_net ${name}_clock]
-  return $inst
-}
+# Each pair is taken off its unit gate and fed by a copy of that gate, with the
+# same enable and test enable, on the clock port, and from there by a trunk of
+# few strong buffers with one buffer beside each macro. The branch then arrives
+# sram_clock_early ahead of its unit's registers.
 
 # A tree buffer left without loads goes, and so does its driver if that drove
 # nothing else.
@@ -198,17 +440,16 @@ proc remove_unloaded {net} {
   }
 }
 
-proc build_sram_branch {pair gate root pins} {
+proc build_sram_branch {pair gate root pins x0 y0} {
   global dbu sram_clock_step sram_clock_buffer sram_clock_first_buffer sram_clock_pin_buffer
-  lassign [inst_point $gate] x0 y0
-  set copy [place_cell sram_clock_${pair}_gate [[$gate getMaster] getName] $x0 [expr {$y0 + round(8.0 * $dbu)}]]
+  set copy [place_cell sram_clock_${pair}_gate [[$gate getMaster] getName] $x0 $y0]
   foreach pin {GATE SCE} {
     [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
   [$copy findITerm CLK] connect $root
   [$copy findITerm GCLK] connect [clock_net sram_clock_${pair}_gated]
   set net [place_buffer sram_clock_${pair}_0 $sram_clock_first_buffer [[$copy findITerm GCLK] getNet] \
-    $x0 [expr {$y0 + round(12.0 * $dbu)}]]
+    $x0 [expr {$y0 + round(4.0 * $dbu)}]]
   set net [[$net findITerm X] getNet]
 
   set x1 0
@@ -268,39 +509,160 @@ proc delay_sram_branch {pair count} {
   }
 }
 
-# The gate copies hang on the clock port's net, ahead of the root buffer, whose
-# fanout the tree has already filled to the kit's limit.
-set root [$clock_port getNet]
-
-set branches {}
+set pairs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
   set pair [lindex [pair_of_macro $inst] 0]
-  dict lappend branches $pair [$inst findITerm A_CLK]
+  dict lappend pairs $pair [$inst findITerm A_CLK]
 }
 set sram_delay_index 0
-dict for {pair pins} $branches {
-  set driver [[[lindex $pins 0] getNet] getFirstOutput]
-  while {[[$driver getInst] findITerm GCLK] eq "NULL"} {
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  }
-  set gate [$driver getInst]
-  puts "cts: $pair clock branch of [build_sram_branch $pair $gate $root $pins] cells beside [$gate getName]"
+set unit_pins [dict create]
+dict for {pair pins} $pairs {
+  set gate [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
+  set unit [clock_branch_name $gate]
+  dict set unit_pins $pair [lmap pin [lindex [dict get $branches $unit] 2] {sta::db_to_sta_pin $pin}]
+  set x [expr {$root_x + round(([llength [dict keys $unit_pins]] - 3.5) * 12.0 * $dbu)}]
+  set y [expr {[$core_box yMin] + [um 24.0]}]
+  puts "cts: $pair clock branch of [build_sram_branch $pair $gate $port_net $pins $x $y] cells from the clock pin"
 }
 puts "cts: [join_regions] branch cells joined their regions"
 detailed_placement
 estimate_parasitics -placement
 
+# TAP BALANCE
+
+# Every tap's registers should see the same mean arrival. A tap that is early
+# gets pad buffers at the start of its trunk, in a few rounds, since
+# legalization moves the pads. The first round rounds down, since pads ahead of
+# a head drive more than the estimate assumes, and nothing takes a pad away.
+proc clock_pins {clock macros} {
+  set pins {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    if {([get_property $cell ref_name] eq $::sram_master) == $macros} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    }
+  }
+  return $pins
+}
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
+proc late_arrival {pins} {
+  return [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+# Pads that every tap of a branch needs go once, ahead of the branch's head.
+proc pad_head {head count} {
+  global dbu clock_pad_buffer
+  lassign [inst_point $head] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set source [[$head findITerm A] getNet]
+    set buffer [place_buffer clock_pad[incr ::clock_pad_index] $clock_pad_buffer $source $x [expr {$y - round(4.0 * $dbu)}]]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect [[$buffer findITerm X] getNet]
+  }
+}
+
+proc pad_trunk {tap count} {
+  global dbu clock_pad_buffer
+  lassign [dict get $::tap_trunks $tap] source first
+  lassign [inst_point $first] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set name clock_pad[incr ::clock_pad_index]
+    set buffer [place_buffer $name $clock_pad_buffer $source $x [expr {$y - round(4.0 * $dbu)}]]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect [[$buffer findITerm X] getNet]
+    set first $buffer
+  }
+  dict set ::tap_trunks $tap [list $source $first]
+}
+
+# The placement estimate reads a trunk about clock_trunk_error per mm slower
+# than the extracted layout, so a tap's goal rises with its trunk's length.
+# The channels' own leaves read closer to extraction and take no such share.
+# The macro channels' registers launch the macro inputs and capture the read
+# data, so their taps are set clock_channel_delay later, which helps the
+# inputs' hold and the read path's setup within the skew budget. The
+# configuration registers feed the filters' coefficient registers directly,
+# so their taps are set later too, which saves those paths' hold cells.
+set channel_tap_names [lmap net $channel_taps {$net getName}]
+estimate_parasitics -placement
+set clock_pad_index 0
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [dict create]
+  dict for {tap sinks} $tap_sinks {
+    dict set arrivals $tap [late_arrival [lmap pin $sinks {sta::db_to_sta_pin $pin}]]
+  }
+  set added 0
+  set counts [dict create]
+  foreach clock {core_clk event_clk} {
+    set values [lmap tap [dict keys $arrivals] {expr {[dict get $tap_clocks $tap] eq $clock ? [dict get $arrivals $tap] : [continue]}}]
+    lassign [spread $values] earliest latest
+    puts [format "cts: %s tap arrivals %.3f to %.3f ns (slow corner), round %d" $clock $earliest $latest $round]
+    if {$round == 0} {
+      dict set target $clock [expr {$clock eq "core_clk" ? max($latest, $clock_register_arrival) : $latest}]
+    }
+  }
+  dict for {tap arrival} $arrivals {
+    set goal [dict get $target [dict get $tap_clocks $tap]]
+    if {[lsearch -exact $channel_tap_names $tap] >= 0} {
+      set goal [expr {$goal + $clock_channel_delay}]
+    } else {
+      set goal [expr {$goal + $clock_trunk_error * [dict get $tap_lengths $tap] / 1000.0}]
+      if {[string match clock_config_* $tap]} {
+        set goal [expr {$goal + $clock_config_delay}]
+      }
+    }
+    dict set counts $tap [expr {max(0, int(floor(($goal - $arrival) / $clock_pad_delay + ($round == 0 ? 0.0 : 0.5))))}]
+  }
+  set shared [dict create]
+  dict for {tap count} $counts {
+    set head [dict get $tap_heads $tap]
+    dict set shared $head [expr {[dict exists $shared $head] ? min($count, [dict get $shared $head]) : $count}]
+  }
+  dict for {head count} $shared {
+    if {$count > 0} {
+      pad_head $head $count
+      incr added $count
+    }
+  }
+  dict for {tap count} $counts {
+    set count [expr {$count - [dict get $shared [dict get $tap_heads $tap]]}]
+    if {$count > 0} {
+      pad_trunk $tap $count
+      incr added $count
+    }
+  }
+  puts "cts: $added pad buffers"
+  if {$added == 0} {
+    break
+  }
+  join_regions
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {tap sinks} $tap_sinks {
+  puts [format "cts: %s, %d registers, %.3f ns" $tap [llength $sinks] [late_arrival [lmap pin $sinks {sta::db_to_sta_pin $pin}]]]
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_pad* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# SRAM LEAD
+
 # Each branch whose lead is too large by a stage or more gets buffers at its
 # start, in at most four rounds.
-set register_pins [clock_pins core_clk 0]
 for {set round 0} {$round < 4} {incr round} {
-  set register_latency [late_arrival $register_pins]
   set added 0
-  dict for {pair pins} $branches {
-    set lead [expr {$register_latency - [late_arrival [lmap pin $pins {sta::db_to_sta_pin $pin}]]}]
+  dict for {pair pins} $pairs {
+    set lead [expr {[late_arrival [dict get $unit_pins $pair]] - [late_arrival [lmap pin $pins {sta::db_to_sta_pin $pin}]]}]
     puts [format "cts: %s macro clock leads the registers by %.3f ns (slow corner)" $pair $lead]
     set extra [expr {int(($lead - $sram_clock_early) / $sram_clock_stage_delay)}]
     if {$extra > 0} {

@@ -1,9 +1,217 @@
 set ::clock_tree_built 1
 set input 5_route
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] channels.tcl]
 set start_time [clock seconds]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK TRIM
+
+# The tree stage balances the taps on estimated wires, which read long trunks
+# up to 0.15 ns slow against the extracted layout. Here each tap that is early
+# on the extracted layout gets pad buffers ahead of its trunk, and each macro
+# branch that leads its unit by more than sram_lead_most gets delay buffers at
+# its start. Only these cells are placed, and only their nets are routed again.
+proc extracted_arrivals {} {
+  global build_dir platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/6_trim.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_trim.spef
+  }
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc late_arrival {iterms} {
+  return [mean [lmap iterm $iterms {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]]
+}
+
+# The register clock pins below a net, through the tree's buffers.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
+    } elseif {[$iterm isClocked]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Taps by name: the last buffer of each trunk, with the first one, ahead of
+# which the pads go.
+set taps [dict create]
+set tap_first [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(.+)_tap([0-9]+)_([0-9]+)$} [string map {\\ ""} [$inst getName]] -> branch tap stage]} {
+    continue
+  }
+  set key ${branch}_tap$tap
+  if {![dict exists $taps $key] || [lindex [dict get $taps $key] 0] < $stage} {
+    dict set taps $key [list $stage $inst]
+  }
+  if {$stage == 1} {
+    dict set tap_first $key $inst
+  }
+}
+set tap_sinks [dict create]
+dict for {key entry} $taps {
+  lassign $entry stage inst
+  set sinks [clock_sinks [[$inst findITerm X] getNet]]
+  set group [$inst getGroup]
+  set kind base
+  if {$group ne "NULL" && [string match channel_* [$group getName]]} {
+    set kind channel
+  } elseif {[string match config_* $key]} {
+    set kind config
+  } elseif {[string match *event* $key]} {
+    set kind event
+  }
+  dict set tap_sinks $key [list $kind $sinks]
+}
+
+proc place_pads {name master count first} {
+  set source [[$first findITerm A] getNet]
+  lassign [list [[$first getBBox] xMin] [[$first getBBox] yMin]] x y
+  set cells {}
+  for {set k 0} {$k < $count} {incr k} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name[incr ::trim_index]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_clock]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $source
+    [$inst findITerm X] connect $net
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
+    lappend ::trim_nets $source $net
+    lappend cells $inst
+    set first $inst
+  }
+  return $cells
+}
+
+extracted_arrivals
+set arrivals [dict create]
+set base {}
+dict for {key entry} $tap_sinks {
+  lassign $entry kind sinks
+  dict set arrivals $key [late_arrival $sinks]
+  if {$kind eq "base"} {
+    lappend base [dict get $arrivals $key]
+  }
+}
+set goal [expr {min([tcl::mathfunc::max {*}$base], $clock_trim_arrival)}]
+puts [format "final: base taps %.3f to %.3f ns extracted, goal %.3f ns" [tcl::mathfunc::min {*}$base] [tcl::mathfunc::max {*}$base] $goal]
+
+set trim_index 0
+set trim_nets {}
+set trim_cells {}
+dict for {key entry} $tap_sinks {
+  lassign $entry kind sinks
+  switch $kind {
+    base {set tap_goal $goal}
+    channel {set tap_goal [expr {$goal + $clock_channel_delay}]}
+    config {set tap_goal [expr {$goal + $clock_config_delay}]}
+    default {continue}
+  }
+  set count [expr {int(floor(($tap_goal - [dict get $arrivals $key]) / $clock_pad_delay + 0.5))}]
+  if {$count > 0} {
+    lappend trim_cells {*}[place_pads clock_pad_trim $clock_pad_buffer $count [dict get $tap_first $key]]
+    dict set arrivals $key [expr {[dict get $arrivals $key] + $count * $clock_pad_delay}]
+  }
+}
+puts "final: [llength $trim_cells] pad buffers on the taps"
+
+# A unit's new mean counts the pads just added to its taps.
+set sram_cells {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sram_clock_(.+)_0$} [$inst getName] -> pair]} {
+    continue
+  }
+  set gate [[[$block findInst sram_clock_${pair}_gate] findITerm GATE] getNet]
+  set unit {}
+  foreach iterm [$gate getITerms] {
+    if {[[$iterm getMTerm] getName] eq "GATE" && ![string match sram_clock_* [[$iterm getInst] getName]]} {
+      set unit [clock_branch_name [$iterm getInst]]
+    }
+  }
+  set weighted 0.0
+  set count 0
+  dict for {key entry} $tap_sinks {
+    if {[string match ${unit}_tap* $key]} {
+      set sinks [llength [lindex $entry 1]]
+      set weighted [expr {$weighted + $sinks * [dict get $arrivals $key]}]
+      incr count $sinks
+    }
+  }
+  set macros [clock_sinks [[$inst findITerm X] getNet]]
+  set lead [expr {$weighted / $count - [late_arrival $macros]}]
+
+  # Delay buffers take a stage each, and the pin buffers a finer step when
+  # swapped for a weaker size in place.
+  set best {}
+  for {set extra 0} {$extra <= 4} {incr extra} {
+    foreach fine {0 1} {
+      set after [expr {$lead - $extra * $sram_clock_stage_delay - $fine * $sram_clock_fine_delay}]
+      set miss [expr {abs($after - $sram_lead_goal)}]
+      if {$after <= $sram_lead_most && ($best eq "" || $miss < [lindex $best 2])} {
+        set best [list $extra $fine $miss]
+      }
+    }
+  }
+  lassign $best extra fine
+  puts [format "final: %s leads %s by %.3f ns extracted, %d delay buffers, %s pin buffers" \
+    $pair $unit $lead $extra [expr {$fine ? $sram_clock_fine_buffer : "unchanged"}]]
+  if {$extra > 0} {
+    lappend sram_cells {*}[place_pads sram_clock_${pair}_trim $sram_clock_delay_buffer $extra $inst]
+  }
+  if {$fine} {
+    foreach bank {even odd} {
+      set buffer [$block findInst sram_clock_${pair}_$bank]
+      $buffer swapMaster [[ord::get_db] findMaster $sram_clock_fine_buffer]
+      lappend sram_cells $buffer
+      lappend trim_nets [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
+    }
+  }
+}
+
+# Placement of the new cells alone, then the router on their nets.
+if {[llength $trim_cells] + [llength $sram_cells] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER} && [lsearch -exact [concat $trim_cells $sram_cells] $inst] < 0} {
+      dict set statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  foreach net [lsort -unique $trim_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -output_drc $build_dir/6_trim_drc.rpt -verbose 1
+}
 
 # SUPPLIES
 

@@ -195,24 +195,78 @@ proc remove_dead_driver {net} {
   odb::dbNet_destroy $net
 }
 
+# The clock gate above a flop, through any buffers, or the clock's name for a
+# flop on no gate.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm GCLK] ne "NULL"} {
+      return [$cell getName]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ungated
+}
+
+# Rows of flops, west to east in one and back in the next, so that each link
+# is short.
+proc order_snake {flops} {
+  set row_height [expr {round($::scan_row_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set rows {}
+  foreach inst $flops {
+    lassign [inst_center $inst] x y
+    dict lappend rows [expr {$y / $row_height}] [list $inst $x]
+  }
+  set order {}
+  set westward 0
+  foreach row [lsort -integer [dict keys $rows]] {
+    set items [lsort -integer -index 1 [dict get $rows $row]]
+    if {$westward} {
+      set items [lreverse $items]
+    }
+    foreach item $items {
+      lappend order [lindex $item 0]
+    }
+    set westward [expr {!$westward}]
+  }
+  return $order
+}
+
+# Core flops are ordered branch by branch, and within a branch the flops in a
+# macro channel come together, so that almost every link joins two flops of one
+# clock branch. The order is then cut into chains balanced to one flop.
 proc stitch_scan_chains {core_chains event_chain} {
   set block [ord::get_db_block]
 
   set core [scan_flops_of_clock core_clk]
   set event [scan_flops_of_clock event_clk]
-  set sorted {}
+  set groups {}
   foreach inst $core {
-    lappend sorted [list $inst [lindex [inst_center $inst] 0]]
+    set group [$inst getGroup]
+    set channel [expr {$group ne "NULL" && [string match channel_* [$group getName]] ? [$group getName] : ""}]
+    dict lappend groups [list [clock_branch $inst] $channel] $inst
   }
-  set sorted [lsort -integer -index 1 $sorted]
+  set sorted {}
+  foreach key [lsort [dict keys $groups]] {
+    lappend sorted {*}[order_snake [dict get $groups $key]]
+  }
   set count [llength $sorted]
   set lengths {}
   for {set i 0} {$i < $core_chains} {incr i} {
     set first [expr {$i * $count / $core_chains}]
     set next [expr {($i + 1) * $count / $core_chains}]
-    set strip [lmap item [lrange $sorted $first [expr {$next - 1}]] {lindex $item 0}]
-    lappend lengths [stitch_chain $block $i [order_strip $strip] core_clk]
+    lappend lengths [stitch_chain $block $i [lrange $sorted $first [expr {$next - 1}]] core_clk]
   }
+  puts "scan: [dict size $groups] branch groups of core flops"
 
   lappend lengths [stitch_chain $block $event_chain [order_strip $event] event_clk]
   puts "scan: chain lengths $lengths"

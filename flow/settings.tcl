@@ -69,23 +69,46 @@ set slew_margin 10              ;# percent; extracted slew ran 3% over a limit t
 # channel mouths and over the macros' pin rows, which detailed routing then
 # closed without a violation.
 set layer_adjust {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
-set sram_clock_early 1.0        ;# macro clock pins ahead of the registers, slow corner
+set sram_clock_early 1.10       ;# macro clock pins ahead of their unit's registers, slow corner
 
 # CLOCK TREE
 
 set clock_gate_master sg13g2_slgcp_1
-set clock_root_height 300.0     ;# unit gates above the core's south edge
+set clock_root_height 80.0      ;# unit gates above the core's south edge
 set clock_gate_pitch 12.0
 set clock_leaf_fanout 8         ;# the kit's Liberty fanout limit, which binds clock nets too
 set clock_leaf_diameter 60.0
 set clock_root_buffer sg13g2_buf_16
+set clock_root_buffers 2        ;# beside the port, for the unit gates and the ungated branch
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set sram_clock_first_buffer sg13g2_buf_4
+set clock_trunk_buffer sg13g2_buf_16
+set clock_tap_buffer sg13g2_buf_16
+set clock_trunk_step 600.0      ;# between trunk buffers
+set clock_tap_reach 500.0       ;# width or height of the registers a tap serves
+set clock_taps_per_branch 8
+set clock_free_tap_reach 1000.0 ;# for the ungated registers of each clock
+set clock_free_root_buffer sg13g2_buf_8
+set clock_free_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_free_leaf_diameter 120.0
+set clock_pad_buffer sg13g2_buf_2
+set clock_pad_delay 0.10        ;# one pad buffer at the slow corner
+set clock_trunk_error 0.04      ;# ns per mm of trunk, placement estimate over extraction
+set clock_register_arrival 2.25 ;# at the placement estimate, which reads about 0.15 ns over the extracted arrival
+set clock_trim_arrival 2.30     ;# most that a base tap is raised to, extracted
+set clock_channel_delay 0.10    ;# macro channel taps after the rest
+set clock_config_delay 0.10     ;# configuration taps after the rest
+set clock_channel_leaf_buffer sg13g2_buf_4
+set clock_channel_middle_buffer sg13g2_buf_8
+set sram_clock_first_buffer sg13g2_buf_16
 set sram_clock_buffer sg13g2_buf_16
 set sram_clock_pin_buffer sg13g2_buf_16
-set sram_clock_step 400.0       ;# between buffers of an early macro branch
-set sram_clock_delay_buffer sg13g2_buf_2
-set sram_clock_stage_delay 0.12 ;# one delay buffer at the slow corner
+set sram_clock_step 1000.0      ;# between buffers of an early macro branch
+set sram_clock_delay_buffer sg13g2_buf_1
+set sram_clock_stage_delay 0.10 ;# one delay buffer at the slow corner
+set sram_lead_goal 1.10         ;# over the unit's registers, extracted
+set sram_lead_most 1.14
+set sram_clock_fine_buffer sg13g2_buf_4
+set sram_clock_fine_delay 0.04  ;# the pin buffers at this size instead of sram_clock_pin_buffer
 set sram_hold_margin 0.25       ;# at the placement estimate, which reads about 0.15 ns better than global routes
 set sram_hold_cell sg13g2_dlygate4sd3_1
 set sram_hold_pin_buffer sg13g2_buf_2
@@ -106,6 +129,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no
 
 set scan_chains_core 15
 set scan_chain_event 15        ;# index of the event_clk chain on scan_in and scan_out
+set scan_row_height 30.0
 set scan_twins {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2
