@@ -153,7 +153,14 @@ doc/units.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py
 	openroad -python -no_splash -exit flow/picture_units.py $(BUILD_DIR)/6_final.def $@ \
 	  > $(BUILD_DIR)/picture_units.log 2>&1 || { tail -5 $(BUILD_DIR)/picture_units.log; exit 1; }
 
-pictures: doc/layout.png doc/units.png
+# The upper levels of the core clock tree over the faded unit picture, with the
+# tree builder's buffers below the taps as dots. Generated, committed with this
+# rule.
+doc/clock_tree.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py
+	openroad -python -no_splash -exit flow/picture_units.py $(BUILD_DIR)/6_final.def $@ --clock \
+	  > $(BUILD_DIR)/picture_clock_tree.log 2>&1 || { tail -5 $(BUILD_DIR)/picture_clock_tree.log; exit 1; }
+
+pictures: doc/layout.png doc/units.png doc/clock_tree.png
 
 .PHONY: pictures
 

@@ -12,13 +12,11 @@ import klayout.QtGui as QtGui
 import numpy as np
 from openroad import Design, Tech
 
-# Run as: openroad -python -no_splash -exit flow/picture_units.py LAYOUT.def PICTURE.png [--cells PATTERN ...]
+# Run as: openroad -python -no_splash -exit flow/picture_units.py LAYOUT.def PICTURE.png [--clock]
 parser = argparse.ArgumentParser(prog="picture_units.py")
 parser.add_argument("layout", help="placed or routed DEF")
 parser.add_argument("picture", help="PNG to write")
-parser.add_argument("--cells", nargs="+", default=[], metavar="PATTERN",
-                    help="instance names of ECO cells, with * and ? as the only wildcards; draws the region around them")
-parser.add_argument("--margin", type=float, default=60.0, help="um around the ECO cells")
+parser.add_argument("--clock", action="store_true", help="draw the upper levels of the core clock tree over faded units")
 parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
 args = parser.parse_args()
 
@@ -49,7 +47,19 @@ TEXT = "#202020"
 # Density of cells in a pixel that is drawn in full colour. The rows hold
 # about 60% cells, so a pixel at half coverage is already inside a unit.
 SOLID = 0.5
-FADE = 0.35        # strength of the unit colours around ECO cells
+FADE = 0.3         # strength of the unit colours under the clock tree
+
+# Clock tree kinds, from the port down
+TREE_COLOURS = {
+    "root": "#000000",
+    "trunk": "#0b3d91",
+    "tap": "#e4002b",
+    "pad": "#ff8c00",
+    "macro": "#8e24aa",
+    "tree": "#3c3c3c",
+    "leaf": "#3c3c3c",
+    "other": "#00897b",
+}
 
 # LAYOUT
 
@@ -93,21 +103,14 @@ def pair_of_macro(name):
     sys.exit(f"picture_units: macro {name} is not a band or broadband macro")
 
 
-def glob_pattern(pattern):
-    return re.compile("".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern) + "$")
-
-
-eco_patterns = [glob_pattern(pattern) for pattern in args.cells]
-
 # CELLS
 
-# Each cell is fixed to a group, walked (synthesis left it unnamed, or an ECO
-# added it), or passed (a repair cell, grey, but the walk goes through it).
+# Each cell is fixed to a group, walked (synthesis left it unnamed), or passed
+# (a repair cell, grey, but the walk goes through it).
 boxes = []
 groups = []
 roles = []
 inputs = []
-eco = []
 macros = []
 driver = {}
 for inst in block.getInsts():
@@ -135,7 +138,6 @@ for inst in block.getInsts():
         elif iterm.isInputSignal() and net.getSigType() == "SIGNAL" and not iterm.isClocked():
             nets.append(net.getId())
 
-    is_eco = any(pattern.match(name) for pattern in eco_patterns)
     unit = unit_of(name)
     master_name = master.getName()
     is_register = master.findMTerm("CLK") is not None and master.findMTerm("GCLK") is None
@@ -145,7 +147,7 @@ for inst in block.getInsts():
         group, role = "other", "fixed"
     elif unit is not None:
         group, role = unit, "fixed"
-    elif SYNTHESIS_NAMES.match(name) or is_eco:
+    elif SYNTHESIS_NAMES.match(name):
         group, role = None, "walk"
     elif is_register:
         group, role = "control", "fixed"
@@ -156,7 +158,6 @@ for inst in block.getInsts():
     groups.append(group)
     roles.append(role)
     inputs.append(nets)
-    eco.append(is_eco)
 
 # UNNAMED LOGIC
 
@@ -202,27 +203,107 @@ if len(bands) > len(BAND_COLOURS):
 for group in sorted(counts):
     print(f"picture_units: {group:16} {counts[group]:7} cells")
 
-# REGION
+# CLOCK TREE
 
-eco_cells = [index for index, flag in enumerate(eco) if flag]
-if eco_patterns and not eco_cells:
-    sys.exit(f"picture_units: no cell of {args.layout} matches {' '.join(args.cells)}")
-if eco_cells:
-    margin = args.margin * dbu
-    left = max(die.xMin(), min(boxes[i][0] for i in eco_cells) - margin)
-    bottom = max(die.yMin(), min(boxes[i][1] for i in eco_cells) - margin)
-    right = min(die.xMax(), max(boxes[i][2] for i in eco_cells) + margin)
-    top = min(die.yMax(), max(boxes[i][3] for i in eco_cells) + margin)
-else:
-    left, bottom, right, top = die.xMin(), die.yMin(), die.xMax(), die.yMax()
+# The walk starts at the core_clk port and goes through buffers, inverters,
+# delay cells and the CLK pin of clock gates. It stops at registers and at the
+# macros' A_CLK pins. Nets are followed by connection, not by their CLOCK use,
+# because the nets out of the unit gates may still be plain signal nets.
+PASS_MASTERS = re.compile(r"sg13g2_(buf|inv|dlygate|slgcp)")
+TAP_NAMES = re.compile(r"clock_(.+)_tap(\d+)_(\d+)$")
 
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def kind_of(name, master, above):
+    if name.startswith("sram_clock_"):
+        return "macro"
+    if name.startswith("clock_root_") or master.findMTerm("GCLK") is not None:
+        return "root"
+    if re.match(r"clock_.+_head$", name):
+        return "trunk"
+    match = TAP_NAMES.match(name)
+    if match:
+        return "tap" if int(match.group(3)) == last_stage[match.group(1, 2)] else "trunk"
+    if name.startswith("clock_pad"):
+        return "pad"
+    if above in ("tap", "leaf"):
+        return "leaf"
+    if name.startswith("clkbuf_"):
+        return "tree"
+    return "other"
+
+
+stages = []        # (name, kind, point) of every cell of the tree
+links = []         # (kind of the load, driver point, load point)
+clock_pins = []
+last_stage = {}    # tap buffer stage of each trunk
+if args.clock:
+    for inst in block.getInsts():
+        match = TAP_NAMES.match(inst.getName())
+        if match:
+            last_stage[match.group(1, 2)] = max(last_stage.get(match.group(1, 2), 0), int(match.group(3)))
+
+    port = block.findBTerm("core_clk")
+    if port is None or port.getNet() is None:
+        sys.exit(f"picture_units: {args.layout} has no core_clk port")
+    port_point = centre(port.getBBox())
+    level = [("root", port_point, port.getNet())]
+    seen = set()
+    while level:
+        following = []
+        for above, source, net in level:
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster()
+                pin = iterm.getMTerm().getName()
+                if master.getType() == "BLOCK":
+                    if pin == "A_CLK":
+                        point = centre(iterm.getBBox())
+                        clock_pins.append(point)
+                        links.append((above, source, point))
+                    continue
+                if not PASS_MASTERS.match(master.getName()) or pin in ("GATE", "SCE"):
+                    continue
+                name = inst.getName().replace("\\", "")
+                if name in seen:
+                    continue
+                seen.add(name)
+                kind = kind_of(name, master, above)
+                point = centre(inst.getBBox())
+                stages.append((name, kind, point))
+                if kind != "leaf":
+                    links.append((kind, source, point))
+                if kind == "other":
+                    print(f"picture_units: clock buffer {name} ({master.getName()}) has no known name")
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        following.append((kind, point, output.getNet()))
+        level = following
+    if not stages:
+        sys.exit(f"picture_units: core_clk drives no buffer or clock gate in {args.layout}")
+
+    tally = {}
+    for name, kind, point in stages:
+        tally[kind] = tally.get(kind, 0) + 1
+    for kind in TREE_COLOURS:
+        print(f"picture_units: clock {kind:10} {tally.get(kind, 0):6} cells")
+    print(f"picture_units: clock A_CLK pins {len(clock_pins)}, {len(links)} lines")
+
+# SCALE
+
+left, bottom, right, top = die.xMin(), die.yMin(), die.xMax(), die.yMax()
 PAD = 10
 room = args.width - 2 * PAD
 scale = min(room / (right - left), room / (top - bottom))   # pixels per database unit
 panel_height = math.ceil((top - bottom) * scale)
 panel_width = math.ceil((right - left) * scale)
 
-legend_rows = 4 if eco_cells else 3
+legend_rows = 5 if args.clock else 3
 ROW = 18
 width = args.width
 height = PAD + panel_height + PAD + legend_rows * ROW + PAD
@@ -275,7 +356,7 @@ for group, cells in coverage.items():
     colour = [int(COLOURS[group][i:i + 2], 16) for i in (1, 3, 5)]
     mixed += cells[:, :, None] * np.array(colour, dtype=np.float64)
 mixed /= np.maximum(total, 1e-9)[:, :, None]
-alpha = np.clip(total / SOLID, 0.0, 1.0) * (FADE if eco_cells else 1.0)
+alpha = np.clip(total / SOLID, 0.0, 1.0) * (FADE if args.clock else 1.0)
 pixels = 255.0 * (1.0 - alpha[:, :, None]) + mixed * alpha[:, :, None]
 pixels = np.rint(pixels).astype(np.uint8)
 
@@ -311,6 +392,39 @@ def write(text, x, y, size=12, bold=False, colour=TEXT):
     painter.drawText(QtCore.QPointF(x, y), text)
 
 
+def shown(colour):
+    if not args.clock:
+        return colour
+    rgb = [int(colour[i:i + 2], 16) for i in (1, 3, 5)]
+    return "#" + "".join(f"{round(255 - FADE * (255 - value)):02x}" for value in rgb)
+
+
+def marker(kind, x, y):
+    colour = QtGui.QColor(TREE_COLOURS.get(kind, TREE_COLOURS["root"]))
+    if kind == "root":
+        painter.setPen(QtCore.Qt.NoPen)
+        painter.setBrush(QtGui.QBrush(colour))
+        painter.drawRect(QtCore.QRectF(x - 2.5, y - 2.5, 5, 5))
+    elif kind == "tap":
+        painter.setPen(pen(TREE_COLOURS[kind], 1.6))
+        painter.setBrush(QtGui.QBrush(QtGui.QColor("#ffffff")))
+        painter.drawEllipse(QtCore.QPointF(x, y), 3.5, 3.5)
+    elif kind == "pin":
+        painter.setPen(pen(TREE_COLOURS["macro"], 1.4))
+        painter.setBrush(QtGui.QBrush(QtGui.QColor("#ffffff")))
+        painter.drawRect(QtCore.QRectF(x - 2.5, y - 2.5, 5, 5))
+    elif kind == "port":
+        painter.setPen(QtCore.Qt.NoPen)
+        painter.setBrush(QtGui.QBrush(colour))
+        painter.drawPolygon(QtGui.QPolygonF([QtCore.QPointF(x, y - 5), QtCore.QPointF(x + 5, y),
+                                             QtCore.QPointF(x, y + 5), QtCore.QPointF(x - 5, y)]))
+    else:
+        radius = {"trunk": 2.0, "pad": 1.5, "macro": 2.0, "other": 1.8, "tree": 1.2, "leaf": 0.7}[kind]
+        painter.setPen(QtCore.Qt.NoPen)
+        painter.setBrush(QtGui.QBrush(colour))
+        painter.drawEllipse(QtCore.QPointF(x, y), radius, radius)
+
+
 panel = QtCore.QRectF(PAD, PAD, panel_width, panel_height)
 painter.setClipRect(panel)
 
@@ -320,23 +434,46 @@ for name, box, _ in macros:
     painter.setPen(pen(MACRO_EDGE))
     painter.setBrush(QtGui.QBrush(QtGui.QColor(MACRO_FILL)))
     painter.drawRect(pixel_rect(box))
-    x1, y1 = to_pixels(max(box[0], left), min(box[3], top))
-    x2, y2 = to_pixels(min(box[2], right), max(box[1], bottom))
+
+# CLOCK TREE
+
+# The upper kinds are drawn last, so that they stay on top. A line from the
+# tree builder's buffers to one that drives no other clock cell is drawn
+# lighter, so that its upper levels stand out.
+ORDER = ["leaf", "tree", "other", "pad", "trunk", "tap", "macro", "root"]
+THICKNESS = {"tree": 0.9, "other": 1.2, "pad": 1.0, "trunk": 1.6, "tap": 1.6, "macro": 1.6, "root": 1.6}
+LAST_LEVEL = "#9a9a9a"
+drivers = {source for kind, source, point in links}
+for kind in ORDER:
+    painter.setBrush(QtCore.Qt.NoBrush)
+    for last in (True, False):
+        if kind == "tree" and last:
+            painter.setPen(pen(LAST_LEVEL, 0.6))
+        else:
+            painter.setPen(pen(TREE_COLOURS["trunk" if kind == "tap" else kind], THICKNESS.get(kind, 1.0)))
+        for line_kind, source, point in links:
+            if line_kind == kind and (kind != "tree" or last == (point not in drivers)):
+                painter.drawLine(QtCore.QLineF(*to_pixels(*source), *to_pixels(*point)))
+    for name, stage_kind, point in stages:
+        if stage_kind == kind:
+            marker(kind, *to_pixels(*point))
+    if kind == "macro":
+        for point in clock_pins:
+            marker("pin", *to_pixels(*point))
+if args.clock:
+    x, y = to_pixels(*port_point)
+    marker("port", x, y)
+    write("core_clk", x + 8, min(y, PAD + panel_height - 4), 11, True)
+
+# MACRO LABELS
+
+for name, box, _ in macros:
+    x1, y1 = to_pixels(box[0], box[3])
+    x2, y2 = to_pixels(box[2], box[1])
     label = pair_of_macro(name)
     size = max(9, min(15, int((y2 - y1) * 0.3)))
     if text_width(label, size, True) < x2 - x1 - 4 and y2 - y1 > size + 2:
         write(label, (x1 + x2 - text_width(label, size, True)) / 2, (y1 + y2) / 2 + size * 0.36, size, True)
-
-# ECO CELLS
-
-# Each ECO cell is outlined half a micron out, or a pixel where that is less,
-# so that one cell still shows on a wide region.
-if eco_cells:
-    grow = max(1.0, 0.5 * dbu * scale)
-    painter.setPen(pen("#000000", 1.2))
-    for index in eco_cells:
-        painter.setBrush(QtGui.QBrush(QtGui.QColor(COLOURS[groups[index]])))
-        painter.drawRect(pixel_rect(boxes[index], grow))
 
 painter.setClipping(False)
 painter.setBrush(QtCore.Qt.NoBrush)
@@ -346,15 +483,11 @@ painter.drawRect(panel)
 # LEGEND
 
 y = PAD + panel_height + PAD
-if eco_cells:
-    write(f"ECO cells ({len(eco_cells)}): {', '.join(args.cells)}. Region ({left / dbu:.0f}, {bottom / dbu:.0f}) "
-          f"to ({right / dbu:.0f}, {top / dbu:.0f}) um, unit colours faded.", PAD, y + 12)
-    y += ROW
 
 
 def swatch(x, row, colour, outline=None):
     painter.setPen(pen(outline) if outline else QtCore.Qt.NoPen)
-    painter.setBrush(QtGui.QBrush(QtGui.QColor(colour)))
+    painter.setBrush(QtGui.QBrush(QtGui.QColor(colour if colour == MACRO_FILL else shown(colour))))
     painter.drawRect(QtCore.QRectF(x, y + row * ROW + 3, 16, 10))
 
 
@@ -374,14 +507,39 @@ entries = [
     [("clock tree", COLOURS["clock"], None), ("repair, hold, tie", COLOURS["other"], None),
      ("SRAM macro", MACRO_FILL, MACRO_EDGE)],
 ]
-if eco_cells:
-    entries.append([("ECO cell, unit colour", "#ffffff", "#000000")])
 x = PAD + column + len(bands) * 56 + 16
 for entry in entries:
     for row, (label, colour, outline) in enumerate(entry):
         swatch(x, row, colour, outline)
         write(label, x + 22, y + row * ROW + 12)
     x += max(text_width(label, 12) for label, colour, outline in entry) + 22 + 20
+
+if args.clock:
+    upper = sum(1 for name, kind, point in stages if kind == "tree" and point in drivers)
+    clock_entries = [
+        ("root", f"core_clk, root buffers, unit gates ({tally.get('root', 0)})"),
+        ("trunk", f"trunk buffers ({tally.get('trunk', 0)})"),
+        ("tap", f"tap buffers ({tally.get('tap', 0)})"),
+        ("pad", f"pad buffers ({tally.get('pad', 0)})"),
+        ("macro", f"macro branches to A_CLK ({tally.get('macro', 0)})"),
+    ]
+    if "tree" in tally:
+        clock_entries.append(("tree", f"tree builder, {tally['tree']} buffers, {upper} drive others"))
+    if "leaf" in tally:
+        clock_entries.append(("leaf", f"tree builder below the taps, dots only ({tally['leaf']})"))
+    if "other" in tally:
+        clock_entries.append(("other", f"other clock buffers ({tally['other']})"))
+    split = (len(clock_entries) + 1) // 2
+    for row, entries_in_row in ((3, clock_entries[:split]), (4, clock_entries[split:])):
+        x = PAD
+        for kind, label in entries_in_row:
+            middle = y + row * ROW + 8
+            if kind not in ("leaf", "root"):
+                painter.setPen(pen(TREE_COLOURS["trunk" if kind == "tap" else kind], THICKNESS[kind]))
+                painter.drawLine(QtCore.QLineF(x, middle, x + 18, middle))
+            marker(kind, x + 9, middle)
+            write(label, x + 26, y + row * ROW + 12)
+            x += text_width(label, 12) + 26 + 24
 
 # SCALE BAR
 
@@ -401,4 +559,4 @@ write(label, x + bar / 2 - text_width(label, 12) / 2, bar_y - 6)
 painter.end()
 if not image.save(args.picture, "PNG"):
     sys.exit(f"picture_units: cannot write {args.picture}")
-print(f"picture_units: {args.picture}, {width} x {height} px, {len(eco_cells)} ECO cells")
+print(f"picture_units: {args.picture}, {width} x {height} px")
