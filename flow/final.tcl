@@ -101,98 +101,15 @@ proc place_pads {name master count first} {
   return $cells
 }
 
-extracted_arrivals
-set arrivals [dict create]
-set base {}
-dict for {key entry} $tap_sinks {
-  lassign $entry kind sinks
-  dict set arrivals $key [late_arrival $sinks]
-  if {$kind eq "base"} {
-    lappend base [dict get $arrivals $key]
-  }
-}
-set goal [expr {min([tcl::mathfunc::max {*}$base], $clock_trim_arrival)}]
-puts [format "final: base taps %.3f to %.3f ns extracted, goal %.3f ns" [tcl::mathfunc::min {*}$base] [tcl::mathfunc::max {*}$base] $goal]
-
-set trim_index 0
-set trim_nets {}
-set trim_cells {}
-dict for {key entry} $tap_sinks {
-  lassign $entry kind sinks
-  switch $kind {
-    base {set tap_goal $goal}
-    channel {set tap_goal [expr {$goal + $clock_channel_delay}]}
-    config {set tap_goal [expr {$goal + $clock_config_delay}]}
-    default {continue}
-  }
-  set count [expr {int(floor(($tap_goal - [dict get $arrivals $key]) / $clock_pad_delay + 0.5))}]
-  if {$count > 0} {
-    lappend trim_cells {*}[place_pads clock_pad_trim $clock_pad_buffer $count [dict get $tap_first $key]]
-    dict set arrivals $key [expr {[dict get $arrivals $key] + $count * $clock_pad_delay}]
-  }
-}
-puts "final: [llength $trim_cells] pad buffers on the taps"
-
-# A unit's new mean counts the pads just added to its taps.
-set sram_cells {}
-foreach inst [$block getInsts] {
-  if {![regexp {^sram_clock_(.+)_0$} [$inst getName] -> pair]} {
-    continue
-  }
-  set gate [[[$block findInst sram_clock_${pair}_gate] findITerm GATE] getNet]
-  set unit {}
-  foreach iterm [$gate getITerms] {
-    if {[[$iterm getMTerm] getName] eq "GATE" && ![string match sram_clock_* [[$iterm getInst] getName]]} {
-      set unit [clock_branch_name [$iterm getInst]]
-    }
-  }
-  set weighted 0.0
-  set count 0
-  dict for {key entry} $tap_sinks {
-    if {[string match ${unit}_tap* $key]} {
-      set sinks [llength [lindex $entry 1]]
-      set weighted [expr {$weighted + $sinks * [dict get $arrivals $key]}]
-      incr count $sinks
-    }
-  }
-  set macros [clock_sinks [[$inst findITerm X] getNet]]
-  set lead [expr {$weighted / $count - [late_arrival $macros]}]
-
-  # Delay buffers take a stage each, and the pin buffers a finer step when
-  # swapped for a weaker size in place.
-  set best {}
-  for {set extra 0} {$extra <= 4} {incr extra} {
-    foreach fine {0 1} {
-      set after [expr {$lead - $extra * $sram_clock_stage_delay - $fine * $sram_clock_fine_delay}]
-      set miss [expr {abs($after - $sram_lead_goal)}]
-      if {$after <= $sram_lead_most && ($best eq "" || $miss < [lindex $best 2])} {
-        set best [list $extra $fine $miss]
-      }
-    }
-  }
-  lassign $best extra fine
-  puts [format "final: %s leads %s by %.3f ns extracted, %d delay buffers, %s pin buffers" \
-    $pair $unit $lead $extra [expr {$fine ? $sram_clock_fine_buffer : "unchanged"}]]
-  if {$extra > 0} {
-    lappend sram_cells {*}[place_pads sram_clock_${pair}_trim $sram_clock_delay_buffer $extra $inst]
-  }
-  if {$fine} {
-    foreach bank {even odd} {
-      set buffer [$block findInst sram_clock_${pair}_$bank]
-      $buffer swapMaster [[ord::get_db] findMaster $sram_clock_fine_buffer]
-      lappend sram_cells $buffer
-      lappend trim_nets [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
-    }
-  }
-}
-
-# Placement of the new cells alone, then the router on their nets.
-if {[llength $trim_cells] + [llength $sram_cells] > 0} {
+# A second round measures the first round's result and corrects what the
+# estimate of a pad's delay missed.
+proc trim_route {cells nets} {
+  global block build_dir fill_cells signal_layers
   remove_fillers
   global_route -start_incremental
   set statuses [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER} && [lsearch -exact [concat $trim_cells $sram_cells] $inst] < 0} {
+    if {[$inst isPlaced] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER} && [lsearch -exact $cells $inst] < 0} {
       dict set statuses $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
@@ -201,7 +118,7 @@ if {[llength $trim_cells] + [llength $sram_cells] > 0} {
   dict for {inst status} $statuses {
     $inst setPlacementStatus $status
   }
-  foreach net [lsort -unique $trim_nets] {
+  foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -211,6 +128,103 @@ if {[llength $trim_cells] + [llength $sram_cells] > 0} {
   global_connect
   detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] -output_drc $build_dir/6_trim_drc.rpt -verbose 1
+}
+
+set trim_index 0
+for {set round 0} {$round < $clock_trim_rounds} {incr round} {
+  extracted_arrivals
+  set arrivals [dict create]
+  set base {}
+  dict for {key entry} $tap_sinks {
+    lassign $entry kind sinks
+    dict set arrivals $key [late_arrival $sinks]
+    if {$kind eq "base"} {
+      lappend base [dict get $arrivals $key]
+    }
+  }
+  if {$round == 0} {
+    set goal [expr {min([tcl::mathfunc::max {*}$base], $clock_trim_arrival)}]
+  }
+  puts [format "final: round %d, base taps %.3f to %.3f ns extracted, goal %.3f ns" \
+    $round [tcl::mathfunc::min {*}$base] [tcl::mathfunc::max {*}$base] $goal]
+
+  set trim_nets {}
+  set cells {}
+  dict for {key entry} $tap_sinks {
+    lassign $entry kind sinks
+    switch $kind {
+      base {set tap_goal $goal}
+      channel {set tap_goal [expr {$goal + $clock_channel_delay}]}
+      config {set tap_goal [expr {$goal + $clock_config_delay}]}
+      default {continue}
+    }
+    set count [expr {int(floor(($tap_goal - [dict get $arrivals $key]) / $clock_pad_delay + 0.5))}]
+    if {$count > 0} {
+      lappend cells {*}[place_pads clock_pad_trim $clock_pad_buffer $count [dict get $tap_first $key]]
+      dict set arrivals $key [expr {[dict get $arrivals $key] + $count * $clock_pad_delay}]
+    }
+  }
+  puts "final: [llength $cells] pad buffers on the taps"
+
+  # A unit's new mean counts the pads just added to its taps.
+  foreach inst [$block getInsts] {
+    if {![regexp {^sram_clock_(.+)_0$} [$inst getName] -> pair]} {
+      continue
+    }
+    set gate [[[$block findInst sram_clock_${pair}_gate] findITerm GATE] getNet]
+    set unit {}
+    foreach iterm [$gate getITerms] {
+      if {[[$iterm getMTerm] getName] eq "GATE" && ![string match sram_clock_* [[$iterm getInst] getName]]} {
+        set unit [clock_branch_name [$iterm getInst]]
+      }
+    }
+    set weighted 0.0
+    set count 0
+    dict for {key entry} $tap_sinks {
+      if {[string match ${unit}_tap* $key]} {
+        set sinks [llength [lindex $entry 1]]
+        set weighted [expr {$weighted + $sinks * [dict get $arrivals $key]}]
+        incr count $sinks
+      }
+    }
+    set macros [clock_sinks [[$inst findITerm X] getNet]]
+    set lead [expr {$weighted / $count - [late_arrival $macros]}]
+
+    # Delay buffers take a stage each, and the pin buffers a finer step when
+    # swapped for a weaker size in place, once.
+    set pin_buffers [lmap bank {even odd} {$block findInst sram_clock_${pair}_$bank}]
+    set weaker [expr {[[[lindex $pin_buffers 0] getMaster] getName] eq $sram_clock_pin_buffer}]
+    set best {}
+    for {set extra 0} {$extra <= 4} {incr extra} {
+      foreach fine [expr {$weaker ? {0 1} : {0}}] {
+        set after [expr {$lead - $extra * $sram_clock_stage_delay - $fine * $sram_clock_fine_delay}]
+        set miss [expr {abs($after - $sram_lead_goal)}]
+        if {$after <= $sram_lead_most && ($best eq "" || $miss < [lindex $best 2])} {
+          set best [list $extra $fine $miss]
+        }
+      }
+    }
+    if {$best eq ""} {
+      set best [list 4 $weaker 0]
+    }
+    lassign $best extra fine
+    puts [format "final: %s leads %s by %.3f ns extracted, %d delay buffers%s" \
+      $pair $unit $lead $extra [expr {$fine ? ", weaker pin buffers" : ""}]]
+    if {$extra > 0} {
+      lappend cells {*}[place_pads sram_clock_${pair}_trim $sram_clock_delay_buffer $extra $inst]
+    }
+    if {$fine} {
+      foreach buffer $pin_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $sram_clock_fine_buffer]
+        lappend cells $buffer
+        lappend trim_nets [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $cells] == 0} {
+    break
+  }
+  trim_route $cells $trim_nets
 }
 
 # SUPPLIES

@@ -93,8 +93,9 @@ set clock_free_leaf_diameter 120.0
 set clock_pad_buffer sg13g2_buf_2
 set clock_pad_delay 0.10        ;# one pad buffer at the slow corner
 set clock_trunk_error 0.04      ;# ns per mm of trunk, placement estimate over extraction
-set clock_register_arrival 2.25 ;# at the placement estimate, which reads about 0.15 ns over the extracted arrival
+set clock_register_arrival 2.33 ;# at the placement estimate, which reads about 0.15 ns over the extracted arrival
 set clock_trim_arrival 2.30     ;# most that a base tap is raised to, extracted
+set clock_trim_rounds 2
 set clock_channel_delay 0.10    ;# macro channel taps after the rest
 set clock_config_delay 0.10     ;# configuration taps after the rest
 set clock_channel_leaf_buffer sg13g2_buf_4
