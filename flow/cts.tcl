@@ -111,7 +111,7 @@ for {set k 0} {$k < $clock_root_buffers} {incr k} {
 
 # TRUNKS
 
-# Each unit gate, and the root for the ungated registers, drives one trunk
+# Each unit gate, and a root buffer for the ungated registers, drives a head
 # buffer, which feeds a trunk to each tap. A tap serves the branch's registers
 # in one macro channel, or one cluster of the rest, and the tree builder then
 # builds the leaves below each tap alone.
@@ -194,7 +194,6 @@ proc gate_sinks {gate} {
   }
   return $sinks
 }
-
 
 set branches [dict create]
 foreach gate $gates {
