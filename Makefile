@@ -198,7 +198,7 @@ view-readback: views
 # run fails like one that finds a fault. Sign-off's verdict on the routed
 # layout fails the step unless every miss stands in signoff/pending.
 CI_STEPS := model-tests bench-signoff synth place floorplan-check early final \
-	layout-signoff equivalence-final scan-shift four-state top-metal2 view-readback
+	layout-signoff clock-report equivalence-final scan-shift four-state top-metal2 view-readback
 
 ci:
 	@passed=0; failed=0; mkdir -p build/ci; \
@@ -232,7 +232,10 @@ ci-final: final
 
 ci-layout-signoff: final views
 	signoff run -j 8 $(SIGNOFF_CONFIG) --out build/signoff_layout \
-	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,rebuilt
+	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,clocks,rebuilt
+
+ci-clock-report: final
+	$(MAKE) --no-print-directory clock-report
 
 ci-equivalence-final: equivalence-final
 ci-scan-shift: scan-shift
