@@ -213,10 +213,41 @@ foreach load $root_loads {
 dict set branches ungated [list core_clk [lindex $root_buffers [expr {$slot % $clock_root_buffers}]] $ungated]
 
 # The event clock's gate and its ungated registers sit together, so both of
-# its heads stand by the gate.
-set event_net [[$block findBTerm event_clk] getNet]
+# its heads stand by the gate. A root buffer at the nearest free site to the
+# east pin takes the port's load, since the gate stands 1,300 um inside and a
+# long port net gave the pin 206 fF and an antenna ratio of 462.
+proc in_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set event_port [$block findBTerm event_clk]
+set event_pin [$event_port getBBox]
+set x [expr {min(max(([$event_pin xMin] + [$event_pin xMax]) / 2, [$core_box xMin] + [um 10.0]), [$core_box xMax] - [um 10.0])}]
+set y0 [expr {min(max(([$event_pin yMin] + [$event_pin yMax]) / 2, [$core_box yMin] + [um 10.0]), [$core_box yMax] - [um 10.0])}]
+for {set step 0} {$step < 400} {incr step} {
+  set y [expr {$y0 + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * [um 5.0]}]
+  if {![in_macro $x $y]} {
+    break
+  }
+}
+set event_net [$event_port getNet]
+set event_loads [lsearch -all -inline -not [lmap iterm [$event_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+set event_root [place_buffer clock_event_root $clock_root_buffer $event_net $x $y]
+set event_root_net [[$event_root findITerm X] getNet]
+foreach iterm $event_loads {
+  $iterm disconnect
+  $iterm connect $event_root_net
+}
 set event_ungated {}
-foreach iterm [$event_net getITerms] {
+foreach iterm [$event_root_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
@@ -263,7 +294,7 @@ dict for {branch entry} $branches {
 
   switch $branch {
     ungated {set output [[$driver findITerm X] getNet]}
-    event_ungated {set output $event_net}
+    event_ungated {set output $event_root_net}
     default {set output [[$driver findITerm GCLK] getNet]}
   }
   foreach iterm $sinks {
