@@ -215,29 +215,52 @@ dict set branches ungated [list core_clk [lindex $root_buffers [expr {$slot % $c
 # The event clock's gate and its ungated registers sit together, so both of
 # its heads stand by the gate. A root buffer at the nearest free site to the
 # east pin takes the port's load, since the gate stands 1,300 um inside and a
-# long port net gave the pin 206 fF and an antenna ratio of 462.
-proc in_macro {x y} {
-  foreach inst [[ord::get_db_block] getInsts] {
+# long port net gave the pin 206 fF and an antenna ratio of 462. The channel
+# beside the pin is kept for the macros' interface cells.
+# Nearest point to a pin, on a 10 um grid, clear of the macros, the fenced
+# channels and the placement blockages.
+proc free_site_near {x0 y0} {
+  set block [ord::get_db_block]
+  set halo [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set box [$inst getBBox]
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        return 1
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach region [$block getRegions] {
+    lappend boxes {*}[$region getBoundaries]
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set core [$block getCoreArea]
+  set step $halo
+  set best {}
+  for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+    for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best ne "" && $distance >= [lindex $best 2]} {
+        continue
+      }
+      set clear 1
+      foreach box $boxes {
+        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set best [list $x $y $distance]
       }
     }
   }
-  return 0
+  return [lrange $best 0 1]
 }
 
 set event_port [$block findBTerm event_clk]
 set event_pin [$event_port getBBox]
-set x [expr {min(max(([$event_pin xMin] + [$event_pin xMax]) / 2, [$core_box xMin] + [um 10.0]), [$core_box xMax] - [um 10.0])}]
-set y0 [expr {min(max(([$event_pin yMin] + [$event_pin yMax]) / 2, [$core_box yMin] + [um 10.0]), [$core_box yMax] - [um 10.0])}]
-for {set step 0} {$step < 400} {incr step} {
-  set y [expr {$y0 + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * [um 5.0]}]
-  if {![in_macro $x $y]} {
-    break
-  }
-}
+lassign [free_site_near [expr {([$event_pin xMin] + [$event_pin xMax]) / 2}] [expr {([$event_pin yMin] + [$event_pin yMax]) / 2}]] x y
 set event_net [$event_port getNet]
 set event_loads [lsearch -all -inline -not [lmap iterm [$event_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
 set event_root [place_buffer clock_event_root $clock_root_buffer $event_net $x $y]
