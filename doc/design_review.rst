@@ -10,6 +10,8 @@ the bench run or layout run that covers it, or says that none does yet. R1 to
 R8 come from the review of the plan, S1 to S5 from a second review, and T1 to
 T11 from a third review of the changed plan. E1 to E5 come from the review of
 the release 1.1 change, and E6 lists the other failures that its tests cover.
+C1 to C3 come from the review of the release 1.2 change, a new clock tree and
+scan order under release 1.1's function, outline and pins.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +305,38 @@ the release 1.1 change, and E6 lists the other failures that its tests cover.
        positions 25 and 92), ``stall_blanking`` (a frame that overflows on
        its unblanked records alone, frames blanked whole at a full FIFO, a
        frame that leaves exactly one entry)
+   * - C1
+     - The committed LEF cannot stay. Its antenna figures on each pin follow
+       the gates and routes behind the pin, and the new tree changes them,
+       the gate area on ``core_clk`` included, so the rebuilt check fails on
+       the old LEF although no pin moved.
+     - high
+     - The LEF is written from the new database and committed again with the
+       other views. The pin order file stays as released, so the rebuilt
+       check proves that no pin moved.
+     - sign-off's rebuilt check on release 1.2's layout, with the pin order
+       file unchanged
+   * - C2
+     - A sign-off run at commit 0fedb8c or 29fe54f now fails the lock check,
+       because the lock follows the current bench, while those commits hold
+       release 1.0's bench.
+     - medium
+     - Only the byte-for-byte rebuild of each release from its own commit is
+       claimed. Their sign-off records stay runs r09 and r11, and the README
+       says so.
+     - none beyond the README's wording. A run at each commit was seen to
+       fail the lock on ``tb/das_frontend_tb.sv``.
+   * - C3
+     - The chip sees changes although no pin moves: the chains' contents and
+       lengths, the capacitance of both clock pins, the mean insertion
+       delay, the antenna figures and the timing views.
+     - medium
+     - The mean insertion is bounded (2.40 ns at the slow corner), and so is
+       each pair's lead from below (0.80 ns). *das_frontend integration
+       notes*, section Release 1.2, lists each change for the chip team.
+     - the clock report's insertion and lead figures on release 1.2's
+       layout, and the scan shift simulation through every chain
+       (``make scan-shift``)
 
 The second review's cases were taken from reading the plan, and all five were
 settled in the specification before the RTL was written. The third review's

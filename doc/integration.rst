@@ -10,9 +10,12 @@ port behaviour are in *das_frontend specification* and *das_frontend
 interface*. These notes give what the chip needs to place the block, connect
 it and time it.
 
-Every figure below comes from run r07 of the run records: the layout of
-commit 05a90bc (RTL frozen at ebb24c2), which the whole sign-off run passed.
-The views are written from that database.
+The block delivered is release 1.2, a new layout of release 1.1's function
+with a new clock tree and scan order (section `Release 1.2`_). Its views are
+written from the database of run r14 of the run records (commit 0c236b6), and
+the figures below are run r14's unless they name run r07, release 1.0's
+layout of commit 05a90bc. The outline, pins and power grid have not changed
+since release 1.0.
 
 Views
 =====
@@ -28,15 +31,15 @@ A view counts as handed off only when that run passes.
 view                        file                                  committed  size
 ==========================  ====================================  =========  ===========
 GDS                         ``das_frontend.gds``                  no         127 MB
-netlist                     ``das_frontend.v``                    no         14.8 MB
-netlist with supplies       ``das_frontend_pg.v``                 no         18.0 MB
-LEF abstract                ``das_frontend.lef``                  yes        75 kB
+netlist                     ``das_frontend.v``                    no         15.4 MB
+netlist with supplies       ``das_frontend_pg.v``                 no         18.5 MB
+LEF abstract                ``das_frontend.lef``                  yes        74 kB
 Liberty, ``func``, slow     ``das_frontend_func_slow.lib``        yes        289 kB
-Liberty, ``func``, fast     ``das_frontend_func_fast.lib``        yes        305 kB
-Liberty, ``shift``, slow    ``das_frontend_shift_slow.lib``       yes        292 kB
-Liberty, ``shift``, fast    ``das_frontend_shift_fast.lib``       yes        308 kB
-SPEF, slow (maximum RC)     ``das_frontend_slow.spef``            no         162 MB
-SPEF, fast (minimum RC)     ``das_frontend_fast.spef``            no         151 MB
+Liberty, ``func``, fast     ``das_frontend_func_fast.lib``        yes        293 kB
+Liberty, ``shift``, slow    ``das_frontend_shift_slow.lib``       yes        293 kB
+Liberty, ``shift``, fast    ``das_frontend_shift_fast.lib``       yes        297 kB
+SPEF, slow (maximum RC)     ``das_frontend_slow.spef``            no         157 MB
+SPEF, fast (minimum RC)     ``das_frontend_fast.spef``            no         146 MB
 SDC, ``func``               ``das_frontend_func.sdc``             yes        230 kB
 SDC, ``shift``              ``das_frontend_shift.sdc``            yes        230 kB
 pin order                   ``das_frontend_pins.txt``             yes        15 kB
@@ -101,8 +104,8 @@ minimum or maximum model to choose with ``define_process_corner``. We extract
 the routed layout twice, with copies of those rules in which every coupling
 and fringe capacitance is scaled by 1.12 (slow, maximum RC) and by 0.88 (fast,
 minimum RC), the same spread as the sign-off corners. Resistance stays at
-nominal. The total net capacitance of run r07's layout is 1,103.8 pF at the
-slow corner and 867.2 pF at the fast corner. The kit's min and max
+nominal. The total net capacitance of run r14's layout is 1,041.6 pF at the
+slow corner and 818.4 pF at the fast corner. The kit's min and max
 rules for the open extractor were not used, because their nominal set differs
 from the calibrated rules by up to a factor of three on some coupling terms.
 
@@ -150,21 +153,21 @@ The reset inputs are not compared, because the flat block bounds them with
 ``set_max_delay`` and the view gives them setup arcs. A view may read worse than
 the flat block by up to 60 ps and better by at most 5 ps. The timer that
 writes the views prices some conditional cell arcs apart from OpenROAD's
-``sta``, which costs the view 39.6 ps of hold slack on the ``demod_*`` inputs
-at the slow corner. The router's own flat timing gives the block exactly the
-view's figure there. A view that reads better than the flat block would hide
-a miss at the chip, so that side is held to 5 ps, against at most 0.6 ps
-seen.
+``sta``, which costs the view hold slack on the ``demod_*`` inputs at the
+slow corner: 6.0 ps on run r14's layout, and 39.6 ps on release 1.0's
+layout (run r07), where the router's own flat timing gave the block exactly
+the view's figure. A view that reads better than the flat block would hide a
+miss at the chip, so that side is held to 5 ps, against at most 0.8 ps seen.
 
-On run r07's layout (commit 05a90bc) every one of the 64 figures passed:
+On run r14's layout (commit 0c236b6) every one of the 64 figures passed:
 
 ======  ======  =============  ===============  ==================
 mode    corner  setup slack    hold slack       clock to output
 ======  ======  =============  ===============  ==================
-func    slow    +0.0 to +0.3   -39.6 to -0.1    -0.5 to +2.8
-func    fast    +0.0 to +0.2   -10.1 to -0.1    -0.4 to +1.7
-shift   slow    -0.1 to +0.3   -39.6 to -0.1    -0.5 to +2.8
-shift   fast    +0.0 to +0.2   -10.1 to -0.1    -0.5 to +1.6
+func    slow    -1.0 to +0.3   -6.0 to +0.8     -0.7 to +2.2
+func    fast    +0.0 to +0.2   -1.4 to +0.0     -0.7 to +1.6
+shift   slow    -1.0 to +0.3   -6.0 to +0.8     -0.6 to +2.2
+shift   fast    +0.0 to +0.2   -1.4 to +0.0     -0.7 to +1.6
 ======  ======  =============  ===============  ==================
 
 The figures are the view minus the flat block, in ps, over the groups above.
@@ -186,7 +189,7 @@ item                                     value
 die                                      3,192.00 x 1,988.28 um (6.347 mm2), origin at
                                          its south-west corner
 core                                     3,112.32 x 1,905.12 um from (39.84, 41.58) um
-utilization                              62.8% (1.924 mm2 of cells, 1.801 mm2 of macros)
+utilization                              62.6% (1.911 mm2 of cells, 1.801 mm2 of macros)
 signal layers                            Metal1 to Metal5 (routed on Metal2 to Metal5)
 power layers                             Metal5 and TopMetal1
 pin layers                               Metal3 on the west and east edges, Metal2 on
@@ -258,14 +261,14 @@ total budget less the block's share, measured at the block's pins.
 figure                                   ``VDD``              ``VSS``
 =======================================  ===================  ===================
 block static IR drop, limit              3%                   3%
-block static IR drop, r07 sign-off       0.29% (3.45 mV)      0.24% (2.94 mV)
+block static IR drop, r14 sign-off       0.10% (1.18 mV)      0.08% (0.97 mV)
 chip grid, allowed at the block's pins   chip total less 3%   chip total less 3%
 =======================================  ===================  ===================
 
 The sign-off run fed the grid at all 82 TopMetal1 straps with ideal supplies,
 from the sustained run's activity at the typical corner.
 
-.. list-table:: Power, run r07
+.. list-table:: Power, run r14
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -274,16 +277,20 @@ from the sustained run's activity at the typical corner.
      - slow (1.08 V, 125 C)
      - source
    * - whole block, sustained run
-     - 183.8 mW
+     - 177.7 mW
      - not measured
      - sign-off power check
    * - standard cells, full load
-     - 116.8 mW
-     - 93.5 mW
+     - 110.3 mW
+     - 88.8 mW
      - idle-power check
    * - standard cells, idle
-     - 2.712 mW (2.32%)
-     - 2.220 mW (2.37%)
+     - 2.182 mW (1.98%)
+     - 1.807 mW (2.04%)
+     - idle-power check
+   * - clock network, full load and idle
+     - 42.6 mW and 1.367 mW
+     - 33.3 mW and 1.081 mW
      - idle-power check
    * - macros, full load and idle
      - 55.9 mW and 0.005 mW
@@ -308,7 +315,7 @@ independent sources and have no phase or frequency relation. The only paths
 between them are inside the block (*das_frontend specification*, section
 Clocks), and no boundary path runs from one clock to the other.
 
-.. list-table:: Clock figures, run r07
+.. list-table:: Clock figures, run r14
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -318,30 +325,32 @@ Clocks), and no boundary path runs from one clock to the other.
      - ``event_clk`` slow
      - ``event_clk`` fast
    * - mean insertion delay at the registers (sign-off)
-     - 2.125 ns
-     - 0.908 ns
-     - 1.193 ns
-     - 0.503 ns
+     - 2.268 ns
+     - 0.989 ns
+     - 1.249 ns
+     - 0.556 ns
    * - skew at the registers (clock report)
-     - 0.584 ns
-     - 0.251 ns
-     - 0.053 ns
-     - 0.022 ns
+     - 0.218 ns
+     - 0.113 ns
+     - 0.108 ns
+     - 0.042 ns
    * - mean arrival at the SRAM clock pins (clock report)
-     - 1.339 ns
-     - 0.589 ns
+     - 1.228 ns
+     - 0.557 ns
      - none
      - none
    * - clock pin capacitance (Liberty view)
-     - 99.5 fF
-     - 95.3 fF
-     - 91.8 fF
-     - 78.0 fF
+     - 76.6 fF
+     - 83.1 fF
+     - 75.2 fF
+     - 64.9 fF
 
-The typical corner's mean insertion delays are 1.352 ns (``core_clk``) and
-0.754 ns (``event_clk``). Sign-off's registers on port paths lie within
-0.098 ns of the mean at every corner. The chip must balance its clock to the
-block's mean insertion delay, because the port budgets count from it.
+The typical corner's mean insertion delays are 1.446 ns (``core_clk``) and
+0.810 ns (``event_clk``). Sign-off's registers on port paths lie within
+0.117 ns of the mean at every corner. The chip must balance its clock to the
+block's mean insertion delay, because the port budgets count from it. The
+clock report, which takes the late arrival with the OCV derate at both
+corners, reads 2.328 ns and 1.016 ns for ``core_clk``.
 
 ``core_rst_n`` and ``event_rst_n`` are asserted low and asynchronously, in
 any order, and each is released through a synchronizer in its own domain.
@@ -373,8 +382,8 @@ ports         clock          chip share  block share  assumed at the pin
 The minimum input and output delays are 0 ns, so the chip must hold every
 input until the block's clock edge has reached its registers. Every port of
 these two groups is registered at the boundary (*das_frontend interface*,
-section Ports). The worst boundary slacks of run r07 at the slow corner are
-+4.23 ns of setup on ``demod_*`` and +4.01 ns on ``event_tready``, read
+section Ports). The worst boundary slacks of run r14 at the slow corner are
++4.78 ns of setup on ``demod_*`` and +3.99 ns on ``event_tready``, read
 through the views with the budgets counted from the clock pin.
 
 Modes and scan
@@ -390,9 +399,11 @@ mode        ``test_mode``   ``scan_en``   clocks
 ==========  ==============  ============  ========================
 
 There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-14 are on ``core_clk`` and hold 1,108 or 1,109 flops each (chains 0 and 7
-hold 1,108), and chain 15 is on ``event_clk`` with 123 flops, 16,756 flops in
-all. The scan-shift check flushes every chain of the routed netlist. The
+14 are on ``core_clk`` and hold 1,110 or 1,111 flops each (chains 4, 9 and 14
+hold 1,111), and chain 15 is on ``event_clk`` with 123 flops, 16,776 flops in
+all. The core chains follow the clock branches (*das_frontend specification*,
+section Modes and scan), so a chain's first and last flops need not lie near
+its pins. The scan-shift check flushes every chain of the routed netlist. The
 scan port budgets are in *das_frontend interface*, section Ports.
 
 In ``shift`` mode ``test_mode`` bypasses the reset synchronizers, so an
@@ -415,17 +426,171 @@ What the chip provides
 * The supply on the TopMetal1 straps from TopMetal2, within the IR-drop share
   above.
 
-Release 1.1
+Release 1.2
 ===========
+
+Release 1.2 is a new layout of release 1.1's function. The clock tree and the
+scan order are new (*das_frontend specification*, sections Clock tree and
+Modes and scan), and so are the repair, hold cells and routing that follow
+them. The outline, pins, pin order, macro placement, power grid, channels and
+port budgets are those of release 1.1. For the chip team:
+
+* No pin moved. The pin order file written from release 1.2's database is
+  byte-identical to the committed one, and sign-off's rebuilt check compares
+  the two.
+* The scan chains hold the same 16,776 flops in a new order, so the chip's
+  scan patterns must be generated again for release 1.2:
+
+  ==========================  =====================  ===================================
+  chains                      release 1.1            release 1.2
+  ==========================  =====================  ===================================
+  0 to 14 (``core_clk``)      1,108 to 1,117         1,110, or 1,111 on chains 4, 9
+                                                     and 14
+  15 (``event_clk``)          123                    123
+  ==========================  =====================  ===================================
+
+* The clock pins load the chip's clocks differently. On ``core_clk`` the six
+  gate copies of the macro branches stay on the port's net, and two root
+  buffers beside the pin take the place of the tree builder's one, on a
+  shorter net. ``event_clk`` drives one root buffer, as in release 1.1, which
+  stands in the gap below band 4's pair about 450 um west and 190 um south of
+  the pin, within 40 um of release 1.1's root (*das_frontend
+  specification*, section Clock tree).
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - clock pin capacitance (Liberty views)
+       - ``core_clk`` slow
+       - ``core_clk`` fast
+       - ``event_clk`` slow
+       - ``event_clk`` fast
+     * - release 1.1
+       - 99.4 fF
+       - 95.3 fF
+       - 91.8 fF
+       - 78.0 fF
+     * - release 1.2
+       - 76.6 fF
+       - 83.1 fF
+       - 75.2 fF
+       - 64.9 fF
+
+* The mean insertion delay is later, so the chip must balance its clocks
+  again (section `Clocks and resets`_):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - mean insertion delay (sign-off)
+       - ``core_clk`` slow
+       - ``core_clk`` fast
+       - ``event_clk`` slow
+       - ``event_clk`` fast
+     * - release 1.1 (run r11)
+       - 2.126 ns
+       - 0.908 ns
+       - 1.193 ns
+       - 0.503 ns
+     * - release 1.2 (run r14)
+       - 2.268 ns
+       - 0.989 ns
+       - 1.249 ns
+       - 0.556 ns
+
+  The skew at the ``core_clk`` registers fell from 0.578 to 0.218 ns at the
+  slow corner (clock report, runs r12 and r14), and each macro pair now leads
+  its own unit's registers by 1.03 to 1.13 ns instead of 0.50 to 0.99 ns.
+
+* The antenna figures in the LEF follow the new gates and routes, so the LEF
+  is committed again. The statements of 84 of the 95 pins changed (531 lines
+  of release 1.1's LEF out, 497 in). On ``core_clk`` the gate area seen from
+  the pin rose from 3.838 to 5.288 um2 on Metal5, the partial metal areas fell
+  (Metal4 from 72.24 to 10.90 um2, Metal5 from 21.10 to 12.98 um2) and the
+  diode area of 2.015 um2 went, and its largest area ratio on Metal5 fell from
+  8.63 to 5.36. On ``event_clk`` the gate area stays at 1.451 um2, the
+  partial metal area on Metal5 fell from 93.95 to 87.32 um2 and the largest
+  area ratio from 65.3 to 60.8. Ports, pin shapes, supply straps and
+  obstructions are unchanged.
+* The timing models and the written SDC are new and must replace release
+  1.1's. The port budgets are unchanged, but the written SDC names other
+  reference pins for them, the register clock pins nearest the new mean
+  arrival (``u_broadband.compute_tag_q[6]$_DFF_P_/CLK`` for ``core_clk`` and
+  ``u_output.skid_data[18]$_DFFE_PP0P_/CLK`` for ``event_clk``). The new tree
+  clocks the registers behind the ports at other times, and the chains start
+  and end at other flops, so the port arcs moved. The changes below are
+  release 1.2 less release 1.1, at zero input slew and with no load beyond
+  the block's own net, over each group (the ``func`` views, and the ``shift``
+  views for the scan ports):
+
+  ================================  ================  ================
+  arcs                              slow (ns)         fast (ns)
+  ================================  ================  ================
+  ``demod_*`` setup                 -0.52 to +0.28    -0.25 to +0.06
+  ``demod_*`` hold                  -0.19 to +0.37    -0.03 to +0.15
+  ``demod_ready`` clock to output   +0.08 to +0.09    +0.06
+  ``event_tready`` setup            +0.01 to +0.05    -0.01 to +0.01
+  ``event_tready`` hold             +0.16 to +0.17    +0.08
+  ``event_t*`` clock to output      -0.39 to +0.27    -0.11 to +0.11
+  ``scan_in`` setup                 -0.49 to +1.19    -0.21 to +0.33
+  ``scan_in`` hold                  -1.05 to +0.47    -0.28 to +0.20
+  ``scan_out`` clock to output      -0.31 to +1.96    -0.06 to +0.66
+  ================================  ================  ================
+
+  The minimum period of ``core_clk`` at the slow corner fell from 7.753 to
+  7.424 ns.
+* The ``demod_*`` inputs need more hold at the pins. The largest hold time in
+  the ``func`` views rose from 1.18 to 1.29 ns at the slow corner and from
+  0.52 to 0.60 ns at the fast corner, while the largest setup time fell from
+  +0.30 to -0.23 ns at the slow corner. The chip must therefore time the
+  demodulator interface again with release 1.2's views, although its budgets
+  have not changed.
+* The core chains follow the clock branches, so their ends no longer lie near
+  their pins. The first and last flops of chains 0 to 14 are now up to
+  2,490 um from ``scan_in`` and ``scan_out`` along the axes, where release
+  1.1's lay within 710 um. The scan ports' arcs grew with the wires (the
+  largest ``scan_out`` clock to output rose from 4.06 to 4.55 ns and the
+  largest ``scan_in`` setup time from +0.01 to +0.90 ns at the slow corner).
+  At the 40 ns shift period sign-off still finds 27.0 ns of output setup
+  slack on ``scan_out`` at the slow corner. The ends of chain 15 lay over
+  2,000 um from its pins in release 1.1 already.
+* The block has 976 hold cells against 2,062 in release 1.1 (10,857 um2
+  against 21,299 um2), and the clock network takes less power:
+
+  ==================================================  ============  ============
+  figure                                              release 1.1   release 1.2
+  ==================================================  ============  ============
+  whole block, sign-off's workload                    183.8 mW      177.7 mW
+  standard cells, sign-off's workload                 138.3 mW      132.2 mW
+  clock network, sign-off's workload                  45.2 mW       39.2 mW
+  standard cells, full load, typical corner           116.8 mW      110.3 mW
+  standard cells, idle, typical corner                2.716 mW      2.182 mW
+  standard cells, idle, slow corner                   2.223 mW      1.807 mW
+  standard-cell area                                  1.927 mm2     1.911 mm2
+  worst setup slack, slow corner                      +0.246 ns     +0.626 ns
+  worst hold slack, fast corner                       +0.062 ns     +0.100 ns
+  ==================================================  ============  ============
+
+  Release 1.1's figures are runs r10 to r12 and release 1.2's run r14. The
+  worst setup path is no longer a macro read. It is now a register path in
+  the broadband unit (``dc_shift_q`` to ``write_dc_q``).
+
+Earlier releases
+================
+
+Release 1.1
+-----------
 
 Release 1.1 is an ECO on release 1.0's routed layout (*das_frontend
 specification*, section Release 1.1 ECO, and run r10 of the run records). For
 the chip team:
 
 * Nothing changes at the pins or in the outline. The LEF and the pin order in
-  ``views/release_1_1/`` equal release 1.0's but for the first line, which
-  names the database they were written from. Ports, pin shapes, supply straps
-  and obstructions are the same.
+  ``views/release_1_1/`` at commit 29fe54f equal release 1.0's but for the
+  first line, which names the database they were written from. Ports, pin
+  shapes, supply straps and obstructions are the same.
 * The block has one more configuration register, ``FIRST_POSITION`` at
   address 0x07 (*das_frontend interface*, sections Output stream and Full
   FIFO). Its reset value 0 gives release 1.0's behaviour, so firmware written
@@ -448,16 +613,21 @@ the chip team:
 
   Chain 15 (``event_clk``) keeps 123 flops, 16,776 flops in all.
 * The GDS, the netlists and the SPEF are written from the ECO's database by
-  ``make eco-views`` into ``build/das_frontend_eco/views/``, in the same
-  forms as release 1.0's. The netlist has 132 more cells and 5 fewer.
+  ``make eco-views`` at commit 29fe54f into
+  ``build/das_frontend_eco/views/``, in the same forms as release 1.0's. The
+  netlist has 132 more cells and 5 fewer.
 
 Status
 ======
 
-The layout of run r07 passed the whole sign-off run (``SIGNOFF PASS``, 31
-checks) and every own check, and the views above were written from it and
-read back. Release 1.1's layout (run r10) passed the ECO's own sign-off
+Release 1.0's layout (run r07) passed the whole sign-off run (``SIGNOFF
+PASS``, 31 checks) and every own check, and its views were written from it
+and read back. Release 1.1's layout (run r10) passed the ECO's own sign-off
 configuration (``SIGNOFF PASS``, 31 checks, with its frozen table and goals)
 and the same own checks, and its views were read back the same way (64
-figures within 39.6 ps). What stays open is listed with its figure in ``signoff/pending``,
-and the README gives the targets against the measured results.
+figures within 39.6 ps). Release 1.2's layout (run r14) passed the whole
+sign-off run (``SIGNOFF PASS``, 30 checks, with the rebuilt check comparing
+the committed views and pin order) and the own checks: floorplan, clock
+report, idle power, scan shift, four-state, TopMetal2, SRAM hold and the
+read-back of its views (64 figures within 6.0 ps). What stays open is listed with its figure in ``signoff/pending``, and the
+README gives the targets against the measured results.

@@ -572,22 +572,173 @@ pointer arrive within one write period of each other, and the FIFO word
 settles long before the pointer that announces it has passed its four stages.
 No clock group and no blanket false path is used.
 
-The clock root sits in the centre near the south pins, with the unit clock
-gates beside it. The SRAM clock pins are fed from an early branch, about
-1.0 ns ahead of the register tree at the slow corner and about 0.45 ns at the
-fast corner. The early clock gives the read path its margin and also helps
-hold on the SRAM inputs (see `SRAM timing`_).
+The clock root is the ``core_clk`` pin in the middle of the south edge. Two
+``sg13g2_buf_16`` root buffers and the gate copies of the six macro branches
+stand beside the pin, and the 13 unit clock gates sit in a row 80 um above the
+core's south edge, each with its enable flop above it. The SRAM clock pins are
+fed from early branches that lead their own unit's registers by about 1.10 ns
+at the slow corner and about 0.46 ns at the fast corner. The early clock gives
+the read path its margin and also helps hold on the SRAM inputs (see `SRAM
+timing`_).
+
+Clock tree
+----------
+
+This is the tree of release 1.2. Each unit gate drives a head buffer beside
+it, and the head drives one trunk to each tap of the gate's branch. The 247
+ungated core registers form a branch of the same kind, whose head hangs on a
+root buffer. The event clock has two branches, one for its gate and one for
+its 55 ungated registers. Both heads stand beside the event gate. The gate's
+clock input and the ungated branch's head, behind its pads, hang on the event
+root buffer. A trunk is a chain of ``sg13g2_buf_16``, one stage every 600 um
+at most, which runs vertically from the head to the tap's height and then
+horizontally to the tap.
+
+The ``event_clk`` pin is on the east edge, and the event gate stands about
+1,300 um west of it. The event root buffer (``clock_event_root``,
+``sg13g2_buf_16``) takes the pin's whole load, so that the port's net stays
+short. It is placed at the site nearest the pin that lies at least 10 um from
+the macros, the fenced channels and the placement blockages. That site is in
+the gap below band 4's pair, at (2,744, 733) um, about 450 um west and 190 um
+south of the pin, within 40 um of the root that the tree builder placed in
+release 1.1. Band 4's channel is nearer to the pin, but a channel holds only
+its macros' interface cells, and the floorplan check fails on any other cell
+there.
+
+A tap serves a branch's registers in one macro channel, or one cluster of the
+branch's other registers. The clusters are found by k-means, one for every
+500 x 500 um of the registers' spread, and a branch has at most eight taps.
+The tree builder then builds the leaves below each tap on its own, with at
+most eight sinks in a cluster of 60 um, because the kit's fanout limit of 8
+binds clock nets too. It keeps its buffers out of the fenced channels, so the
+channels' leaves are built by script. A channel's registers are taken west to
+east in runs of eight, each run on a ``sg13g2_buf_4``, and where there are
+more than eight such leaves they hang in groups of eight from
+``sg13g2_buf_8`` middle buffers.
+
+The trees of the free-running registers (the ungated registers of both clocks)
+toggle while the block idles. Their clusters may span 1,000 um, and their
+leaves are built from ``sg13g2_buf_8`` and smaller buffers in 120 um
+clusters. The ungated core registers have three taps, one of them for the 21
+of these registers that lie in the broadband channel, and the event clock's
+ungated registers have one.
+
+Every cell that the clock stages add takes a plain name, such as
+``clock_band_0_filter_tap0_1``. A bracketed name taken from the gate's
+instance reads as hierarchy in the written netlist and parasitics, and
+sign-off then found 288 nets without parasitics (run r13, trial x7).
+
+Tap balance
+-----------
+
+The taps are balanced on the placement estimate with pad buffers
+(``sg13g2_buf_2``, about 0.10 ns each at the slow corner). Pads that every tap
+of a branch needs go once, ahead of its head, and the rest ahead of each
+trunk. The core clock's taps aim at 2.33 ns, or at the latest tap if that is
+later, and the event clock's taps at their latest tap. A tap's goal is then
+moved in three cases:
+
+* It rises by 0.04 ns for every mm of trunk, because the placement estimate
+  reads a trunk about that much slower than the extracted layout (run r13).
+  A channel tap takes no such share, since its scripted leaves read close to
+  extraction.
+* A channel tap aims 0.10 ns later. The channel's registers launch the macro
+  inputs and capture the read data, so a later clock there adds to the
+  inputs' hold and to the read path's setup.
+* A configuration tap aims 0.10 ns later. The configuration registers feed the
+  filters' coefficient registers directly, and the later launch saves hold
+  cells on those paths.
+
+The goal is read on the placement estimate, which reads about 0.15 ns over the
+extracted arrival. It lies 0.08 ns later than in trial x14, so that the
+channels are later, and the north pairs lead them by more, when the hold cells
+under the macro inputs are sized at this stage.
+
+Macro branches
+--------------
+
+Each pair's macros take their clock from a copy of their unit's gate, with the
+same enable and test enable, on the clock port beside the pin. From the copy a
+chain of ``sg13g2_buf_16``, one stage every 1,000 um at most, runs vertically
+to the channel's height and then along the channel. One ``sg13g2_buf_16`` in
+the middle of the channel, level with each macro's clock pin, drives that pin
+alone. The south pairs (bands 1 and 3) take two stages and the other pairs
+three.
+
+Once the taps are balanced, each branch's lead over its unit's registers is
+read on the placement estimate. A branch gets one ``sg13g2_buf_1`` delay
+buffer (about 0.10 ns) at its start for each whole 0.10 ns of lead over
+1.10 ns, in up to four rounds. The count is rounded down, so a branch only
+takes a buffer when it leads by more than 1.20 ns, and it can leave the tree
+stage up to 0.10 ns above 1.10 ns. The trim on the extracted layout takes up
+the remainder.
+
+Trim on the extracted layout
+----------------------------
+
+The final stage extracts the routed layout and trims the tree in two rounds.
+An ordinary tap that is early gets pad buffers ahead of its trunk, up to the
+latest ordinary tap but never above 2.30 ns, and the channel and configuration
+taps aim 0.10 ns later as before. A tap takes the number of pads nearest its
+shortfall, so a tap within 0.05 ns of its goal takes none. The event clock's
+taps are left alone.
+
+Each macro branch then gets up to four delay buffers (0.10 ns each) at its
+start, and its pin buffers may be swapped once for weaker ones
+(``sg13g2_buf_4``, a step of 0.04 ns). The trim takes the combination that
+brings the branch's lead over its unit's registers nearest 1.10 ns without
+passing 1.14 ns, and the unit's mean counts the pads just added to its taps.
+The trim can only slow a branch, so a branch that leads by less than 1.10 ns
+keeps its lead. Only the new cells are placed, with every other cell locked,
+and only their nets are routed again. The second round measures the first
+round's result and corrects the leads that the estimate of a step missed.
+
+These values come from the trials of run r13. The hold cells under the macro
+inputs follow the lead of a pair over its own channel's registers, and their
+count rose from under 20 a pair at a lead of 1.12 ns to about 60 at 1.07 ns.
+The lead therefore aims at 1.10 ns, and the trim accepts at most 1.14 ns to
+stay inside the clock report's bound of 1.15 ns. A delay buffer alone is too
+coarse to place every pair between these figures, which is why the weaker pin
+buffers give a finer step. The trim raises no tap above 2.30 ns, so that the
+mean insertion, which the chip must balance its clock to, stays well inside
+its bound of 2.40 ns. Trial x13 aimed at 2.34 ns and reached a mean of
+2.367 ns.
 
 Measured clock trees
 --------------------
 
-We measured the trees on the routed layout of run r07 (commit 05a90bc) with
-extracted parasitics. Insertion is the late rising arrival at each clock pin
-with the 5% OCV derate. A register is counted in the branch of the unit gate
-that its tree hangs from, and a macro in the early branch of its pair. The
-clock report (``clock-report``) prints these figures.
+We measured the trees on release 1.2's routed layout (run r14, commit 0c236b6)
+with extracted parasitics. Insertion is the late rising arrival at each clock
+pin with the 5% OCV derate. A register is counted in the branch of the unit
+gate that its tree hangs from, and a macro in the early branch of its pair.
+The clock report (``clock-report``) prints these figures and fails on a miss
+of the targets below. Sign-off judges the skew, the mean insertion, the slack
+and the power again.
 
-.. list-table:: Insertion delay by branch (ns), run r07
+.. list-table:: Clock targets of release 1.2
+   :header-rows: 1
+   :widths: 58 42
+
+   * - figure
+     - limit
+   * - ``core_clk`` register skew, slow corner
+     - 0.30 ns at most
+   * - mean ``core_clk`` register insertion, slow corner
+     - 2.40 ns at most
+   * - lead of each pair over its own unit's registers, slow corner
+     - 0.80 to 1.15 ns
+   * - hold cells of every kind
+     - 1,000 at most
+   * - worst setup slack, every mode and corner
+     - +0.40 ns at least
+   * - worst hold slack
+     - 0 ns at least
+   * - standard-cell power under sign-off's workload
+     - 138.309 mW at most (release 1.1's)
+   * - standard-cell power at the typical corner, sustained and idle
+     - 116.831 and 2.716 mW at most (release 1.1's)
+
+.. list-table:: Insertion delay by branch (ns), run r14
    :header-rows: 1
    :widths: 30 10 21 9 21 9
 
@@ -598,252 +749,282 @@ clock report (``clock-report``) prints these figures.
      - fast, mean (min to max)
      - fast skew
    * - ``core_clk`` registers, all
-     - 16,633
-     - 2.148 (1.933 to 2.517)
-     - 0.584
-     - 0.939 (0.862 to 1.113)
-     - 0.251
+     - 16,653
+     - 2.328 (2.242 to 2.459)
+     - 0.218
+     - 1.016 (0.967 to 1.080)
+     - 0.113
    * - ungated
      - 247
-     - 2.178 (2.110 to 2.517)
-     - 0.407
-     - 0.950 (0.917 to 1.113)
-     - 0.196
+     - 2.396 (2.297 to 2.459)
+     - 0.162
+     - 1.041 (0.986 to 1.078)
+     - 0.092
    * - broadband gate
      - 477
-     - 2.177 (2.056 to 2.431)
-     - 0.375
-     - 0.972 (0.916 to 1.060)
-     - 0.143
+     - 2.339 (2.259 to 2.393)
+     - 0.134
+     - 1.023 (0.995 to 1.049)
+     - 0.054
    * - band 0 filter gate
      - 1,653
-     - 2.068 (1.992 to 2.200)
-     - 0.208
-     - 0.919 (0.888 to 1.011)
-     - 0.123
+     - 2.314 (2.258 to 2.452)
+     - 0.194
+     - 1.018 (0.990 to 1.080)
+     - 0.090
    * - band 1 filter gate
      - 1,543
-     - 2.138 (1.933 to 2.306)
-     - 0.373
-     - 0.940 (0.862 to 1.025)
-     - 0.163
+     - 2.330 (2.288 to 2.385)
+     - 0.097
+     - 1.013 (0.993 to 1.036)
+     - 0.042
    * - band 2 filter gate
      - 1,543
-     - 2.051 (1.940 to 2.219)
-     - 0.279
-     - 0.913 (0.871 to 1.005)
-     - 0.134
+     - 2.308 (2.256 to 2.441)
+     - 0.185
+     - 1.018 (0.991 to 1.079)
+     - 0.089
    * - band 3 filter gate
      - 1,543
-     - 2.146 (2.009 to 2.273)
-     - 0.264
-     - 0.941 (0.906 to 1.019)
-     - 0.113
+     - 2.308 (2.253 to 2.372)
+     - 0.119
+     - 1.001 (0.975 to 1.032)
+     - 0.057
    * - band 4 filter gate
      - 1,543
-     - 2.189 (2.093 to 2.307)
-     - 0.214
-     - 0.949 (0.912 to 1.029)
-     - 0.117
+     - 2.336 (2.281 to 2.400)
+     - 0.119
+     - 1.020 (1.004 to 1.053)
+     - 0.050
    * - band 0 detector gate
      - 1,427
-     - 2.150 (2.097 to 2.208)
-     - 0.111
-     - 0.942 (0.918 to 0.963)
-     - 0.046
+     - 2.351 (2.337 to 2.367)
+     - 0.030
+     - 1.026 (1.016 to 1.037)
+     - 0.020
    * - band 1 detector gate
      - 1,004
-     - 2.209 (2.187 to 2.227)
-     - 0.040
-     - 0.952 (0.943 to 0.962)
-     - 0.019
+     - 2.294 (2.269 to 2.322)
+     - 0.053
+     - 0.989 (0.978 to 1.001)
+     - 0.023
    * - band 2 detector gate
      - 1,004
-     - 2.214 (2.191 to 2.224)
-     - 0.034
-     - 0.958 (0.948 to 0.963)
-     - 0.015
+     - 2.311 (2.305 to 2.319)
+     - 0.014
+     - 1.014 (1.007 to 1.018)
+     - 0.010
    * - band 3 detector gate
      - 1,004
-     - 2.209 (2.146 to 2.246)
-     - 0.100
-     - 0.942 (0.917 to 0.958)
-     - 0.040
+     - 2.321 (2.242 to 2.404)
+     - 0.162
+     - 1.000 (0.967 to 1.034)
+     - 0.067
    * - band 4 detector gate
      - 1,004
-     - 2.204 (2.163 to 2.252)
-     - 0.089
-     - 0.953 (0.936 to 0.972)
-     - 0.036
+     - 2.287 (2.263 to 2.319)
+     - 0.056
+     - 0.997 (0.987 to 1.007)
+     - 0.020
    * - records gate
      - 1,765
-     - 2.152 (2.116 to 2.185)
-     - 0.069
-     - 0.940 (0.925 to 0.952)
-     - 0.026
+     - 2.352 (2.331 to 2.371)
+     - 0.040
+     - 1.028 (1.014 to 1.041)
+     - 0.027
    * - configuration gate
-     - 876
-     - 2.108 (2.042 to 2.139)
-     - 0.096
-     - 0.918 (0.889 to 0.930)
-     - 0.042
+     - 896
+     - 2.402 (2.347 to 2.445)
+     - 0.098
+     - 1.047 (1.013 to 1.072)
+     - 0.059
    * - ``core_clk`` macro pins, all
      - 12
-     - 1.339 (1.159 to 1.549)
-     - 0.391
-     - 0.589 (0.504 to 0.686)
-     - 0.182
+     - 1.228 (1.183 to 1.283)
+     - 0.100
+     - 0.557 (0.542 to 0.596)
+     - 0.053
    * - broadband pair
      - 2
-     - 1.315 (1.315 to 1.315)
-     - 0.000
-     - 0.579 (0.579 to 0.579)
-     - 0.000
+     - 1.229 (1.226 to 1.231)
+     - 0.005
+     - 0.554 (0.553 to 0.555)
+     - 0.002
    * - band 0 pair
      - 2
-     - 1.544 (1.544 to 1.544)
+     - 1.282 (1.282 to 1.283)
      - 0.001
-     - 0.683 (0.683 to 0.683)
-     - 0.000
+     - 0.595 (0.595 to 0.596)
+     - 0.001
    * - band 1 pair
      - 2
-     - 1.159 (1.159 to 1.159)
-     - 0.001
-     - 0.504 (0.504 to 0.504)
-     - 0.001
+     - 1.236 (1.236 to 1.236)
+     - 0.000
+     - 0.547 (0.547 to 0.547)
+     - 0.000
    * - band 2 pair
      - 2
-     - 1.549 (1.548 to 1.549)
+     - 1.184 (1.183 to 1.185)
+     - 0.002
+     - 0.557 (0.556 to 0.557)
      - 0.001
-     - 0.686 (0.686 to 0.686)
-     - 0.000
    * - band 3 pair
      - 2
-     - 1.169 (1.169 to 1.170)
+     - 1.233 (1.233 to 1.234)
      - 0.001
-     - 0.509 (0.508 to 0.509)
-     - 0.001
+     - 0.546 (0.546 to 0.547)
+     - 0.000
    * - band 4 pair
      - 2
-     - 1.296 (1.296 to 1.297)
-     - 0.001
-     - 0.571 (0.570 to 0.571)
-     - 0.001
+     - 1.207 (1.204 to 1.209)
+     - 0.005
+     - 0.543 (0.542 to 0.544)
+     - 0.002
    * - ``event_clk`` registers, all
      - 123
-     - 1.192 (1.161 to 1.214)
-     - 0.053
-     - 0.521 (0.508 to 0.531)
-     - 0.022
+     - 1.239 (1.191 to 1.299)
+     - 0.108
+     - 0.559 (0.541 to 0.583)
+     - 0.042
    * - ungated
      - 55
-     - 1.167 (1.161 to 1.170)
-     - 0.008
-     - 0.510 (0.508 to 0.512)
+     - 1.296 (1.290 to 1.299)
+     - 0.009
+     - 0.581 (0.579 to 0.583)
      - 0.004
    * - event gate
      - 68
-     - 1.213 (1.210 to 1.214)
-     - 0.004
-     - 0.530 (0.529 to 0.531)
+     - 1.193 (1.191 to 1.197)
+     - 0.006
+     - 0.542 (0.541 to 0.543)
      - 0.002
 
-The register skew of 0.584 ns at the slow corner comes mostly from the
-ungated branch (0.407 ns), the broadband branch (0.375 ns) and the band 1
-filter branch (0.373 ns). Every detector branch and the records branch stay
-under 0.12 ns.
+The register skew of 0.218 ns at the slow corner comes mostly from the band 0
+and band 2 filter branches (0.194 and 0.185 ns), the band 3 detector branch
+and the ungated branch (0.162 ns each). Every other detector branch and the
+records branch stay under 0.06 ns. The configuration branch runs latest on
+average (2.402 ns), by its 0.10 ns offset, and the ungated branch next
+(2.396 ns). On release 1.1's layout (run r12) the registers spread over
+0.578 ns at a mean of 2.150 ns, and the filter branches alone over 0.21 to
+0.37 ns, because their channel leaves drove long wires.
+
+The event clock's ungated registers arrive 0.10 ns after its gated ones at the
+slow corner (1.296 against 1.193 ns). The tree stage put one pad ahead of the
+ungated branch's head for a shortfall of 0.07 ns on the estimate, and the
+trim leaves the event taps alone. The event clock's paths have ample margin
+(+2.74 ns of setup and +0.145 ns of hold on the extracted layout of the final
+stage).
 
 The lead of a pair is taken over the mean of all ``core_clk`` registers, as
-planned, and also over its own unit's registers (the band filter or the
-broadband unit), which capture the read data. Over all pairs it is 0.810 ns at
-the slow corner and 0.350 ns at the fast one, against the planned 1.0 ns and
-0.45 ns.
+planned, and over its own unit's registers (the band filter or the broadband
+unit), which the clock report holds to its bounds. Over all pairs it is
+1.099 ns at the slow corner and 0.459 ns at the fast one, against the planned
+1.0 ns and 0.45 ns.
 
-.. list-table:: SRAM clock lead (ns), run r07
+.. list-table:: SRAM clock lead (ns), run r14
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 16 16 16 16 16
 
    * - pair
      - slow, all registers
      - slow, own unit
      - fast, all registers
      - fast, own unit
+     - release 1.1, slow, own unit
    * - broadband
-     - 0.833
-     - 0.862
-     - 0.360
-     - 0.393
+     - 1.099
+     - 1.111
+     - 0.461
+     - 0.469
+     - 0.864
    * - band 0
-     - 0.605
-     - 0.524
-     - 0.256
-     - 0.236
+     - 1.045
+     - 1.032
+     - 0.420
+     - 0.422
+     - 0.523
    * - band 1
-     - 0.990
-     - 0.979
-     - 0.435
-     - 0.436
+     - 1.092
+     - 1.094
+     - 0.469
+     - 0.466
+     - 0.986
    * - band 2
-     - 0.600
+     - 1.143
+     - 1.124
+     - 0.459
+     - 0.461
      - 0.502
-     - 0.253
-     - 0.226
    * - band 3
-     - 0.979
+     - 1.094
+     - 1.075
+     - 0.469
+     - 0.455
      - 0.977
-     - 0.430
-     - 0.432
    * - band 4
-     - 0.852
+     - 1.121
+     - 1.129
+     - 0.473
+     - 0.477
      - 0.893
-     - 0.368
-     - 0.378
 
-The south pairs (bands 1 and 3) meet the plan. The north pairs (bands 0 and 2)
-lead by only 0.60 ns at the slow corner, because their branches cross the
-core from the root at the south edge, with seven buffer stages against three
-and four for bands 1 and 3. The clock tree stage slows a branch that leads by
-too much, but has no means to speed up one that leads too little. With
-L = 2.15 ns and a 0.60 ns lead, the read path's clock credit (see `SRAM
-timing`_) is about 0.4 ns instead of 0.85 ns, and the worst setup path of
-run r07 is band 2's read path (+0.247 ns). Sign-off met setup and hold, so
-the shortfall costs margin and not timing. The same figures on run r05's
-layout were 0.632 ns of skew and a lead of 0.834 ns (slow) and 0.366 ns
-(fast).
+At the slow corner every pair now meets the plan, the north pairs (bands 0 and
+2) included, which led their units by only 0.50 to 0.52 ns on release 1.1. At
+the fast corner band 0 leads by 0.42 ns. In run r14 the tree stage gave the
+macro branches six delay buffers (two each on bands 1 and 3, one each on band
+4 and the broadband pair) and the taps 174 pads. The trim's first round added
+10 pads on the taps, weaker pin buffers on the band 0, band 2, band 4 and
+broadband branches and one delay buffer each on bands 1 and 3. Its second
+round gave band 0, which still led by 1.142 ns, one delay buffer more.
 
 The hold cells that the flow added are found in the database by instance name
 and master:
 
-.. list-table:: Hold cells in the routed layout, run r07
+.. list-table:: Hold cells in the routed layout, run r14
    :header-rows: 1
-   :widths: 44 30 12 14
+   :widths: 38 28 10 12 12
 
    * - cells
      - found by
      - count
      - area (um2)
+     - release 1.1
    * - buffers and delay cells from hold repair
      - name ``hold<n>``
+     - 464
+     - 4,350.9
      - 1,500
-     - 14,111
    * - delay cells under the macro inputs and their pin buffers
      - name ``sram_hold*``
+     - 510
+     - 6,477.4
      - 545
-     - 6,926
    * - port buffers that repair swapped for delay cells
      - master ``sg13g2_dlygate4sd*``, any other name
-     - 12
-     - 181
+     - 2
+     - 29.0
+     - 17
    * - total
      -
-     - 2,057
-     - 21,218
+     - 976
+     - 10,857.3
+     - 2,062
 
-Hold repair added all 1,500 of its buffers at the clock tree stage, and none
-after global routing, as its logs report. Under the macro inputs there are
-273 ``sg13g2_dlygate4sd3_1`` on 272 pins, each pin then driven by a
-``sg13g2_buf_2``. All hold cells together take 1.1% of the 1.924 mm2 of
-standard cells.
+Hold repair added all 464 of its buffers in its first round at the clock tree
+stage, and none in its second round or after global routing. Under the macro
+inputs there are 255 ``sg13g2_dlygate4sd3_1``, one on each of 255 pins, and
+each of these pins is then driven by a ``sg13g2_buf_2``. All hold cells
+together take 0.6% of the 1.911 mm2 of standard cells. The release 1.1 column
+is run r12's count on release 1.1's layout.
+
+The clock report and the idle-power check met their targets on run r14's
+layout, and so did sign-off's goals check, with a skew of 0.228 ns and a mean
+insertion of 2.268 ns by sign-off's own measure, setup +0.626 ns (a broadband
+register path, ``dc_shift_q`` to ``write_dc_q``, at the slow corner), hold
++0.100 ns (a scan link in band 0's filter at the fast corner) and 132.2 mW of
+standard-cell power, of which the clock network took 39.2 mW. With L = 2.33 ns and the macros at 1.23 ns, the read path's clock
+credit (see `SRAM timing`_) is about 0.95 x 2.33 - 1.05 x 1.23 = 0.92 ns,
+against the planned 0.85 ns.
 
 
 Resets
@@ -1051,11 +1232,12 @@ the ungated clocks. Idle standard-cell power must be at most 15% of the power
 at full load (1,024 positions at 100 kHz).
 
 The limit holds at the typical and at the slow corner, where leakage is
-highest. On run r07's layout the idle-power check measured 2.32% at the
-typical corner (2.712 of 116.817 mW) and 2.37% at the slow corner (2.220 of
-93.512 mW). What stays is mostly the clock of the ungated registers and the
-root of the tree. Leakage at the slow corner was 0.138 mW at full load on run
-r05's layout.
+highest. On release 1.2's layout (run r14) the idle-power check measured
+1.98% at the typical corner (2.182 of 110.338 mW) and 2.04% at the slow
+corner (1.807 of 88.760 mW), against 2.32% and 2.38% on release 1.1's
+(run r10). What stays is mostly the clock network (1.367 mW idle at the
+typical corner), that is the trees of the ungated registers and the roots.
+Leakage at the slow corner was 0.138 mW at full load on run r05's layout.
 
 
 Modes and scan
@@ -1087,6 +1269,34 @@ gate. With ``test_mode`` high every gate passes every edge of its clock,
 whatever its enable and ``scan_en``. Once both resets are released and have
 passed their synchronizers, raising ``test_mode`` changes nothing else,
 because each synchronizer then gives the same level as its pin.
+
+The core flops are ordered by clock branch, and a branch's flops in a macro
+channel form a group of their own. Each group is taken as a snake of 30 um
+rows, west to east in one row and back in the next, and the whole order is
+then cut into 15 chains balanced to one flop. A chain therefore passes from
+one clock branch to another only at a group boundary. The event chain goes up
+the west half of the event flops and down the east half.
+
+.. list-table:: Scan chains, release 1.2 (run r14)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 3, 5 to 8, 10 to 13
+     - ``core_clk``
+     - 1,110
+   * - 4, 9 and 14
+     - ``core_clk``
+     - 1,111
+   * - 15
+     - ``event_clk``
+     - 123
+
+The 16,776 flops are the same as in release 1.1. Only their order and the
+chain lengths changed, so scan patterns must be generated again for each new
+layout.
 
 
 Floorplan
@@ -1187,6 +1397,7 @@ bands, with a 40 um core margin for the wires that pass the macro columns:
    (1.6 H - 80) (H - 80) = 5.929e6 um2   ->  H = 1,990 um
    die        = 3,192.00 x 1,988.28 um after snapping, core 5.929 mm2
    final      = (1.924 + 1.801) / 5.929      = 62.8 %      (run r07)
+   final 1.2  = (1.911 + 1.801) / 5.929      = 62.6 %      (run r14)
 
 The figures below this point are the plan's estimates at four bands, kept to
 show how the stack was sized. Outside the macros the
@@ -1341,51 +1552,54 @@ the wait for a frame switch with a write pending.
 Release 1.1 ECO
 ===============
 
-Release 1.1 adds ``FIRST_POSITION`` (section `Configuration registers`_) to the
-released block as an ECO on release 1.0's routed database, so that a chip
-that already holds release 1.0 sees no change at the pins or in the outline.
-The frozen RTL and scripts stay as they are, and ``make`` still rebuilds
-release 1.0 exactly. The RTL, model and bench changes are a patch,
-``eco/blanking.patch``, which ``make eco`` applies to a copy of the sources.
+Release 1.1 added ``FIRST_POSITION`` (section `Configuration registers`_) to
+the released block as an ECO on release 1.0's routed database, so that a chip
+that already held release 1.0 saw no change at the pins or in the outline.
+The RTL, model and bench changes were a patch, ``eco/blanking.patch``, which
+``make eco`` applied to a copy of the sources. That change is now part of the
+sources in ``rtl/``, ``model/`` and ``tb/``, and release 1.2 is built from
+them by the normal flow. The ECO stage, its sign-off configuration, the patch
+and release 1.1's views stay at commit 29fe54f, from which ``make eco``
+rebuilds release 1.1 on release 1.0's layout.
 
-The patched copy is synthesized with the release's script, and that netlist
-is the reference of the ECO. The patch changes the next state of the five
+The patched copy was synthesized with the release's script, and that netlist
+was the reference of the ECO. The patch changes the next state of the five
 ``band_mask`` registers of the record builder and adds twenty flops, the
-shadow and active ``FIRST_POSITION``. The ECO copies the fan-in cones of these
+shadow and active ``FIRST_POSITION``. The ECO copied the fan-in cones of these
 registers from the reference netlist back to the nearest register or port,
-102 cells after its fan-out buffers are left out, and removes the five gates
-of release 1.0 that drove the ``band_mask`` inputs and then drive nothing.
+102 cells after its fan-out buffers were left out, and removed the five gates
+of release 1.0 that drove the ``band_mask`` inputs and then drove nothing.
 
-We placed the cells from the data flow. The shadow flops sit by the write
+We placed the cells from the data flow. The shadow flops sat by the write
 decode (``write_value_q``), and the active flops by the ``band_mask``
 registers that read them, so the transfer between them is one register to
-register path of a whole cycle. The clamp and compare cells settle at the
-mean of the pins they connect. Every start cell is locked while the new cells
-are legalized into the free sites that the removed fillers leave. The new
-flops take the configuration clock from the nearest leaf of its tree with
+register path of a whole cycle. The clamp and compare cells settled at the
+mean of the pins they connect. Every start cell was locked while the new cells
+were legalized into the free sites that the removed fillers left. The new
+flops took the configuration clock from the nearest leaf of its tree with
 room for a load, and their reset and scan enable in the same way. A new net
-that the reference drives through buffers gets a buffer of its own where it
-has over eight loads. The new flops form two clusters, and each cluster gets
+that the reference drives through buffers got a buffer of its own where it
+had over eight loads. The new flops formed two clusters, and each cluster got
 leaf buffers of the configuration clock's own leaf master, one for every eight
-flops, fed from the nearest net of that tree that drives leaf buffers. A first
+flops, fed from the nearest net of that tree that drove leaf buffers. A first
 try hung the new flops on the existing leaves, which stretched those leaves
 across the clusters, and 16 clock pins went over the 150 ps slew limit at the
 typical corner.
 
-Each new flop joins the core chain that passes it, just ahead of the nearest
-core flop, so the chains stay local and full scan stays. The chains were
-balanced before, and the ECO's floorplan check lets the longest grow by the
+Each new flop joined the core chain that passed it, just ahead of the nearest
+core flop, so the chains stayed local and full scan stayed. The chains were
+balanced before, and the ECO's floorplan check let the longest grow by the
 flops added and no more. The scan links into and out of the new flops, the
-new register inputs and the changed ``band_mask`` inputs are timed at the fast
-corner, and a delay cell goes in front of each that has less than 0.10 ns of
-hold slack on the placement estimate. Only the nets whose pins changed lose
-their wires and are routed again.
+new register inputs and the changed ``band_mask`` inputs were timed at the
+fast corner, and a delay cell went in front of each that had less than 0.10 ns
+of hold slack on the placement estimate. Only the nets whose pins changed lost
+their wires and were routed again.
 
-The ECO has its own sign-off configuration with the same limits, and a
-``[frozen]`` table whose start is release 1.0's routed DEF. It keeps the
+The ECO had its own sign-off configuration with the same limits, and a
+``[frozen]`` table whose start was release 1.0's routed DEF. It kept the
 ports, pins, pin order, outline, clock tree and placement, with the five
 removed gates, the twenty new clock sinks and the four new leaf buffers
-listed. Its goals bound the ECO by the change: at most 167 cells added (the
+listed. Its goals bounded the ECO by the change: at most 167 cells added (the
 102 cone cells, 20 flops, 4 clock leaf buffers, one fanout buffer and one hold
 cell on each of the 40 new scan links), 5 removed, none moved, and at most 446
 nets routed again (twice the 223 nets whose pins change).
