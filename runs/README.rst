@@ -119,3 +119,39 @@ figure.
      - 0
      - 0
      - 1.927
+   * - `r12 <r12_baseline_1_1.rst>`_
+     - a45cfa7 (release 1.1's layout)
+     - baseline of release 1.1's clock tree, hold cells and power by group
+     - +0.246 / +2.792
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 1.927
+   * - `r13 <r13_clock_tree_trials.rst>`_
+     - trials x1 to x15 before 75c423b
+     - clock tree trials: trunks, taps, pads and the trim on the extracted layout
+     - x7 +0.330 / -, x13 +0.717 / -
+     - 0.000
+     - x7 +0.039, x13 +0.091
+     - 0
+     - 0
+     - -
+   * - `r14 <r14_release_1_2_layout.rst>`_
+     - 0c236b6 (flow b9e2ff2)
+     - release 1.2's layout: SIGNOFF PASS with ``--record``, own checks PASS, the extra DRC rules
+     - +0.626 / +2.763
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 1.911
+   * - `r15 <r15_release_1_2.rst>`_
+     - cc48acb (fresh clone, empty build folder)
+     - release 1.2: ``make signoff`` and ``--release``, both SIGNOFF PASS
+     - +0.626 / +2.763
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 1.911
