@@ -13,7 +13,7 @@ step                                       time (UTC, Dec 26)  result
 views                                                          to 12:56:35, views to 12:57:07)
 sign-off                                   to 13:18:42         SIGNOFF PASS, 31 checks, record 20 of 20
 own checks                                 to 13:35:33         every check PASS
-``signoff run ... --release``              13:35:33 to 13:54  SIGNOFF PASS, 31 checks, release bars
+``signoff run ... --release``              13:35:33 to 13:54   SIGNOFF PASS, 31 checks, release bars
 =========================================  ==================  ==========================================
 
 ``make signoff`` took 42.8 minutes and the release run 19.0
