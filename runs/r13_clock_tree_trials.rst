@@ -7,8 +7,9 @@ equal to release 1.1's patched netlist), changing only the clock tree stage
 and, from x13 on, the final stage. Each trial ran the tree, routing and final
 stages at four threads; the figures are the project's clock report on the
 extracted layout unless the row says "at the tree stage" (placement
-estimate). The trials' scripts are the commits before 75c423b, which holds
-the tree as x15 left it.
+estimate). The trials ran on working copies of the tree and final stages
+that were not committed one by one; commit 75c423b holds the tree as x15
+left it, and the tables below say what each trial changed.
 
 First trunks
 ------------
