@@ -147,9 +147,9 @@ plusargs = ["+seed=1"]
 
 # The kit's extra rules take about an hour on this die, so every sign-off runs
 # the main, back-end and well rules, as a release does. The extra rules ran
-# once on the layout of run r07 (commit 05a90bc) with this key set to true in
-# a copy of this file: 862 rules, no marker. They run again after any change
-# of the layout, before a release.
+# on release 1.2's layout (run r14, the layout of commit cc48acb) with this
+# key set to true in a copy of this file: 862 rules, no marker. They run
+# again after any change of the layout, before a release.
 [decks]
 extra_rules = false
 

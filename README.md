@@ -9,23 +9,35 @@ leaves as a 32-bit record on an AXI4-Stream port in the event processor's
 100 MHz clock domain. Per-position state lives in twelve 512x64 single-port
 SRAMs, read and written back once per pulse.
 
-![Standard cells by unit](doc/units_1_0.png)
+![Standard cells by unit](doc/units.png)
 
-The picture shows release 1.0's routed layout (run r07) with its standard
-cells coloured by unit and each SRAM labelled by its pair. `make
-doc/units.png` draws the same picture of the current layout. Registers carry
-their unit in their names, and every other gate takes the unit of the nearest
-register, macro or output port that it feeds. The west macro column holds
-bands 0 and 1 with the broadband pair between them, the east column bands 2, 4
-and 3. Each band filter sits against its own pair, the filters of bands 0 and
-1 in the north-west and south-west of the centre and those of bands 2 and 3 in
-the north-east and south-east, with band 4's filter in the east middle. The
-detectors lie inward of their filters, the FIFO and output logic in the north
-centre with the record builder at its south-west corner, and the broadband
-logic and the demodulator input beside the broadband pair, next to the
-stream's pins on the west edge. Frame control sits in small patches over the
-centre. The routed layout with its grid is `doc/layout.png`, and release 1.1's
-ECO region `doc/eco_region_1_1.png` (run r10).
+The picture shows release 1.2's routed layout (run r14) with its standard
+cells coloured by unit and each SRAM labelled by its pair (`make
+doc/units.png`). Registers carry their unit in their names, and every other
+gate takes the unit of the nearest register, macro or output port that it
+feeds. The west macro column holds bands 0 and 1 with the broadband pair
+between them, the east column bands 2, 4 and 3. Each band filter sits against
+its own pair, the filters of bands 0 and 1 in the north-west and south-west
+and those of bands 2 and 3 in the north-east and south-east, with band 4's
+filter in the east middle. The detectors of bands 0 and 2 stand in two
+columns between the north filters, those of bands 1 and 3 between the south
+ones, and band 4's in the middle. The records, FIFO and output logic lie east
+of the centre under band 2's filter, and the broadband logic with the
+demodulator input beside the broadband pair, next to the stream's pins on the
+west edge. Frame control sits in small patches between the units. The routed
+layout with its grid is `doc/layout.png`, and release 1.0's unit picture
+`doc/units_1_0.png`.
+
+![Clock tree](doc/clock_tree.png)
+
+The core clock's tree of release 1.2 (`make doc/clock_tree.png`). Two root
+buffers and the six macro branches' gate copies stand by the `core_clk` pin
+on the south edge, with the 13 unit clock gates just above. Each gate's head
+buffer sends a trunk of strong buffers to each tap of its branch (red rings),
+where the tree builder's leaves begin (dots). The pads (orange) that balance
+the taps stand at the heads and at the trunks' starts. The macro branches
+(purple) run straight to the pairs' channels. Release 1.1's tree, built by
+the tree builder from the root alone, is `doc/clock_tree_1_1.png` (run r12).
 
 ## Releases
 
@@ -33,51 +45,60 @@ ECO region `doc/eco_region_1_1.png` (run r10).
 |---|---|---|---|
 | 1.0 | 0fedb8c | the block at RTL freeze (ebb24c2), layout of run r07 | SIGNOFF PASS, 31 checks, and `--release` (run r09) |
 | 1.1 | 29fe54f | `FIRST_POSITION` (address 0x07), an ECO on release 1.0's routed layout (run r10) | SIGNOFF PASS of both configurations, and `--release` of the ECO's, 32 checks (run r11) |
+| 1.2 | cc48acb | release 1.1's function on a new layout whose clock tree meets the plan (runs r12 to r14) | SIGNOFF PASS, 31 checks, and `--release` (run r15) |
 
 Release 1.1 blanks the lead-in cable. Positions below `FIRST_POSITION` give
-no record, and the reset value 0 keeps the behaviour of release 1.0. It was
-made as an ECO on release 1.0's routed database, which added 132 cells,
-removed 5 and moved none, with the pins, pin order and outline unchanged (run
-r10). Its change to the RTL, model and bench is now part of the sources, and
-the next release is built from them by the normal flow.
+no record, and the reset value 0 keeps the behaviour of release 1.0. Its
+change to the RTL, model and bench is part of the sources from release 1.2
+on. Release 1.2 keeps release 1.1's function, outline, pins, pin order, macro
+placement, power grid and locked limits, and changes only the clock tree, the
+scan order and what follows from them: repair, hold cells and routing
+(*das_frontend specification*, section Clock tree).
 
 ## Status
 
-Release 1.0's RTL was frozen at commit ebb24c2 with `BANDS` = 5, and the
-sources now hold release 1.1's change as well. Both releases are signed off:
-each `signoff run` gave **SIGNOFF PASS** (31 checks for release 1.0, 32 for
-release 1.1's configuration, whose record check now has its figures) with its
-figures in `runs/signoff.csv`, and the project's own checks passed on both
-layouts (run r11). The hand-off views (GDS, netlists, LEF, Liberty at the slow
-and fast corners for both modes, SPEF, SDC and pin order) are written from
-each release's database (`doc/integration.rst`). The committed copies in
-`views/` are release 1.0's, and release 1.1's are in `views/release_1_1/` at
-commit 29fe54f.
+Release 1.2 is commit cc48acb. On a fresh clone of it with an empty build
+folder, `make signoff` gave **SIGNOFF PASS** (31 checks, its record check
+matching `runs/signoff.csv`) and every own check passed, and `signoff run
+signoff/das_frontend.toml --release` gave SIGNOFF PASS (run r15). The
+layout's figures were recorded in run r14, with the kit's extra DRC rules in
+a run of their own. The
+hand-off views (GDS, netlists, LEF, Liberty at the slow and fast corners for
+both modes, SPEF, SDC and pin order) are written from its database, and the
+committed copies in `views/` are release 1.2's (`doc/integration.rst`, which
+also lists what changed for the chip since release 1.1).
 
 Open, in `signoff/pending`: surviving mutants, each with its reason. The block
 is one flat level, so there is no timing across levels to run, and the
 constraints set no clock-path slew limit beyond sign-off's, which its clocks
 check judges.
 
-| target | limit | release 1.0 (r07, 05a90bc) | release 1.1 (r10, r11) |
+Release 1.2's targets, against release 1.1. Figures come from sign-off and
+the project's clock report and idle-power check on the routed layout, at the
+slow corner unless stated.
+
+| target | release 1.2 target | release 1.1 (r11, r12) | release 1.2 (r14) |
 |---|---|---|---|
-| core clock, setup, slow corner | 8.0 ns period | +0.247 ns worst slack, every mode | +0.246 ns |
-| event clock, setup, slow corner | 10.0 ns period | +2.792 ns worst slack | +2.792 ns |
-| hold, every corner | met | +0.062 ns worst slack (fast corner) | +0.062 ns |
-| sustained throughput | 102.4 MS/s or more | 102.400 MS/s (bench run sustained, b45b147) | 102.400 MS/s |
-| idle standard-cell power | 15% of full load at most | 2.32% typical (2.712 of 116.8 mW), 2.37% slow (2.220 of 93.5 mW) | 2.32% typical (2.716 of 116.8 mW), 2.38% slow (2.223 of 93.5 mW) |
-| outline | 1.6:1, die area 6.340 to 6.350 mm2 | 3,192.00 x 1,988.28 um (1.605), 6.347 mm2 | unchanged |
-| utilization | 62% | 62.8% (1.924 mm2 cells, 1.801 mm2 macros) | 62.9% (1.927 mm2 cells) |
+| core_clk register skew, slow | at most 0.30 ns | 0.578 ns (clock report), 0.605 ns (sign-off) | 0.218 ns (clock report), 0.228 ns (sign-off) |
+| each pair's lead over its own unit's registers, slow | 0.80 to 1.15 ns, macro input hold met at the fast corner | 0.50 to 0.99 ns | 1.032 to 1.129 ns, macro input hold +0.205 ns (fast, `A_DIN`) |
+| mean core_clk register insertion, slow | at most 2.40 ns | 2.150 ns (clock report), 2.126 ns (sign-off) | 2.328 ns (clock report), 2.268 ns (sign-off) |
+| hold cells, repair and macro inputs | at most 1,000 | 2,062 | 976 (464 repair, 510 under the macro inputs, 2 resized) |
+| worst setup slack, every mode | at least +0.40 ns | +0.246 ns | +0.626 ns (func), +3.706 ns (shift) |
+| hold, fast and slow | met | +0.062 ns | +0.100 ns (fast), +0.332 ns (slow) |
+| standard-cell power, typical, full load / idle | no higher than release 1.1's | 116.831 / 2.716 mW, clock network 48.913 / 1.905 mW | 110.338 / 2.182 mW, clock network 42.582 / 1.367 mW |
+| idle ratio, typical and slow | at most 15% | 2.32% / 2.38% | 1.98% / 2.04% |
+| sustained throughput | 102.4 MS/s or more | 102.400 MS/s | 102.400 MS/s |
+| outline and utilization | 3,192.00 x 1,988.28 um, 62% | 6.347 mm2, 62.9% | unchanged outline, 62.6% (1.911 mm2 cells) |
+| static IR drop | 3% per rail | 0.24% | 0.10% (1.18 mV) |
+| DRC and LVS | no marker | drc 3 of 3 (and the extra rules, 862, in a run of their own), lvs 10 of 10 | drc 3 of 3 (main, back-end and well rules), the extra rules (862) in a run of their own with no marker, lvs 10 of 10 |
 | signal layers | Metal1 to Metal5, nothing on TopMetal2 | met | met |
-| static IR drop | 3% per rail | 0.29% VDD (3.45 mV), 0.24% VSS, fed from the TopMetal1 pins | 0.29% VDD (3.45 mV), 0.24% VSS |
-| DRC and LVS | no marker | drc 3 of 3 (main, back-end and well rules, and the extra rules in a run of their own), lvs 10 of 10 | drc 3 of 3 (and the extra rules, 862, in a run of their own), lvs 10 of 10 |
-| cells | planned about 90,000, size bar 180,000 | 89,742 synthesized at `BANDS` = 5 | 89,990 synthesized (patched copy) |
-| mutants | 26 of 30 and 14 of 20 | 30 and 19 (default draw), 28 and 19 (seed 2, bench of 76de4aa) | 30 and 19 (default draw), 28 and 19 (seed 2), on the patched RTL |
-| power at full load | reported | 183.8 mW | 183.8 mW |
+| power at full load (sign-off's workload) | reported | 183.8 mW (138.3 mW standard cells, clock 45.2 mW) | 177.7 mW (132.2 mW standard cells, clock 39.2 mW) |
+| mutants | 26 of 30 and 14 of 20 | 30 and 19 (default draw) | 30 and 19 (default draw) |
 
 The planned size is the first synthesis at five bands (89,754 cells, run
-r01), which replaced the plan's first estimate of 105,000. Nothing was added
-to reach a count.
+r01), which replaced the plan's first estimate of 105,000. Release 1.2's
+synthesis has 89,990 cells, as release 1.1's patched netlist. Nothing was
+added to reach a count.
 
 ## Earlier releases
 
@@ -111,7 +132,7 @@ equivalence tools, their versions and which step each runs are in
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | the committed hand-off views (LEF, Liberty, SDC and pin order) of release 1.0 |
+| `views/` | the committed hand-off views (LEF, Liberty, SDC and pin order) of release 1.2; the pin order file is unchanged since release 1.0 |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the make includes for the team's tools, the synthesis script, versions |
 
@@ -131,8 +152,11 @@ It checks the model and the generated cases, runs the second bench on the
 RTL, runs the bench, coverage and mutants through sign-off, builds the layout
 at full size through detailed routing and its views, runs sign-off's layout
 and timing checks and its comparison of the committed views on it, proves the
-routed netlist equal to the RTL and runs the floorplan, scan shift,
-four-state, TopMetal2 and view read-back checks. Every committed case,
+routed netlist equal to the RTL and runs the floorplan, clock report, scan
+shift, four-state, TopMetal2 and view read-back checks. The idle-power check
+and the rest of sign-off (power, IR drop, drc, lvs, gate simulation, goals and
+record among them) run in `make signoff` and not in CI,
+because their simulations and decks take most of an hour. Every committed case,
 release 1.1's included, must come out of the generator unchanged. The time of
 the last CI run is in `tools/README.rst`. `make signoff` rebuilds every stage
 that changed and the views, and runs sign-off and the own checks on the
