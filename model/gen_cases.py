@@ -9,6 +9,7 @@ from collections import deque
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import das_model as m
+import stream_cases
 from case_builder import *  # noqa: F401,F403
 
 BUBBLE_BAND = 3
@@ -674,6 +675,7 @@ RUNS = {
     "bubble": bubble,
     "config_blanking": config_blanking,
     "stall_blanking": stall_blanking,
+    **stream_cases.RUNS,
 }
 
 
@@ -792,6 +794,7 @@ def check(cases):
         if not differs(builder, variant):
             problems.append(f"{builder.__name__}: stimulus does not expose {variant}")
     problems += blanking_problems(cases)
+    problems += stream_cases.problems(cases)
     return problems
 
 

@@ -6,7 +6,7 @@ module das_frontend_tb;
   // SIZES AND CODES
 
   localparam int STIM_DEPTH = 65536;
-  localparam int EXPECT_DEPTH = 8192;
+  localparam int EXPECT_DEPTH = 16384;
   localparam int FRAME_DEPTH = 512;
   localparam int SEGMENT_DEPTH = 64;
   localparam int KEPT_DEPTH = 4;
@@ -121,6 +121,8 @@ module das_frontend_tb;
   bit          event_reset_seen;
   int          event_reset_events;
   int          ready_percent = 100;
+  int          ready_period;             // cycles of a fixed event_tready pattern, 0 for random
+  int          ready_high;               // cycles high at the start of each period
   longint      ready_forced_until;
   bit          event_in_reset_window;
   bit          held_pending;
@@ -398,7 +400,8 @@ module das_frontend_tb;
     if (event_in_reset_window || event_cycles < ready_forced_until)
       event_tready = 1'b1;
     else
-      event_tready = (next_random() % 100) < ready_percent;
+      event_tready = ready_period > 0 ? (event_cycles % ready_period) < ready_high
+                                      : (next_random() % 100) < ready_percent;
 
     if (event_reset_seen && !finished) begin
       // no X on the event outputs once the event reset has acted
@@ -787,7 +790,11 @@ module das_frontend_tb;
           demod_valid = 1'b0;
           repeat (int'(value[31:0])) @(negedge core_clk);
         end
-        OP_TREADY: ready_percent = int'(value[7:0]);
+        OP_TREADY: begin
+          ready_percent = int'(value[7:0]);
+          ready_period = int'(value[23:12]);
+          ready_high = int'(value[35:24]);
+        end
         OP_CORE_RESET: begin
           assert_core_reset(real'(value[15:0]), value[16]);
           if (value[32])
@@ -872,15 +879,21 @@ module das_frontend_tb;
 
   // ADDED CASES
 
-  // A run may carry a case of its own behind the released one. It is played
+  // A run may carry cases of its own behind the released one. Each is played
   // in the same simulation after a reset of both domains, with the checker
-  // loaded afresh, and the run fails if its files are missing.
-  function automatic string added_case(input string run);
+  // loaded afresh, and the run fails if the files of any are missing.
+  localparam int ADDED_MAX = 4;
+
+  function automatic string added_case(input string run, input int index);
+    string names [ADDED_MAX];
+    names = '{default: ""};
     case (run)
-      "config": return "config_blanking";
-      "stall": return "stall_blanking";
-      default: return "";
+      "config": names = '{"config_blanking", "records_drain", "", ""};
+      "stall": names = '{"stall_blanking", "stall_patterns", "", ""};
+      "lengths": names = '{"boundaries", "", "", ""};
+      default: ;
     endcase
+    return index < ADDED_MAX ? names[index] : "";
   endfunction
 
   function automatic bit file_present(input string path);
@@ -927,6 +940,7 @@ module das_frontend_tb;
     kept_total = 0;
     calibrated_latency = -1;
     ready_percent = 100;
+    ready_period = 0;
     load_expected();
     run_stimulus();
 
@@ -945,9 +959,10 @@ module das_frontend_tb;
         fail($sformatf("frame %0d kept %0d records (%0d from the first), expected its first %0d",
                        frame_number[kept_frame[k]], frame_seen[kept_frame[k]], frame_prefix[kept_frame[k]],
                        kept_count[k]));
-    if (name == "stall_blanking" && (records_dropped == 0 || summaries_merged == 0 || kept_total == 0))
-      fail($sformatf("stall_blanking reached %0d drops, %0d merged summaries and %0d kept-record checks",
-                     records_dropped, summaries_merged, kept_total));
+    if ((name == "stall_blanking" || name == "stall_patterns")
+        && (records_dropped == 0 || summaries_merged == 0 || kept_total == 0))
+      fail($sformatf("%s reached %0d drops, %0d merged summaries and %0d kept-record checks",
+                     name, records_dropped, summaries_merged, kept_total));
     $display("%s done with %0d words, records dropped %0d, merged summaries %0d", name, words_received,
              records_dropped, summaries_merged);
   endtask
@@ -1019,8 +1034,13 @@ module das_frontend_tb;
       fail("demod_ready low at the end of the idle run");
     if ((flags & FLAG_DROPS) != 0)
       $display("records dropped %0d, merged summaries %0d, words %0d", records_dropped, summaries_merged, words_received);
-    if (added_case(test_name) != "")
-      play_added_case(added_case(test_name));
+    begin
+      string run;
+      run = test_name;
+      for (int k = 0; k < ADDED_MAX && !finished; k++)
+        if (added_case(run, k) != "")
+          play_added_case(added_case(run, k));
+    end
     pass();
   end
 
