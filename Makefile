@@ -215,6 +215,7 @@ ci:
 ci-model-tests:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/test_stream_cases.py
+	$(PYTHON) model/test_detector_cases.py
 	$(PYTHON) model/gen_cases.py --out build/ci/cases
 	diff -r -x README.rst tests/cases build/ci/cases
 	$(MAKE) --no-print-directory internal-bench

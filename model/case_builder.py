@@ -3,7 +3,6 @@ case recorder around the reference model, and the fiber signals."""
 import math
 import os
 import random
-from collections import deque
 
 import das_model as m
 
@@ -74,6 +73,7 @@ class Case:
         self.name = name
         self.flags = flags
         self.model = (FaultyModel if variant else m.DasFrontend)(bands, variant)
+        keep_last_pulses(self.model)
         self.stimulus = [(OP_HEADER << 36) | flags]
         self.expected = []
         self.segment_frames = 0
@@ -162,6 +162,8 @@ def configure(case, registers=None, bands=None):
 
 def keep_last_pulses(model):
     """Keeps the settings and cells of every frame's last pulse in model.last_pulses."""
+    if hasattr(model, "last_pulses"):
+        return
     finish = model.finish_frame
     model.last_pulses = []
 
@@ -217,3 +219,28 @@ def frame(case, fiber, length, pulses=16, gap=2, lengths=None, gaps=None, insert
         size = lengths[k] if lengths else length
         pause = gaps[k] if gaps else gap
         case.pulse(fiber.samples(size), gap=pause, inserts=(inserts or {}).get(k), pauses=(pauses or {}).get(k))
+
+
+# SUMMARIES
+
+def longest_run(records):
+    best = run = 0
+    previous = None
+    for word in records:
+        position = word >> 22
+        run = run + 1 if previous is not None and position == previous + 1 else 1
+        best = max(best, run)
+        previous = position
+    return best
+
+
+def frame_records(case):
+    counts = []
+    current = 0
+    for entry in case.words():
+        if (entry >> 32) & 1:
+            counts.append(current)
+            current = 0
+        else:
+            current += 1
+    return counts

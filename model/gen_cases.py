@@ -9,6 +9,7 @@ from collections import deque
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import das_model as m
+import detector_cases
 import stream_cases
 from case_builder import *  # noqa: F401,F403
 
@@ -676,33 +677,11 @@ RUNS = {
     "config_blanking": config_blanking,
     "stall_blanking": stall_blanking,
     **stream_cases.RUNS,
+    **detector_cases.RUNS,
 }
 
 
 # SANITY OF THE CASES
-
-def longest_run(records):
-    best = run = 0
-    previous = None
-    for word in records:
-        position = word >> 22
-        run = run + 1 if previous is not None and position == previous + 1 else 1
-        best = max(best, run)
-        previous = position
-    return best
-
-
-def frame_records(case):
-    counts = []
-    current = 0
-    for entry in case.words():
-        if (entry >> 32) & 1:
-            counts.append(current)
-            current = 0
-        else:
-            current += 1
-    return counts
-
 
 def lead_sums_on_bubbles(energies, censor_shift, bubbles):
     """Leading sums of a window that also takes the held value at each bubble, with its line unchanged."""
@@ -795,22 +774,19 @@ def check(cases):
             problems.append(f"{builder.__name__}: stimulus does not expose {variant}")
     problems += blanking_problems(cases)
     problems += stream_cases.problems(cases)
+    problems += detector_cases.detector_problems(cases)
     return problems
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=OUTPUT)
-    parser.add_argument("--summary", action="store_true")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     cases = {name: builder() for name, builder in RUNS.items()}
     for case in cases.values():
         case.save(arguments.out)
-        if arguments.summary:
-            counts = frame_records(case)
-            print(f"{case.name:12s} ops {len(case.stimulus):6d} beats {case.beats:6d} "
-                  f"frames {len(counts):3d} records {counts}")
+        print(detector_cases.reach(case))
     problems = check(cases)
     for problem in problems:
         print(f"gen_cases: {problem}", file=sys.stderr)

@@ -891,6 +891,8 @@ module das_frontend_tb;
       "config": names = '{"config_blanking", "records_drain", "", ""};
       "stall": names = '{"stall_blanking", "stall_patterns", "", ""};
       "lengths": names = '{"boundaries", "", "", ""};
+      "background": names = '{"windows", "", "", ""};
+      "saturation": names = '{"thresholds", "", "", ""};
       default: ;
     endcase
     return index < ADDED_MAX ? names[index] : "";
