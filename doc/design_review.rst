@@ -12,6 +12,8 @@ T11 from a third review of the changed plan. E1 to E5 come from the review of
 the release 1.1 change, and E6 lists the other failures that its tests cover.
 C1 to C3 come from the review of the release 1.2 change, a new clock tree and
 scan order under release 1.1's function, outline and pins.
+Release 1.2.1 changes only the bench and its cases, and rows whose behaviour
+a new case tests name it in their last column.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +72,8 @@ scan order under release 1.1's function, outline and pins.
      - An input register and a one-beat alignment register. A beat on the
        wrong parity waits one cycle, and ready drops for one cycle only when
        both registers are full.
-     - bench run lengths
+     - bench run lengths; ``boundaries`` (frames that follow each other with
+       no gap and issue without the alignment register)
    * - R6
      - An address beat inside a pulse is dropped, the value beat after the
        pulse is taken as an address, and every later pair writes the wrong
@@ -133,7 +136,8 @@ scan order under release 1.1's function, outline and pins.
      - After a core reset, unflagged beats are discarded up to and including
        the first one with ``demod_last``, and the first frame starts with the
        next pulse.
-     - bench run core_reset
+     - bench run core_reset; ``boundaries`` (a discarded pulse of 1,100
+       beats, which counts no input error)
    * - S5
      - The laser is off, the FIFO is empty at code 40 and the records gate is
        closed. An event reset clears the read pointer, but the write pointer's
@@ -185,7 +189,8 @@ scan order under release 1.1's function, outline and pins.
      - The copy waits only for the records drain counter, at most 46 cycles
        after the last issue. No configuration register affects the record
        builder or the FIFO.
-     - bench run random (writes under stalls)
+     - bench run random (writes under stalls); ``records_drain`` (writes
+       right behind a frame's last beat, the next frame at once)
    * - T5
      - By the plan's estimates the centre runs at about 59% density with four
        bands and cannot hold its logic with two.
@@ -207,7 +212,9 @@ scan order under release 1.1's function, outline and pins.
      - The line holds 21 entries (p+18 to p-2) and feeds the lag window from
        entry 20. The temporal test is made as a cell enters, and one bit
        replaces the background and loaded bit.
-     - bench run lengths (bubbles in the line), bench run sustained
+     - bench run lengths (bubbles in the line), bench run sustained;
+       ``boundaries`` (an idle cycle 18 cells behind an event cell of every
+       band), ``windows`` (windows cut short at both ends)
    * - T8
      - After a core reset alone the words delivered are not defined, and the
        first-cycle rule has ``event_tvalid`` low while the held-word rule
@@ -224,7 +231,8 @@ scan order under release 1.1's function, outline and pins.
      - low
      - The invariant is stated only for frames without saturation and without
        an event reset.
-     - bench run stall
+     - bench run stall; ``stall_patterns`` (merged summaries whose dropped
+       count saturates at 2,047 and error count at 511)
    * - T10
      - A last pulse longer than 1,024 positions loses its ``demod_last`` beat,
        so the detector gets no end of pulse and its tail never runs.
@@ -304,7 +312,9 @@ scan order under release 1.1's function, outline and pins.
        clamps to 1,023;
        positions 25 and 92), ``stall_blanking`` (a frame that overflows on
        its unblanked records alone, frames blanked whole at a full FIFO, a
-       frame that leaves exactly one entry)
+       frame that leaves exactly one entry); ``records_drain`` (writes of the
+       scales and ``CENSOR_SHIFT`` behind a last beat, without blanking,
+       which a copy waiting only for the filters fails by its records)
    * - C1
      - The committed LEF cannot stay. Its antenna figures on each pin follow
        the gates and routes behind the pin, and the new tree changes them,
@@ -325,7 +335,8 @@ scan order under release 1.1's function, outline and pins.
        claimed. Their sign-off records stay runs r09 and r11, and the README
        says so.
      - none beyond the README's wording. A run at each commit was seen to
-       fail the lock on ``tb/das_frontend_tb.sv``.
+       fail the lock on ``tb/das_frontend_tb.sv``. From release 1.2.1 the
+       README states the rule for whatever the lock holds.
    * - C3
      - The chip sees changes although no pin moves: the chains' contents and
        lengths, the capacitance of both clock pins, the mean insertion

@@ -11,7 +11,8 @@ interface*. These notes give what the chip needs to place the block, connect
 it and time it.
 
 The block delivered is release 1.2, a new layout of release 1.1's function
-with a new clock tree and scan order (section `Release 1.2`_). Its views are
+with a new clock tree and scan order (section `Release 1.2`_). Release 1.2.1
+hands nothing new to the chip (section `Release 1.2.1`_). Its views are
 written from the database of run r14 of the run records (commit 0c236b6), and
 the figures below are run r14's unless they name run r07, release 1.0's
 layout of commit 05a90bc. The outline, pins and power grid have not changed
@@ -425,6 +426,15 @@ What the chip provides
 * Inputs timed to the budgets above, and outputs captured within them.
 * The supply on the TopMetal1 straps from TopMetal2, within the IR-drop share
   above.
+
+Release 1.2.1
+=============
+
+Release 1.2.1 adds cases and checks to the testbench and changes nothing that
+builds the block. The RTL, constraints, flow scripts, layout and views are
+release 1.2's, so the chip team keeps release 1.2's views, netlists, GDS and
+every figure in these notes. The release run rebuilt the routed DEF and the
+netlists byte for byte from the same sources (run r17 of the run records).
 
 Release 1.2
 ===========

@@ -1549,6 +1549,99 @@ one parity wait, which leaves 225 cycles for gaps, configuration writes and
 the wait for a frame switch with a write pending.
 
 
+Verification
+============
+
+The block is judged at its ports by the main testbench, ``das_frontend_tb``,
+which plays cases written by the reference model's case generator and
+compares every output word in order with the model's stream. It has twelve
+runs, the most that sign-off accepts. Cases added after the first release
+join an existing run: once the run's own case has delivered its stream, both
+domains are reset and the added case is played with the checker started
+afresh. The cases and what each is written to reach are listed in *Testbench
+cases*. A second bench of the same top, ``das_frontend_internal_tb``, binds
+probes to the clock-gate enables, the macros and the band filters' outputs.
+Sign-off counts it for mutants except at a release, where only the main bench
+counts.
+
+Outputs are judged in every cycle where the interface fixes them, and left
+alone where it does not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - output
+     - what the main bench checks
+   * - ``demod_ready``
+     - Low while ``core_rst_n`` is low and up to core edge 514 after its
+       release, high at edge 515, and from then on equal in every cycle to
+       the rule of *das_frontend interface*, section Timing of demod_ready,
+       followed from the beats at the port.
+   * - ``event_tvalid``
+     - Never unknown once the event reset has acted, low while
+       ``event_rst_n`` is low and in the first cycle after it, and once high
+       held until the transfer, also across a core reset.
+   * - ``event_tdata``, ``event_tlast``
+     - Known and held while ``event_tvalid`` is high and the word is not
+       taken. Each transferred word must be the next one of the model's
+       stream, by the rules of *das_frontend interface*, section Full FIFO,
+       where ``event_tready`` stalls. Their value while ``event_tvalid`` is
+       low is free.
+   * - ``scan_out``
+     - Nothing. It has no meaning in the func mode; the scan shift
+       simulation of the netlist judges it in the shift mode.
+
+The detector's arithmetic is visible only through event decisions. With the
+first cases' noise of about 20 LSB every band energy rounds to zero, so the
+windows held nothing away from the tones and a fault of one LSB turned no
+record. The cases of release 1.2.1 therefore put cells exactly on their
+thresholds: censor edges at each ``CENSOR_SHIFT`` on both sides, temporal and
+spatial compares on and one above their thresholds, background updates whose
+rounding turns the next frame's event, and 516 temporal edges spread over
+every band (``windows`` and ``thresholds``). Their generator solves, for each
+such cell, the last pulse's sample that gives the wanted energy from the
+position's own state, and refuses the case when a cell no longer sits on its
+edge. ``records_drain``, ``stall_patterns`` and ``boundaries`` cover the copy
+behind a frame's last beat, the FIFO under every kind of ``event_tready``, and
+frames that follow each other with no gap.
+
+Mutants are drawn by sign-off from the RTL, and its bars are 26 of 30 over all
+modules and 14 of 20 in control logic. The table gives the main bench alone,
+as at a release, before and after the cases of release 1.2.1 (run r16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - draw
+     - main bench, release 1.2
+     - main bench, release 1.2.1
+     - both benches, release 1.2.1
+   * - default
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 30 of 30, 19 of 20
+   * - seed 2
+     - 22 of 30, 18 of 20
+     - 22 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+   * - seed 3
+     - 27 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+   * - seed 4
+     - 25 of 30, 14 of 20
+     - 27 of 30, 16 of 20
+     - 28 of 30, 18 of 20
+
+The seed 2 draw stays below the bar. Its eight main-bench misses hold a clock
+gate open, enable a macro while it is idle, or act only with scan, so they
+change no port. Each survivor and each miss is listed with its reason in the
+project's pending list. Coverage by the main bench alone is 100% of lines and
+99.2% of branches, with no exclusion.
+
+
 Release 1.1 ECO
 ===============
 

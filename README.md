@@ -108,9 +108,11 @@ views byte for byte, and `make eco eco-views` rebuilds release 1.1's, with
 release 1.0's layout built first as its start (run r11 showed both). Their
 sign-off records stay runs r09 and r11.
 
-A sign-off run at either commit now fails the lock check. The lock follows the
-current bench, which is release 1.1's patched bench folded into `tb/`, and
-both commits still hold release 1.0's bench there.
+A sign-off run at an earlier release's commit compares that commit's files
+with the lock as it stands at the time of the run, so its lock check fails
+whenever the lock holds a file that the commit does not match. The records of
+releases 1.0, 1.1 and 1.2 are runs r09, r11 and r15, made when each commit
+matched the lock.
 
 ## Tools
 
