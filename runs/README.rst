@@ -155,3 +155,12 @@ figure.
      - 0
      - 0
      - 1.911
+   * - `r16 <r16_bench_mutant_draws.rst>`_
+     - 4418db9 (bench and cases 8c65ab0)
+     - release 1.2.1's bench, no layout: the main bench alone catches 28 and 17, 22 and 18, 28 and 19, 27 and 16 mutants of 30 and 20 in the default and seed 2, 3 and 4 draws
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
