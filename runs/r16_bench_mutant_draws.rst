@@ -149,4 +149,5 @@ the generator 36 s, its tests 49 s and 4 s. Sign-off's bench and coverage
 checks: 16 of 16 and 3 of 3, lines 100%, branches 99.62% (99.2% by the main
 bench alone, 98.5% before), with no exclusion. Gate simulation of all twelve
 runs with their added cases on the synthesized and the routed netlists, four
-starts each (``--only gatesim -j 6`` on release 1.2's netlists): 24 of 24.
+starts each (``--only gatesim -j 6`` on release 1.2's netlists): 24 of 24 in
+252 s.
