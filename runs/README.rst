@@ -164,3 +164,12 @@ figure.
      - -
      - -
      - -
+   * - `r17 <r17_release_1_2_1.rst>`_
+     - 4418db9 (fresh clone, empty build folder)
+     - release 1.2.1: ``make signoff`` and ``--release``, both SIGNOFF PASS; DEF and netlists byte for byte r14's
+     - +0.626 / +2.763
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 1.911

@@ -46,6 +46,7 @@ the tree builder from the root alone, is `doc/clock_tree_1_1.png` (run r12).
 | 1.0 | 0fedb8c | the block at RTL freeze (ebb24c2), layout of run r07 | SIGNOFF PASS, 31 checks, and `--release` (run r09) |
 | 1.1 | 29fe54f | `FIRST_POSITION` (address 0x07), an ECO on release 1.0's routed layout (run r10) | SIGNOFF PASS of both configurations, and `--release` of the ECO's, 32 checks (run r11) |
 | 1.2 | cc48acb | release 1.1's function on a new layout whose clock tree meets the plan (runs r12 to r14) | SIGNOFF PASS, 31 checks, and `--release` (run r15) |
+| 1.2.1 | 4418db9 | release 1.2's block with a main bench that catches the mutant draws at the ports (run r16) | SIGNOFF PASS, 31 checks, and `--release` (run r17) |
 
 Release 1.1 blanks the lead-in cable. Positions below `FIRST_POSITION` give
 no record, and the reset value 0 keeps the behaviour of release 1.0. Its
@@ -53,25 +54,45 @@ change to the RTL, model and bench is part of the sources from release 1.2
 on. Release 1.2 keeps release 1.1's function, outline, pins, pin order, macro
 placement, power grid and locked limits, and changes only the clock tree, the
 scan order and what follows from them: repair, hold cells and routing
-(*das_frontend specification*, section Clock tree).
+(*das_frontend specification*, section Clock tree). Release 1.2.1 adds five
+cases and fixed `event_tready` patterns to the main bench and changes nothing
+that builds the block, so its layout, netlists and views are release 1.2's
+(*das_frontend specification*, section Verification).
 
 ## Status
 
-Release 1.2 is commit cc48acb. On a fresh clone of it with an empty build
+Release 1.2.1 is commit 4418db9. On a fresh clone of it with an empty build
 folder, `make signoff` gave **SIGNOFF PASS** (31 checks, its record check
 matching `runs/signoff.csv`) and every own check passed, and `signoff run
-signoff/das_frontend.toml --release` gave SIGNOFF PASS (run r15). The
-layout's figures were recorded in run r14, with the kit's extra DRC rules in
-a run of their own. The
-hand-off views (GDS, netlists, LEF, Liberty at the slow and fast corners for
-both modes, SPEF, SDC and pin order) are written from its database, and the
-committed copies in `views/` are release 1.2's (`doc/integration.rst`, which
-also lists what changed for the chip since release 1.1).
+signoff/das_frontend.toml --release` gave SIGNOFF PASS (run r17). The routed
+DEF and the netlists were byte for byte release 1.2's (run r14), whose
+layout figures stand, with the kit's extra DRC rules in a run of their own.
+The hand-off views (GDS, netlists, LEF, Liberty at the slow and fast corners
+for both modes, SPEF, SDC and pin order) are written from that database, and
+the committed copies in `views/` are release 1.2's (`doc/integration.rst`,
+which also lists what changed for the chip since release 1.1).
 
-Open, in `signoff/pending`: surviving mutants, each with its reason. The block
+Open, in `signoff/pending`: a row for each of four mutant draws with every
+survivor and every mutant that only the second bench catches, each with its
+reason and what was tried. The main bench alone catches 22 of 30 of the seed 2
+draw, below the bar of 26, because its eight misses change no port. The block
 is one flat level, so there is no timing across levels to run, and the
 constraints set no clock-path slew limit beyond sign-off's, which its clocks
 check judges.
+
+Release 1.2.1's targets, against release 1.2. The mutant figures are the main
+bench alone, as at a release, and come from sign-off's mutant check with each
+draw (run r16).
+
+| target | release 1.2.1 target | release 1.2 (r15, r16) | release 1.2.1 (r16, r17) |
+|---|---|---|---|
+| mutants, default draw | 26 of 30 and 14 of 20 | 28 and 17 | 28 and 17 (both benches 30 and 19) |
+| mutants, seed 2 | 26 of 30 and 14 of 20, or each survivor answered | 22 and 18 | **22** and 18, every miss and survivor listed (both benches 28 and 19) |
+| mutants, seed 3 | 26 of 30 and 14 of 20 | 27 and 18 | 28 and 19 (both benches 29 and 20) |
+| mutants, seed 4 | 26 of 30 and 14 of 20 | 25 and 14 | 27 and 16 (both benches 28 and 18) |
+| coverage, main bench alone | 90% of lines and branches, no new exclusion | 100% and 98.5% | 100% and 99.2%, no exclusion |
+| all main bench runs together | within 40 s | 3.2 s | 4.7 s |
+| CI on a fresh clone | within 30 min | 19.8 min | CI_MINUTES min |
 
 Release 1.2's targets, against release 1.1. Figures come from sign-off and
 the project's clock report and idle-power check on the routed layout, at the
@@ -102,11 +123,12 @@ added to reach a count.
 
 ## Earlier releases
 
-Release 1.0 is commit 0fedb8c and release 1.1 is commit 29fe54f. From a clean
-clone of either commit, `make final views` rebuilds release 1.0's database and
-views byte for byte, and `make eco eco-views` rebuilds release 1.1's, with
-release 1.0's layout built first as its start (run r11 showed both). Their
-sign-off records stay runs r09 and r11.
+Release 1.0 is commit 0fedb8c, release 1.1 is commit 29fe54f and release 1.2
+is commit cc48acb. From a clean clone of the first, `make final views`
+rebuilds release 1.0's database and views byte for byte, and from the second
+`make eco eco-views` rebuilds release 1.1's, with release 1.0's layout built
+first as its start (run r11 showed both). At cc48acb `make signoff` rebuilds
+release 1.2 (run r15), whose layout release 1.2.1 keeps.
 
 A sign-off run at an earlier release's commit compares that commit's files
 with the lock as it stands at the time of the run, so its lock check fails
