@@ -92,7 +92,7 @@ draw (run r16).
 | mutants, seed 4 | 26 of 30 and 14 of 20 | 25 and 14 | 27 and 16 (both benches 28 and 18) |
 | coverage, main bench alone | 90% of lines and branches, no new exclusion | 100% and 98.5% | 100% and 99.2%, no exclusion |
 | all main bench runs together | within 40 s | 3.2 s | 4.7 s |
-| CI on a fresh clone | within 30 min | 19.8 min | CI_MINUTES min |
+| CI on a fresh clone | within 30 min | 19.8 min | 25.8 min (14 steps, 521e79c) |
 
 Release 1.2's targets, against release 1.1. Figures come from sign-off and
 the project's clock report and idle-power check on the routed layout, at the
