@@ -79,8 +79,9 @@ four-state: $(CELL_MODELS)
 # priced at each corner in a session of its own.
 IDLE_POWER_CORNERS := typical slow
 IDLE_POWER_LIMIT := 15
-# Sustained and idle standard-cell power of release 1.1 at the typical corner, in mW.
-IDLE_POWER_CEILING_typical := 116.831 2.716
+# Sustained and idle standard-cell power at the typical corner, in mW: release
+# 1.2's 110.338 and 2.182 (run r14) with 1% and 2% for the spare cells.
+IDLE_POWER_CEILING_typical := 111.44 2.226
 
 idle-power: check-netlist $(CELL_MODELS)
 	@for run in sustained idle; do \
