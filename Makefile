@@ -1,5 +1,18 @@
 DESIGN := das_frontend
 BUILD_DIR := build/$(DESIGN)
+
+# Release 1.2.1's layout has no spare cells. RELEASE=1.2.1 rebuilds it in a
+# folder of its own.
+RELEASE :=
+ifeq ($(RELEASE),1.2.1)
+BUILD_DIR := build/$(DESIGN)_1_2_1
+SPARES := 0
+else ifeq ($(RELEASE),)
+SPARES := 1
+else
+$(error RELEASE=$(RELEASE) is not rebuilt from this commit, only 1.2.1)
+endif
+
 STAMPS := $(BUILD_DIR)/stamps
 THREADS := 2
 PYTHON := python3
@@ -59,7 +72,7 @@ $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS))
 
 $(STAMPS)/place.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS),SPARES=$(SPARES))
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/3_place.odb FORCE
 	$(call content_sum,$(BUILD_DIR)/3_place.odb $(SDC_FILES) $(FLOW_SCRIPTS))
@@ -160,7 +173,18 @@ doc/clock_tree.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py
 	openroad -python -no_splash -exit flow/picture_units.py $(BUILD_DIR)/6_final.def $@ --clock \
 	  > $(BUILD_DIR)/picture_clock_tree.log 2>&1 || { tail -5 $(BUILD_DIR)/picture_clock_tree.log; exit 1; }
 
-pictures: doc/layout.png doc/units.png doc/clock_tree.png
+# Spare groups over the faded unit picture, with the reach of the event_clk
+# groups outlined. Generated, committed with this rule.
+doc/spares.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py flow/settings.tcl
+	openroad -python -no_splash -exit flow/picture_units.py $(BUILD_DIR)/6_final.def $@ --spares \
+	  > $(BUILD_DIR)/picture_spares.log 2>&1 || { tail -5 $(BUILD_DIR)/picture_spares.log; exit 1; }
+
+# The specification's table of spare groups. Generated, committed with this rule.
+doc/spare_groups.rst: $(BUILD_DIR)/6_final.odb flow/spare_table.py flow/settings.tcl
+	openroad -python -no_splash -exit flow/spare_table.py $(BUILD_DIR)/6_final.def $@ \
+	  > $(BUILD_DIR)/spare_table.log 2>&1 || { tail -5 $(BUILD_DIR)/spare_table.log; exit 1; }
+
+pictures: doc/layout.png doc/units.png doc/clock_tree.png doc/spares.png doc/spare_groups.rst
 
 .PHONY: pictures
 
@@ -177,7 +201,7 @@ SIGNOFF_JOBS := 12
 
 signoff: final views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
-	BUILD_DIR=$(BUILD_DIR) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
+	BUILD_DIR=$(BUILD_DIR) SPARES=$(SPARES) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
 	$(MAKE) --no-print-directory checks sram-hold view-readback
 
 # VIEW READ-BACK
@@ -227,7 +251,7 @@ ci-synth: synth
 ci-place: place
 
 ci-floorplan-check: place
-	BUILD_DIR=$(BUILD_DIR) openroad -no_splash -exit checks/floorplan_check.tcl
+	BUILD_DIR=$(BUILD_DIR) SPARES=$(SPARES) openroad -no_splash -exit checks/floorplan_check.tcl
 
 ci-early: early
 ci-final: final

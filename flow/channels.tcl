@@ -248,6 +248,10 @@ proc align_channel_cells {} {
     set placed {}
     set waiting {}
     foreach inst [$group getInsts] {
+      # Spare cells keep the places that the spare script gave them.
+      if {[string match spare_* [$inst getName]]} {
+        continue
+      }
       set xs {}
       set sides {}
       foreach iterm [$inst getITerms] {

@@ -287,6 +287,24 @@ foreach iterm $event_ungated {
 }
 dict set branches event_ungated [list event_clk $event_gate $event_ungated]
 
+# A tap whose registers' centre falls inside a macro column, on a macro or its
+# channel, stands at the column's edge instead, since a channel holds only its
+# pair's interface and a macro's pin edge pushed such a tap into the channel.
+proc outside_columns {x y} {
+  set block [ord::get_db_block]
+  set halo [um $::halo_other]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $halo : [$box xMax] + $halo}]
+    }
+  }
+  return $x
+}
+
 set tap_nets [dict create]
 set tap_sinks [dict create]
 set tap_trunks [dict create]
@@ -333,6 +351,9 @@ dict for {branch entry} $branches {
   foreach group $groups {
     set x1 [expr {round([mean [lmap p $group {lindex $p 1}]])}]
     set y1 [expr {round([mean [lmap p $group {lindex $p 2}]])}]
+    if {[[[lindex $group 0 0] getInst] getGroup] eq "NULL"} {
+      set x1 [outside_columns $x1 $y1]
+    }
     set tap_net [build_trunk clock_${branch}_tap${tap} $source $x0 $y0 $x1 $y1]
     foreach point $group {
       [lindex $point 0] connect $tap_net

@@ -12,11 +12,13 @@ import klayout.QtGui as QtGui
 import numpy as np
 from openroad import Design, Tech
 
-# Run as: openroad -python -no_splash -exit flow/picture_units.py LAYOUT.def PICTURE.png [--clock]
+# Run as: openroad -python -no_splash -exit flow/picture_units.py LAYOUT.def PICTURE.png [--clock | --spares]
 parser = argparse.ArgumentParser(prog="picture_units.py")
 parser.add_argument("layout", help="placed or routed DEF")
 parser.add_argument("picture", help="PNG to write")
-parser.add_argument("--clock", action="store_true", help="draw the upper levels of the core clock tree over faded units")
+overlay = parser.add_mutually_exclusive_group()
+overlay.add_argument("--clock", action="store_true", help="draw the upper levels of the core clock tree over faded units")
+overlay.add_argument("--spares", action="store_true", help="mark the spare groups over faded units")
 parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
 args = parser.parse_args()
 
@@ -47,7 +49,8 @@ TEXT = "#202020"
 # Density of cells in a pixel that is drawn in full colour. The rows hold
 # about 60% cells, so a pixel at half coverage is already inside a unit.
 SOLID = 0.5
-FADE = 0.3         # strength of the unit colours under the clock tree
+FADE = 0.3         # strength of the unit colours under the clock tree or the spares
+faded = args.clock or args.spares
 
 # Clock tree kinds, from the port down
 TREE_COLOURS = {
@@ -60,6 +63,8 @@ TREE_COLOURS = {
     "leaf": "#3c3c3c",
     "other": "#00897b",
 }
+SPARE_EDGE = "#101010"
+REACH = "#404040"
 
 # LAYOUT
 
@@ -113,6 +118,9 @@ roles = []
 inputs = []
 macros = []
 driver = {}
+registers = []     # (instance, index) of every register but the spare flops
+spare_groups = {}
+SPARE_NAMES = re.compile(r"spare_([a-z0-9]+)_[a-z0-9]+_\d+$")
 for inst in block.getInsts():
     master = inst.getMaster()
     kind = master.getType()
@@ -141,9 +149,14 @@ for inst in block.getInsts():
     unit = unit_of(name)
     master_name = master.getName()
     is_register = master.findMTerm("CLK") is not None and master.findMTerm("GCLK") is None
+    spare = SPARE_NAMES.match(name)
+    if spare:
+        spare_groups.setdefault(spare.group(1), []).append(inst)
+    elif is_register:
+        registers.append((inst, index))
     if drives_clock or CLOCK_NAMES.match(name):
         group, role = "clock", "fixed"
-    elif master_name.startswith("sg13g2_tie"):
+    elif master_name.startswith("sg13g2_tie") or spare:
         group, role = "other", "fixed"
     elif unit is not None:
         group, role = unit, "fixed"
@@ -294,6 +307,61 @@ if args.clock:
         print(f"picture_units: clock {kind:10} {tally.get(kind, 0):6} cells")
     print(f"picture_units: clock A_CLK pins {len(clock_pins)}, {len(links)} lines")
 
+# SPARE GROUPS
+
+# A register's branch is its unit gate, or its clock port where no gate is met
+# on the way up through the clock buffers, and its domain is the port above
+# the gate. Results are kept by net, since a walk mostly ends on a net already
+# seen.
+sources = {}
+
+
+def clock_source(inst):
+    net = inst.findITerm("CLK").getNet()
+    path = []
+    while net is not None and net.getId() not in sources:
+        path.append(net.getId())
+        ports = net.getBTerms()
+        if ports:
+            sources[net.getId()] = (ports[0].getName(), ports[0].getName())
+            break
+        output = net.getFirstOutput()
+        cell = output.getInst() if output is not None else None
+        if cell is not None and cell.findITerm("GCLK") is not None:
+            sources[net.getId()] = (cell.getName(), clock_source(cell)[1])
+            break
+        pin = cell.findITerm("A") if cell is not None else None
+        net = pin.getNet() if pin is not None else None
+    if net is None:
+        sys.exit(f"picture_units: the clock of {inst.getName()} comes from no port or clock gate")
+    for seen in path:
+        sources[seen] = sources[net.getId()]
+    return sources[net.getId()]
+
+
+# Each group is drawn at the mean of its cells in the colour of the unit that
+# most registers of its flops' branch belong to.
+spares = []        # (name, point, colour, free-running, domain)
+if args.spares:
+    if not spare_groups:
+        sys.exit(f"picture_units: no spare cells in {args.layout}")
+    branch_units = {}
+    for inst, index in registers:
+        tally = branch_units.setdefault(clock_source(inst)[0], {})
+        tally[groups[index]] = tally.get(groups[index], 0) + 1
+    for name, cells in sorted(spare_groups.items()):
+        points = [centre(inst.getBBox()) for inst in cells]
+        point = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+        branches = {clock_source(inst) for inst in cells if inst.findITerm("CLK") is not None}
+        if len(branches) != 1:
+            sys.exit(f"picture_units: spare group {name} has flops on {len(branches)} clock branches")
+        branch, domain = branches.pop()
+        tally = branch_units.get(branch, {"other": 1})
+        spares.append((name, point, COLOURS[max(tally, key=tally.get)], branch == domain, domain))
+    with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl")) as settings:
+        reach = float(re.search(r"^set spare_reach +(\S+)", settings.read(), re.M).group(1)) * dbu
+    print(f"picture_units: {len(spares)} spare groups, {sum(1 for spare in spares if spare[3])} on free-running branches")
+
 # SCALE
 
 left, bottom, right, top = die.xMin(), die.yMin(), die.xMax(), die.yMax()
@@ -303,7 +371,7 @@ scale = min(room / (right - left), room / (top - bottom))   # pixels per databas
 panel_height = math.ceil((top - bottom) * scale)
 panel_width = math.ceil((right - left) * scale)
 
-legend_rows = 5 if args.clock else 3
+legend_rows = 5 if args.clock else 4 if args.spares else 3
 ROW = 18
 width = args.width
 height = PAD + panel_height + PAD + legend_rows * ROW + PAD
@@ -356,7 +424,7 @@ for group, cells in coverage.items():
     colour = [int(COLOURS[group][i:i + 2], 16) for i in (1, 3, 5)]
     mixed += cells[:, :, None] * np.array(colour, dtype=np.float64)
 mixed /= np.maximum(total, 1e-9)[:, :, None]
-alpha = np.clip(total / SOLID, 0.0, 1.0) * (FADE if args.clock else 1.0)
+alpha = np.clip(total / SOLID, 0.0, 1.0) * (FADE if faded else 1.0)
 pixels = 255.0 * (1.0 - alpha[:, :, None]) + mixed * alpha[:, :, None]
 pixels = np.rint(pixels).astype(np.uint8)
 
@@ -393,7 +461,7 @@ def write(text, x, y, size=12, bold=False, colour=TEXT):
 
 
 def shown(colour):
-    if not args.clock:
+    if not faded:
         return colour
     rgb = [int(colour[i:i + 2], 16) for i in (1, 3, 5)]
     return "#" + "".join(f"{round(255 - FADE * (255 - value)):02x}" for value in rgb)
@@ -475,6 +543,39 @@ for name, box, _ in macros:
     if text_width(label, size, True) < x2 - x1 - 4 and y2 - y1 > size + 2:
         write(label, (x1 + x2 - text_width(label, size, True)) / 2, (y1 + y2) / 2 + size * 0.36, size, True)
 
+# SPARE MARKERS
+
+def reach_style():
+    outline = pen(REACH, 1.0)
+    outline.setDashPattern([4, 3])
+    painter.setPen(outline)
+    painter.setBrush(QtGui.QBrush(QtGui.QColor(0, 0, 0, 14)))
+
+
+def spare_marker(x, y, colour, free_running):
+    painter.setPen(pen(SPARE_EDGE, 1.2))
+    painter.setBrush(QtGui.QBrush(QtGui.QColor(colour)))
+    if free_running:
+        painter.drawEllipse(QtCore.QPointF(x, y), 4.0, 4.0)
+    else:
+        painter.drawRect(QtCore.QRectF(x - 3.5, y - 3.5, 7, 7))
+
+
+# The event_clk groups are few, so the area that they reach is outlined.
+if args.spares:
+    area = kdb.Region()
+    for name, (x, y), colour, free_running, domain in spares:
+        if domain == "event_clk":
+            x, y = round(x), round(y)
+            area.insert(kdb.Polygon([kdb.Point(x - reach, y), kdb.Point(x, y + reach),
+                                     kdb.Point(x + reach, y), kdb.Point(x, y - reach)]))
+    reach_style()
+    for polygon in area.merged().each():
+        painter.drawPolygon(QtGui.QPolygonF([QtCore.QPointF(*to_pixels(point.x, point.y))
+                                             for point in polygon.each_point_hull()]))
+    for name, (x, y), colour, free_running, domain in spares:
+        spare_marker(*to_pixels(x, y), colour, free_running)
+
 painter.setClipping(False)
 painter.setBrush(QtCore.Qt.NoBrush)
 painter.setPen(pen("#606060"))
@@ -504,7 +605,7 @@ for band in bands:
 entries = [
     [("broadband", COLOURS["broadband"], None), ("control, input, resets", COLOURS["control"], None),
      ("records, FIFO, output", COLOURS["records"], None)],
-    [("clock tree", COLOURS["clock"], None), ("repair, hold, tie", COLOURS["other"], None),
+    [("clock tree", COLOURS["clock"], None), ("repair, hold, tie, spare", COLOURS["other"], None),
      ("SRAM macro", MACRO_FILL, MACRO_EDGE)],
 ]
 x = PAD + column + len(bands) * 56 + 16
@@ -541,11 +642,27 @@ if args.clock:
             write(label, x + 26, y + row * ROW + 12)
             x += text_width(label, 12) + 26 + 24
 
+if args.spares:
+    middle = y + 3 * ROW + 8
+    x = PAD + 4
+    spare_marker(x, middle, COLOURS["band0 filter"], False)
+    spare_marker(x + 12, middle, COLOURS["records"], True)
+    label = (f"spare group ({len(spares)}), in the colour of its clock branch's unit, "
+             "round on a free-running branch")
+    write(label, x + 24, y + 3 * ROW + 12)
+    x += 24 + text_width(label, 12) + 24
+    reach_style()
+    painter.drawRect(QtCore.QRectF(x, y + 3 * ROW + 3, 16, 10))
+    write(f"within {reach / dbu:g} um of an event_clk group", x + 22, y + 3 * ROW + 12)
+
 # SCALE BAR
 
+# With the spares the bar is as long as a group's reach.
 span = (right - left) / dbu / 6
 decade = 10 ** math.floor(math.log10(span))
 length = max(step * decade for step in (1, 2, 5) if step * decade <= span)
+if args.spares:
+    length = reach / dbu
 bar = length * dbu * scale
 x = width - PAD - bar
 bar_y = y + 2 * ROW + 8

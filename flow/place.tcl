@@ -60,6 +60,12 @@ global_placement -timing_driven -density $place_density
 
 puts "place: [align_channel_cells] channel cells moved under their pins"
 
+# SPARE CELLS
+
+if {$spares} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # SCAN CHAINS
 
 stitch_scan_chains $scan_chains_core $scan_chain_event

@@ -137,3 +137,34 @@ set scan_twins {
   sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
+
+# SPARE CELLS
+
+# Release 1.2.1's layout is rebuilt with SPARES=0.
+set spares [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : 1}]
+set spare_mix {
+  sg13g2_nand2_1       nand2 4
+  sg13g2_nor2_1        nor2  4
+  sg13g2_inv_2         inv   2
+  sg13g2_mux2_1        mux2  2
+  sg13g2_a21oi_1       a21oi 2
+  sg13g2_o21ai_1       o21ai 2
+  sg13g2_xor2_1        xor2  2
+  sg13g2_buf_4         buf   1
+  sg13g2_dlygate4sd3_1 dly   1
+  sg13g2_sdfrbp_1      dff   2
+}
+set spare_pitch 300.0           ;# at most, between the centre region's groups
+set spare_reach 300.0           ;# Manhattan, from every register to a group of its clock domain
+set spare_reach_margin 30.0     ;# for legalization, which moves a group's cells
+set spare_branch_radius 150.0   ;# registers that name a group's branch
+set spare_tie_fanout 8          ;# the kit's Liberty fanout limit
+set spare_row_width 36.0        ;# a group's rows before legalization
+# Branches that get groups among their own registers: branch, groups, name.
+set spare_branch_groups {
+  u_config_gate.u_cell  4 cfg
+  u_records_gate.u_cell 2 rec
+  u_event_gate.u_cell   2 evg
+  ungated_event_clk     2 evf
+  ungated_core_clk      2 cof
+}

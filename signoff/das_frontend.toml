@@ -2,10 +2,15 @@ include = "signoff/das_frontend.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout's build folder: -D build=... judges another one, such as release
+# 1.2.1's rebuild or a trial.
+[vars]
+build = "build/das_frontend"
+
 [files]
-synth = "build/das_frontend/synth/das_frontend.v"
-def = "build/das_frontend/6_final.def"
-gds = "build/das_frontend/6_final.gds"
+synth = "$build/synth/das_frontend.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -37,10 +42,12 @@ min = 0.40
 figure = "hold_slack_ns"
 min = 0.0
 
+# Release 1.3 adds spare cells for at most 1% more: release 1.2's figure is
+# 132.202 mW (run r17).
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw - pad_power_mw"
-max = 138.309
+max = 133.52
 
 [[goal]]
 figure = "clock_power_mw"
@@ -155,16 +162,16 @@ extra_rules = false
 
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/das_frontend/views/*.lef"
+built = "$build/views/*.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/das_frontend/views/*.lib"
+built = "$build/views/*.lib"
 
 [[rebuilt]]
 committed = "views/*.sdc"
-built = "build/das_frontend/views/*.sdc"
+built = "$build/views/*.sdc"
 
 [[rebuilt]]
 committed = "views/*_pins.txt"
-built = "build/das_frontend/views/*_pins.txt"
+built = "$build/views/*_pins.txt"
