@@ -125,14 +125,23 @@ foreach clock {core_clk event_clk} {
 
 # Hold repair names its buffers hold<n>, and the clock tree stage names the
 # delay cells and pin buffers under the macro inputs sram_hold*. Any other
-# delay cell is a buffer that repair resized.
+# delay cell is a buffer that repair resized, or a spare cell, which is counted
+# apart so that the hold-cell limit keeps its meaning.
 set hold_cells [dict create repair {0 0.0} sram_inputs {0 0.0} resized {0 0.0}]
+set spare_delay_cells {0 0.0}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {[regexp {^hold[0-9]+$} $name]} {
+  if {[string match spare_* $name]} {
+    if {[string match sg13g2_dlygate* [$master getName]]} {
+      lassign $spare_delay_cells count area
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      set spare_delay_cells [list [incr count] $area]
+    }
+    continue
+  } elseif {[regexp {^hold[0-9]+$} $name]} {
     set kind repair
   } elseif {[string match sram_hold* $name]} {
     set kind sram_inputs
@@ -148,6 +157,7 @@ foreach inst [$block getInsts] {
 dict for {kind figures} $hold_cells {
   puts $report [format "hold %s %d %.1f" $kind {*}$figures]
 }
+puts $report [format "spare delay %d %.1f" {*}$spare_delay_cells]
 close $report
 
 } message]} {

@@ -9,6 +9,7 @@ EMPTY = re.compile(r"(\w+) (registers|sram) (\S+) 0")
 BRANCH = re.compile(r"(\w+) (registers|sram) (\S+) (\d+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)")
 UNIT = re.compile(r"(\w+) unit (\S+) (\S+)")
 HOLD = re.compile(r"hold (\w+) (\d+) ([0-9.]+)")
+SPARE = re.compile(r"spare delay (\d+) ([0-9.]+)")
 EXPECTED = [("core_clk", "registers"), ("core_clk", "sram"), ("event_clk", "registers")]
 HOLD_KINDS = ["repair", "sram_inputs", "resized"]
 
@@ -29,6 +30,7 @@ def read_corner(path):
     branches = {}
     units = {}
     hold = {}
+    spare = None
     for line in lines[1:]:
         if match := EMPTY.fullmatch(line):
             clock, group, branch = match.groups()
@@ -42,6 +44,8 @@ def read_corner(path):
         elif match := HOLD.fullmatch(line):
             kind, count, area = match.groups()
             hold[kind] = (int(count), float(area))
+        elif match := SPARE.fullmatch(line):
+            spare = (int(match.group(1)), float(match.group(2)))
         else:
             fail(f"unparsed line in {path}: {line}")
     for clock, group in EXPECTED:
@@ -50,8 +54,10 @@ def read_corner(path):
     for kind in HOLD_KINDS:
         if kind not in hold:
             fail(f"{path} does not count the {kind} hold cells")
+    if spare is None:
+        fail(f"{path} does not count the spare delay cells")
     return {"corner": corner, "layout": layout, "parasitics": parasitics,
-            "branches": branches, "units": units, "hold": hold}
+            "branches": branches, "units": units, "hold": hold, "spare": spare}
 
 
 def main():
@@ -142,11 +148,14 @@ def main():
         print(f"hold cells {kind:12} {hold[kind][0]:6d} {hold[kind][1]:10.1f} um2")
     cells = sum(count for count, area in hold.values())
     area = sum(area for count, area in hold.values())
+    spare_cells, spare_area = corners[0]["spare"]
+    print(f"spare delay cells  {spare_cells:6d} {spare_area:10.1f} um2, not counted as hold cells")
     if args.max_hold_cells is not None and cells > args.max_hold_cells:
         misses.append(f"{cells} hold cells, over {args.max_hold_cells}")
     if misses:
         fail("; ".join(misses) + f" (slow corner; {corners[0]['layout']}, {corners[0]['parasitics']})")
-    print(f"PASS clock-report: {'; '.join(summary)} ns; {cells} hold cells, {area:.0f} um2; "
+    print(f"PASS clock-report: {'; '.join(summary)} ns; {cells} hold cells, {area:.0f} um2 "
+          f"({spare_cells} spare delay cells apart); "
           f"{corners[0]['layout']}, {corners[0]['parasitics']}")
 
 

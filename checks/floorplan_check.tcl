@@ -126,6 +126,43 @@ proc clock_root {iterm} {
   return ""
 }
 
+# The clock branch and domain of a clock pin. The branch is the first clock gate
+# up the tree through buffers and inverters, or the port where there is none.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  set path {}
+  set found {}
+  while {$net ne "NULL" && [llength $path] < 64} {
+    if {[info exists ::branch_of($net)]} {
+      set found $::branch_of($net)
+      break
+    }
+    lappend path $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set found [list [$bterm getName] [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$found ne "" || $driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm GCLK] ne "NULL"} {
+      set found [list [$cell getName] [lindex [clock_branch [$cell findITerm CLK]] 1]]
+      break
+    }
+    if {![is_repeater $cell]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  foreach net $path {
+    set ::branch_of($net) $found
+  }
+  return $found
+}
+
 if {[catch {
 
 # LAYOUT
@@ -608,6 +645,285 @@ if {[dict size $on_chain] != [llength $scan_flops]} {
 }
 verdict scan_chains [expr {[llength $problems] == 0}] \
   "lengths $lengths[expr {[llength $problems] ? "; [join [lrange $problems 0 5] {; }]" : ""}]"
+
+# SPARE CELLS
+
+set spare_tags {}
+set spare_masters {tiehi sg13g2_tiehi tielo sg13g2_tielo}
+foreach {master tag count} $spare_mix {
+  lappend spare_tags $tag
+  dict set spare_masters $tag $master
+}
+set spare_cells {}
+set spare_groups {}
+set misnamed {}
+set registers {}
+set tie_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    lappend spare_cells $inst
+    if {[regexp {^spare_([A-Za-z0-9]+)_([a-z0-9]+)_\d+$} $name -> group tag] && [dict exists $spare_masters $tag]} {
+      dict lappend spare_groups $group [list $tag $inst]
+    } else {
+      lappend misnamed $name
+    }
+  } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+    lappend registers $inst
+  }
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    lappend tie_cells $inst
+  }
+}
+
+# Tie nets
+set crowded {}
+set largest 0
+foreach inst $tie_cells {
+  set net [[$inst getFirstOutput] getNet]
+  set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  set largest [expr {max($largest, $loads)}]
+  if {$loads > $spare_tie_fanout} {
+    lappend crowded "[$net getName] has $loads"
+  }
+}
+verdict tie_fanout [expr {[llength $crowded] == 0}] \
+  "[llength $tie_cells] tie cells, largest fanout $largest (limit $spare_tie_fanout)[expr {[llength $crowded] ? ", [join [lrange $crowded 0 4] {; }]" : ""}]"
+
+if {[llength $spare_cells] == 0} {
+  foreach item {spare_names spare_groups spare_fixed spare_inputs spare_outputs spare_branches spare_reach} {
+    verdict $item [expr {!$spares}] "no spare cells in the layout, spares is $spares in the settings"
+  }
+} else {
+  # Names
+  set problems [lmap name $misnamed {format "%s is not spare_<group>_<tag>_<n>" $name}]
+  dict for {group members} $spare_groups {
+    set tags [lmap member $members {lindex $member 0}]
+    foreach tag $spare_tags {
+      if {$tag ni $tags} {
+        lappend problems "$group has no $tag"
+      }
+    }
+  }
+  verdict spare_names [expr {[llength $problems] == 0}] \
+    "[llength $spare_cells] cells in [dict size $spare_groups] groups[expr {[llength $problems] ? ", [join [lrange $problems 0 4] {; }]" : ", every name of the form spare_<group>_<tag>_<n>"}]"
+
+  # Counts
+  set db [ord::get_db]
+  set mix_cells 0
+  set tied_pins 0
+  foreach {master tag count} $spare_mix {
+    incr mix_cells $count
+    foreach mterm [[$db findMaster $master] getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ni {CLK SCE SCD}} {
+        incr tied_pins $count
+      }
+    }
+  }
+  set ties_needed [expr {($tied_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  set problems {}
+  dict for {group members} $spare_groups {
+    set counts {}
+    foreach tag [dict keys $spare_masters] {
+      dict set counts $tag 0
+    }
+    foreach member $members {
+      lassign $member tag inst
+      dict incr counts $tag
+      if {[[$inst getMaster] getName] ne [dict get $spare_masters $tag]} {
+        lappend problems "[$inst getName] is [[$inst getMaster] getName]"
+      }
+    }
+    foreach {master tag count} $spare_mix {
+      if {[dict get $counts $tag] != $count} {
+        lappend problems "$group has [dict get $counts $tag] $tag, not $count"
+      }
+    }
+    set ties [expr {[dict get $counts tiehi] + [dict get $counts tielo]}]
+    if {[dict get $counts tiehi] == 0 || $ties < $ties_needed} {
+      lappend problems "$group has $ties tie cells, [dict get $counts tiehi] of them tiehi"
+    }
+  }
+  verdict spare_groups [expr {[llength $problems] == 0}] \
+    "[dict size $spare_groups] groups of the mix's $mix_cells cells, a tiehi and $ties_needed tie cells for $tied_pins tied pins[expr {[llength $problems] ? ", but [join [lrange $problems 0 4] {; }]" : ""}]"
+
+  # Placement status
+  set loose {}
+  foreach inst $spare_cells {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend loose "[$inst getName] [$inst getPlacementStatus]"
+    }
+  }
+  verdict spare_fixed [expr {[llength $loose] == 0}] \
+    "[expr {[llength $spare_cells] - [llength $loose]}] of [llength $spare_cells] spare cells fixed[expr {[llength $loose] ? ", not [join [lrange $loose 0 4] {, }]" : ""}]"
+
+  # Inputs
+  set problems {}
+  set tied 0
+  set flops 0
+  foreach inst $spare_cells {
+    set group ""
+    regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> group
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin_name [[$iterm getMTerm] getName]
+      set pin "[$inst getName]/$pin_name"
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend problems "$pin floats"
+        continue
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        lappend problems "$pin is on [$net getName]"
+        continue
+      }
+      switch $pin_name {
+        CLK {
+          incr flops
+          if {[lindex [clock_branch $iterm] 1] ni {core_clk event_clk}} {
+            lappend problems "$pin reaches no clock port"
+          }
+        }
+        SCE {
+          if {![dict exists $enable_loads $inst]} {
+            lappend problems "$pin is off the scan_en tree"
+          }
+        }
+        SCD {
+          if {![dict exists $on_chain $inst]} {
+            lappend problems "$pin is on no scan chain"
+          }
+        }
+        default {
+          set driver [$net getFirstOutput]
+          set source [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+          if {![regexp "^spare_${group}_tie(hi|lo)_\\d+\$" $source -> level]} {
+            lappend problems "$pin is on [$net getName], not a tie net of $group"
+          } elseif {$pin_name eq "RESET_B" && $level ne "hi"} {
+            # A flop held in reset would stop its scan chain.
+            lappend problems "$pin is tied low"
+          } else {
+            incr tied
+          }
+        }
+      }
+    }
+  }
+  verdict spare_inputs [expr {[llength $problems] == 0}] \
+    "$tied pins on their own group's tie cells, $flops flops[expr {[llength $problems] ? ", but [join [lrange $problems 0 4] {; }]" : " on a clock tree, scan_en and a scan chain"}]"
+
+  # Outputs
+  set problems {}
+  foreach inst $spare_cells {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[[$iterm getMTerm] getName] eq "Q" && [$inst findITerm SCD] ne "NULL"} {
+        set loads [loads_through_repeaters $net]
+        if {[llength $loads] == 0} {
+          lappend problems "$pin drives no scan chain"
+        }
+        foreach load $loads {
+          lassign $load kind object
+          if {$kind eq "port" && ![string match scan_out* [$object getName]]} {
+            lappend problems "$pin drives port [$object getName]"
+          } elseif {$kind eq "pin" && [[$object getMTerm] getName] ne "SCD"} {
+            lappend problems "$pin drives [[$object getInst] getName]/[[$object getMTerm] getName]"
+          }
+        }
+      } else {
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$loads > 0} {
+          lappend problems "$pin drives $loads pins on [$net getName]"
+        }
+      }
+    }
+  }
+  verdict spare_outputs [expr {[llength $problems] == 0}] \
+    "[expr {[llength $problems] ? [join [lrange $problems 0 4] {; }] : "no gate output or Q_N loaded, every Q on a scan chain alone"}]"
+
+  # Groups by branch and domain
+  set branch_groups {}
+  set domain_centres {}
+  dict for {group members} $spare_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set domains {}
+    foreach member $members {
+      set inst [lindex $member 1]
+      lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+      set sum_x [expr {$sum_x + ($x1 + $x2) / 2}]
+      set sum_y [expr {$sum_y + ($y1 + $y2) / 2}]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lassign [clock_branch [$inst findITerm CLK]] branch domain
+        dict set branch_groups $branch $group 1
+        dict set domains $domain 1
+      }
+    }
+    foreach domain [dict keys $domains] {
+      dict lappend domain_centres $domain [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    }
+  }
+  set register_counts {}
+  set register_places {}
+  foreach inst $registers {
+    lassign [clock_branch [$inst findITerm CLK]] branch domain
+    dict incr register_counts $branch
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    lappend register_places [list $inst $domain [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  }
+
+  set counts {}
+  set short {}
+  foreach branch [lsort [dict keys $register_counts]] {
+    set label [string map {\\ "" _gate.u_cell ""} [expr {$branch eq "" ? "no clock" : $branch}]]
+    set groups [expr {[dict exists $branch_groups $branch] ? [dict size [dict get $branch_groups $branch]] : 0}]
+    lappend counts "$label $groups"
+    if {$groups < 2} {
+      lappend short $label
+    }
+  }
+  verdict spare_branches [expr {[llength $short] == 0}] \
+    "groups on the [llength $counts] branches with registers: [join $counts {, }][expr {[llength $short] ? "; fewer than two on [join $short {, }]" : ""}]"
+
+  # Reach
+  set worst {}
+  set beyond {}
+  foreach place $register_places {
+    lassign $place inst domain x y
+    set nearest Inf
+    if {[dict exists $domain_centres $domain]} {
+      foreach {group_x group_y} [dict get $domain_centres $domain] {
+        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+    if {![dict exists $worst $domain] || $nearest > [lindex [dict get $worst $domain] 0]} {
+      dict set worst $domain [list $nearest $inst]
+    }
+    if {$nearest > $spare_reach} {
+      dict lappend beyond $domain $inst
+    }
+  }
+  set reaches {}
+  foreach domain [lsort [dict keys $worst]] {
+    lassign [dict get $worst $domain] distance inst
+    set far [expr {[dict exists $beyond $domain] ? [llength [dict get $beyond $domain]] : 0}]
+    lappend reaches [format "%s worst %.0f um (%s), %d beyond" $domain $distance [$inst getName] $far]
+  }
+  verdict spare_reach [expr {[dict size $beyond] == 0}] \
+    "[format "nearest group of the register's domain, reach %.0f um" $spare_reach]: [join $reaches {; }]"
+}
 
 } message]} {
   puts "FAIL check did not finish: $message"
