@@ -24,7 +24,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 
 # Each stage script reads $(BUILD_DIR)/<n>_<stage>.odb (the netlist for the
 # floorplan) and writes the next one with its DEF; see tools/README.rst.
-LAYOUT = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) SPARES=$(SPARES) \
+LAYOUT = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) RELEASE=$(RELEASE) \
 	INPUT_DB=$(1) laypnr -no_splash -exit -threads $(THREADS) -log $(BUILD_DIR)/$(2).log flow/$(2).tcl \
 	> /dev/null || { tail -30 $(BUILD_DIR)/$(2).log; exit 1; }
 
