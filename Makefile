@@ -1,15 +1,12 @@
 DESIGN := das_frontend
 BUILD_DIR := build/$(DESIGN)
 
-# Release 1.2.1's layout has no spare cells. RELEASE=1.2.1 rebuilds it in a
+# RELEASE=1.2.1 rebuilds release 1.2.1's layout, without spare cells, in a
 # folder of its own.
 RELEASE :=
 ifeq ($(RELEASE),1.2.1)
 BUILD_DIR := build/$(DESIGN)_1_2_1
-SPARES := 0
-else ifeq ($(RELEASE),)
-SPARES := 1
-else
+else ifneq ($(RELEASE),)
 $(error RELEASE=$(RELEASE) is not rebuilt from this commit, only 1.2.1)
 endif
 
@@ -72,10 +69,10 @@ $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS))
 
 $(STAMPS)/place.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS),SPARES=$(SPARES))
+	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS),RELEASE=$(RELEASE))
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/3_place.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/3_place.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+	$(call content_sum,$(BUILD_DIR)/3_place.odb $(SDC_FILES) $(FLOW_SCRIPTS),RELEASE=$(RELEASE))
 
 $(STAMPS)/route.sum: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call content_sum,$(BUILD_DIR)/4_cts.odb $(SDC_FILES) $(FLOW_SCRIPTS))
@@ -201,7 +198,7 @@ SIGNOFF_JOBS := 12
 
 signoff: final views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
-	BUILD_DIR=$(BUILD_DIR) SPARES=$(SPARES) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
+	BUILD_DIR=$(BUILD_DIR) RELEASE=$(RELEASE) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
 	$(MAKE) --no-print-directory checks sram-hold view-readback
 
 # VIEW READ-BACK
@@ -251,7 +248,7 @@ ci-synth: synth
 ci-place: place
 
 ci-floorplan-check: place
-	BUILD_DIR=$(BUILD_DIR) SPARES=$(SPARES) openroad -no_splash -exit checks/floorplan_check.tcl
+	BUILD_DIR=$(BUILD_DIR) RELEASE=$(RELEASE) openroad -no_splash -exit checks/floorplan_check.tcl
 
 ci-early: early
 ci-final: final

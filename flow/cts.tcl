@@ -424,13 +424,15 @@ foreach tap_net $channel_taps {
 # Leaf clusters stay within the kit's fanout limit of 8, which binds clock nets
 # too. Clock nets get no wider spacing, which would cost tracks that the macro
 # channel openings do not have.
-clock_tree_synthesis -clk_nets [dict get $tap_nets 0] \
+set leaf_buffer [expr {$clock_leaf_buffer eq "" ? {} : [list -sink_clustering_buffer $clock_leaf_buffer]}]
+clock_tree_synthesis -clk_nets [dict get $tap_nets 0] {*}$leaf_buffer \
   -sink_clustering_size $clock_leaf_fanout -sink_clustering_max_diameter $clock_leaf_diameter \
   -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none
 
 # The free-running registers are few and spread out, and their trees toggle
 # while the block idles, so they get wider clusters of smaller buffers.
-clock_tree_synthesis -clk_nets [dict get $tap_nets 1] \
+set leaf_buffer [expr {$clock_free_leaf_buffer eq "" ? {} : [list -sink_clustering_buffer $clock_free_leaf_buffer]}]
+clock_tree_synthesis -clk_nets [dict get $tap_nets 1] {*}$leaf_buffer \
   -sink_clustering_size $clock_leaf_fanout -sink_clustering_max_diameter $clock_free_leaf_diameter \
   -root_buf $clock_free_root_buffer -buf_list $clock_free_buffers -apply_ndr none
 

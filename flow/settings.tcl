@@ -5,6 +5,10 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 
+# RELEASE=1.2.1 rebuilds release 1.2.1's layout, which has no spare cells and
+# leaves the clock leaves to the tree builder.
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : ""}]
+
 # The kit's views as the OpenROAD platform packs them, which sign-off reads too.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
@@ -78,6 +82,9 @@ set clock_root_height 80.0      ;# unit gates above the core's south edge
 set clock_gate_pitch 12.0
 set clock_leaf_fanout 8         ;# the kit's Liberty fanout limit, which binds clock nets too
 set clock_leaf_diameter 60.0
+# The tree builder chose buf_4 or buf_8 for a tap's leaves from one layout to
+# the next, which moved the full-load clock power by 2.4 mW (run r19).
+set clock_leaf_buffer [expr {$release eq "1.2.1" ? "" : "sg13g2_buf_4"}]
 set clock_root_buffer sg13g2_buf_16
 set clock_root_buffers 2        ;# beside the port, for the unit gates and the ungated branch
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -90,6 +97,7 @@ set clock_free_tap_reach 1000.0 ;# for the ungated registers of each clock
 set clock_free_root_buffer sg13g2_buf_8
 set clock_free_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_free_leaf_diameter 120.0
+set clock_free_leaf_buffer [expr {$release eq "1.2.1" ? "" : "sg13g2_buf_2"}]   ;# these leaves toggle while the block idles
 set clock_pad_buffer sg13g2_buf_2
 set clock_pad_delay 0.10        ;# one pad buffer at the slow corner
 set clock_trunk_error 0.04      ;# ns per mm of trunk, placement estimate over extraction
@@ -140,8 +148,7 @@ set scan_twins {
 
 # SPARE CELLS
 
-# Release 1.2.1's layout is rebuilt with SPARES=0.
-set spares [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : 1}]
+set spares [expr {$release ne "1.2.1"}]
 set spare_mix {
   sg13g2_nand2_1       nand2 4
   sg13g2_nor2_1        nor2  4
