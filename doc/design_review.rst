@@ -11,7 +11,9 @@ R8 come from the review of the plan, S1 to S5 from a second review, and T1 to
 T11 from a third review of the changed plan. E1 to E5 come from the review of
 the release 1.1 change, and E6 lists the other failures that its tests cover.
 C1 to C3 come from the review of the release 1.2 change, a new clock tree and
-scan order under release 1.1's function, outline and pins.
+scan order under release 1.1's function, outline and pins. P1 to P5 come from
+the review of the release 1.3 change, spare cells in the base layers on a new
+layout of release 1.2.1's function.
 Release 1.2.1 changes only the bench and its cases, and rows whose behaviour
 a new case tests name it in their last column.
 
@@ -348,6 +350,62 @@ a new case tests name it in their last column.
      - the clock report's insertion and lead figures on release 1.2's
        layout, and the scan shift simulation through every chain
        (``make scan-shift``)
+   * - P1
+     - The reach rule fails on the planned grid. A channel's capture flops
+       span 763 um of its 784, so one group a channel leaves the farthest at
+       381 um, and a band 0 filter register in the inner half of a column gap
+       (440, 1,350 um) is 355 um from both channel groups and 394 um from the
+       centre grid.
+     - high
+     - Reach of 300 um, a grid of at most 300 um pitch over the centre, two
+       groups a channel at a quarter and three quarters of its length, a group
+       in each gap's open half, and a last pass that adds a group at any
+       register left beyond 270 um.
+     - floorplan check ``spare_reach`` on the placed and routed layouts of run
+       r19 (worst 261 um on ``core_clk``, 153 um on ``event_clk``, 0 beyond);
+       seen to fail with one group moved (414 um, 86 registers beyond)
+   * - P2
+     - There is no event-domain region at the east pins. The event registers
+       stand by the event gate about 1,300 um west of the pins, so groups at
+       the pins would be 800 um from every event register.
+     - high
+     - The event groups are placed from the global placement among the event
+       registers, two on the event gate and two on the free-running
+       ``event_clk`` branch, and every branch with registers gets two groups.
+     - floorplan check ``spare_branches`` and the ``event_clk`` reach on run
+       r19; seen to fail with one event gate group removed
+   * - P3
+     - The clock report counts every delay cell as a hold cell, so 70 spare
+       delay cells with release 1.2's 976 would pass the limit of 1,000 with
+       hold repair unchanged.
+     - medium
+     - The clock report lists ``spare_*`` delay cells apart, outside the
+       limit.
+     - clock report on run r19: 948 hold cells, with the 70 spare delay
+       cells listed apart
+   * - P4
+     - A spare flop on a free-running branch clocks while the block idles,
+       about 3.2 uW at 125 MHz and 2.5 uW at 100 MHz, so the plan's idle
+       budget of 1% did not hold.
+     - medium
+     - Idle budget 2% over release 1.2 (2.226 mW at the typical corner), full
+       load 1% (111.44 mW), and only 8 spare flops on free-running branches.
+     - idle-power check on run r19: 1.917 mW idle and 105.711 mW full load
+       at the typical corner. The first layout of run r19 missed the full
+       load at 112.752 mW, which fixed clock leaves cured
+   * - P5
+     - Spare capacity falls below the block's one fix so far. Release 1.1's
+       change took 102 logic cells and 20 configuration flops with load muxes
+       in two clusters, where one group per 88,000 um2 gives about 3 flops
+       and 3 muxes near each cluster.
+     - medium
+     - Four groups on the configuration branch and two (five in the layout)
+       on the records branch, and *das_frontend specification*, section Spare
+       cells, states the largest fix the spares support and names release
+       1.1's change as one that would not fit.
+     - the specification's statement and the floorplan check's per-branch
+       item (configuration 4 groups, records 5); a later metal-only fix will
+       exercise the capacity
 
 The second review's cases were taken from reading the plan, and all five were
 settled in the specification before the RTL was written. The third review's
@@ -356,3 +414,7 @@ in the RTL and are stated in the specification, T5 in the floorplan, T8 and T9
 by stating the rule exactly in the interface, and T11 by recomputing the SRAM
 read budget. T6 needed no change, because such pulses are outside the
 specification.
+
+The plan gives a group as 24 cells, but its own list of cells sums to 22
+logic cells with 46 tied pins. The layout follows the list, with 6 tie cells,
+28 cells a group.

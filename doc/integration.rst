@@ -10,13 +10,15 @@ port behaviour are in *das_frontend specification* and *das_frontend
 interface*. These notes give what the chip needs to place the block, connect
 it and time it.
 
-The block delivered is release 1.2, a new layout of release 1.1's function
-with a new clock tree and scan order (section `Release 1.2`_). Release 1.2.1
-hands nothing new to the chip (section `Release 1.2.1`_). Its views are
-written from the database of run r14 of the run records (commit 0c236b6), and
-the figures below are run r14's unless they name run r07, release 1.0's
-layout of commit 05a90bc. The outline, pins and power grid have not changed
-since release 1.0.
+The block delivered is release 1.3, a new layout of release 1.2.1's function
+with 70 groups of spare cells for fixes on the metal layers (section
+`Release 1.3`_). Its views are written from the database of run r19 of the
+run records. The figures in the other sections are release 1.2's, from run
+r14 (commit 0c236b6), unless they name another run, such as run r07, release
+1.0's layout of commit 05a90bc. Section `Release 1.3`_ gives the figures that
+moved. Release 1.2.1 handed nothing new to the chip (section `Release
+1.2.1`_). The outline, pins and power grid have not changed since release
+1.0.
 
 Views
 =====
@@ -426,6 +428,260 @@ What the chip provides
 * Inputs timed to the budgets above, and outputs captured within them.
 * The supply on the TopMetal1 straps from TopMetal2, within the IR-drop share
   above.
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout of release 1.2.1's function with 70 groups of
+spare cells in the base layers, so that a fault found after the base layers
+are made can be fixed on the metal layers alone (*das_frontend
+specification*, section Spare cells). The RTL, the synthesized netlist, the
+constraints and the port budgets are release 1.2.1's. The spare cells are
+placed after global placement, so the placement, clock tree, repair and
+routing are new. The layout is run r19 of the run records and the release
+run is r20. The figures below are run r19's against release 1.2's (run r14).
+For the chip team:
+
+* Nothing moved at the boundary. The pin order file written from release
+  1.3's database is byte-identical to the committed one. In the LEF the
+  outline, the 95 ports with their shapes, the 41 TopMetal1 straps of each
+  supply and the obstructions are those of release 1.2. In the routed DEF the
+  die, rows, tracks, pins, placement blockages and supply nets, that is the
+  whole power grid, are identical to release 1.2's, and so are the places
+  of the twelve macros.
+* The spare groups stand among the registers, where a fix will be needed:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 36 8 56
+
+     * - groups
+       - count
+       - place
+     * - ``c0r0`` to ``c5r6`` (grid)
+       - 42
+       - a 6 x 7 grid over the centre region, about 254 x 272 um apart
+     * - ``chband0a`` to ``chbroadbandb`` (channel)
+       - 12
+       - two in each macro channel
+     * - ``gap0`` to ``gap3`` (gap)
+       - 4
+       - the open half of each column gap
+     * - ``cfg0`` to ``cfg3``, ``rec0``, ``rec1``, ``evg0``, ``evg1``,
+         ``evf0``, ``evf1``, ``cof0``, ``cof1`` (branch)
+       - 12
+       - among the registers of the configuration, records and event gate
+         branches and of both free-running branches
+
+  Every register has a group of its own clock domain within 300 um (261 um
+  at most on ``core_clk`` and 154 um on ``event_clk``). The
+  table of the groups, with each one's centre, clock branch and chain
+  positions, is in *das_frontend specification*, section Spare cells.
+
+  .. figure:: spares.png
+     :width: 100%
+
+     Spare groups of release 1.3, each in the colour of its clock branch's unit.
+
+* Every group holds the same 28 cells (386.5 um2), 1,960 cells and
+  27,053 um2 in all, 1.4% of the standard-cell area:
+
+  ========================  =====  =====  ====================================
+  cell                      count  name   inputs
+  ========================  =====  =====  ====================================
+  ``sg13g2_nand2_1``        4      nand2  high on ``nand2_0`` to ``nand2_2``,
+                                          low on ``nand2_3``
+  ``sg13g2_nor2_1``         4      nor2   low
+  ``sg13g2_a21oi_1``        2      a21oi  low
+  ``sg13g2_o21ai_1``        2      o21ai  low
+  ``sg13g2_xor2_1``         2      xor2   low
+  ``sg13g2_inv_2``          2      inv    low
+  ``sg13g2_mux2_1``         2      mux2   low
+  ``sg13g2_buf_4``          1      buf    low
+  ``sg13g2_dlygate4sd3_1``  1      dly    low
+  ``sg13g2_sdfrbp_1``       2      dff    ``D`` low, ``RESET_B`` high, ``CLK``,
+                                          ``SCE`` and ``SCD`` as any scan flop
+  ``sg13g2_tiehi``          1      tiehi  drives 8 pins
+  ``sg13g2_tielo``          5      tielo  drive 8, 8, 8, 8 and 6 pins
+  ========================  =====  =====  ====================================
+
+  Instances are named ``spare_<group>_<cell>_<n>`` with the name above and
+  n counted from 0 (``spare_c3r5_nand2_0``, ``spare_cfg2_dff_1``), and the
+  tie nets ``spare_<group>_<tie>_net`` (``spare_c0r0_tielo_0_net``).
+  Each input is tied within its own group. No output drives anything except
+  each flop's ``Q``, which feeds the next scan input. Every spare cell is
+  placed ``FIXED``.
+* The two flops of a group take the clock of the branch around it and join
+  that branch's chain when the chains are stitched. Every one of the 16
+  branches with registers has at least four spare flops, and 8 of the 140
+  are on the free-running ``core_clk`` and ``event_clk`` branches. With
+  ``D`` tied low and ``RESET_B`` tied high, a spare flop holds 0 in
+  functional mode from the first edge of its branch.
+* The chains are longer, so the chip's scan patterns must be generated again
+  for release 1.3:
+
+  ==========================  ===============================  ===========
+  chains                      release 1.2                      release 1.3
+  ==========================  ===============================  ===========
+  0 to 14 (``core_clk``)      1,110, or 1,111 on chains 4, 9   1,119
+                              and 14
+  15 (``event_clk``)          123                              131
+  all                         16,776                           16,916
+  ==========================  ===============================  ===========
+
+  The 16,916 flops are release 1.2's 16,776 and the 140 spare flops, 4 to 12
+  on each chain. We traced each chain from ``scan_in[i]`` through the scan
+  inputs and repeaters of the routed DEF to ``scan_out[i]``, and the lengths
+  equal those of the scan-chain netlist, whose 16 chains the scan-shift
+  check flushed in 1,183 shifts. The farthest end of a core chain is
+  2,514 um from its pin along the axes (2,493 um in release 1.2).
+* The port nets of both clocks, with the root buffers and gate copies on
+  them, are connected and routed as in release 1.2 (their DEF statements are
+  identical), so the clock pins load the chip's clocks almost as before:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - clock pin capacitance (Liberty views)
+       - ``core_clk`` slow
+       - ``core_clk`` fast
+       - ``event_clk`` slow
+       - ``event_clk`` fast
+     * - release 1.2
+       - 76.6 fF
+       - 83.1 fF
+       - 75.2 fF
+       - 64.9 fF
+     * - release 1.3
+       - 76.1 fF
+       - 82.7 fF
+       - 75.2 fF
+       - 65.0 fF
+
+* The mean insertion delay of ``core_clk`` is 2 to 6 ps earlier and that of
+  ``event_clk`` 32 to 48 ps earlier, so the chip must balance ``event_clk``
+  again (section `Clocks and resets`_):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - mean insertion delay (sign-off)
+       - ``core_clk`` slow
+       - ``core_clk`` fast
+       - ``event_clk`` slow
+       - ``event_clk`` fast
+     * - release 1.2 (run r14)
+       - 2.268 ns
+       - 0.989 ns
+       - 1.249 ns
+       - 0.556 ns
+     * - release 1.3 (run r19)
+       - 2.263 ns
+       - 0.987 ns
+       - 1.201 ns
+       - 0.524 ns
+
+  At the typical corner the means are 1.442 ns (``core_clk``) and 0.772 ns
+  (``event_clk``). The clock report gives a skew at the ``core_clk``
+  registers of 0.207 ns at the slow corner and 0.109 ns at the fast corner
+  (0.218 and 0.113 ns in release 1.2), and at the ``event_clk`` registers of
+  0.020 and 0.005 ns. Each macro pair leads its own unit's registers by 1.08
+  to 1.13 ns at the slow corner (1.03 to 1.13 ns in release 1.2). Sign-off's
+  registers on port paths lie within 0.077 ns of the mean (0.117 ns in
+  release 1.2).
+* The antenna figures in the LEF follow the new routes, so the LEF is
+  committed again. The statements of 73 of the 95 pins changed (440 lines out,
+  437 in). Those of ``core_clk`` and ``event_clk`` did not change, and the
+  largest area ratio of any pin is 195.8 on ``demod_valid`` (195.7 in release
+  1.2, Metal5). Ports, pin shapes, supply straps and obstructions are
+  unchanged.
+* The timing models and the written SDC are new and must replace release
+  1.2's. Apart from its first line, the written SDC of each mode differs only
+  in the reference pins of the port budgets,
+  ``u_fifo.storage[42][27]$_DFFE_PP_/CLK`` for ``core_clk`` and
+  ``u_output.event_tdata[19]$_DFFE_PP0P_/CLK`` for ``event_clk``. The changes
+  below are release 1.3 less release 1.2, at zero input slew and with no load
+  beyond the block's own net, over each group (the ``func`` views, and the
+  ``shift`` views for the scan ports):
+
+  ================================  ================  ================
+  arcs                              slow (ns)         fast (ns)
+  ================================  ================  ================
+  ``demod_*`` setup                 -0.23 to +0.69    -0.07 to +0.25
+  ``demod_*`` hold                  -0.56 to +0.20    -0.20 to +0.06
+  ``demod_ready`` clock to output   -0.14 to -0.11    -0.05 to -0.03
+  ``event_tready`` setup            +0.02 to +0.06    +0.00 to +0.02
+  ``event_tready`` hold             +0.15 to +0.16    +0.06 to +0.07
+  ``event_t*`` clock to output      -0.19 to +0.39    -0.07 to +0.12
+  ``scan_in`` setup                 -1.03 to +0.57    -0.32 to +0.19
+  ``scan_in`` hold                  -0.48 to +0.94    -0.16 to +0.29
+  ``scan_out`` clock to output      -0.17 to +0.63    -0.07 to +0.19
+  ================================  ================  ================
+
+  The minimum period of ``core_clk`` at the slow corner fell from 7.424 to
+  7.368 ns, and that of ``event_clk`` rose from 6.853 to 6.941 ns. Read back
+  at a small top, the new views give all 64 boundary figures within 7.1 ps of
+  the flat block.
+* The ``demod_*`` inputs need their budgets checked again. The largest
+  setup time of these inputs in the ``func`` views rose from -0.23 to +0.46 ns
+  at the slow corner (on ``demod_valid``) and from -0.18 to +0.07 ns at the
+  fast corner, and the largest hold time from 1.29 to 1.33 ns and from 0.60
+  to 0.61 ns. The chip must therefore time the demodulator interface again
+  with release 1.3's views.
+* The block has 948 hold cells against 976 in release 1.2 (10,226 um2
+  against 10,857 um2), besides the 70 spare delay cells. The clock tree's
+  leaves are now fixed at ``sg13g2_buf_4`` on the unit branches and
+  ``sg13g2_buf_2`` on the free-running ones (*das_frontend specification*,
+  section Clock tree), so the block takes less power than release 1.2 in
+  spite of the spare cells:
+
+  ==================================================  ============  ============
+  figure                                              release 1.2   release 1.3
+  ==================================================  ============  ============
+  whole block, sign-off's workload                    177.7 mW      173.6 mW
+  standard cells, sign-off's workload                 132.2 mW      128.1 mW
+  clock network, sign-off's workload                  39.2 mW       34.9 mW
+  standard cells, full load, typical corner           110.3 mW      105.7 mW
+  standard cells, idle, typical corner                2.182 mW      1.917 mW
+  standard cells, idle, slow corner                   1.807 mW      1.594 mW
+  clock network, full load, typical corner            42.6 mW       38.0 mW
+  clock network, idle, typical corner                 1.367 mW      1.093 mW
+  standard-cell area                                  1.911 mm2     1.925 mm2
+  utilization                                         62.6%         62.8%
+  worst setup slack, slow corner                      +0.626 ns     +0.614 ns
+  worst hold slack, fast corner                       +0.100 ns     +0.084 ns
+  ==================================================  ============  ============
+
+  Release 1.2's figures are run r14's and release 1.3's run r19's. Idle
+  standard-cell power is 1.81% of full load at the typical corner and 1.87%
+  at the slow corner. The worst setup path at the slow corner is now a macro
+  read (band 4's even macro ``A_DOUT[6]`` to its capture flop), and the
+  worst hold path a scan link from ``scan_in[12]`` at the fast corner. At
+  the fast corner the worst setup path runs from ``demod_valid`` to
+  ``u_input.input_data_q[6]``, as in release 1.2.
+
+Fixes on the metal layers
+-------------------------
+
+A fix to release 1.3 changes the metal layers and nothing below them:
+
+* It may change the signal wires and vias on Metal1 to Metal5, but not the
+  power grid. TopMetal1 carries the block's supply straps, and TopMetal2
+  belongs to the chip.
+* It builds its logic from the spare cells. An input is lifted off its tie net
+  and wired to the new net, and every spare output is free. A new register
+  uses a spare flop on the branch that its function needs, because a flop
+  behind a unit's gate clocks only while that unit is busy and a flop on a
+  free-running branch costs idle power. The spare flops stay on their chains,
+  so a fix needs no new chain link.
+* Every other cell keeps its place, the fill cells included.
+
+The next release is judged with sign-off's frozen check keeping
+``base_layers`` (the same cells in the same places, fill too), starting from
+release 1.3's routed database. The largest fix that fits near any register
+is in *das_frontend specification*, section Spare cells.
 
 Release 1.2.1
 =============

@@ -610,7 +610,12 @@ branch's other registers. The clusters are found by k-means, one for every
 500 x 500 um of the registers' spread, and a branch has at most eight taps.
 The tree builder then builds the leaves below each tap on its own, with at
 most eight sinks in a cluster of 60 um, because the kit's fanout limit of 8
-binds clock nets too. It keeps its buffers out of the fenced channels, so the
+binds clock nets too. From release 1.3 each cluster's leaf buffer is a
+``sg13g2_buf_4``. Left to its own choice, the tree builder took
+``sg13g2_buf_4`` or ``sg13g2_buf_8`` for a tap's leaves from one layout to
+the next, and on the first layout with spare cells the larger leaves raised
+the full-load clock power by 2.4 mW (run r19). It keeps its buffers out of the
+fenced channels, so the
 channels' leaves are built by script. A channel's registers are taken west to
 east in runs of eight, each run on a ``sg13g2_buf_4``, and where there are
 more than eight such leaves they hang in groups of eight from
@@ -618,8 +623,8 @@ more than eight such leaves they hang in groups of eight from
 
 The trees of the free-running registers (the ungated registers of both clocks)
 toggle while the block idles. Their clusters may span 1,000 um, and their
-leaves are built from ``sg13g2_buf_8`` and smaller buffers in 120 um
-clusters. The ungated core registers have three taps, one of them for the 21
+trees are built from ``sg13g2_buf_8`` and smaller buffers, with a
+``sg13g2_buf_2`` on each 120 um cluster of leaves from release 1.3. The ungated core registers have three taps, one of them for the 21
 of these registers that lie in the broadband channel, and the event clock's
 ungated registers have one.
 
@@ -1277,26 +1282,24 @@ then cut into 15 chains balanced to one flop. A chain therefore passes from
 one clock branch to another only at a group boundary. The event chain goes up
 the west half of the event flops and down the east half.
 
-.. list-table:: Scan chains, release 1.2 (run r14)
+.. list-table:: Scan chains, release 1.3 (run r19)
    :header-rows: 1
    :widths: 30 20 50
 
    * - chains
      - clock
      - flops each
-   * - 0 to 3, 5 to 8, 10 to 13
+   * - 0 to 14
      - ``core_clk``
-     - 1,110
-   * - 4, 9 and 14
-     - ``core_clk``
-     - 1,111
+     - 1,119
    * - 15
      - ``event_clk``
-     - 123
+     - 131
 
-The 16,776 flops are the same as in release 1.1. Only their order and the
-chain lengths changed, so scan patterns must be generated again for each new
-layout.
+The 16,916 flops are release 1.1's 16,776 and the 140 spare flops of release
+1.3 (section `Spare cells`_), which join the chains of their clock branch.
+The order and the chain lengths change with every new layout, so scan
+patterns must be generated again for each.
 
 
 Floorplan
@@ -1365,6 +1368,133 @@ Metal5 straps across each macro's Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) and the block's supply pins on TopMetal1. Nothing
 is drawn on TopMetal2, which belongs to the chip. Static IR drop must be at
 most 3% on each rail.
+
+
+Spare cells
+===========
+
+From release 1.3 the block carries 70 groups of spare cells in the base
+layers, so that a functional fault found after the base layers are made can be
+fixed on Metal1 to Metal5 alone. The spares are not in the RTL. The placement
+stage adds them after global placement, ahead of scan stitching, and fixes
+them on legal sites at once, so that legalization moves the other cells around
+them. With ``SPARES=0`` the stage leaves them out, which rebuilds release
+1.2.1's layout.
+
+Mix
+---
+
+Each group holds 22 logic cells and the 6 tie cells that their 46 tied pins
+need within the kit's fanout limit of 8, 386.5 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - meant for
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - decode and enable terms
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - an and-or term in one stage
+   * - ``sg13g2_xor2_1``
+     - 2
+     - a compare or parity bit
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a register's load or hold mux
+   * - ``sg13g2_buf_4``
+     - 1
+     - a new long net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold on a new short path
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new register bit, already clocked and on a chain
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 and 5
+     - the tied inputs, at most 8 each
+
+Every gate input is tied low, except the inputs of the first three NAND
+gates, which fill the high tie cell beside the flops' ``RESET_B``. The flops' ``D`` is tied low, so they stay cleared in functional
+mode. No spare output drives anything. A fix lifts an input off its tie net
+and wires it to the new net. Instances are named
+``spare_<group>_<cell>_<n>`` (``spare_c3r5_nand2_0``), and the tie nets
+``spare_<group>_<tie>_net``.
+
+Places
+------
+
+The groups stand where a fix will be needed, which is among the registers:
+
+* A grid over the centre region, between the columns' halos (834.3 to
+  2,357.7 um by 41.6 to 1,946.7 um). At a pitch of at most 300 um it takes 6
+  columns and 7 rows (253.9 x 272.2 um), 42 groups, and no point of the
+  region is more than 127 + 136 = 263 um from one.
+* Two groups in each macro channel, at a quarter and three quarters of its
+  length and a third of the way up, clear of the rows under the pins and of
+  the middle row where the interface cells gather: 12 groups. A capture flop
+  is at most 196 + 64 = 260 um from one.
+* One group in the middle of the open half of each column gap (392 x 228 um),
+  where filter logic sits: 4 groups.
+* Groups among the registers of the small branches, placed from the global
+  placement: 4 on the configuration branch, 2 on the records branch, 2 on the
+  event gate, 2 on the free-running ``event_clk`` registers and 2 on the
+  free-running ``core_clk`` registers. Each stands on the register nearest to
+  the centre of a cluster of its branch's registers. The event registers stand
+  by the event gate, about 1,300 um west of the event pins, so that is where
+  these groups go.
+
+A last pass adds a group at any register that is more than 270 um from every
+group of its clock domain, 300 um less 30 um for legalization. None was needed
+in release 1.3. In the routed layout the farthest ``core_clk`` register is
+261 um and the farthest ``event_clk`` register 154 um from a group of its
+domain, and 86% of the registers have two or more groups within 300 um. The
+70 groups hold 1,960 cells and 27,053 um2, 1.4% of the standard-cell area.
+With the clock leaves of release 1.3 (section `Clock tree`_) the utilization
+is 62.8%, against 62.6% in release 1.2.
+
+Clocks and scan
+---------------
+
+A grid, channel or gap group takes the clock gate of most of the registers
+within 150 um of it, and never a free-running branch. The other groups take
+their own branch. Every branch with registers (the 13 unit gates, the ungated
+``core_clk`` branch, the event gate and the ungated ``event_clk`` branch) has
+at least two groups. The spare flops join the scan chains of their branch
+when the chains are stitched, so they are tested like every other flop and a
+fix needs no new chain link. The 8 spare flops on the free-running branches
+toggle while the block idles, about 3 uW each at 125 MHz and 2.5 uW at
+100 MHz, and count against the idle budget (section `Clock gating`_).
+
+A fix must use a flop on the branch that its function needs. A flop on a
+unit's gate clocks only while that unit is busy, and a flop on a free-running
+branch costs idle power.
+
+Capacity
+--------
+
+Every register has at least one group of its own domain within 300 um, with
+22 gates and 2 flops, and most have two. A fix of about 30 gates and 4 flops
+within 300 um fits in any unit, and up to 8 flops on the configuration
+branch. Release 1.1's change (section `Release 1.1 ECO`_) would not fit: it
+took 102 logic cells and 20 configuration flops, each with a load mux, in two
+clusters, where the spares offer 8 configuration flops and about 8 muxes
+near each cluster.
+
+Groups
+------
+
+The table is generated from the routed layout.
+
+.. include:: spare_groups.rst
 
 
 Sizes and margins

@@ -62,6 +62,9 @@ name = "event_t*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The spare cells need no entry of their own (run r18). Their outputs drive
+# no net, every input is read, and the spare flops feed only scan data pins,
+# which equiv and rtl never reach with scan_en held at 0.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
