@@ -113,12 +113,15 @@ define prove_rtl
 endef
 
 # The routed netlist ($(3)) against the synthesized one ($(2)), register by
-# register, in the folder $(1).
+# register, in the folder $(1). The spare cells are left out of the routed
+# copy: with scan_en held at 0 their outputs reach nothing that is compared,
+# and the floorplan check shows that a spare drives only scan data pins.
 define prove_paired
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(PYTHON) tools/remove_output.py scan_out $(2) $(1)/in/synth.v
-	$(PYTHON) tools/remove_output.py scan_out $(3) $(1)/in/final.v
+	$(PYTHON) tools/remove_output.py scan_out $(3) $(1)/final_ports.v
+	$(PYTHON) tools/remove_spares.py $(1)/final_ports.v $(1)/in/final.v
 	sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
 	  -e 's|@TOP@|$(DESIGN)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
 	  tools/eqcheck/paired.yaml > $(1)/job.yaml
