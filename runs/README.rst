@@ -173,3 +173,30 @@ figure.
      - 0
      - 0
      - 1.911
+   * - `r18 <r18_spare_trial.rst>`_
+     - d7784f3 before its two fixes (scratch build)
+     - release 1.3 trial: structure, equiv, rtl, crossings, constrained, electrical, clocks, placement and ``--early`` on a layout with spare cells, all PASS with no new entry
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 1.941
+   * - `r19 <r19_release_1_3_layout.rst>`_
+     - ca6b888
+     - release 1.3's layout: SIGNOFF PASS with ``--record``, own checks PASS, the extra DRC rules
+     - +0.614 / +2.768 (event: final stage)
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 1.925
+   * - `r20 <r20_release_1_3.rst>`_
+     - 7653ff1, and e79aba6 before it (fresh clones, empty build folders)
+     - release 1.3: ``make signoff`` and ``--release``, both SIGNOFF PASS on both commits; DEF and netlists byte for byte r19's; release 1.2.1 rebuilt byte for byte; CI of e79aba6 failed the paired proof, mended in 7653ff1
+     - +0.614 / +2.768
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 1.925

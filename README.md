@@ -11,7 +11,7 @@ SRAMs, read and written back once per pulse.
 
 ![Standard cells by unit](doc/units.png)
 
-The picture shows release 1.2's routed layout (run r14) with its standard
+The picture shows release 1.3's routed layout (run r19) with its standard
 cells coloured by unit and each SRAM labelled by its pair (`make
 doc/units.png`). Registers carry their unit in their names, and every other
 gate takes the unit of the nearest register, macro or output port that it
@@ -28,9 +28,19 @@ west edge. Frame control sits in small patches between the units. The routed
 layout with its grid is `doc/layout.png`, and release 1.0's unit picture
 `doc/units_1_0.png`.
 
+![Spare groups](doc/spares.png)
+
+The 70 groups of spare cells of release 1.3 over the same units (`make
+doc/spares.png`): a grid over the centre, two groups in each macro channel,
+one in each column gap and groups among the registers of the configuration,
+records and event branches. Each marker takes the colour of its flops' clock
+branch, and a round one is on a free-running branch. Every register has a
+group of its own clock domain within 300 um (*das_frontend specification*,
+section Spare cells).
+
 ![Clock tree](doc/clock_tree.png)
 
-The core clock's tree of release 1.2 (`make doc/clock_tree.png`). Two root
+The core clock's tree of release 1.3 (`make doc/clock_tree.png`). Two root
 buffers and the six macro branches' gate copies stand by the `core_clk` pin
 on the south edge, with the 13 unit clock gates just above. Each gate's head
 buffer sends a trunk of strong buffers to each tap of its branch (red rings),
@@ -47,6 +57,7 @@ the tree builder from the root alone, is `doc/clock_tree_1_1.png` (run r12).
 | 1.1 | 29fe54f | `FIRST_POSITION` (address 0x07), an ECO on release 1.0's routed layout (run r10) | SIGNOFF PASS of both configurations, and `--release` of the ECO's, 32 checks (run r11) |
 | 1.2 | cc48acb | release 1.1's function on a new layout whose clock tree meets the plan (runs r12 to r14) | SIGNOFF PASS, 31 checks, and `--release` (run r15) |
 | 1.2.1 | 4418db9 | release 1.2's block with a main bench that catches the mutant draws at the ports (run r16) | SIGNOFF PASS, 31 checks, and `--release` (run r17) |
+| 1.3 | 7653ff1 | release 1.2.1's function on a new layout with 70 groups of spare cells in the base layers (runs r18, r19) | SIGNOFF PASS, 31 checks, and `--release` (run r20) |
 
 Release 1.1 blanks the lead-in cable. Positions below `FIRST_POSITION` give
 no record, and the reset value 0 keeps the behaviour of release 1.0. Its
@@ -57,20 +68,27 @@ scan order and what follows from them: repair, hold cells and routing
 (*das_frontend specification*, section Clock tree). Release 1.2.1 adds five
 cases and fixed `event_tready` patterns to the main bench and changes nothing
 that builds the block, so its layout, netlists and views are release 1.2's
-(*das_frontend specification*, section Verification).
+(*das_frontend specification*, section Verification). Release 1.3 keeps
+release 1.2.1's RTL, synthesized netlist, bench, outline, pins, pin order,
+macro placement, power grid and locked limits, and adds 70 groups of spare
+cells after global placement, so that a later fix can be made on the metal
+layers alone. Its placement, clock tree leaves, repair, routing and scan
+chains are new (*das_frontend specification*, section Spare cells).
 
 ## Status
 
-Release 1.2.1 is commit 4418db9. On a fresh clone of it with an empty build
+Release 1.3 is commit 7653ff1. On a fresh clone of it with an empty build
 folder, `make signoff` gave **SIGNOFF PASS** (31 checks, its record check
 matching `runs/signoff.csv`) and every own check passed, and `signoff run
-signoff/das_frontend.toml --release` gave SIGNOFF PASS (run r17). The routed
-DEF and the netlists were byte for byte release 1.2's (run r14), whose
-layout figures stand, with the kit's extra DRC rules in a run of their own.
-The hand-off views (GDS, netlists, LEF, Liberty at the slow and fast corners
-for both modes, SPEF, SDC and pin order) are written from that database, and
-the committed copies in `views/` are release 1.2's (`doc/integration.rst`,
-which also lists what changed for the chip since release 1.1).
+signoff/das_frontend.toml --release` gave SIGNOFF PASS (run r20). The routed
+DEF and the netlists were byte for byte those of run r19, on which the kit's
+extra DRC rules ran in a run of their own. The hand-off views (GDS, netlists,
+LEF, Liberty at the slow and fast corners for both modes, SPEF, SDC and pin
+order) are written from that database, and the committed copies in `views/`
+are release 1.3's (`doc/integration.rst`, which also lists what changed for
+the chip and what a metal-only fix may use). The routed database is the start
+of the next release, a fix on the metal layers that sign-off's frozen check
+judges with `base_layers` kept.
 
 Open, in `signoff/pending`: a row for each of four mutant draws with every
 survivor and every mutant that only the second bench catches, each with its
@@ -80,61 +98,53 @@ is one flat level, so there is no timing across levels to run, and the
 constraints set no clock-path slew limit beyond sign-off's, which its clocks
 check judges.
 
-Release 1.2.1's targets, against release 1.2. The mutant figures are the main
-bench alone, as at a release, and come from sign-off's mutant check with each
-draw (run r16).
+Release 1.3's targets, against release 1.2. Figures come from sign-off and
+the project's clock report, idle-power and floorplan checks on the routed
+layout of run r19, at the slow corner unless stated. The targets of release
+1.2.1 (the mutant draws, run r16) and of release 1.2 (the clock tree, run
+r14) are in those runs' records.
 
-| target | release 1.2.1 target | release 1.2 (r15, r16) | release 1.2.1 (r16, r17) |
+| target | release 1.3 target | release 1.2 (r14) | release 1.3 (r19) |
 |---|---|---|---|
-| mutants, default draw | 26 of 30 and 14 of 20 | 28 and 17 | 28 and 17 (both benches 30 and 19) |
-| mutants, seed 2 | 26 of 30 and 14 of 20, or each survivor answered | 22 and 18 | **22** and 18, every miss and survivor listed (both benches 28 and 19) |
-| mutants, seed 3 | 26 of 30 and 14 of 20 | 27 and 18 | 28 and 19 (both benches 29 and 20) |
-| mutants, seed 4 | 26 of 30 and 14 of 20 | 25 and 14 | 27 and 16 (both benches 28 and 18) |
-| coverage, main bench alone | 90% of lines and branches, no new exclusion | 100% and 98.5% | 100% and 99.2%, no exclusion |
-| all main bench runs together | within 40 s | 3.2 s | 4.7 s |
-| CI on a fresh clone | within 30 min | 19.8 min | 25.8 min (14 steps, 521e79c) |
-
-Release 1.2's targets, against release 1.1. Figures come from sign-off and
-the project's clock report and idle-power check on the routed layout, at the
-slow corner unless stated.
-
-| target | release 1.2 target | release 1.1 (r11, r12) | release 1.2 (r14) |
-|---|---|---|---|
-| core_clk register skew, slow | at most 0.30 ns | 0.578 ns (clock report), 0.605 ns (sign-off) | 0.218 ns (clock report), 0.228 ns (sign-off) |
-| each pair's lead over its own unit's registers, slow | 0.80 to 1.15 ns, macro input hold met at the fast corner | 0.50 to 0.99 ns | 1.032 to 1.129 ns, macro input hold +0.205 ns (fast, `A_DIN`) |
-| mean core_clk register insertion, slow | at most 2.40 ns | 2.150 ns (clock report), 2.126 ns (sign-off) | 2.328 ns (clock report), 2.268 ns (sign-off) |
-| hold cells, repair and macro inputs | at most 1,000 | 2,062 | 976 (464 repair, 510 under the macro inputs, 2 resized) |
-| worst setup slack, every mode | at least +0.40 ns | +0.246 ns | +0.626 ns (func), +3.706 ns (shift) |
-| hold, fast and slow | met | +0.062 ns | +0.100 ns (fast), +0.332 ns (slow) |
-| standard-cell power, typical, full load / idle | no higher than release 1.1's | 116.831 / 2.716 mW, clock network 48.913 / 1.905 mW | 110.338 / 2.182 mW, clock network 42.582 / 1.367 mW |
-| idle ratio, typical and slow | at most 15% | 2.32% / 2.38% | 1.98% / 2.04% |
-| sustained throughput | 102.4 MS/s or more | 102.400 MS/s | 102.400 MS/s |
-| outline and utilization | 3,192.00 x 1,988.28 um, 62% | 6.347 mm2, 62.9% | unchanged outline, 62.6% (1.911 mm2 cells) |
-| static IR drop | 3% per rail | 0.24% | 0.10% (1.18 mV) |
-| DRC and LVS | no marker | drc 3 of 3 (and the extra rules, 862, in a run of their own), lvs 10 of 10 | drc 3 of 3 (main, back-end and well rules), the extra rules (862) in a run of their own with no marker, lvs 10 of 10 |
-| signal layers | Metal1 to Metal5, nothing on TopMetal2 | met | met |
-| power at full load (sign-off's workload) | reported | 183.8 mW (138.3 mW standard cells, clock 45.2 mW) | 177.7 mW (132.2 mW standard cells, clock 39.2 mW) |
-| mutants | 26 of 30 and 14 of 20 | 30 and 19 (default draw) | 30 and 19 (default draw) |
+| core_clk register skew, slow | at most 0.30 ns | 0.218 ns | 0.207 ns (clock report), 0.233 ns (sign-off) |
+| each pair's lead over its own unit's registers, slow | 0.80 to 1.15 ns, macro input hold met at the fast corner | 1.032 to 1.129 ns | 1.081 to 1.146 ns, macro input hold +0.200 ns (fast, `A_DIN`) |
+| mean core_clk register insertion, slow | at most 2.40 ns | 2.328 ns | 2.319 ns (clock report), 2.263 ns (sign-off) |
+| hold cells, repair and macro inputs, spares apart | at most 1,000 | 976 | 948 (449 repair, 498 under the macro inputs, 1 resized), 70 spare delay cells apart |
+| worst setup slack, every mode | at least +0.40 ns | +0.626 ns | +0.614 ns (func), +3.075 ns (shift) |
+| hold, fast and slow | met | +0.100 / +0.332 ns | +0.084 ns (fast), +0.317 ns (slow) |
+| standard-cell power, typical, full load | at most 111.44 mW | 110.338 mW | 105.711 mW |
+| standard-cell power, typical, idle; idle ratio | at most 2.226 mW; 15% at both corners | 2.182 mW; 1.98% / 2.04% | 1.917 mW; 1.81% / 1.87% |
+| spares | about 75 groups, every register within 300 um of its domain's group, two groups on every branch | none | 70 groups, 1,960 cells; worst reach 261 um (core_clk), 154 um (event_clk); 2 to 7 groups a branch |
+| utilization, same outline | within the floorplan check's window (59 to 65%) | 62.6% | 62.8% (1.925 mm2 cells) |
+| static IR drop | 3% per rail | 0.10% | 0.09% (1.10 mV) |
+| DRC and LVS | clean, and the kit's extra rules once with no marker | drc 3 of 3, extra rules no marker, lvs 10 of 10 | drc 3 of 3, lvs 10 of 10, the extra rules (862) in a run of their own with no marker |
+| sign-off | SIGNOFF PASS on the locked limits and bench | 31 checks | 31 checks (run r20) |
+| power at full load (sign-off's workload) | standard cells at most 133.52 mW | 177.7 mW (132.2 mW standard cells, clock 39.2 mW) | 173.6 mW (128.1 mW standard cells, clock 34.9 mW) |
 
 The planned size is the first synthesis at five bands (89,754 cells, run
-r01), which replaced the plan's first estimate of 105,000. Release 1.2's
-synthesis has 89,990 cells, as release 1.1's patched netlist. Nothing was
-added to reach a count.
+r01), which replaced the plan's first estimate of 105,000. Release 1.3's
+synthesis has 89,990 cells, as release 1.1's patched netlist, and the layout
+adds 1,960 spare cells. Nothing was added to reach a count.
 
 ## Earlier releases
 
-Release 1.0 is commit 0fedb8c, release 1.1 is commit 29fe54f and release 1.2
-is commit cc48acb. From a clean clone of the first, `make final views`
-rebuilds release 1.0's database and views byte for byte, and from the second
-`make eco eco-views` rebuilds release 1.1's, with release 1.0's layout built
-first as its start (run r11 showed both). At cc48acb `make signoff` rebuilds
-release 1.2 (run r15), whose layout release 1.2.1 keeps.
+Release 1.0 is commit 0fedb8c, release 1.1 is commit 29fe54f, release 1.2
+is commit cc48acb and release 1.2.1 is commit 4418db9. From a clean clone of
+the first, `make final views` rebuilds release 1.0's database and views byte
+for byte, and from the second `make eco eco-views` rebuilds release 1.1's,
+with release 1.0's layout built first as its start (run r11 showed both). At
+cc48acb and at 4418db9 `make signoff` rebuilds release 1.2's layout (runs r15
+and r17), which release 1.2.1 keeps. From release 1.3's commit, `make
+RELEASE=1.2.1 final views` rebuilds release 1.2.1's database and views in
+`build/das_frontend_1_2_1`: the DEF and netlists byte for byte, the GDS equal
+apart from its header dates, and the views apart from the build folder named
+in their first line. Run r20 showed it.
 
 A sign-off run at an earlier release's commit compares that commit's files
 with the lock as it stands at the time of the run, so its lock check fails
 whenever the lock holds a file that the commit does not match. The records of
-releases 1.0, 1.1 and 1.2 are runs r09, r11 and r15, made when each commit
-matched the lock.
+releases 1.0, 1.1, 1.2 and 1.2.1 are runs r09, r11, r15 and r17, made when
+each commit matched the lock.
 
 ## Tools
 
@@ -176,8 +186,9 @@ It checks the model and the generated cases, runs the second bench on the
 RTL, runs the bench, coverage and mutants through sign-off, builds the layout
 at full size through detailed routing and its views, runs sign-off's layout
 and timing checks and its comparison of the committed views on it, proves the
-routed netlist equal to the RTL and runs the floorplan, clock report, scan
-shift, four-state, TopMetal2 and view read-back checks. The idle-power check
+routed netlist equal to the RTL and runs the floorplan (with its spare-cell
+rules), clock report, scan shift, four-state, TopMetal2 and view read-back
+checks. The idle-power check
 and the rest of sign-off (power, IR drop, drc, lvs, gate simulation, goals and
 record among them) run in `make signoff` and not in CI,
 because their simulations and decks take most of an hour. Every committed case,
@@ -186,4 +197,5 @@ the last CI run is in `tools/README.rst`. `make signoff` rebuilds every stage
 that changed and the views, and runs sign-off and the own checks on the
 layout. Other targets: `make cases`, `make bench`, `make internal-bench`,
 `make synth`, `make place`, `make final`, `make views`, `make view-readback`,
-`make idle-power`, `make clock-report`, `make pictures`.
+`make idle-power`, `make clock-report`, `make pictures`, and `make
+RELEASE=1.2.1 final views` for release 1.2.1's layout.
