@@ -344,14 +344,29 @@ AXI4-Stream signals.
 
 The frame number counts frames since the core reset from 0 and wraps at 4096.
 Each frame gives its records in position order, one for each position of its
-last pulse that raised an event in any band and is not below
-``FIRST_POSITION``, and then its summary word, also when it has no record.
+last pulse that raised an event in any band (in at least two bands while
+``COINCIDENCE`` is set) and is not below ``FIRST_POSITION``, and then its
+summary word, also when it has no record.
 ``FIRST_POSITION`` (address 0x07, new in release 1.1, reset 0) blanks the
 lead-in cable. A position below it gives no record, does not count as dropped
 and leaves the summary word unchanged, while its state is updated and it still
 serves as a reference cell for its neighbours. The value that decides frame F's
 records is the one active during frame F, and a write takes effect from the next
 frame like every other register (`Configuration writes`_).
+
+``COINCIDENCE`` (address 0x08, new in release 1.4, reset 0) asks for records
+of coincident bands only. Any nonzero value written sets it to 1 (the 16-bit
+value is read as unsigned and clamped to 1). While it is 0 the block behaves
+exactly as release 1.3. While it is 1 a position gives a record only if at
+least two bits of its band mask are set, that is, if at least two of the bands
+raised an event there. A position with an event in one band only then gives no
+record and does not count as dropped, and positions below ``FIRST_POSITION``
+stay blanked whatever their bands. Filter state, energies, backgrounds,
+windows, zero-crossing counts, input errors and the summary word are not
+affected. Like ``FIRST_POSITION``, the value that decides frame F's records is
+the one active during frame F. Release 1.3 and earlier have no such register:
+there a write to 0x08 is a write to an unmapped address. Address 0x06 stays
+unmapped in every release.
 
 Frame 0 never has a record, because every position first loads its backgrounds
 on the last pulse of its first frame.
@@ -365,6 +380,8 @@ Words cross through a 48-entry FIFO into a two-entry output slice.
   summary is pending. Otherwise it is dropped and counted in the dropped
   records of its own frame. Only positions at or above ``FIRST_POSITION``
   give records, so a blanked position takes no entry and is never counted.
+  Likewise, while ``COINCIDENCE`` is set, a position with an event in one band
+  only takes no entry and is never counted.
 * A summary is written if at least one entry is free. Otherwise it is
   pending, and it is written as soon as an entry frees, behind the words
   already in the FIFO.
@@ -380,7 +397,8 @@ can be used only after that. Which records are dropped therefore depends on
 when ``event_tready`` was high. For frames whose dropped count does not
 saturate and during which no event reset is asserted, the dropped counts and
 the records delivered add up to the number of records that the frames raised
-at positions at or above ``FIRST_POSITION``.
+at positions at or above ``FIRST_POSITION``, counting in a frame with
+``COINCIDENCE`` set only the positions with events in at least two bands.
 For example, with ``event_tready`` low from before a frame's first record until
 after its summary, and the FIFO and slice empty at the start, the first 49
 records are kept (two in the slice and 47 in the FIFO), any later record of

@@ -295,6 +295,20 @@ position in the record builder's input stage, against the active register, so
 the record timing is that of release 1.0. With ``FIRST_POSITION`` at 0 the
 block behaves exactly as release 1.0.
 
+From release 1.4 ``COINCIDENCE`` (section `Configuration registers`_) selects
+records of coincident bands. Perimeter sites raise many single-band alarms from
+narrowband sources, such as machinery hum or a fence post ringing at one
+resonance, while an intrusion usually raises several bands at once. With
+``COINCIDENCE`` at 1 a position gives a record only if at least two bits of its
+band mask are set; a position with one band gives no record and is not a
+dropped record. The test is made on the record builder's registered band mask,
+where the record decision is made (the write decision's ``record_due``), so the
+record timing is that of release 1.3, and the blanking below
+``FIRST_POSITION`` applies first. Filter state, energy, backgrounds, windows,
+zero-crossing counts, input errors and the summary word are unchanged. With
+``COINCIDENCE`` at 0 the block behaves exactly as release 1.3, which has no
+such register.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 66 20
@@ -495,10 +509,10 @@ With a write pending, the frame's first beat waits in the alignment register
 until the records drain counter (`Clock gating`_) has run out, which means the
 pipelines, the detectors and the record builder have flushed the previous
 frame's cells. That is at most 46 cycles after the last issue. Every record of
-the previous frame has then been decided with the old values, including
-``FIRST_POSITION``, which is the only register that the record builder reads
-(release 1.1). The copy never waits for a pending summary, because no register
-affects the FIFO or a summary already decided.
+the previous frame has then been decided with the old values, including those
+of ``FIRST_POSITION`` (release 1.1) and ``COINCIDENCE`` (release 1.4), the only
+registers that the record builder reads. The copy never waits for a pending
+summary, because no register affects the FIFO or a summary already decided.
 
 .. list-table::
    :header-rows: 1
@@ -544,6 +558,12 @@ affects the FIFO or a summary already decided.
      - 10
      - 0
      - 0 to 1,023, positions below it give no record (new in release 1.1)
+   * - 0x08
+     - ``COINCIDENCE``
+     - 1
+     - 0
+     - 0 to 1, any nonzero value gives 1; at 1 a position needs events in at
+       least two bands for a record (new in release 1.4)
    * - 0x10 + 8b + k
      - band b coefficient k
      - 16
@@ -552,7 +572,9 @@ affects the FIFO or a summary already decided.
 
 Band 0 uses 0x10 to 0x14, band 1 0x18 to 0x1C, and so on to band 4 at 0x30 to
 0x34. Address 0x06, addresses of bands at or above ``BANDS``, k = 5 to 7, and
-every other address are unmapped. The registers cannot be read back. Since every
+every other address are unmapped. Address 0x06 stays unmapped because the
+cases write there to test an unmapped write. Release 1.3 and earlier have no
+register at 0x08, where a write is unmapped. The registers cannot be read back. Since every
 coefficient resets to zero, a band that is never configured gives zero energy
 and raises no event.
 
