@@ -20,6 +20,10 @@ endef
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
+# Release 1.4's reference: the patched copy, with the same script and settings.
+$(FIX_NETLIST): $(FIX_STAMPS)/synth.sum
+	$(call synthesize,$(FIX_SYNTH_DIR),$(FIX_RTL_FILES))
+
 # LAYOUT
 
 # Each stage script reads $(BUILD_DIR)/<n>_<stage>.odb (the netlist for the
@@ -48,6 +52,12 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sum
 	$(call not_yet,final)
 	$(call LAYOUT,$(BUILD_DIR)/5_route.odb,final)
 
+# Release 1.4's metal fix on release 1.3's routed database.
+$(FIX_DIR)/6_final.odb: $(FIX_STAMPS)/fix.sum
+	BUILD_DIR=$(FIX_START) FIX_DIR=$(FIX_DIR) SPARE_TABLE=$(FIX_TABLE) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC) \
+	  laypnr -no_splash -exit -threads $(THREADS) -log $(FIX_DIR)/metal_fix.log flow/metal_fix.tcl \
+	  > /dev/null || { tail -30 $(FIX_DIR)/metal_fix.log; exit 1; }
+
 # VIEWS
 
 # One session for the layout views and the parasitics, then one for each
@@ -73,6 +83,9 @@ endef
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.sum
 	$(call not_yet,views)
 	$(call build_views,$(BUILD_DIR),$(VIEWS_DIR))
+
+$(FIX_VIEWS_DIR)/$(DESIGN).lef: $(FIX_STAMPS)/views.sum
+	$(call build_views,$(FIX_DIR),$(FIX_VIEWS_DIR))
 
 # FOUR-STATE BENCH
 
@@ -115,13 +128,15 @@ endef
 # The routed netlist ($(3)) against the synthesized one ($(2)), register by
 # register, in the folder $(1). The spare cells are left out of the routed
 # copy: with scan_en held at 0 their outputs reach nothing that is compared,
-# and the floorplan check shows that a spare drives only scan data pins.
+# and the floorplan check shows that a spare drives only scan data pins. A
+# metal fix's spare table ($(4)) keeps the spares that it uses, and gives its
+# spare flops their reference registers' names.
 define prove_paired
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(PYTHON) tools/remove_output.py scan_out $(2) $(1)/in/synth.v
 	$(PYTHON) tools/remove_output.py scan_out $(3) $(1)/final_ports.v
-	$(PYTHON) tools/remove_spares.py $(1)/final_ports.v $(1)/in/final.v
+	$(PYTHON) tools/remove_spares.py $(1)/final_ports.v $(1)/in/final.v $(if $(4),--table $(4))
 	sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
 	  -e 's|@TOP@|$(DESIGN)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
 	  tools/eqcheck/paired.yaml > $(1)/job.yaml
@@ -137,7 +152,18 @@ equivalence: $(SYNTH_NETLIST)
 equivalence-final: equivalence $(BUILD_DIR)/6_final.odb
 	$(call prove_paired,$(EQ_FINAL_DIR),$(SYNTH_NETLIST),$(FINAL_NETLIST))
 
-.PHONY: bench-four-state equivalence equivalence-final
+# Release 1.4: the patched RTL against its netlist, then that netlist against
+# the fixed layout's.
+FIX_EQ_DIR = $(realpath $(FIX_DIR))/eqcheck
+FIX_EQ_FINAL_DIR = $(realpath $(FIX_DIR))/eqcheck_final
+
+fix-equivalence: $(FIX_NETLIST)
+	$(call prove_rtl,$(FIX_EQ_DIR),$(FIX_RTL_FILES),$(FIX_SYNTH_DIR))
+
+fix-equivalence-final: fix-equivalence $(FIX_DIR)/6_final.odb
+	$(call prove_paired,$(FIX_EQ_FINAL_DIR),$(FIX_NETLIST),$(FIX_DIR)/6_final.v,$(FIX_TABLE))
+
+.PHONY: bench-four-state equivalence equivalence-final fix-equivalence fix-equivalence-final
 
 # TOOL PRESENCE
 
