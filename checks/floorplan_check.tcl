@@ -163,6 +163,36 @@ proc clock_branch {iterm} {
   return $found
 }
 
+# The net at the head of a pin's repeater chain.
+proc source_net {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $net
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc find_named {kind name} {
+  set object [$::block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$::block find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  return $object
+}
+
 if {[catch {
 
 # LAYOUT
@@ -648,6 +678,47 @@ verdict scan_chains [expr {[llength $problems] == 0}] \
 
 # SPARE CELLS
 
+# Metal fix table
+# Table names carry no DEF escapes, and pins are keyed by the plain instance name.
+set table_file [expr {[info exists ::env(SPARE_TABLE)] ? $::env(SPARE_TABLE) : ""}]
+set table_rows {}
+set table_problems {}
+set listed {}
+if {$table_file ne ""} {
+  if {[catch {open $table_file} file]} {
+    lappend table_problems "cannot read $table_file"
+  } else {
+    foreach line [split [read $file] \n] {
+      if {[string trim $line] eq "" || [string match #* $line]} {
+        continue
+      }
+      set fields [split $line \t]
+      if {[llength $fields] != 6 || [lindex $fields 0] ni {spare load}} {
+        lappend table_problems "cannot read the row '$line'"
+        continue
+      }
+      set name [lindex $fields 1]
+      set pins {}
+      foreach item [regexp -all -inline {\S+} [lindex $fields 5]] {
+        if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $item -> pin net_name]} {
+          lappend table_problems "cannot read $item in the row of $name"
+          continue
+        }
+        if {[dict exists $listed $name/$pin]} {
+          lappend table_problems "$name/$pin is listed twice"
+        }
+        dict set listed $name/$pin $net_name
+        lappend pins $pin $net_name
+      }
+      lappend table_rows [lreplace $fields 5 5 $pins]
+    }
+    close $file
+    if {[llength $table_rows] == 0} {
+      lappend table_problems "$table_file has no rows"
+    }
+  }
+}
+
 set spare_tags {}
 set spare_masters {tiehi sg13g2_tiehi tielo sg13g2_tielo}
 foreach {master tag count} $spare_mix {
@@ -761,6 +832,7 @@ if {[llength $spare_cells] == 0} {
   set problems {}
   set tied 0
   set flops 0
+  set fixed_pins 0
   foreach inst $spare_cells {
     set group ""
     regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> group
@@ -770,6 +842,10 @@ if {[llength $spare_cells] == 0} {
       }
       set pin_name [[$iterm getMTerm] getName]
       set pin "[$inst getName]/$pin_name"
+      if {[dict exists $listed $pin]} {
+        incr fixed_pins
+        continue
+      }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
         lappend problems "$pin floats"
@@ -812,10 +888,12 @@ if {[llength $spare_cells] == 0} {
     }
   }
   verdict spare_inputs [expr {[llength $problems] == 0}] \
-    "$tied pins on their own group's tie cells, $flops flops[expr {[llength $problems] ? ", but [join [lrange $problems 0 4] {; }]" : " on a clock tree, scan_en and a scan chain"}]"
+    "$tied pins on their own group's tie cells[expr {$fixed_pins ? " and $fixed_pins in the spare table" : ""}], $flops flops[expr {[llength $problems] ? ", but [join [lrange $problems 0 4] {; }]" : " on a clock tree, scan_en and a scan chain"}]"
 
   # Outputs
   set problems {}
+  set fixed_outputs 0
+  set fixed_loads 0
   foreach inst $spare_cells {
     if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
       continue
@@ -826,8 +904,21 @@ if {[llength $spare_cells] == 0} {
         continue
       }
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $listed $pin]} {
+        incr fixed_outputs
+        continue
+      }
       if {[[$iterm getMTerm] getName] eq "Q" && [$inst findITerm SCD] ne "NULL"} {
-        set loads [loads_through_repeaters $net]
+        # A used flop's Q may also feed pins of the table besides its chain.
+        set loads {}
+        foreach load [loads_through_repeaters $net] {
+          lassign $load kind object
+          if {$kind eq "pin" && [dict exists $listed [plain_name [$object getInst]]/[[$object getMTerm] getName]]} {
+            incr fixed_loads
+          } else {
+            lappend loads $load
+          }
+        }
         if {[llength $loads] == 0} {
           lappend problems "$pin drives no scan chain"
         }
@@ -848,7 +939,7 @@ if {[llength $spare_cells] == 0} {
     }
   }
   verdict spare_outputs [expr {[llength $problems] == 0}] \
-    "[expr {[llength $problems] ? [join [lrange $problems 0 4] {; }] : "no gate output or Q_N loaded, every Q on a scan chain alone"}]"
+    "[expr {[llength $problems] ? [join [lrange $problems 0 4] {; }] : "no gate output or Q_N loaded, every Q on a scan chain alone[expr {$fixed_outputs + $fixed_loads ? " apart from the spare table's $fixed_outputs outputs and $fixed_loads loads on a Q" : ""}]"}]"
 
   # Groups by branch and domain
   set branch_groups {}
@@ -923,6 +1014,130 @@ if {[llength $spare_cells] == 0} {
   }
   verdict spare_reach [expr {[dict size $beyond] == 0}] \
     "[format "nearest group of the register's domain, reach %.0f um" $spare_reach]: [join $reaches {; }]"
+}
+
+# METAL FIX
+
+if {$table_file eq ""} {
+  verdict spare_table 1 "no spare table, every spare judged unused as in release 1.3"
+} else {
+  set problems $table_problems
+
+  # Configuration registers
+  set config_branches {}
+  set config_resets {}
+  foreach inst $registers {
+    if {[regexp {^u_control\.(shadow_|coefficients)} [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+      dict set config_branches [lindex [clock_branch [$inst findITerm CLK]] 0] 1
+      dict set config_resets [source_net [$inst findITerm RESET_B]] 1
+    }
+  }
+  if {[dict size $config_branches] == 0} {
+    lappend problems "no configuration registers in the layout"
+  }
+  set config_branch [join [lmap branch [dict keys $config_branches] {string map {\\ "" _gate.u_cell ""} $branch}] { and }]
+  set config_reset [join [lmap net [dict keys $config_resets] {plain_name $net}] { and }]
+
+  # Rows
+  set used {}
+  set flops 0
+  set loads_moved 0
+  set new_nets {}
+  foreach row $table_rows {
+    lassign $row kind name master reference function pins
+    set inst [find_named Inst $name]
+    if {$inst eq "NULL"} {
+      lappend problems "$name is not in the layout"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend problems "$name is [[$inst getMaster] getName], not $master"
+      continue
+    }
+    set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+    if {$kind eq "spare"} {
+      if {![regexp {^spare_[A-Za-z0-9]+_([a-z0-9]+)_\d+$} $name -> tag]} {
+        lappend problems "$name is not a spare cell"
+        continue
+      }
+      if {$flop != ($reference ne "-")} {
+        lappend problems "$name names [expr {$flop ? "no reference register" : "a reference register but is no flop"}]"
+        continue
+      }
+      dict incr used $tag
+    } else {
+      if {[string match spare_* $name]} {
+        lappend problems "load row $name is a spare cell"
+      }
+      incr loads_moved
+    }
+
+    foreach {pin net_name} $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        lappend problems "$name has no pin $pin"
+        continue
+      }
+      set now [$iterm getNet]
+      set now_name [expr {$now eq "NULL" ? "no net" : [plain_name $now]}]
+      set net [find_named Net $net_name]
+      if {$net eq "NULL"} {
+        lappend problems "[expr {[string match coincidence_* $net_name] ? "new net" : "net"}] $net_name is not in the layout ($name/$pin is on $now_name)"
+        continue
+      }
+      if {[string match coincidence_* $net_name]} {
+        dict set new_nets $net_name 1
+      }
+      if {$kind eq "load" && $now_name eq $reference} {
+        lappend problems "$name/$pin is still on $reference"
+      } elseif {$now ne $net} {
+        lappend problems "$name/$pin is on $now_name, not $net_name"
+      } elseif {[$iterm isOutputSignal]} {
+        set loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+          incr loads [$other isInputSignal]
+        }
+        if {$loads == 0} {
+          lappend problems "$name/$pin drives nothing on $net_name"
+        }
+      }
+    }
+
+    # A used flop stays on the scan chain and takes the configuration clock and reset.
+    if {$kind eq "spare" && $flop} {
+      incr flops
+      set branch [lindex [clock_branch [$inst findITerm CLK]] 0]
+      if {![dict exists $config_branches $branch]} {
+        set label [expr {$branch eq "" ? "no clock" : [string map {\\ "" _gate.u_cell ""} $branch]}]
+        lappend problems "$name/CLK is on $label, not $config_branch"
+      }
+      if {![dict exists $enable_loads $inst]} {
+        lappend problems "$name/SCE is off the scan_en tree"
+      }
+      if {![dict exists $on_chain $inst]} {
+        lappend problems "$name/SCD is on no scan chain"
+      }
+      set reset [source_net [$inst findITerm RESET_B]]
+      set driver [expr {$reset eq "NULL" ? "NULL" : [$reset getFirstOutput]}]
+      if {$reset eq "NULL"} {
+        lappend problems "$name/RESET_B floats"
+      } elseif {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        lappend problems "$name/RESET_B is tied by [[$driver getInst] getName]"
+      } elseif {![dict exists $config_resets $reset]} {
+        lappend problems "$name/RESET_B comes from [plain_name $reset], not $config_reset"
+      }
+    }
+  }
+
+  set kinds [lmap tag [lsort [dict keys $used]] {format "%s %d" $tag [dict get $used $tag]}]
+  set spares_used [tcl::mathop::+ 0 {*}[dict values $used]]
+  set detail "[llength $table_rows] rows of $table_file, $spares_used spares used ([join $kinds {, }]), $flops flops (configuration branch $config_branch, reset $config_reset), $loads_moved loads moved, [dict size $new_nets] new nets"
+  if {[llength $table_rows] == 0} {
+    set detail [join $problems {; }]
+  } elseif {[llength $problems] > 0} {
+    append detail ", but [join [lrange $problems 0 4] {; }]"
+  }
+  verdict spare_table [expr {[llength $problems] == 0}] $detail
 }
 
 } message]} {
