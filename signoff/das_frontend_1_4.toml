@@ -167,19 +167,19 @@ extra_rules = false
 
 [[rebuilt]]
 committed = "views/release_1_4/*.lef"
-built = "$build/views/release_1_4/*.lef"
+built = "$build/views/*.lef"
 
 [[rebuilt]]
 committed = "views/release_1_4/*.lib"
-built = "$build/views/release_1_4/*.lib"
+built = "$build/views/*.lib"
 
 [[rebuilt]]
 committed = "views/release_1_4/*.sdc"
-built = "$build/views/release_1_4/*.sdc"
+built = "$build/views/*.sdc"
 
 [[rebuilt]]
 committed = "views/release_1_4/*_pins.txt"
-built = "$build/views/release_1_4/*_pins.txt"
+built = "$build/views/*_pins.txt"
 
 # RELEASE 1.3 AS THE START
 
