@@ -10,15 +10,17 @@ import klayout.db as kdb
 import klayout.QtCore as QtCore
 import klayout.QtGui as QtGui
 import numpy as np
+import odb
 from openroad import Design, Tech
 
-# Run as: openroad -python -no_splash -exit flow/picture_units.py LAYOUT.def PICTURE.png [--clock | --spares]
+# Run as: openroad -python -no_splash -exit flow/picture_units.py LAYOUT.def PICTURE.png [--clock | --spares | --fix TABLE]
 parser = argparse.ArgumentParser(prog="picture_units.py")
 parser.add_argument("layout", help="placed or routed DEF")
 parser.add_argument("picture", help="PNG to write")
 overlay = parser.add_mutually_exclusive_group()
 overlay.add_argument("--clock", action="store_true", help="draw the upper levels of the core clock tree over faded units")
 overlay.add_argument("--spares", action="store_true", help="mark the spare groups over faded units")
+overlay.add_argument("--fix", metavar="TABLE", help="draw a metal fix's spare cells and new wires over faded units")
 parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
 args = parser.parse_args()
 
@@ -49,8 +51,8 @@ TEXT = "#202020"
 # Density of cells in a pixel that is drawn in full colour. The rows hold
 # about 60% cells, so a pixel at half coverage is already inside a unit.
 SOLID = 0.5
-FADE = 0.3         # strength of the unit colours under the clock tree or the spares
-faded = args.clock or args.spares
+FADE = 0.3         # strength of the unit colours under an overlay
+faded = args.clock or args.spares or args.fix is not None
 
 # Clock tree kinds, from the port down
 TREE_COLOURS = {
@@ -65,6 +67,13 @@ TREE_COLOURS = {
 }
 SPARE_EDGE = "#101010"
 REACH = "#404040"
+
+# Metal fix, one colour a used group
+FIX_COLOURS = ["#e6007e", "#0046ff", "#e85d00", "#00a651", "#7b2cbf"]
+TAPPED = "#303030"
+READ_FILL = "#ffd60a"
+READ_EDGE = "#b89000"
+UNUSED = "#707070"
 
 # LAYOUT
 
@@ -362,6 +371,170 @@ if args.spares:
         reach = float(re.search(r"^set spare_reach +(\S+)", settings.read(), re.M).group(1)) * dbu
     print(f"picture_units: {len(spares)} spare groups, {sum(1 for spare in spares if spare[3])} on free-running branches")
 
+# METAL FIX
+
+# Release 1.4's groups by what they do. Any other group is labelled with its
+# cell count alone.
+FIX_LABELS = {
+    "c1r3": "configuration decode and clamp",
+    "cfg0": "shadow and active register",
+    "c3r4": "coincidence test",
+}
+NEW_NETS = "coincidence_"
+NEAR = 25          # um around a used group where its unit is counted
+MARGIN = 30        # um around the fix in the zoomed panel
+
+
+def find(lookup, name):
+    return lookup(name) or lookup(re.sub(r"([\[\]])", r"\\\1", name))
+
+
+def wire_segments(net):
+    segments = []
+    wire = net.getWire()
+    if wire is None:
+        return segments
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return segments
+        if opcode == odb.dbWireDecoder.PATH:
+            point = None
+        elif opcode in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            x, y = wire.getCoord(decoder.getJunctionValue())
+            point = (x, y)
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            coordinates = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()
+            following = (coordinates[0], coordinates[1])
+            if point is not None and following != point:
+                segments.append((point, following))
+            point = following
+
+
+def wire_length(segments):
+    return sum(abs(x2 - x1) + abs(y2 - y1) for (x1, y1), (x2, y2) in segments) / dbu
+
+
+def mean_point(cells):
+    points = [centre(inst.getBBox()) for inst in cells]
+    return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
+
+fix_groups = {}    # group: used cells, in the order of the table
+moved = []         # (instance, old net, new net)
+tapped = {}        # name: (net, segments) of every existing net that the fix connects
+data_nets = []     # tapped nets on a data pin
+new_wires = []     # (name, driving group, segments, length in um)
+read_registers = []
+zoom = None
+if args.fix:
+    rows = []
+    with open(args.fix) as table:
+        for line in table:
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                sys.exit(f"picture_units: a row of {args.fix} has {len(fields)} fields: {line.strip()}")
+            rows.append(fields)
+
+    # Every pin must be on its net already, so a layout without the fix is
+    # refused rather than drawn.
+    for kind, name, master, reference, function, pins in rows:
+        inst = find(block.findInst, name)
+        if inst is None:
+            sys.exit(f"picture_units: {name} of {args.fix} is not in {args.layout}")
+        spare = SPARE_NAMES.match(name)
+        if kind == "spare" and spare:
+            fix_groups.setdefault(spare.group(1), []).append(inst)
+        elif kind != "load":
+            sys.exit(f"picture_units: {name} of {args.fix} is a {kind} row and no spare cell or load")
+        for pin in pins.split():
+            pin_name, net_name = pin.split("=")
+            iterm = inst.findITerm(pin_name)
+            net = iterm.getNet() if iterm is not None else None
+            if net is None or net.getName().replace("\\", "") != net_name:
+                sys.exit(f"picture_units: {name} {pin_name} is not on {net_name} in {args.layout}")
+            if kind == "load":
+                moved.append((inst, reference, net_name))
+            elif not net_name.startswith(NEW_NETS):
+                tapped[net_name] = (net, wire_segments(net))
+                if pin_name != "RESET_B":
+                    data_nets.append(net)
+    if len(fix_groups) > len(FIX_COLOURS):
+        sys.exit(f"picture_units: {len(fix_groups)} used spare groups and colours for {len(FIX_COLOURS)}")
+
+    for net in block.getNets():
+        name = net.getName()
+        if not name.startswith(NEW_NETS):
+            continue
+        output = net.getFirstOutput()
+        spare = SPARE_NAMES.match(output.getInst().getName()) if output is not None else None
+        if spare is None or spare.group(1) not in fix_groups:
+            sys.exit(f"picture_units: {name} is driven by no spare cell of {args.fix}")
+        segments = wire_segments(net)
+        if not segments:
+            sys.exit(f"picture_units: {name} has no routing in {args.layout}")
+        new_wires.append((name, spare.group(1), segments, wire_length(segments)))
+    if not new_wires:
+        sys.exit(f"picture_units: no {NEW_NETS} nets in {args.layout}")
+    new_wires.sort(key=lambda wire: wire[0])
+
+    # The registers that the fix reads are found by a walk back through the
+    # logic from the tapped nets on data pins. Resets are left out, since they
+    # lead back to the reset synchronizer and the ports.
+    found = {}
+    seen = set()
+    while data_nets:
+        net = data_nets.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        output = net.getFirstOutput()
+        if output is None:
+            continue
+        inst = output.getInst()
+        master = inst.getMaster()
+        if master.getType() == "BLOCK" or SPARE_NAMES.match(inst.getName()):
+            continue
+        if master.findMTerm("CLK") is not None:
+            found[inst.getName()] = inst
+            continue
+        for iterm in inst.getITerms():
+            if iterm.isInputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL":
+                data_nets.append(iterm.getNet())
+    read_registers = [found[name] for name in sorted(found)]
+
+    centres = np.array([((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in boxes])
+    for group, cells in fix_groups.items():
+        x, y = mean_point(cells)
+        near = (np.abs(centres[:, 0] - x) < NEAR * dbu) & (np.abs(centres[:, 1] - y) < NEAR * dbu)
+        tally = {}
+        for index in np.flatnonzero(near):
+            if groups[index] not in ("clock", "other"):
+                tally[groups[index]] = tally.get(groups[index], 0) + 1
+        unit = max(sorted(tally), key=tally.get) if tally else "other"
+        print(f"picture_units: fix group {group:6} {len(cells):3} cells at ({x / dbu:.0f}, {y / dbu:.0f}) um "
+              f"among {unit}")
+    for name, group, segments, length in sorted(new_wires, key=lambda wire: (-wire[3], wire[0])):
+        print(f"picture_units: fix wire {name:28} {length:8.1f} um from {group}")
+    print(f"picture_units: fix {len(new_wires)} new nets, {sum(wire[3] for wire in new_wires):.0f} um, "
+          f"{len(tapped)} tapped nets, {len(moved)} moved loads, {len(read_registers)} registers read")
+
+    points = [point for wire in new_wires for segment in wire[2] for point in segment]
+    used = [inst for cells in fix_groups.values() for inst in cells]
+    for inst in used + [inst for inst, old, new in moved] + read_registers:
+        box = inst.getBBox()
+        points.extend([(box.xMin(), box.yMin()), (box.xMax(), box.yMax())])
+    step = 10 * dbu
+    zoom = (math.floor((min(x for x, y in points) - MARGIN * dbu) / step) * step,
+            math.floor((min(y for x, y in points) - MARGIN * dbu) / step) * step,
+            math.ceil((max(x for x, y in points) + MARGIN * dbu) / step) * step,
+            math.ceil((max(y for x, y in points) + MARGIN * dbu) / step) * step)
+
 # SCALE
 
 left, bottom, right, top = die.xMin(), die.yMin(), die.xMax(), die.yMax()
@@ -371,19 +544,31 @@ scale = min(room / (right - left), room / (top - bottom))   # pixels per databas
 panel_height = math.ceil((top - bottom) * scale)
 panel_width = math.ceil((right - left) * scale)
 
-legend_rows = 5 if args.clock else 4 if args.spares else 3
+legend_rows = 5 if args.clock else 4 if args.spares else 6 if args.fix else 3
 ROW = 18
 width = args.width
 height = PAD + panel_height + PAD + legend_rows * ROW + PAD
+
+# The zoomed panel of a fix goes under the die, as wide as the die's panel.
+if args.fix:
+    zoom_scale = min(panel_width / (zoom[2] - zoom[0]), panel_height / (zoom[3] - zoom[1]))
+    zoom_width = math.ceil((zoom[2] - zoom[0]) * zoom_scale)
+    zoom_height = math.ceil((zoom[3] - zoom[1]) * zoom_scale)
+    zoom_top = PAD + panel_height + PAD
+    height += zoom_height + PAD
 
 
 def to_pixels(x, y):
     return PAD + (x - left) * scale, PAD + (top - y) * scale
 
 
-def pixel_rect(box, grow=0.0):
-    x1, y1 = to_pixels(box[0], box[3])
-    x2, y2 = to_pixels(box[2], box[1])
+def to_zoom(x, y):
+    return PAD + (x - zoom[0]) * zoom_scale, zoom_top + (zoom[3] - y) * zoom_scale
+
+
+def pixel_rect(box, grow=0.0, project=to_pixels):
+    x1, y1 = project(box[0], box[3])
+    x2, y2 = project(box[2], box[1])
     return QtCore.QRectF(x1 - grow, y1 - grow, x2 - x1 + 2 * grow, y2 - y1 + 2 * grow)
 
 
@@ -396,15 +581,17 @@ SUB = 1000
 
 # Where a pixel is wider than a micron, a 3 x 3 mean closes the gaps that fill
 # cells leave between the rows, so that each unit shows as an area.
-def smooth(cells):
-    padded = np.pad(cells, 1, mode="edge")
-    return sum(padded[dy:dy + height, dx:dx + width] for dy in range(3) for dx in range(3)) / 9.0
+def smooth(cells, size=3):
+    rows, columns = cells.shape
+    padded = np.pad(cells, size // 2, mode="edge")
+    return sum(padded[dy:dy + rows, dx:dx + columns] for dy in range(size) for dx in range(size)) / float(size * size)
 
 
 to_canvas = kdb.ICplxTrans(scale * SUB, 0, True,
                            kdb.Vector(round((PAD - left * scale) * SUB), round((PAD + top * scale) * SUB)))
 window = kdb.Box(left, bottom, right, top)
 coverage = {}
+regions = {}
 for group in COLOURS:
     region = kdb.Region()
     for index, box in enumerate(boxes):
@@ -412,11 +599,25 @@ for group in COLOURS:
             region.insert(kdb.Box(*box))
     if region.is_empty():
         continue
+    regions[group] = region
     region = (region & kdb.Region(window)).transformed(to_canvas)
     cells = np.array(region.rasterize(kdb.Point(0, 0), kdb.Vector(SUB, SUB), width, height)) / (SUB * SUB)
     if scale * dbu < 1.0:
         cells = smooth(cells)
     coverage[group] = cells
+
+# The zoomed panel is smoothed over about 7 um, since the gaps in the rows
+# still show at a pixel a micron.
+if args.fix:
+    zoom_canvas = kdb.ICplxTrans(zoom_scale * SUB, 0, True,
+                                 kdb.Vector(round((PAD - zoom[0] * zoom_scale) * SUB),
+                                            round((zoom_top + zoom[3] * zoom_scale) * SUB)))
+    for group, region in regions.items():
+        region = (region & kdb.Region(kdb.Box(*zoom))).transformed(zoom_canvas)
+        cells = np.array(region.rasterize(kdb.Point(PAD * SUB, zoom_top * SUB), kdb.Vector(SUB, SUB),
+                                          zoom_width, zoom_height)) / (SUB * SUB)
+        size = 2 * round(3.5 * dbu * zoom_scale) + 1
+        coverage[group][zoom_top:zoom_top + zoom_height, PAD:PAD + zoom_width] += smooth(cells, size)
 
 total = sum(coverage.values())
 mixed = np.zeros((height, width, 3))
@@ -491,6 +692,22 @@ def marker(kind, x, y):
         painter.setPen(QtCore.Qt.NoPen)
         painter.setBrush(QtGui.QBrush(colour))
         painter.drawEllipse(QtCore.QPointF(x, y), radius, radius)
+
+
+def round_length(span):
+    decade = 10 ** math.floor(math.log10(span))
+    return max(step * decade for step in (1, 2, 5) if step * decade <= span)
+
+
+def scale_bar(end, bar_y, length, pixels_per_unit):
+    bar = length * dbu * pixels_per_unit
+    x = end - bar
+    painter.setPen(pen(TEXT, 1.5))
+    painter.drawLine(QtCore.QLineF(x, bar_y, x + bar, bar_y))
+    painter.drawLine(QtCore.QLineF(x, bar_y - 4, x, bar_y + 4))
+    painter.drawLine(QtCore.QLineF(x + bar, bar_y - 4, x + bar, bar_y + 4))
+    label = f"{length:g} um"
+    write(label, x + bar / 2 - text_width(label, 12) / 2, bar_y - 6)
 
 
 panel = QtCore.QRectF(PAD, PAD, panel_width, panel_height)
@@ -576,14 +793,224 @@ if args.spares:
     for name, (x, y), colour, free_running, domain in spares:
         spare_marker(*to_pixels(x, y), colour, free_running)
 
+# METAL FIX
+
+LONG = 100         # um, new wires that are labelled with their length
+wire_groups = {name: group for name, group, segments, length in new_wires}
+
+
+def fix_colour(group):
+    return FIX_COLOURS[list(fix_groups).index(group)]
+
+
+def translucent(colour, alpha):
+    chosen = QtGui.QColor(colour)
+    chosen.setAlpha(alpha)
+    return chosen
+
+
+def rect_of(inst, project):
+    box = inst.getBBox()
+    return pixel_rect((box.xMin(), box.yMin(), box.xMax(), box.yMax()), 0.0, project)
+
+
+def read_marker(x, y):
+    painter.setPen(pen(READ_EDGE, 0.8))
+    painter.setBrush(QtGui.QBrush(translucent(READ_FILL, 160)))
+    painter.drawEllipse(QtCore.QPointF(x, y), 3.0, 3.0)
+
+
+def tapped_marker(x, y, radius):
+    painter.setPen(QtCore.Qt.NoPen)
+    painter.setBrush(QtGui.QBrush(QtGui.QColor(TAPPED)))
+    painter.drawEllipse(QtCore.QPointF(x, y), radius, radius)
+
+
+def unused_marker(x, y):
+    painter.setPen(pen(UNUSED, 1.0))
+    painter.setBrush(QtGui.QBrush(QtGui.QColor("#ffffff")))
+    painter.drawRect(QtCore.QRectF(x - 2.5, y - 2.5, 5, 5))
+
+
+def load_marker(x, y, colour):
+    painter.setPen(pen(colour, 1.8))
+    painter.setBrush(QtGui.QBrush(QtGui.QColor("#ffffff")))
+    painter.drawPolygon(QtGui.QPolygonF([QtCore.QPointF(x, y - 5), QtCore.QPointF(x + 5, y),
+                                         QtCore.QPointF(x, y + 5), QtCore.QPointF(x - 5, y)]))
+
+
+def carded(text, x, y, size=11, bold=False, colour=TEXT):
+    painter.setPen(QtCore.Qt.NoPen)
+    painter.setBrush(QtGui.QBrush(translucent("#ffffff", 220)))
+    painter.drawRect(QtCore.QRectF(x - 2, y - size, text_width(text, size, bold) + 4, size + 4))
+    write(text, x, y, size, bold, colour)
+
+
+def zoom_style():
+    outline = pen(TEXT, 1.0)
+    outline.setDashPattern([4, 3])
+    painter.setPen(outline)
+    painter.setBrush(QtCore.Qt.NoBrush)
+
+
+# The die shows each used group as one marker, the zoomed panel its cells.
+def draw_fix(project, detailed):
+    for inst in read_registers:
+        if detailed:
+            painter.setPen(pen(READ_EDGE, 0.8))
+            painter.setBrush(QtGui.QBrush(translucent(READ_FILL, 120)))
+            painter.drawRect(rect_of(inst, project))
+        else:
+            read_marker(*project(*centre(inst.getBBox())))
+
+    painter.setPen(pen(TAPPED, 0.7 if detailed else 0.5))
+    for net, segments in tapped.values():
+        for start, end in segments:
+            painter.drawLine(QtCore.QLineF(*project(*start), *project(*end)))
+    for net, segments in tapped.values():
+        for iterm in net.getITerms():
+            tapped_marker(*project(*centre(iterm.getBBox())), 1.6 if detailed else 1.0)
+
+    for name, group, segments, length in new_wires:
+        painter.setPen(pen(fix_colour(group), 2.0 if detailed else 1.4))
+        for start, end in segments:
+            painter.drawLine(QtCore.QLineF(*project(*start), *project(*end)))
+
+    for group, cells in sorted(spare_groups.items()):
+        if group not in fix_groups:
+            unused_marker(*project(*mean_point(cells)))
+    for group, cells in fix_groups.items():
+        if detailed:
+            bounds = rect_of(cells[0], project)
+            for inst in cells[1:]:
+                bounds = bounds.united(rect_of(inst, project))
+            painter.setPen(pen(fix_colour(group), 1.2))
+            painter.setBrush(QtGui.QBrush(translucent(fix_colour(group), 50)))
+            painter.drawRect(bounds.adjusted(-4, -4, 4, 4))
+            painter.setPen(pen(SPARE_EDGE, 0.6))
+            painter.setBrush(QtGui.QBrush(QtGui.QColor(fix_colour(group))))
+            for inst in cells:
+                painter.drawRect(rect_of(inst, project))
+        else:
+            spare_marker(*project(*mean_point(cells)), fix_colour(group), False)
+
+    for inst, old, new in moved:
+        load_marker(*project(*centre(inst.getBBox())), fix_colour(wire_groups[new]))
+
+
+if args.fix:
+    draw_fix(to_pixels, False)
+    zoom_style()
+    painter.drawRect(pixel_rect(zoom))
+
 painter.setClipping(False)
 painter.setBrush(QtCore.Qt.NoBrush)
 painter.setPen(pen("#606060"))
 painter.drawRect(panel)
 
+# ZOOMED FIX
+
+# Each label takes the first of its places that stays inside the panel and
+# clear of the new wires, the used cells and the labels placed before it.
+if args.fix:
+    zoom_panel = QtCore.QRectF(PAD, zoom_top, zoom_width, zoom_height)
+    painter.setClipRect(zoom_panel)
+    for name, box, _ in macros:
+        painter.setPen(pen(MACRO_EDGE))
+        painter.setBrush(QtGui.QBrush(QtGui.QColor(MACRO_FILL)))
+        painter.drawRect(pixel_rect(box, 0.0, to_zoom))
+    draw_fix(to_zoom, True)
+
+    taken = []     # (left, top, right, bottom) in pixels
+    for name, group, segments, length in new_wires:
+        for start, end in segments:
+            (x1, y1), (x2, y2) = to_zoom(*start), to_zoom(*end)
+            taken.append((min(x1, x2) - 1, min(y1, y2) - 1, max(x1, x2) + 1, max(y1, y2) + 1))
+    for inst in used:
+        x1, y1 = to_zoom(inst.getBBox().xMin(), inst.getBBox().yMax())
+        x2, y2 = to_zoom(inst.getBBox().xMax(), inst.getBBox().yMin())
+        taken.append((x1 - 1, y1 - 1, x2 + 1, y2 + 1))
+    for inst, old, new in moved:
+        x, y = to_zoom(*centre(inst.getBBox()))
+        taken.append((x - 6, y - 6, x + 6, y + 6))
+
+    def place(label, size, bold, colour, places):
+        extent = text_width(label, size, bold)
+        for x, y in places:
+            card = (x - 2, y - size, x + extent + 2, y + 4)
+            inside = (card[0] > PAD and card[2] < PAD + zoom_width
+                      and card[1] > zoom_top and card[3] < zoom_top + zoom_height)
+            crossed = any(card[0] < other[2] and other[0] < card[2] and card[1] < other[3] and other[1] < card[3]
+                          for other in taken)
+            if inside and not crossed:
+                break
+        else:
+            x, y = places[0]
+        taken.append((x - 2, y - size, x + extent + 2, y + 4))
+        carded(label, x, y, size, bold, colour)
+
+    caption = (f"x {zoom[0] / dbu:,.0f} to {zoom[2] / dbu:,.0f} um, "
+               f"y {zoom[1] / dbu:,.0f} to {zoom[3] / dbu:,.0f} um")
+    place(caption, 11, False, TEXT, [(PAD + 6, zoom_top + 16)])
+
+    length = round_length((zoom[2] - zoom[0]) / dbu / 6)
+    bar = length * dbu * zoom_scale
+    end = PAD + zoom_width - 10
+    bar_y = zoom_top + zoom_height - 12
+    painter.setPen(QtCore.Qt.NoPen)
+    painter.setBrush(QtGui.QBrush(translucent("#ffffff", 220)))
+    painter.drawRect(QtCore.QRectF(end - bar - 6, bar_y - 22, bar + 12, 30))
+    scale_bar(end, bar_y, length, zoom_scale)
+    taken.append((end - bar - 6, bar_y - 22, end + 6, bar_y + 8))
+
+    for group, cells in fix_groups.items():
+        corners = [to_zoom(*corner) for inst in cells
+                   for corner in ((inst.getBBox().xMin(), inst.getBBox().yMin()),
+                                  (inst.getBBox().xMax(), inst.getBBox().yMax()))]
+        left_edge, right_edge = min(x for x, y in corners), max(x for x, y in corners)
+        top_edge, bottom_edge = min(y for x, y in corners), max(y for x, y in corners)
+        label = f"{group}: {len(cells)} cells"
+        if group in FIX_LABELS:
+            label = f"{group}: {FIX_LABELS[group]}, {len(cells)} cells"
+        extent = text_width(label, 11, True)
+        middle = (top_edge + bottom_edge) / 2 + 4
+        place(label, 11, True, fix_colour(group),
+              [(right_edge + 8, middle), (left_edge, top_edge - 6), (right_edge - extent, top_edge - 6),
+               (left_edge, bottom_edge + 17), (right_edge - extent, bottom_edge + 17),
+               (left_edge - 8 - extent, middle)])
+
+    for inst, old, new in moved:
+        x, y = to_zoom(*centre(inst.getBBox()))
+        extent = text_width(inst.getName(), 10)
+        place(inst.getName(), 10, False, TEXT,
+              [(x + 8, y + 4), (x - extent / 2, y + 18), (x - 8 - extent, y + 4), (x - extent / 2, y - 9),
+               (x + 4, y + 18), (x - 4 - extent, y + 18), (x + 4, y - 9), (x - 4 - extent, y - 9)])
+
+    for name, group, segments, length in new_wires:
+        if length < LONG:
+            continue
+        (x1, y1), (x2, y2) = max(segments, key=lambda segment: wire_length([segment]))
+        label = f"{name} {length:.0f} um"
+        extent = text_width(label, 10)
+        places = []
+        for fraction in (0.5, 0.3, 0.7):
+            x, y = to_zoom(x1 + (x2 - x1) * fraction, y1 + (y2 - y1) * fraction)
+            if y1 == y2:
+                places.extend([(x - extent / 2, y - 6), (x - extent / 2, y + 16)])
+            else:
+                places.extend([(x + 6, y + 4), (x - 6 - extent, y + 4)])
+        place(label, 10, False, fix_colour(group), places)
+
+    painter.setClipping(False)
+    painter.setBrush(QtCore.Qt.NoBrush)
+    painter.setPen(pen("#606060"))
+    painter.drawRect(zoom_panel)
+
 # LEGEND
 
 y = PAD + panel_height + PAD
+if args.fix:
+    y += zoom_height + PAD
 
 
 def swatch(x, row, colour, outline=None):
@@ -655,23 +1082,55 @@ if args.spares:
     painter.drawRect(QtCore.QRectF(x, y + 3 * ROW + 3, 16, 10))
     write(f"within {reach / dbu:g} um of an event_clk group", x + 22, y + 3 * ROW + 12)
 
+if args.fix:
+    x = PAD
+    middle = y + 3 * ROW + 8
+    for group in fix_groups:
+        spare_marker(x + 4, middle, fix_colour(group), False)
+        label = f"{group} {FIX_LABELS.get(group, 'spare group')}"
+        write(label, x + 14, y + 3 * ROW + 12)
+        x += 14 + text_width(label, 12) + 22
+    unused = sum(1 for group in spare_groups if group not in fix_groups)
+    unused_marker(x + 4, middle)
+    write(f"unused spare group ({unused})", x + 14, y + 3 * ROW + 12)
+
+    x = PAD
+    middle = y + 4 * ROW + 8
+    for index, group in enumerate(fix_groups):
+        painter.setPen(pen(fix_colour(group), 2.0))
+        painter.drawLine(QtCore.QLineF(x + 8 * index, middle, x + 8 * index + 8, middle))
+    x += 8 * len(fix_groups) + 6
+    label = (f"{NEW_NETS} nets in the colour of their driving group ({len(new_wires)} nets, "
+             f"{sum(wire[3] for wire in new_wires):,.0f} um)")
+    write(label, x, y + 4 * ROW + 12)
+    x += text_width(label, 12) + 22
+    painter.setPen(pen(TAPPED, 0.7))
+    painter.drawLine(QtCore.QLineF(x, middle, x + 18, middle))
+    tapped_marker(x, middle, 1.6)
+    tapped_marker(x + 18, middle, 1.6)
+    write(f"existing net tapped, with its pins ({len(tapped)})", x + 26, y + 4 * ROW + 12)
+
+    x = PAD
+    middle = y + 5 * ROW + 8
+    load_marker(x + 6, middle, fix_colour(wire_groups[moved[0][2]]) if moved else TEXT)
+    label = f"moved load ({len(moved)})"
+    write(label, x + 16, y + 5 * ROW + 12)
+    x += 16 + text_width(label, 12) + 22
+    read_marker(x + 6, middle)
+    label = f"register read by the fix ({len(read_registers)})"
+    write(label, x + 16, y + 5 * ROW + 12)
+    x += 16 + text_width(label, 12) + 22
+    zoom_style()
+    painter.drawRect(QtCore.QRectF(x, y + 5 * ROW + 3, 16, 10))
+    write("area of the zoomed panel", x + 22, y + 5 * ROW + 12)
+
 # SCALE BAR
 
 # With the spares the bar is as long as a group's reach.
-span = (right - left) / dbu / 6
-decade = 10 ** math.floor(math.log10(span))
-length = max(step * decade for step in (1, 2, 5) if step * decade <= span)
+length = round_length((right - left) / dbu / 6)
 if args.spares:
     length = reach / dbu
-bar = length * dbu * scale
-x = width - PAD - bar
-bar_y = y + 2 * ROW + 8
-painter.setPen(pen(TEXT, 1.5))
-painter.drawLine(QtCore.QLineF(x, bar_y, x + bar, bar_y))
-painter.drawLine(QtCore.QLineF(x, bar_y - 4, x, bar_y + 4))
-painter.drawLine(QtCore.QLineF(x + bar, bar_y - 4, x + bar, bar_y + 4))
-label = f"{length:g} um"
-write(label, x + bar / 2 - text_width(label, 12) / 2, bar_y - 6)
+scale_bar(width - PAD, y + 2 * ROW + 8, length, scale)
 
 painter.end()
 if not image.save(args.picture, "PNG"):
