@@ -183,7 +183,7 @@ doc/spare_groups.rst: $(BUILD_DIR)/6_final.odb flow/spare_table.py flow/settings
 	openroad -python -no_splash -exit flow/spare_table.py $(BUILD_DIR)/6_final.def $@ \
 	  > $(BUILD_DIR)/spare_table.log 2>&1 || { tail -5 $(BUILD_DIR)/spare_table.log; exit 1; }
 
-pictures: doc/layout.png doc/units.png doc/clock_tree.png doc/spares.png doc/spare_groups.rst
+pictures: doc/layout.png doc/units.png doc/clock_tree.png doc/spares.png doc/spare_groups.rst doc/eco_1_4.png
 
 .PHONY: pictures
 
@@ -207,7 +207,7 @@ signoff: final views $(if $(RELEASE),,fix fix-views fix-synth)
 	$(MAKE) --no-print-directory checks sram-hold view-readback
 ifeq ($(RELEASE),)
 	signoff run -j $(SIGNOFF_JOBS) $(FIX_CONFIG)
-	$(MAKE) --no-print-directory fix-floorplan-check fix-checks fix-view-readback fix-equivalence-final
+	$(MAKE) --no-print-directory fix-floorplan-check fix-checks fix-view-readback fix-equivalence-final fix-gds-layers
 endif
 
 # VIEW READ-BACK
@@ -306,7 +306,21 @@ fix-model-tests: fix-source
 	$(MAKE) --no-print-directory internal-bench RTL_FILES="$(FIX_RTL_FILES)" BENCH_FILES="$(FIX_BENCH_FILES)" \
 	  INTERNAL_FILES=$(FIX_INTERNAL_FILES) BENCH_DIR=build/bench_1_4 STAMPS=$(FIX_STAMPS)
 
-.PHONY: fix-source fix-synth fix fix-views fix-checks fix-floorplan-check fix-view-readback fix-model-tests
+# The fix's spare groups and new wires over the faded unit picture of its
+# layout, with the region around the groups zoomed below. Generated,
+# committed with this rule.
+doc/eco_1_4.png: $(FIX_DIR)/6_final.odb flow/picture_units.py $(FIX_TABLE)
+	openroad -python -no_splash -exit flow/picture_units.py $(FIX_DIR)/6_final.def $@ --fix $(FIX_TABLE) \
+	  > $(FIX_DIR)/picture_fix.log 2>&1 || { tail -5 $(FIX_DIR)/picture_fix.log; exit 1; }
+
+# The shapes of the fixed GDS against release 1.3's: placements and every
+# layer below Metal1 unchanged, and the changed layers listed.
+FIX_LAYERS := 8/0 19/0 10/0 29/0 30/0 49/0 50/0 66/0 67/0
+
+fix-gds-layers: fix
+	$(PYTHON) checks/gds_layers.py $(FIX_START)/6_final.gds $(FIX_DIR)/6_final.gds --allowed $(FIX_LAYERS)
+
+.PHONY: fix-source fix-synth fix fix-views fix-checks fix-floorplan-check fix-view-readback fix-model-tests fix-gds-layers
 
 # CONTINUOUS INTEGRATION
 
@@ -316,7 +330,7 @@ fix-model-tests: fix-source
 CI_STEPS := model-tests bench-signoff synth place floorplan-check early final \
 	layout-signoff clock-report equivalence-final scan-shift four-state top-metal2 view-readback \
 	fix-model-tests fix-bench-signoff fix-synth fix fix-floorplan-check fix-layout-signoff fix-clock-report \
-	fix-equivalence-final fix-scan-shift fix-four-state fix-view-readback
+	fix-equivalence-final fix-scan-shift fix-four-state fix-view-readback fix-gds-layers
 
 ci:
 	@passed=0; failed=0; mkdir -p build/ci; \
@@ -388,6 +402,7 @@ ci-fix-four-state: fix fix-source
 	$(MAKE) --no-print-directory $(FIX_CHECK_VARS) check-netlist four-state
 
 ci-fix-view-readback: fix-view-readback
+ci-fix-gds-layers: fix-gds-layers
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
