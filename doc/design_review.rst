@@ -13,7 +13,9 @@ the release 1.1 change, and E6 lists the other failures that its tests cover.
 C1 to C3 come from the review of the release 1.2 change, a new clock tree and
 scan order under release 1.1's function, outline and pins. P1 to P5 come from
 the review of the release 1.3 change, spare cells in the base layers on a new
-layout of release 1.2.1's function.
+layout of release 1.2.1's function. F1 to F3 come from the review of the
+release 1.4 change, the ``COINCIDENCE`` register as a metal-only fix on
+release 1.3's base layers.
 Release 1.2.1 changes only the bench and its cases, and rows whose behaviour
 a new case tests name it in their last column.
 
@@ -404,8 +406,47 @@ a new case tests name it in their last column.
        cells, states the largest fix the spares support and names release
        1.1's change as one that would not fit.
      - the specification's statement and the floorplan check's per-branch
-       item (configuration 4 groups, records 5); a later metal-only fix will
-       exercise the capacity
+       item (configuration 4 groups, records 5); release 1.4's fix used one
+       configuration group, one grid group by the write decode and one
+       record group (run r22)
+   * - F1
+     - The new address is written by locked cases. The plan put
+       ``COINCIDENCE`` at 0x06, which the configuration and blanking cases
+       write as an unmapped address, so the register would be 1 in two
+       frames of each case and eight single-band records of their expected
+       streams would go missing.
+     - high
+     - ``COINCIDENCE`` at 0x08, which no released case writes; 0x06 stays
+       unmapped.
+     - every released case unchanged on the patched copy (bench runs of
+       release 1.4's sign-off, run r22), and case ``coincidence`` of the
+       config run, which writes 0x06 and 0x08 in one gap (frame 4)
+   * - F2
+     - The paired proof cannot match the new registers. It pairs registers
+       by name, and the fix's two registers are spare flops named
+       ``spare_cfg0_dff_*`` in the layout and ``u_control`` registers in the
+       patched netlist, so the proof would end undecided as in run r20.
+     - high
+     - The proof's input copy keeps the used spares and renames the two
+       spare flops to their reference registers from the committed spare
+       table; the unused spares are left out as in release 1.3. The layout
+       keeps the spare names.
+     - ``make fix-equivalence-final`` on the fixed layout (run r22); a table
+       that maps the shadow flop onto the active register leaves the proof
+       undecided (run r21)
+   * - F3
+     - The documents would still describe release 1.3. With the register
+       table in the patch alone, the specification and interface would say
+       that 0x08 is unmapped, that ``FIRST_POSITION`` is the only register
+       the record builder reads, and that every position with an event gives
+       a record or a drop.
+     - high
+     - Both documents are edited in place with the register marked new in
+       release 1.4, and say that release 1.3 has no such register.
+     - the cases ``coincidence`` and ``coincidence_stall``, written from the
+       interface document apart from the RTL change; each fails on release
+       1.3's RTL, on a three-band threshold and on a one-band position
+       counted as dropped (run r21)
 
 The second review's cases were taken from reading the plan, and all five were
 settled in the specification before the RTL was written. The third review's

@@ -10,10 +10,13 @@ port behaviour are in *das_frontend specification* and *das_frontend
 interface*. These notes give what the chip needs to place the block, connect
 it and time it.
 
-The block delivered is release 1.3, a new layout of release 1.2.1's function
-with 70 groups of spare cells for fixes on the metal layers (section
-`Release 1.3`_). Its views are written from the database of run r19 of the
-run records. The figures in the other sections are release 1.2's, from run
+The block delivered is release 1.4, which adds the ``COINCIDENCE`` register
+to release 1.3 as a fix on the metal layers alone (section `Release 1.4`_).
+Its views are written from the database of run r22 of the run records, and
+stand in ``views/release_1_4``. Release 1.3, a new layout of release 1.2.1's
+function with 70 groups of spare cells for such fixes (section `Release
+1.3`_), is still built and signed off from the same commit, with its views
+in ``views/`` written from the database of run r19. The figures in the other sections are release 1.2's, from run
 r14 (commit 0c236b6), unless they name another run, such as run r07, release
 1.0's layout of commit 05a90bc. Section `Release 1.3`_ gives the figures that
 moved. Release 1.2.1 handed nothing new to the chip (section `Release
@@ -428,6 +431,89 @@ What the chip provides
 * Inputs timed to the budgets above, and outputs captured within them.
 * The supply on the TopMetal1 straps from TopMetal2, within the IR-drop share
   above.
+
+Release 1.4
+===========
+
+Release 1.4 adds ``COINCIDENCE`` (address 0x08, reset 0), which asks for
+records of coincident bands only: with it set, a position gives a record only
+if at least two of the five bands raised an event there (*das_frontend
+interface*, section Output stream). The change is made on release 1.3's
+routed layout with the spare cells alone, so release 1.3's base layers are
+kept and only metal masks change. The fix is run r22 of the run records and
+the release run is r23. For the chip team:
+
+* Nothing moved at the boundary or below Metal1. Sign-off's frozen check,
+  started from release 1.3's routed DEF, finds no change in the ports, pins,
+  pin order, outline, placement, base layers, clock tree, or on TopVia1,
+  TopMetal1, TopVia2 and TopMetal2: no cell added, removed, resized or moved,
+  the fill included. The LEF and the pin order file equal release 1.3's
+  apart from their first line, which names the build folder. The power
+  grid's supply nets in the DEF are release 1.3's.
+* The fix uses 23 spare cells in three groups, and moves the two inputs of
+  the write decision that read the old no-record term onto the new one:
+
+  ==========  ======================================  =============================================
+  group       cells used                              function
+  ==========  ======================================  =============================================
+  ``c1r3``    ``nor2_0`` to ``nor2_2``,               clamp of the write value (any bit set) and
+              ``nand2_0`` to ``nand2_2``, ``inv_0``   decode of a write to 0x08
+  ``cfg0``    ``dff_1``, ``dff_0``, ``mux2_0``,       shadow and active ``COINCIDENCE`` with their
+              ``mux2_1``, ``buf_0``                   load muxes, and the buffer to the record builder
+  ``c3r4``    ``nor2_0`` to ``nor2_3``,               two or more bits of the registered band mask,
+              ``nand2_0``, ``nand2_1``, ``inv_0``,    and the new no-record term
+              ``inv_1``, ``o21ai_0``, ``o21ai_1``,
+              ``a21oi_0``
+  ==========  ======================================  =============================================
+
+  The cell names are ``spare_<group>_<cell>``, as in ``spare_cfg0_dff_1``.
+  ``eco/coincidence_spares.tsv`` lists every pin and net. The shadow flop is
+  ``spare_cfg0_dff_1`` and the active flop ``spare_cfg0_dff_0``; they keep
+  their names in the netlists, their configuration clock and their places
+  in scan chain 0. The picture is ``doc/eco_1_4.png``.
+
+  .. figure:: eco_1_4.png
+     :width: 100%
+
+     Release 1.4's spare cells and new wires over the units, with the region
+     of the fix zoomed below.
+
+* Capacity left for a later fix: near the configuration registers ``cfg0``
+  keeps 17 gates and no flop, and ``cfg1`` to ``cfg3`` are untouched (6
+  configuration flops, 66 gates). Near the record builder ``c3r4`` keeps 9
+  gates (2 nand2, 2 mux2, 2 xor2, 1 a21oi, the buffer and the delay cell) and
+  its 2 records-branch flops, and ``rec0``, ``rec1``, ``c4r4`` and ``c5r4``
+  are untouched (8 records-branch flops, 88 gates). Every other group is as
+  in release 1.3.
+* Layers whose shapes changed between release 1.3's GDS and release 1.4's
+  (``make fix-gds-layers``, run r22), counting wires and vias of the top
+  cell: Metal1 (8/0), Via1 (19/0), Metal2 (10/0), Via2 (29/0), Metal3 (30/0),
+  Via3 (49/0), Metal4 (50/0), Via4 (66/0) and Metal5 (67/0). Every placement
+  of a cell or macro, the pin and text layers and TopMetal1 are unchanged, so
+  the masks of Metal1 to Metal5 and Via1 to Via4 are new and every other mask
+  is release 1.3's. The new wires are about 1,760 um long, on 21 new nets,
+  and 52 nets were routed again (55 by sign-off's count).
+* Configuration software: a write of any nonzero value to 0x08 sets
+  ``COINCIDENCE`` from the next frame, and 0 clears it. On release 1.3 silicon
+  the same write is an unmapped write, which changes nothing and is no
+  error, and the registers cannot be read back, so the software must know
+  which release it drives. Address 0x06 stays unmapped.
+* Scan: the chains keep their length (1,119 on chains 0 to 14, 131 on chain
+  15), order and ports, and the scan-shift check flushed every chain of the
+  fixed netlist. The two used spare flops now capture functional logic, and
+  the logic in front of ``u_records`` and of the two flops changed, so the
+  chip's test patterns must be generated again from release 1.4's netlist.
+* Timing views: the Liberty views and the written SDC are new
+  (``views/release_1_4``) and must replace release 1.3's, although the
+  boundary barely moved. The worst setup slack at the slow corner stays
+  +0.614 ns (func) and the worst hold slack +0.084 ns (fast), and the paths
+  through the fix have +2.32 ns of setup slack at the slow corner and
+  +0.26 ns of hold slack at the fast corner on the stage's extracted
+  timing. The clock figures are release 1.3's to within 1 ps (mean
+  insertion 2.263 ns slow, skew 0.208 ns by the clock report), and so are
+  power (128.08 mW of standard cells on sign-off's workload, 105.71 mW full
+  load and 1.917 mW idle at the typical corner) and the static drop
+  (0.09%).
 
 Release 1.3
 ===========

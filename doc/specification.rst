@@ -1848,3 +1848,105 @@ listed. Its goals bounded the ECO by the change: at most 167 cells added (the
 102 cone cells, 20 flops, 4 clock leaf buffers, one fanout buffer and one hold
 cell on each of the 40 new scan links), 5 removed, none moved, and at most 446
 nets routed again (twice the 223 nets whose pins change).
+
+
+Release 1.4 metal fix
+=====================
+
+Release 1.4 adds ``COINCIDENCE`` (section `Configuration registers`_) to
+release 1.3 on Metal1 to Metal5 alone, so that a chip that holds release 1.3's
+base layers needs new metal masks only. Release 1.3's sources, flow and
+sign-off configuration stay as they are, and ``make signoff`` builds and
+signs off both releases. The RTL, model, bench and case changes are a patch,
+``eco/coincidence.patch``, which make applies to a copy in
+``build/das_frontend_1_4/src``. The copy is synthesized with release 1.3's
+script and settings, and that netlist is the reference of the fix.
+
+The change
+----------
+
+The patch adds two registers and changes one term of the record builder:
+
+* ``shadow_coincidence`` loads the clamped value (any nonzero bit of the
+  registered write value) on a write to 0x08, and ``coincidence`` copies it
+  at a frame's first beat. Both are on the configuration clock and reset
+  with the other configuration registers.
+* ``record_due`` becomes ``|band_mask && (!coincidence || two or more bits
+  of band_mask)``. The band mask is the record builder's registered one, so
+  the record decision keeps release 1.3's timing, and a position that the
+  test refuses is neither written nor counted as dropped.
+
+Mapping onto the spares
+-----------------------
+
+The reference's changed cone was written by hand onto the spare mix, and the
+mapping is the committed table ``eco/coincidence_spares.tsv``. It uses three
+groups, the nearest with the cells needed to the logic that each part reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - group
+     - cells used
+     - function
+   * - ``c1r3``
+     - 3 nor2, 3 nand2, 1 inv
+     - the clamp, an OR of the 16 value bits built on three existing OR
+       terms of the other registers' clamps, and the decode of a write to
+       0x08 from two existing decode nets (write strobe with address bits
+       3 to 0 at 1000, and address bits 7 to 4 clear)
+   * - ``cfg0``
+     - 2 dff, 2 mux2, 1 buf
+     - the shadow and active flops with their load muxes, the active copy's
+       select taken from the copy strobe's buffer tree, and a buffer that
+       drives the active value to the record builder
+   * - ``c3r4``
+     - 4 nor2, 2 nand2, 2 inv, 2 o21ai, 1 a21oi
+     - the two-of-five test on the registered band mask, and the new
+       no-record term that the write decision's two loads now read
+
+``c1r3`` is a grid group within 90 um of the write decode cells, ``cfg0``
+the nearest configuration group (285 um from ``c1r3``), and ``c3r4`` a grid
+group on the records branch, 150 to 260 um from the write decision's two
+gates and the band mask registers. The two flops keep their clock on
+the configuration branch and their places in scan chain 0. Their resets
+come from two nets of the configuration registers' reset tree with room for
+a load (7 and 4 loads after the fix, against the limit of 8). No net goes
+over 8 loads.
+
+The metal fix stage (``flow/metal_fix.tcl``) reads release 1.3's routed
+database, lifts the listed inputs off their tie nets, connects the table,
+removes the wires of the 52 nets whose pins change (21 new nets, 19 existing
+nets that gain or lose a load, 12 tie nets) and routes them again. No cell is
+added, removed, moved or resized, and the fill stays. Logic that the fix
+leaves without a load would stay in place; this fix leaves none. The new
+wires add about 1,770 um, 624 um of it on the active value's net from
+``cfg0`` to ``c3r4``.
+
+Checks of the fix
+-----------------
+
+* Sign-off has a configuration of its own with the locked limits and
+  release 1.3's goals, whose ``[frozen]`` table starts from release 1.3's
+  routed DEF and keeps the ports, pins, pin order, outline, placement, base
+  layers, clock tree and the top metal layers, with goals of no cell added,
+  removed, resized or moved and at most 104 nets rerouted (twice the 52).
+* The floorplan check reads the table: every listed pin on its listed net,
+  the used flops on the configuration branch with the configuration reset,
+  and every other spare still tied and unloaded.
+* The paired proof of the routed netlist against the reference keeps the
+  used spares and gives the two flops their reference names from the table,
+  and leaves the unused spares out as in release 1.3.
+* Scan shift through every chain, the four-state runs and idle power run on
+  the fixed netlist, and the clock report on the fixed layout.
+
+Capacity left
+-------------
+
+Near the configuration registers, ``cfg0`` keeps 17 gates and no flop, and
+``cfg1`` to ``cfg3`` are untouched, 6 configuration flops and 66 gates. Near
+the record builder, ``c3r4`` keeps 9 gates and its 2 records-branch flops,
+and ``rec0``, ``rec1``, ``c4r4`` and ``c5r4`` are untouched, 8 flops and 88
+gates on the records branch. ``c1r3`` keeps 13 gates and its two flops on
+band 4's detector branch. Every other group is as in release 1.3.
