@@ -200,3 +200,21 @@ figure.
      - 0
      - 0
      - 1.925
+   * - `r21 <r21_metal_fix_trial.rst>`_
+     - 9911e5d (scratch build)
+     - release 1.4 trial: the spare table connected on a copy of release 1.3's routed database; frozen, structure, equiv and rtl PASS with no new entry; ``layers`` learnt on Metal5; the paired proof with the table, and seen undecided on a swapped table
+     - +0.701 / +2.768 (stage's own report)
+     - -
+     - +0.078 (stage's own report)
+     - 0
+     - 0
+     - 1.925
+   * - `r22 <r22_release_1_4_fix.rst>`_
+     - 5005cff (layout of 9911e5d's stage and table)
+     - release 1.4's metal fix: SIGNOFF PASS with ``--record``, frozen 11 of 11 with 0 cells added, removed, resized or moved and 55 nets rerouted, own checks PASS, mutant draws of seeds 2 to 4
+     - +0.614 / +2.768 (event: stage's report)
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 1.925
