@@ -503,6 +503,12 @@ the release run is r23. For the chip team:
   fixed netlist. The two used spare flops now capture functional logic, and
   the logic in front of ``u_records`` and of the two flops changed, so the
   chip's test patterns must be generated again from release 1.4's netlist.
+* Views: ``make fix-views`` writes every view of section `Views`_ from the
+  fixed database into ``build/das_frontend_1_4/views``, and the committed
+  LEF, Liberty, SDC and pin order files are in ``views/release_1_4``. The
+  GDS, both netlists and the SPEF of both corners are built, not committed,
+  as for release 1.3. The netlists name the two used spare flops
+  ``spare_cfg0_dff_1`` and ``spare_cfg0_dff_0``.
 * Timing views: the Liberty views and the written SDC are new
   (``views/release_1_4``) and must replace release 1.3's, although the
   boundary barely moved. The worst setup slack at the slow corner stays
