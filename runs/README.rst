@@ -218,3 +218,12 @@ figure.
      - 0
      - 0
      - 1.925
+   * - `r23 <r23_release_1_4.rst>`_
+     - e2ab50c (fresh clone, empty build folder)
+     - release 1.4: ``make signoff`` SIGNOFF PASS of both configurations with every own check, and ``--release`` of the fix's; release 1.3's DEF and netlists byte for byte r19's, release 1.4's r22's; local CI 26 steps
+     - +0.614 / +2.768
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 1.925
