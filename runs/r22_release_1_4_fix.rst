@@ -110,6 +110,15 @@ All on the fixed layout, with the patched bench where a bench runs:
 
 * floorplan check: every item PASS, ``spare_table`` with 25 rows, 23 spares
   used, 2 flops on the configuration branch, 2 loads moved, 21 new nets.
+  The check was seen to fail on edited copies of this layout and table
+  (commit 83a3a72): ``spare_table`` on a row whose pin names another net, a
+  row for an unconnected spare, a load left on its old net and a used
+  flop's reset moved back onto a tie net, and on release 1.3's layout with
+  the table; ``spare_inputs`` on an unused flop's ``RESET_B`` tied low, a
+  spare flop's ``CLK`` reaching no clock port and its ``SCE`` off the
+  ``scan_en`` tree; ``spare_outputs`` on a loaded ``Q_N``. Without a table
+  it prints the same lines as before on release 1.3's layout, with
+  ``spare_table`` passing as not judged.
 * scan shift through the 16 chains (1,119 and 131), 1,183 shifts; four-state
   runs on the fixed netlist; idle power 1.81% at typical (1.917 of
   105.712 mW) and 1.87% at slow; clock report as above; TopMetal2 empty;
@@ -125,4 +134,18 @@ All on the fixed layout, with the patched bench where a bench runs:
   between release 1.2.1's GDS and release 1.3's fails (213,151 placements
   differ). The supply nets' section of the DEF and its components section
   equal release 1.3's (sha256).
-* the view read-back against ``views/release_1_4``.
+* the view read-back against ``views/release_1_4``: 64 figures within
+  7.0 ps of the flat block. The LEF and pin order file equal release 1.3's
+  apart from their first line.
+
+The kit's extra DRC rules
+-------------------------
+
+The extra rules ran on this layout's GDS (sha256 ``3d5fa652...``) in a run
+of their own, with ``extra_rules = true`` in an uncommitted copy of the
+configuration, at four jobs beside the release run: ``PASS  drc  3 of 3
+items passed, 5112 s``, 862 rules and no marker in any of the nine reports.
+A first try at two jobs ran the kit's whole deck as one process and was
+stopped after two and a half hours; at four jobs the deck runs in six parts.
+The release clone's GDS (run r23) equals this one record for record apart
+from its header dates.

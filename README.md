@@ -11,7 +11,8 @@ SRAMs, read and written back once per pulse.
 
 ![Standard cells by unit](doc/units.png)
 
-The picture shows release 1.3's routed layout (run r19) with its standard
+The picture shows release 1.3's routed layout (run r19), whose cells release
+1.4 keeps, with its standard
 cells coloured by unit and each SRAM labelled by its pair (`make
 doc/units.png`). Registers carry their unit in their names, and every other
 gate takes the unit of the nearest register, macro or output port that it
@@ -58,6 +59,7 @@ the tree builder from the root alone, is `doc/clock_tree_1_1.png` (run r12).
 | 1.2 | cc48acb | release 1.1's function on a new layout whose clock tree meets the plan (runs r12 to r14) | SIGNOFF PASS, 31 checks, and `--release` (run r15) |
 | 1.2.1 | 4418db9 | release 1.2's block with a main bench that catches the mutant draws at the ports (run r16) | SIGNOFF PASS, 31 checks, and `--release` (run r17) |
 | 1.3 | 7653ff1 | release 1.2.1's function on a new layout with 70 groups of spare cells in the base layers (runs r18, r19) | SIGNOFF PASS, 31 checks, and `--release` (run r20) |
+| 1.4 | e2ab50c | `COINCIDENCE` (address 0x08), a metal-only fix on release 1.3's routed layout with 23 of its spare cells (runs r21, r22) | SIGNOFF PASS of both configurations, 31 and 32 checks, and `--release` of the fix's, 32 checks (run r23) |
 
 Release 1.1 blanks the lead-in cable. Positions below `FIRST_POSITION` give
 no record, and the reset value 0 keeps the behaviour of release 1.0. Its
@@ -73,63 +75,80 @@ release 1.2.1's RTL, synthesized netlist, bench, outline, pins, pin order,
 macro placement, power grid and locked limits, and adds 70 groups of spare
 cells after global placement, so that a later fix can be made on the metal
 layers alone. Its placement, clock tree leaves, repair, routing and scan
-chains are new (*das_frontend specification*, section Spare cells).
+chains are new (*das_frontend specification*, section Spare cells). Release
+1.4 asks for records of coincident bands only: with `COINCIDENCE` set, a
+position gives a record only if at least two bands raised an event there.
+It is made on release 1.3's routed layout with spare cells and new wires on
+Metal1 to Metal5, so every cell, the fill and the base layers stay
+(*das_frontend specification*, section Release 1.4 metal fix). Its RTL,
+model, bench and case changes are `eco/coincidence.patch`, which make
+applies to a copy in `build/das_frontend_1_4`, so release 1.3's sources stay
+as they are and `make signoff` signs off both releases.
+
+![Release 1.4's metal fix](doc/eco_1_4.png)
+
+Release 1.4's fix (`make doc/eco_1_4.png`): three spare groups, 23 cells,
+the clamp and decode beside the write registers (`c1r3`), the shadow and
+active register in a configuration group (`cfg0`) and the two-band test on
+the records branch (`c3r4`), joined by 1,762 um of new wire, of which 623 um
+carry the active value to the record builder (run r22).
 
 ## Status
 
-Release 1.3 is commit 7653ff1. On a fresh clone of it with an empty build
-folder, `make signoff` gave **SIGNOFF PASS** (31 checks, its record check
-matching `runs/signoff.csv`) and every own check passed, and `signoff run
-signoff/das_frontend.toml --release` gave SIGNOFF PASS (run r20). The routed
-DEF and the netlists were byte for byte those of run r19, on which the kit's
-extra DRC rules ran in a run of their own. The hand-off views (GDS, netlists,
-LEF, Liberty at the slow and fast corners for both modes, SPEF, SDC and pin
-order) are written from that database, and the committed copies in `views/`
-are release 1.3's (`doc/integration.rst`, which also lists what changed for
-the chip and what a metal-only fix may use). The routed database is the start
-of the next release, a fix on the metal layers that sign-off's frozen check
-judges with `base_layers` kept.
+Release 1.4 is commit e2ab50c. On a fresh clone of it with an empty build
+folder, `make signoff` built release 1.3, then the fix on its routed layout,
+gave **SIGNOFF PASS** for both configurations (release 1.3's and
+`signoff/das_frontend_1_4.toml`, each with its record check matching
+`runs/signoff.csv`) and every own check passed on both layouts, and
+`signoff run signoff/das_frontend_1_4.toml --release` gave SIGNOFF PASS (run
+r23). The kit's extra DRC rules ran on the fix's GDS in a run of their own.
+The hand-off views of release 1.4 are written from the fixed database, and
+the committed copies are in `views/release_1_4`; those of release 1.3 stay in
+`views/` (`doc/integration.rst`, section Release 1.4, lists the spares used,
+the capacity left, the layers that changed and what the chip must do).
 
 Open, in `signoff/pending`: a row for each of four mutant draws with every
 survivor and every mutant that only the second bench catches, each with its
-reason and what was tried. The main bench alone catches 22 of 30 of the seed 2
-draw, below the bar of 26, because its eight misses change no port. The block
-is one flat level, so there is no timing across levels to run, and the
-constraints set no clock-path slew limit beyond sign-off's, which its clocks
-check judges.
+reason and what was tried, and a row that gives release 1.4's four draws,
+whose mutants in the new lines are all caught. The main bench alone catches
+22 of 30 of the seed 2 draw, below the bar of 26, because its eight misses
+change no port. The block is one flat level, so there is no timing across
+levels to run, and the constraints set no clock-path slew limit beyond
+sign-off's, which its clocks check judges.
 
-Release 1.3's targets, against release 1.2. Figures come from sign-off and
-the project's clock report, idle-power and floorplan checks on the routed
-layout of run r19, at the slow corner unless stated. The targets of release
-1.2.1 (the mutant draws, run r16) and of release 1.2 (the clock tree, run
-r14) are in those runs' records.
+Release 1.4's targets, against release 1.3. Figures come from sign-off and
+the project's clock report, idle-power and floorplan checks on the fixed
+layout of run r22, at the slow corner unless stated. Release 1.3's targets
+against release 1.2 are in runs r19 and r20.
 
-| target | release 1.3 target | release 1.2 (r14) | release 1.3 (r19) |
+| target | release 1.4 target | release 1.3 (r19) | release 1.4 (r22) |
 |---|---|---|---|
-| core_clk register skew, slow | at most 0.30 ns | 0.218 ns | 0.207 ns (clock report), 0.233 ns (sign-off) |
-| each pair's lead over its own unit's registers, slow | 0.80 to 1.15 ns, macro input hold met at the fast corner | 1.032 to 1.129 ns | 1.081 to 1.146 ns, macro input hold +0.200 ns (fast, `A_DIN`) |
-| mean core_clk register insertion, slow | at most 2.40 ns | 2.328 ns | 2.319 ns (clock report), 2.263 ns (sign-off) |
-| hold cells, repair and macro inputs, spares apart | at most 1,000 | 976 | 948 (449 repair, 498 under the macro inputs, 1 resized), 70 spare delay cells apart |
-| worst setup slack, every mode | at least +0.40 ns | +0.626 ns | +0.614 ns (func), +3.075 ns (shift) |
-| hold, fast and slow | met | +0.100 / +0.332 ns | +0.084 ns (fast), +0.317 ns (slow) |
-| standard-cell power, typical, full load | at most 111.44 mW | 110.338 mW | 105.711 mW |
-| standard-cell power, typical, idle; idle ratio | at most 2.226 mW; 15% at both corners | 2.182 mW; 1.98% / 2.04% | 1.917 mW; 1.81% / 1.87% |
-| spares | about 75 groups, every register within 300 um of its domain's group, two groups on every branch | none | 70 groups, 1,960 cells; worst reach 261 um (core_clk), 154 um (event_clk); 2 to 7 groups a branch |
-| utilization, same outline | within the floorplan check's window (59 to 65%) | 62.6% | 62.8% (1.925 mm2 cells) |
-| static IR drop | 3% per rail | 0.10% | 0.09% (1.10 mV) |
-| DRC and LVS | clean, and the kit's extra rules once with no marker | drc 3 of 3, extra rules no marker, lvs 10 of 10 | drc 3 of 3, lvs 10 of 10, the extra rules (862) in a run of their own with no marker |
-| sign-off | SIGNOFF PASS on the locked limits and bench | 31 checks | 31 checks (run r20) |
-| power at full load (sign-off's workload) | standard cells at most 133.52 mW | 177.7 mW (132.2 mW standard cells, clock 39.2 mW) | 173.6 mW (128.1 mW standard cells, clock 34.9 mW) |
+| frozen, from release 1.3's routed layout | PASS keeping ports, pins, pin order, outline, placement, base layers and clock tree; 0 cells added, removed, resized, moved | none | PASS, 11 of 11 items (the seven and TopVia1, TopMetal1, TopVia2, TopMetal2); 0 added, removed, resized, moved; 55 nets rerouted (at most 104) |
+| worst setup slack, every mode | at least +0.40 ns | +0.614 ns (func), +3.075 ns (shift) | +0.614 ns (func), +3.072 ns (shift) |
+| hold, fast and slow | met | +0.084 / +0.317 ns | +0.084 / +0.317 ns |
+| core_clk register skew, slow | at most 0.30 ns | 0.207 ns (clock report), 0.233 ns (sign-off) | 0.208 ns (clock report), 0.233 ns (sign-off) |
+| each pair's lead over its own unit's registers, slow | 0.80 to 1.15 ns, macro input hold met at the fast corner | 1.081 to 1.146 ns, +0.200 ns (fast, `A_DIN`) | 1.081 to 1.146 ns, +0.200 ns (fast, `A_DIN`) |
+| mean core_clk register insertion, slow | at most 2.40 ns | 2.319 ns (clock report), 2.263 ns (sign-off) | 2.319 ns (clock report), 2.263 ns (sign-off) |
+| hold cells, spare delay cells that the fix uses apart | at most 1,000 | 948, 70 spare delay cells apart | 948, 70 spare delay cells apart, none used by the fix |
+| standard-cell power, typical, full load and idle | at most 111.44 and 2.226 mW; idle ratio 15% at both corners | 105.711 / 1.917 mW; 1.81% / 1.87% | 105.712 / 1.917 mW; 1.81% / 1.87% |
+| static IR drop | 3% per rail | 0.09% (1.10 mV) | 0.09% (1.10 mV) |
+| DRC and LVS | clean, and the kit's extra rules once with no marker | drc 3 of 3, lvs 10 of 10, extra rules no marker | drc 3 of 3, lvs 10 of 10, the extra rules (862) in a run of their own with no marker |
+| sign-off | SIGNOFF PASS of both configurations on the locked limits, and `--release` of the fix's | 31 checks (run r20) | both configurations PASS, 31 and 32 checks, and `--release` of the fix's, 32 checks (run r23) |
+| power at full load (sign-off's workload) | standard cells at most 133.52 mW | 173.6 mW (128.07 mW standard cells) | 173.6 mW (128.08 mW standard cells) |
 
 The planned size is the first synthesis at five bands (89,754 cells, run
 r01), which replaced the plan's first estimate of 105,000. Release 1.3's
 synthesis has 89,990 cells, as release 1.1's patched netlist, and the layout
-adds 1,960 spare cells. Nothing was added to reach a count.
+adds 1,960 spare cells. Release 1.4's reference, the patched copy's
+synthesis, has 90,093 cells, while its layout has release 1.3's cells, 23
+spares of them now in use. Nothing was added to reach a count.
 
 ## Earlier releases
 
 Release 1.0 is commit 0fedb8c, release 1.1 is commit 29fe54f, release 1.2
-is commit cc48acb and release 1.2.1 is commit 4418db9. From a clean clone of
+is commit cc48acb, release 1.2.1 is commit 4418db9 and release 1.3 is commit
+7653ff1. Release 1.3 is still built and signed off by `make signoff` from
+every later commit, as the start of release 1.4. From a clean clone of
 the first, `make final views` rebuilds release 1.0's database and views byte
 for byte, and from the second `make eco eco-views` rebuilds release 1.1's,
 with release 1.0's layout built first as its start (run r11 showed both). At
@@ -143,8 +162,8 @@ in their first line. Run r20 showed it.
 A sign-off run at an earlier release's commit compares that commit's files
 with the lock as it stands at the time of the run, so its lock check fails
 whenever the lock holds a file that the commit does not match. The records of
-releases 1.0, 1.1, 1.2 and 1.2.1 are runs r09, r11, r15 and r17, made when
-each commit matched the lock.
+releases 1.0, 1.1, 1.2, 1.2.1 and 1.3 are runs r09, r11, r15, r17 and r20,
+made when each commit matched the lock.
 
 ## Tools
 
@@ -166,7 +185,8 @@ equivalence tools, their versions and which step each runs are in
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | the committed hand-off views (LEF, Liberty, SDC and pin order) of release 1.2; the pin order file is unchanged since release 1.0 |
+| `views/` | the committed hand-off views (LEF, Liberty, SDC and pin order) of release 1.3, and of release 1.4 in `views/release_1_4`; the pin order file is unchanged since release 1.0 |
+| `eco/` | release 1.4's patch to the RTL, model, bench and cases, and its table of spare cells |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the make includes for the team's tools, the synthesis script, versions |
 
@@ -188,14 +208,24 @@ at full size through detailed routing and its views, runs sign-off's layout
 and timing checks and its comparison of the committed views on it, proves the
 routed netlist equal to the RTL and runs the floorplan (with its spare-cell
 rules), clock report, scan shift, four-state, TopMetal2 and view read-back
-checks. The idle-power check
+checks. It then does the same for release 1.4: the patched model and cases,
+the patched bench with coverage and mutants, the reference synthesis, the
+metal fix, the floorplan check with the spare table, sign-off's layout,
+timing and frozen checks, the clock report, the two proofs, scan shift,
+four-state, the view read-back and the layer comparison with release 1.3's
+GDS. The idle-power check
 and the rest of sign-off (power, IR drop, drc, lvs, gate simulation, goals and
 record among them) run in `make signoff` and not in CI,
 because their simulations and decks take most of an hour. Every committed case,
 release 1.1's included, must come out of the generator unchanged. The time of
 the last CI run is in `tools/README.rst`. `make signoff` rebuilds every stage
 that changed and the views, and runs sign-off and the own checks on the
-layout. Other targets: `make cases`, `make bench`, `make internal-bench`,
+layout, then builds release 1.4 on release 1.3's layout and signs it off
+with `signoff/das_frontend_1_4.toml` and the same own checks. Other targets:
+`make cases`, `make bench`, `make internal-bench`,
 `make synth`, `make place`, `make final`, `make views`, `make view-readback`,
-`make idle-power`, `make clock-report`, `make pictures`, and `make
-RELEASE=1.2.1 final views` for release 1.2.1's layout.
+`make idle-power`, `make clock-report`, `make pictures`, `make
+RELEASE=1.2.1 final views` for release 1.2.1's layout, and for release 1.4
+`make fix-source`, `make fix-synth`, `make fix`, `make fix-views`, `make
+fix-checks`, `make fix-floorplan-check`, `make fix-equivalence-final` and
+`make fix-gds-layers`.
