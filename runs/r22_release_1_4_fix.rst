@@ -73,7 +73,7 @@ Sign-off
 
 ``signoff run signoff/das_frontend_1_4.toml`` passed 30 checks and failed
 two that were not the layout's: ``rebuilt``, whose built side named the
-wrong folder (mended in 38b2446), and ``record``, with no row of
+wrong folder (mended in e26677a), and ``record``, with no row of
 ``das_frontend_1_4`` in ``runs/signoff.csv`` yet. The next whole run, with
 ``--record``, gave SIGNOFF PASS (31 passed, ``rebuilt`` 8 of 8, record not
 compared while writing) and wrote the 18 figures that commit 5005cff holds. The frozen check kept all
