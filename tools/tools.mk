@@ -20,15 +20,11 @@ endef
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
-# Release 1.4's reference: the patched copy, with the same script and settings.
-$(FIX_NETLIST): $(FIX_STAMPS)/synth.sum
-	$(call synthesize,$(FIX_SYNTH_DIR),$(FIX_RTL_FILES))
-
 # LAYOUT
 
 # Each stage script reads $(BUILD_DIR)/<n>_<stage>.odb (the netlist for the
 # floorplan) and writes the next one with its DEF; see tools/README.rst.
-LAYOUT = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) RELEASE=$(RELEASE) \
+LAYOUT = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) \
 	INPUT_DB=$(1) laypnr -no_splash -exit -threads $(THREADS) -log $(BUILD_DIR)/$(2).log flow/$(2).tcl \
 	> /dev/null || { tail -30 $(BUILD_DIR)/$(2).log; exit 1; }
 
@@ -51,12 +47,6 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sum
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sum
 	$(call not_yet,final)
 	$(call LAYOUT,$(BUILD_DIR)/5_route.odb,final)
-
-# Release 1.4's metal fix on release 1.3's routed database.
-$(FIX_DIR)/6_final.odb: $(FIX_STAMPS)/fix.sum
-	BUILD_DIR=$(FIX_START) FIX_DIR=$(FIX_DIR) SPARE_TABLE=$(FIX_TABLE) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC) \
-	  laypnr -no_splash -exit -threads $(THREADS) -log $(FIX_DIR)/metal_fix.log flow/metal_fix.tcl \
-	  > /dev/null || { tail -30 $(FIX_DIR)/metal_fix.log; exit 1; }
 
 # VIEWS
 
@@ -83,9 +73,6 @@ endef
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.sum
 	$(call not_yet,views)
 	$(call build_views,$(BUILD_DIR),$(VIEWS_DIR))
-
-$(FIX_VIEWS_DIR)/$(DESIGN).lef: $(FIX_STAMPS)/views.sum
-	$(call build_views,$(FIX_DIR),$(FIX_VIEWS_DIR))
 
 # FOUR-STATE BENCH
 
@@ -129,8 +116,8 @@ endef
 # register, in the folder $(1). The spare cells are left out of the routed
 # copy: with scan_en held at 0 their outputs reach nothing that is compared,
 # and the floorplan check shows that a spare drives only scan data pins. A
-# metal fix's spare table ($(4)) keeps the spares that it uses, and gives its
-# spare flops their reference registers' names.
+# metal fix's spare table ($(4)), when given, keeps the spares that it uses,
+# and gives its spare flops their reference registers' names.
 define prove_paired
 	rm -rf $(1)
 	mkdir -p $(1)/in
@@ -152,18 +139,7 @@ equivalence: $(SYNTH_NETLIST)
 equivalence-final: equivalence $(BUILD_DIR)/6_final.odb
 	$(call prove_paired,$(EQ_FINAL_DIR),$(SYNTH_NETLIST),$(FINAL_NETLIST))
 
-# Release 1.4: the patched RTL against its netlist, then that netlist against
-# the fixed layout's.
-FIX_EQ_DIR = $(realpath $(FIX_DIR))/eqcheck
-FIX_EQ_FINAL_DIR = $(realpath $(FIX_DIR))/eqcheck_final
-
-fix-equivalence: $(FIX_NETLIST)
-	$(call prove_rtl,$(FIX_EQ_DIR),$(FIX_RTL_FILES),$(FIX_SYNTH_DIR))
-
-fix-equivalence-final: fix-equivalence $(FIX_DIR)/6_final.odb
-	$(call prove_paired,$(FIX_EQ_FINAL_DIR),$(FIX_NETLIST),$(FIX_DIR)/6_final.v,$(FIX_TABLE))
-
-.PHONY: bench-four-state equivalence equivalence-final fix-equivalence fix-equivalence-final
+.PHONY: bench-four-state equivalence equivalence-final
 
 # TOOL PRESENCE
 
