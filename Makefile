@@ -1,13 +1,9 @@
 DESIGN := das_frontend
 BUILD_DIR := build/$(DESIGN)
 
-# RELEASE=1.2.1 rebuilds release 1.2.1's layout, without spare cells, in a
-# folder of its own.
-RELEASE :=
-ifeq ($(RELEASE),1.2.1)
-BUILD_DIR := build/$(DESIGN)_1_2_1
-else ifneq ($(RELEASE),)
-$(error RELEASE=$(RELEASE) is not rebuilt from this commit, only 1.2.1)
+# Earlier releases are rebuilt from their own commits (README, Releases).
+ifneq ($(RELEASE),)
+$(error RELEASE=$(RELEASE) is not rebuilt from this commit: check out its commit, see the README)
 endif
 
 STAMPS := $(BUILD_DIR)/stamps
@@ -39,9 +35,7 @@ FLOW_SDC := constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 # The view scripts run after the layout and must not make it stale.
 VIEW_SCRIPTS := $(wildcard flow/*views*.tcl)
-# The metal fix runs after release 1.3's layout and must not make it stale.
-FIX_SCRIPTS := flow/metal_fix.tcl
-FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS) $(FIX_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS),$(wildcard flow/*.tcl))
 VIEWS_DIR := $(BUILD_DIR)/views
 BENCH_DIR := build/bench
 
@@ -71,10 +65,10 @@ $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS))
 
 $(STAMPS)/place.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS),RELEASE=$(RELEASE))
+	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS))
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/3_place.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/3_place.odb $(SDC_FILES) $(FLOW_SCRIPTS),RELEASE=$(RELEASE))
+	$(call content_sum,$(BUILD_DIR)/3_place.odb $(SDC_FILES) $(FLOW_SCRIPTS))
 
 $(STAMPS)/route.sum: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call content_sum,$(BUILD_DIR)/4_cts.odb $(SDC_FILES) $(FLOW_SCRIPTS))
@@ -110,6 +104,19 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP)
 	  if grep -v "^- " $(BENCH_DIR)/$$name.log | tail -1 | grep -qx "BENCH PASS"; then echo "$$name: BENCH PASS"; \
 	  else echo "$$name: failed, see $(BENCH_DIR)/$$name.log"; exit 1; fi; \
 	done
+
+# The sustained load paced at 1,400 core cycles a pulse, full load in the
+# 140 MHz grade, at that grade's core period. It is not one of the twelve runs,
+# which sign-off runs at the first clock's period.
+PERIOD_140 := 7.142
+
+bench-140: $(BENCH_DIR)/V$(BENCH_TOP)
+	@$(BENCH_DIR)/V$(BENCH_TOP) +test=sustained_1400 +period_ns=$(PERIOD_140) > $(BENCH_DIR)/sustained_1400.log 2>&1; \
+	if grep -v "^- " $(BENCH_DIR)/sustained_1400.log | tail -1 | grep -qx "BENCH PASS"; then \
+	  echo "sustained_1400 at $(PERIOD_140) ns: BENCH PASS, $$(grep -m1 '^FIGURE sustained_msps' $(BENCH_DIR)/sustained_1400.log)"; \
+	else echo "sustained_1400: failed, see $(BENCH_DIR)/sustained_1400.log"; exit 1; fi
+
+.PHONY: bench-140
 
 # INTERNAL BENCH
 
@@ -183,7 +190,7 @@ doc/spare_groups.rst: $(BUILD_DIR)/6_final.odb flow/spare_table.py flow/settings
 	openroad -python -no_splash -exit flow/spare_table.py $(BUILD_DIR)/6_final.def $@ \
 	  > $(BUILD_DIR)/spare_table.log 2>&1 || { tail -5 $(BUILD_DIR)/spare_table.log; exit 1; }
 
-pictures: doc/layout.png doc/units.png doc/clock_tree.png doc/spares.png doc/spare_groups.rst doc/eco_1_4.png
+pictures: doc/layout.png doc/units.png doc/clock_tree.png doc/spares.png doc/spare_groups.rst
 
 .PHONY: pictures
 
@@ -198,17 +205,10 @@ early-synth: $(SYNTH_NETLIST)
 # The whole sign-off, then the project's own checks of what it does not measure.
 SIGNOFF_JOBS := 12
 
-# Release 1.3 first, then the release 1.4 metal fix on its layout, each with
-# its own configuration and own checks. RELEASE=1.2.1 signs off that release
-# alone.
-signoff: final views $(if $(RELEASE),,fix fix-views fix-synth)
+signoff: final views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
-	BUILD_DIR=$(BUILD_DIR) RELEASE=$(RELEASE) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
+	BUILD_DIR=$(BUILD_DIR) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
 	$(MAKE) --no-print-directory checks sram-hold view-readback
-ifeq ($(RELEASE),)
-	signoff run -j $(SIGNOFF_JOBS) $(FIX_CONFIG)
-	$(MAKE) --no-print-directory fix-floorplan-check fix-checks fix-view-readback fix-equivalence-final fix-gds-layers
-endif
 
 # VIEW READ-BACK
 
@@ -222,115 +222,13 @@ view-readback: views
 
 .PHONY: view-readback
 
-# RELEASE 1.4 METAL FIX
-
-# Release 1.4 adds COINCIDENCE to release 1.3 on the metal layers alone. The
-# RTL, model, bench and case changes are a patch applied to a copy in the
-# fix's build folder; the copy's synthesized netlist is the fix's reference.
-# The metal fix stage connects the spare cells that the table names on
-# release 1.3's routed database, which stays in its own folder.
-FIX_START := build/$(DESIGN)
-FIX_PATCH := eco/coincidence.patch
-FIX_TABLE := eco/coincidence_spares.tsv
-FIX_DIR := build/$(DESIGN)_1_4
-FIX_SRC := $(FIX_DIR)/src
-FIX_STAMPS := $(FIX_DIR)/stamps
-FIX_SYNTH_DIR := $(FIX_DIR)/synth
-FIX_NETLIST := $(FIX_SYNTH_DIR)/$(DESIGN).v
-FIX_CONFIG := signoff/$(DESIGN)_1_4.toml
-FIX_VIEWS_DIR := $(FIX_DIR)/views
-FIX_COMMITTED_VIEWS := views/release_1_4
-FIX_COPIED := design.json $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) $(wildcard tb/*.f) \
-	tb/models/sg13g2_slgcp_1.v tests/cases/README.rst
-FIX_RTL_FILES := $(addprefix $(FIX_SRC)/,$(RTL_FILES))
-FIX_BENCH_FILES := $(addprefix $(FIX_SRC)/,$(BENCH_FILES))
-FIX_INTERNAL_FILES := $(FIX_SRC)/tb/das_frontend_internal_tb.sv
-
-$(FIX_STAMPS)/source.sum: FORCE
-	$(call content_sum,$(FIX_COPIED) $(FIX_PATCH))
-
-# The copy's design description names the copy's files. The released cases
-# stay in tests/cases, where the bench reads them from the project's root, and
-# the patch adds the new ones to the copy's tests/cases.
-$(FIX_SRC)/design.json: $(FIX_STAMPS)/source.sum
-	rm -rf $(FIX_SRC)
-	mkdir -p $(FIX_SRC)
-	tar -c $(FIX_COPIED) | tar -x -C $(FIX_SRC)
-	patch -d $(FIX_SRC) -p1 -s --no-backup-if-mismatch < $(FIX_PATCH)
-	$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + '/'; \
-	  d['files'] = [p + f for f in d['files']]; d['bench']['files'] = [p + f for f in d['bench']['files']]; \
-	  d['bench']['data'] = d['bench']['data'] + [p + 'tests/cases']; \
-	  d['model'] = p + d['model']; json.dump(d, open(sys.argv[1], 'w'), indent=2)" $@ $(FIX_SRC)
-
-$(FIX_STAMPS)/synth.sum: $(FIX_SRC)/design.json FORCE
-	$(call content_sum,$(FIX_RTL_FILES) $(FLOW_SDC) constraints/das_frontend.sdc tools/synth.tcl tools/unit_counts.py)
-
-$(FIX_STAMPS)/fix.sum: $(FIX_START)/6_final.odb FORCE
-	$(call content_sum,$(FIX_START)/6_final.odb $(FIX_TABLE) $(SDC_FILES) flow/setup.tcl flow/settings.tcl flow/gds.py $(FIX_SCRIPTS))
-
-$(FIX_STAMPS)/views.sum: $(FIX_DIR)/6_final.odb FORCE
-	$(call content_sum,$(FIX_DIR)/6_final.odb $(SDC_FILES) $(FLOW_SCRIPTS) $(VIEW_SCRIPTS))
-
-fix-source: $(FIX_SRC)/design.json
-fix-synth: $(FIX_NETLIST)
-	@cat $(FIX_SYNTH_DIR)/unit_counts.txt
-fix: $(FIX_DIR)/6_final.odb
-fix-views: $(FIX_VIEWS_DIR)/$(DESIGN).lef
-
-# The own checks on the fixed layout, with the patched bench. The four-state
-# runs take the netlist written from the fixed layout, since the fix's
-# connections exist only there.
-FIX_CHECK_VARS = CHECK_LAYOUT=$(FIX_DIR)/6_final.odb CHECK_DEF=$(FIX_DIR)/6_final.def CHECK_GDS=$(FIX_DIR)/6_final.gds \
-	CHECKS_DIR=build/checks_1_4 CHECK_SYNTH_NETLIST=build/checks_1_4/6_final/netlist.v CHECK_BENCH_FILES="$(FIX_BENCH_FILES)"
-
-fix-checks: fix fix-source
-	$(MAKE) --no-print-directory $(FIX_CHECK_VARS) check-netlist checks sram-hold
-
-fix-floorplan-check: fix
-	BUILD_DIR=$(FIX_DIR) LAYOUT=$(FIX_DIR)/6_final.def SPARE_TABLE=$(FIX_TABLE) openroad -no_splash -exit checks/floorplan_check.tcl
-
-fix-view-readback: fix-views
-	@$(PYTHON) checks/view_readback.py --views $(FIX_COMMITTED_VIEWS) --build $(FIX_VIEWS_DIR) --out build/V_readback_1_4 $(READBACK_ARGS)
-
-# The patched model writes the released cases unchanged and the new ones as
-# the patch holds them.
-fix-model-tests: fix-source
-	cd $(FIX_SRC) && $(PYTHON) model/test_model.py
-	cd $(FIX_SRC) && $(PYTHON) model/test_stream_cases.py
-	cd $(FIX_SRC) && $(PYTHON) model/test_detector_cases.py
-	rm -rf $(FIX_DIR)/cases $(FIX_DIR)/expected_cases
-	cd $(FIX_SRC) && $(PYTHON) model/gen_cases.py --out $(abspath $(FIX_DIR))/cases
-	mkdir -p $(FIX_DIR)/expected_cases
-	cp tests/cases/*.stim tests/cases/*.expect $(FIX_SRC)/tests/cases/*.stim $(FIX_SRC)/tests/cases/*.expect $(FIX_DIR)/expected_cases
-	diff -r -x README.rst $(FIX_DIR)/expected_cases $(FIX_DIR)/cases
-	$(MAKE) --no-print-directory internal-bench RTL_FILES="$(FIX_RTL_FILES)" BENCH_FILES="$(FIX_BENCH_FILES)" \
-	  INTERNAL_FILES=$(FIX_INTERNAL_FILES) BENCH_DIR=build/bench_1_4 STAMPS=$(FIX_STAMPS)
-
-# The fix's spare groups and new wires over the faded unit picture of its
-# layout, with the region around the groups zoomed below. Generated,
-# committed with this rule.
-doc/eco_1_4.png: $(FIX_DIR)/6_final.odb flow/picture_units.py $(FIX_TABLE)
-	openroad -python -no_splash -exit flow/picture_units.py $(FIX_DIR)/6_final.def $@ --fix $(FIX_TABLE) \
-	  > $(FIX_DIR)/picture_fix.log 2>&1 || { tail -5 $(FIX_DIR)/picture_fix.log; exit 1; }
-
-# The shapes of the fixed GDS against release 1.3's: placements and every
-# layer below Metal1 unchanged, and the changed layers listed.
-FIX_LAYERS := 8/0 19/0 10/0 29/0 30/0 49/0 50/0 66/0 67/0
-
-fix-gds-layers: fix
-	$(PYTHON) checks/gds_layers.py $(FIX_START)/6_final.gds $(FIX_DIR)/6_final.gds --allowed $(FIX_LAYERS)
-
-.PHONY: fix-source fix-synth fix fix-views fix-checks fix-floorplan-check fix-view-readback fix-model-tests fix-gds-layers
-
 # CONTINUOUS INTEGRATION
 
 # Each step prints one line, and the last line counts them. A step that cannot
 # run fails like one that finds a fault. Sign-off's verdict on the routed
 # layout fails the step unless every miss stands in signoff/pending.
 CI_STEPS := model-tests bench-signoff synth place floorplan-check early final \
-	layout-signoff clock-report equivalence-final scan-shift four-state top-metal2 view-readback \
-	fix-model-tests fix-bench-signoff fix-synth fix fix-floorplan-check fix-layout-signoff fix-clock-report \
-	fix-equivalence-final fix-scan-shift fix-four-state fix-view-readback fix-gds-layers
+	layout-signoff clock-report equivalence-final scan-shift four-state top-metal2 view-readback
 
 ci:
 	@passed=0; failed=0; mkdir -p build/ci; \
@@ -359,7 +257,7 @@ ci-synth: synth
 ci-place: place
 
 ci-floorplan-check: place
-	BUILD_DIR=$(BUILD_DIR) RELEASE=$(RELEASE) openroad -no_splash -exit checks/floorplan_check.tcl
+	BUILD_DIR=$(BUILD_DIR) openroad -no_splash -exit checks/floorplan_check.tcl
 
 ci-early: early
 ci-final: final
@@ -377,37 +275,10 @@ ci-four-state: four-state
 ci-top-metal2: top-metal2
 ci-view-readback: view-readback
 
-ci-fix-model-tests: fix-model-tests
-
-ci-fix-bench-signoff: fix-source
-	signoff run -j 8 $(FIX_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench_1_4
-
-ci-fix-synth: fix-synth
-ci-fix: fix
-ci-fix-floorplan-check: fix-floorplan-check
-
-ci-fix-layout-signoff: fix fix-views fix-synth
-	signoff run -j 8 $(FIX_CONFIG) --out build/signoff_layout_1_4 \
-	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,clocks,rebuilt,frozen
-
-ci-fix-clock-report: fix
-	$(MAKE) --no-print-directory $(FIX_CHECK_VARS) clock-report
-
-ci-fix-equivalence-final: fix-equivalence-final
-
-ci-fix-scan-shift: fix fix-source
-	$(MAKE) --no-print-directory $(FIX_CHECK_VARS) scan-shift
-
-ci-fix-four-state: fix fix-source
-	$(MAKE) --no-print-directory $(FIX_CHECK_VARS) check-netlist four-state
-
-ci-fix-view-readback: fix-view-readback
-ci-fix-gds-layers: fix-gds-layers
-
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 clean:
-	rm -rf $(BUILD_DIR) $(BENCH_DIR) build/signoff_early build/signoff_early_synth $(FIX_DIR) build/bench_1_4 build/checks_1_4
+	rm -rf $(BUILD_DIR) $(BENCH_DIR) build/signoff_early build/signoff_early_synth
 
 include tools/tools.mk
 include tools/checks.mk

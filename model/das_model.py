@@ -17,6 +17,7 @@ REGISTERS = {
     0x04: ("temporal_scale", 0, 255),
     0x05: ("spatial_scale", 0, 255),
     0x07: ("first_position", 0, 1023),
+    0x08: ("coincidence", 0, 1),
 }
 COEFFICIENT_BASE = 0x10
 COEFFICIENT_NAMES = ("b0", "b1", "b2", "a1", "a2")
@@ -127,6 +128,7 @@ class Settings:
     spatial_scale: int = 0x30
     coefficients: list = field(default_factory=list)
     first_position: int = 0
+    coincidence: int = 0
 
     def __post_init__(self):
         if not self.coefficients:
@@ -135,7 +137,7 @@ class Settings:
     def copy(self):
         return Settings(self.bands, self.frame_pulses, self.dc_shift, self.bg_shift,
                         self.censor_shift, self.temporal_scale, self.spatial_scale,
-                        [list(c) for c in self.coefficients], self.first_position)
+                        [list(c) for c in self.coefficients], self.first_position, self.coincidence)
 
     def write(self, address, value, clamp=True):
         value &= 0xFFFF
@@ -229,9 +231,13 @@ class DasFrontend:
         elif self.pair_address is None:
             self.error()
         else:
-            self.shadow.write(self.pair_address, data, clamp="no_clamp" not in self.variant)
+            # release 1.3 has no register at 0x08
+            if self.pair_address != 0x08 or "no_coincidence" not in self.variant:
+                self.shadow.write(self.pair_address, data, clamp="no_clamp" not in self.variant)
             if "blank_immediate" in self.variant:
                 self.active.first_position = self.shadow.first_position
+            if "coincidence_immediate" in self.variant:
+                self.active.coincidence = self.shadow.coincidence
             self.pair_address = None
 
     def start_pulse(self):
@@ -310,17 +316,28 @@ class DasFrontend:
                     masks[k] |= 1 << b
         words = []
         blanked = 0
+        single = 0
         for (p, _, _, _, zc), mask in zip(cells, masks):
             if mask and self.blanked(p):
                 blanked += 1
+            elif mask and not self.coincident(mask):
+                single += 1
             elif mask:
                 words.append((0, record_word(p, mask, zc, self.frame_number)))
         dropped = blanked if "blank_dropped" in self.variant else 0
+        if "single_dropped" in self.variant:
+            dropped = saturate(dropped + single, DROPPED_MAX)
         words.append((1, summary_word(self.frame_number, dropped, self.frame_errors)))
         self.frames.append({"frame": self.frame_number, "records": len(words) - 1,
-                            "errors": self.frame_errors, "length": len(cells), "blanked": blanked})
+                            "errors": self.frame_errors, "length": len(cells), "blanked": blanked,
+                            "single": single})
         self.cells = None
         return words
+
+    def coincident(self, mask):
+        if not self.active.coincidence:
+            return True
+        return bin(mask).count("1") >= (3 if "coincidence_three" in self.variant else 2)
 
     def blanked(self, p):
         if "blank_inclusive" in self.variant:

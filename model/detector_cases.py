@@ -736,7 +736,8 @@ def reach(case):
                     events["spatial only"] += 1
                 if event:
                     masks[cells[p][0]] = masks.get(cells[p][0], 0) | 1 << band
-        records.append(sum(1 for p in masks if p >= settings.first_position))
+        records.append(sum(1 for p, mask in masks.items() if p >= settings.first_position
+                           and (not settings.coincidence or bin(mask).count("1") >= 2)))
 
     shifts = sorted(set(CENSOR_SHIFTS) | set(censored))
 

@@ -8,6 +8,7 @@ from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import coincidence_cases
 import das_model as m
 import detector_cases
 import stream_cases
@@ -19,12 +20,14 @@ TAG_POSITION = 70
 TAG_LENGTH = 80
 ALTERNATE_START = 20
 CONFIG_PULSES = 84
+# core cycles a pulse at full load in the 140 MHz grade: 1,024 positions at 100 kHz
+SUSTAINED_1400_PERIOD = 1400
 
 
 # RUNS
 
-def sustained():
-    case = Case("sustained", FLAG_THROUGHPUT | FLAG_STALL_LIMIT)
+def sustained(name="sustained", pulse_period=PULSE_PERIOD):
+    case = Case(name, FLAG_THROUGHPUT | FLAG_STALL_LIMIT)
     fiber = Fiber(11)
     for position, band, amplitude in ((100, 0, 3000), (333, 1, 2500), (600, 2, 2000), (901, 3, 2500),
                                       (1023, 0, 3000), (0, 1, 2500), (517, 2, 1800)):
@@ -36,11 +39,17 @@ def sustained():
     case.idle(100)
     case.op(OP_MARK_START)
     for k in range(32):
-        case.op(OP_SCHEDULE, k * PULSE_PERIOD)
+        case.op(OP_SCHEDULE, k * pulse_period)
         case.pulse(fiber.samples(1024))
-    case.op(OP_MARK_STOP, 32 * PULSE_PERIOD)
+    case.op(OP_MARK_STOP, 32 * pulse_period)
     case.idle(400)
     return case
+
+
+def sustained_1400():
+    """The sustained load paced at 1,400 core cycles a pulse: full load at 140 MHz (100 kHz pulse rate).
+    The testbench runs it at a 7.142 ns core period; it is not one of the twelve runs at 8 ns."""
+    return sustained("sustained_1400", SUSTAINED_1400_PERIOD)
 
 
 def idle():
@@ -663,6 +672,7 @@ def blanking_problems(cases):
 
 RUNS = {
     "sustained": sustained,
+    "sustained_1400": sustained_1400,
     "idle": idle,
     "config": config_changes,
     "lengths": lengths,
@@ -678,6 +688,7 @@ RUNS = {
     "stall_blanking": stall_blanking,
     **stream_cases.RUNS,
     **detector_cases.RUNS,
+    **coincidence_cases.RUNS,
 }
 
 
@@ -754,6 +765,8 @@ def check(cases):
                 problems.append(f"{case.name}: record bursts could overflow the FIFO without stalls")
     if not sum(frame_records(cases["sustained"])[1:]):
         problems.append("sustained: no records in the second frame")
+    if cases["sustained_1400"].expected != cases["sustained"].expected:
+        problems.append("sustained_1400: expected words differ from the sustained case's")
     for name in ("stall", "event_reset"):
         if max(frame_records(cases[name]), default=0) < 48:
             problems.append(f"{name}: too few records to fill the FIFO")
@@ -775,6 +788,7 @@ def check(cases):
     problems += blanking_problems(cases)
     problems += stream_cases.problems(cases)
     problems += detector_cases.detector_problems(cases)
+    problems += coincidence_cases.problems(cases)
     return problems
 
 
@@ -784,9 +798,11 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     cases = {name: builder() for name, builder in RUNS.items()}
-    for case in cases.values():
+    for name, case in cases.items():
         case.save(arguments.out)
         print(detector_cases.reach(case))
+        if name in coincidence_cases.RUNS:
+            print(coincidence_cases.reach(case))
     problems = check(cases)
     for problem in problems:
         print(f"gen_cases: {problem}", file=sys.stderr)

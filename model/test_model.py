@@ -3,6 +3,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import coincidence_cases as c
 import das_model as m
 
 
@@ -264,6 +265,120 @@ def test_blanked_position_keeps_state():
     assert words == [(1, m.summary_word(1, 0, 0))]
     assert block.bg[0][5] == 48
     assert block.dc[5] > 0
+
+
+# COINCIDENCE
+
+def test_coincidence_clamps():
+    settings = m.Settings()
+    assert settings.coincidence == 0
+    for value, expected in ((1, 1), (2, 1), (0x8000, 1), (0xFFFF, 1), (0, 0)):
+        assert settings.write(0x08, value)
+        assert settings.coincidence == expected, value
+    settings.write(0x08, 2, clamp=False)
+    assert settings.coincidence == 0
+    settings.write(0x08, 3, clamp=False)
+    assert settings.coincidence == 1
+    assert not settings.write(0x06, 0)
+    assert settings.coincidence == 1
+    assert settings.copy().coincidence == 1
+
+
+BAND_SETS = {3: (0,), 6: (0, 1), 9: (1, 2, 3), 12: (0, 1, 2, 3, 4), 15: (4,), 18: (2, 4)}
+
+
+def coincident_cells(coincidence, first_position=0, variant=()):
+    """Frame 1 of a five-band block with loud cells in the bands of BAND_SETS, and its frame entry."""
+    block = m.DasFrontend(bands=5, variant=variant)
+    block.frame_number = 1
+    block.active.coincidence = coincidence
+    block.active.first_position = first_position
+    block.cells = [(p, [1000 if b in BAND_SETS.get(p, ()) else 0 for b in range(5)], [0] * 5, 1, p)
+                   for p in range(40)]
+    words = block.finish_frame()
+    records = {word >> 22: (word >> 17) & 0x1F for last, word in words if not last}
+    return records, (words[-1][1] >> 9) & 0x7FF, block.frames[-1]
+
+
+def masks_of(positions):
+    return {p: sum(1 << b for b in BAND_SETS[p]) for p in positions}
+
+
+def test_coincidence_needs_two_bands():
+    records, dropped, entry = coincident_cells(0)
+    assert records == masks_of(BAND_SETS)
+    assert dropped == 0
+    records, dropped, entry = coincident_cells(1)
+    assert records == masks_of((6, 9, 12, 18))
+    assert dropped == 0
+    assert (entry["records"], entry["single"], entry["blanked"]) == (4, 2, 0)
+
+
+def test_blanking_before_coincidence():
+    records, dropped, entry = coincident_cells(1, first_position=10)
+    assert records == masks_of((12, 18))
+    assert dropped == 0
+    assert (entry["records"], entry["single"], entry["blanked"]) == (2, 1, 3)
+    records, _, _ = coincident_cells(0, first_position=10)
+    assert records == masks_of((12, 15, 18))
+
+
+def test_coincidence_check_sees_faults():
+    assert coincident_cells(1, variant=("coincidence_three",))[0] == masks_of((9, 12))
+    assert coincident_cells(1, variant=("single_dropped",))[1] == 2
+    assert coincident_cells(0, variant=("single_dropped",))[1] == 0
+
+
+def coincidence_steps(value=1, variant=()):
+    """Active COINCIDENCE after a write between two pulses of frame 0, then in frame 1."""
+    block = m.DasFrontend(bands=2, variant=variant)
+    block.syncing = False
+    pulse(block, 64)
+    block.beat(0x08, 0, 1)
+    block.beat(value, 1, 1)
+    during = block.active.coincidence
+    for _ in range(16):
+        pulse(block, 64)
+    return during, block.active.coincidence
+
+
+def test_coincidence_takes_next_frame():
+    assert coincidence_steps() == (0, 1)
+    assert coincidence_steps(0x8000) == (0, 1)
+    assert coincidence_steps(2, ("no_clamp",)) == (0, 0)
+    assert coincidence_steps(variant=("coincidence_immediate",)) == (1, 1)
+    assert coincidence_steps(variant=("no_coincidence",)) == (0, 0)
+
+
+def test_coincidence_write_inside_pulse_dropped():
+    block = m.DasFrontend(bands=2)
+    block.syncing = False
+    for p in range(64):
+        if p == 30:
+            block.beat(0x08, 0, 1)
+            block.beat(1, 1, 1)
+        block.beat(0, int(p == 63), 0)
+    assert block.frame_errors == 2
+    assert block.shadow.coincidence == 0
+
+
+def test_stall_accounting():
+    outcomes = ["record"] * 45 + ["single"] + ["record"] * 10 + ["single"] * 5
+    assert c.stalled_fifo([outcomes]) == [(49, 6, False)]
+    assert c.stalled_fifo([outcomes], ("single_dropped_without_room",)) == [(49, 11, False)]
+    assert c.stalled_fifo([outcomes, ["single"] * 3, ["single"]]) == [(49, 6, False), (0, 0, True), (0, 0, True)]
+
+
+def test_coincidence_case_refusals():
+    case = c.coincidence()
+    assert c.plan_problems(case) == []
+    plan = case.plans[3]
+    single = next(p for p, bands in plan.items() if len(bands) == 1)
+    plan[single] = (0, 1)
+    assert any(f"position {single} has events" in problem for problem in c.plan_problems(case))
+    assert c.boundary_problems(case) == []
+    case.boundaries = [(index, 1 - min(value, 1)) for index, value in case.boundaries]
+    assert len(c.boundary_problems(case)) == 2
 
 
 if __name__ == "__main__":

@@ -140,6 +140,7 @@ module das_frontend #(
   logic [7:0]          spatial_scale;
   logic [BANDS*80-1:0] coefficients;
   logic [9:0]          first_position;
+  logic                coincidence;
   logic [8:0]          frame_errors;
   logic                summary_pending;
 
@@ -202,6 +203,7 @@ module das_frontend #(
     .spatial_scale   (spatial_scale),
     .coefficients    (coefficients),
     .first_position  (first_position),
+    .coincidence     (coincidence),
     .frame_errors    (frame_errors),
     .summary_pending (summary_pending),
     .event_reset_seen(~event_reset_core_n),
@@ -350,6 +352,7 @@ module das_frontend #(
     .det_event      (det_event),
     .det_pos        (det_pos[0]),
     .first_position (first_position),
+    .coincidence    (coincidence),
     .det_zc         (det_zc[0]),
     .det_done       (det_done[0]),
     .frame_errors   (frame_errors),

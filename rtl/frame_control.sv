@@ -30,6 +30,7 @@ module frame_control #(
   output logic [7:0]           spatial_scale,
   output logic [BANDS*80-1:0]  coefficients,
   output logic [9:0]           first_position,
+  output logic                 coincidence,
   output logic [8:0]           frame_errors,
 
   input  logic                 summary_pending,
@@ -116,6 +117,7 @@ module frame_control #(
   logic [7:0]  clamped_temporal_scale;
   logic [7:0]  clamped_spatial_scale;
   logic [9:0]  clamped_first_position;
+  logic        clamped_coincidence;
 
   always_comb begin
     if (write_value_q < 16'd16) begin
@@ -167,6 +169,9 @@ module frame_control #(
     end else begin
       clamped_first_position = write_value_q[9:0];
     end
+
+    // release 1.4: any nonzero value selects coincident records
+    clamped_coincidence = |write_value_q;
   end
 
   // SHADOW REGISTERS
@@ -178,6 +183,7 @@ module frame_control #(
   logic [7:0]         shadow_temporal_scale;
   logic [7:0]         shadow_spatial_scale;
   logic [9:0]         shadow_first_position;
+  logic               shadow_coincidence;
   logic [BANDS*80-1:0] shadow_coefficients;
 
   always_ff @(posedge config_clk or negedge rst_n) begin
@@ -189,6 +195,7 @@ module frame_control #(
       shadow_temporal_scale <= 8'h30;
       shadow_spatial_scale <= 8'h30;
       shadow_first_position <= '0;
+      shadow_coincidence <= 1'b0;
     end else if (write_q) begin
       case (write_address_q)
         8'h00: shadow_frame_pulses <= clamped_frame_pulses;
@@ -198,6 +205,7 @@ module frame_control #(
         8'h04: shadow_temporal_scale <= clamped_temporal_scale;
         8'h05: shadow_spatial_scale <= clamped_spatial_scale;
         8'h07: shadow_first_position <= clamped_first_position;
+        8'h08: shadow_coincidence <= clamped_coincidence;
         default: ;
       endcase
     end
@@ -231,6 +239,7 @@ module frame_control #(
       temporal_scale <= 8'h30;
       spatial_scale <= 8'h30;
       first_position <= '0;
+      coincidence <= 1'b0;
       coefficients <= '0;
     end else if (copy_q) begin
       frame_pulses <= shadow_frame_pulses;
@@ -240,6 +249,7 @@ module frame_control #(
       temporal_scale <= shadow_temporal_scale;
       spatial_scale <= shadow_spatial_scale;
       first_position <= shadow_first_position;
+      coincidence <= shadow_coincidence;
       coefficients <= shadow_coefficients;
     end
   end

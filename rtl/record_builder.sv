@@ -8,6 +8,7 @@ module record_builder #(
   input  logic [BANDS-1:0] det_event,
   input  logic [9:0]       det_pos,
   input  logic [9:0]       first_position,
+  input  logic             coincidence,
   input  logic [9:0]       det_zc,
   input  logic             det_done,
   input  logic [8:0]       frame_errors,
@@ -86,8 +87,19 @@ module record_builder #(
   logic [32:0] summary_word;
   logic [32:0] pending_word;
 
+  // With coincidence set (release 1.4), a position needs events in at least two
+  // bands for a record; one with a single band gives no record and no drop.
+  logic several_bands;
+
+  always_comb begin
+    several_bands = 1'b0;
+    for (int i = 0; i < 5; i++)
+      for (int j = i + 1; j < 5; j++)
+        several_bands = several_bands | (band_mask[i] & band_mask[j]);
+  end
+
   // The FIFO free count does not yet include the write now leaving fifo_write.
-  assign record_due = |band_mask;
+  assign record_due = |band_mask && (!coincidence || several_bands);
   assign room_for_record = !fifo_blocked && (fifo_write ? fifo_free >= 6'd3 : fifo_free >= 6'd2);
   assign room_for_summary = !fifo_blocked && (fifo_write ? fifo_free >= 6'd2 : fifo_free >= 6'd1);
 

@@ -888,8 +888,8 @@ module das_frontend_tb;
     string names [ADDED_MAX];
     names = '{default: ""};
     case (run)
-      "config": names = '{"config_blanking", "records_drain", "", ""};
-      "stall": names = '{"stall_blanking", "stall_patterns", "", ""};
+      "config": names = '{"config_blanking", "records_drain", "coincidence", ""};
+      "stall": names = '{"stall_blanking", "stall_patterns", "coincidence_stall", ""};
       "lengths": names = '{"boundaries", "", "", ""};
       "background": names = '{"windows", "", "", ""};
       "saturation": names = '{"thresholds", "", "", ""};
@@ -961,7 +961,7 @@ module das_frontend_tb;
         fail($sformatf("frame %0d kept %0d records (%0d from the first), expected its first %0d",
                        frame_number[kept_frame[k]], frame_seen[kept_frame[k]], frame_prefix[kept_frame[k]],
                        kept_count[k]));
-    if ((name == "stall_blanking" || name == "stall_patterns")
+    if ((name == "stall_blanking" || name == "stall_patterns" || name == "coincidence_stall")
         && (records_dropped == 0 || summaries_merged == 0 || kept_total == 0))
       fail($sformatf("%s reached %0d drops, %0d merged summaries and %0d kept-record checks",
                      name, records_dropped, summaries_merged, kept_total));
