@@ -4,11 +4,12 @@ SYNTH_THREADS := 8
 STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
-# synthesis into a folder ($(1)) of a file list ($(2))
+# synthesis into a folder ($(1)) of a file list ($(2)), at the 125 MHz
+# grade's core period in either grade
 define synthesize
 	rm -rf $(1)
 	mkdir -p $(1)
-	SYNTH_DIR=$(1) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_DIR=$(1) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(FLOW_SDC) CORE_PERIOD_NS= \
 	RTL_FILES="$(2)" BANDS=$(BANDS) \
 	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }
@@ -136,10 +137,13 @@ equivalence: $(SYNTH_NETLIST)
 
 # After the RTL has been proved against the synthesized netlist, the two
 # proofs together prove the routed netlist equal to the RTL.
-equivalence-final: equivalence $(BUILD_DIR)/6_final.odb
+equivalence-final: equivalence equivalence-paired
+
+# The paired proof alone, for CI, which runs the first proof before the layout.
+equivalence-paired: $(BUILD_DIR)/6_final.odb
 	$(call prove_paired,$(EQ_FINAL_DIR),$(SYNTH_NETLIST),$(FINAL_NETLIST))
 
-.PHONY: bench-four-state equivalence equivalence-final
+.PHONY: bench-four-state equivalence equivalence-final equivalence-paired
 
 # TOOL PRESENCE
 
