@@ -6,10 +6,25 @@ ifneq ($(RELEASE),)
 $(error RELEASE=$(RELEASE) is not rebuilt from this commit: check out its commit, see the README)
 endif
 
+# GRADE=140 lays the same synthesized netlist out at the 140 MHz grade's core
+# period, in a folder of its own. The SDC reads the period from the
+# environment, and synthesis always maps at the 125 MHz grade's.
+GRADE :=
+CORE_PERIOD_NS :=
+PERIOD_140 := 7.142
+ifeq ($(GRADE),140)
+BUILD_DIR := build/$(DESIGN)_140
+CORE_PERIOD_NS := $(PERIOD_140)
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE) is not a grade, only 140)
+endif
+export CORE_PERIOD_NS
+
 STAMPS := $(BUILD_DIR)/stamps
 THREADS := 2
 PYTHON := python3
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_140 := signoff/$(DESIGN)_140.toml
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -40,7 +55,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 BENCH_DIR := build/bench
 
 .DELETE_ON_ERROR:
-.PHONY: all cases bench synth floorplan place cts route final equivalence early early-synth signoff views clean FORCE
+.PHONY: all cases bench synth floorplan place cts route final equivalence early early-140 early-synth signoff views clean FORCE
 
 all: place
 
@@ -62,7 +77,7 @@ $(STAMPS)/synth.sum: FORCE
 	$(call content_sum,$(RTL_FILES) $(FLOW_SDC) constraints/das_frontend.sdc tools/synth.tcl tools/unit_counts.py,BANDS=$(BANDS))
 
 $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS))
+	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS),CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 $(STAMPS)/place.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS))
@@ -78,6 +93,25 @@ $(STAMPS)/final.sum: $(BUILD_DIR)/5_route.odb FORCE
 
 $(STAMPS)/views.sum: $(BUILD_DIR)/6_final.odb FORCE
 	$(call content_sum,$(BUILD_DIR)/6_final.odb $(SDC_FILES) $(FLOW_SCRIPTS) $(VIEW_SCRIPTS))
+
+# GRADES
+
+# The 140 MHz grade's design description is design.json with the core clock at
+# 7.142 ns, so that sign-off runs its bench at that period. Generated,
+# committed with this rule; CI checks that it is current.
+designs/$(DESIGN)_140.json: design.json
+	$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	  d['clocks'][0].update(period_ns=$(PERIOD_140), target_ns=$(PERIOD_140)); \
+	  open(sys.argv[2], 'w').write(json.dumps(d, indent=2) + '\n')" $< $@
+
+grade-description:
+	@$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	  d['clocks'][0].update(period_ns=$(PERIOD_140), target_ns=$(PERIOD_140)); \
+	  sys.exit(0 if json.dumps(d, indent=2) + '\n' == open(sys.argv[2]).read() else 1)" design.json designs/$(DESIGN)_140.json \
+	  && echo "PASS grade-description: designs/$(DESIGN)_140.json is design.json at $(PERIOD_140) ns" \
+	  || { echo "FAIL grade-description: designs/$(DESIGN)_140.json is not design.json at $(PERIOD_140) ns, run make designs/$(DESIGN)_140.json"; exit 1; }
+
+.PHONY: grade-description
 
 # MODEL AND BENCH
 
@@ -108,8 +142,6 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP)
 # The sustained load paced at 1,400 core cycles a pulse, full load in the
 # 140 MHz grade, at that grade's core period. It is not one of the twelve runs,
 # which sign-off runs at the first clock's period.
-PERIOD_140 := 7.142
-
 bench-140: $(BENCH_DIR)/V$(BENCH_TOP)
 	@$(BENCH_DIR)/V$(BENCH_TOP) +test=sustained_1400 +period_ns=$(PERIOD_140) > $(BENCH_DIR)/sustained_1400.log 2>&1; \
 	if grep -v "^- " $(BENCH_DIR)/sustained_1400.log | tail -1 | grep -qx "BENCH PASS"; then \
@@ -199,6 +231,10 @@ pictures: doc/layout.png doc/units.png doc/clock_tree.png doc/spares.png doc/spa
 early: $(BUILD_DIR)/3_place.odb
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
 
+# The 140 MHz grade's constraints on the same placement.
+early-140: $(BUILD_DIR)/3_place.odb
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG_140) --early $(BUILD_DIR)/3_place.def --out build/signoff_early_140
+
 early-synth: $(SYNTH_NETLIST)
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_synth
 
@@ -227,20 +263,61 @@ view-readback: views
 # Each step prints one line, and the last line counts them. A step that cannot
 # run fails like one that finds a fault. Sign-off's verdict on the routed
 # layout fails the step unless every miss stands in signoff/pending.
-CI_STEPS := model-tests bench-signoff synth place floorplan-check early final \
-	layout-signoff clock-report equivalence-final scan-shift four-state top-metal2 view-readback
+# Synthesis runs first, then three lanes side by side, each at a pinned
+# thread count: the bench side beside the layout, and the proofs and the
+# layout's own checks beside sign-off's layout checks. A lane stops at its
+# first failed step, and the steps it leaves fail as not run. A step that
+# needs the layout of another lane waits for that lane's step.
+CI_JOBS := 6
+CI_LANE_bench := model-tests bench-signoff bench-140 grade-description
+CI_LANE_layout := place floorplan-check early early-140 final views layout-signoff
+CI_LANE_checks := wait-views clock-report top-metal2 view-readback
+CI_LANE_proofs := equivalence wait-final equivalence-paired scan-shift four-state
+CI_LANES := bench layout checks proofs
+CI_STEPS := synth $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_WAIT_S := 5400
+
+define ci_lane
+	for step in $(1); do \
+	  if [ -n "$$stopped" ]; then \
+	    echo "not run, $$stopped failed" > build/ci/$$step.log; echo fail > build/ci/$$step.status; \
+	    echo "ci: $$step FAILED, not run after $$stopped"; continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
+	    echo pass > build/ci/$$step.status; echo "ci: $$step passed"; \
+	  else \
+	    echo fail > build/ci/$$step.status; echo "ci: $$step FAILED, see the end of this log"; stopped=$$step; \
+	  fi; \
+	done
+endef
 
 ci:
-	@passed=0; failed=0; mkdir -p build/ci; \
+	@rm -rf build/ci; mkdir -p build/ci; start=$$(date +%s); \
+	$(call ci_lane,synth); \
+	if [ -z "$$stopped" ]; then \
+	  $(foreach lane,$(CI_LANES),( $(call ci_lane,$(CI_LANE_$(lane))) ) & ) wait; \
+	else \
+	  for step in $(filter-out synth,$(CI_STEPS)); do echo fail > build/ci/$$step.status; \
+	    echo "not run, synth failed" > build/ci/$$step.log; echo "ci: $$step FAILED, not run after synth"; done; \
+	fi; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
-	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
-	  else \
-	    echo "ci: $$step FAILED, last lines of build/ci/$$step.log:"; tail -25 build/ci/$$step.log; \
-	    failed=$$((failed + 1)); \
-	  fi; \
+	  if [ "$$(cat build/ci/$$step.status 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: last lines of build/ci/$$step.log:"; tail -25 build/ci/$$step.log; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; test $$failed -eq 0
+
+# A step that reads another lane's layout waits for that lane's step.
+ci_wait = @waited=0; until [ -f build/ci/$(1).status ]; do \
+	  [ $$waited -lt $(CI_WAIT_S) ] || { echo "ci: no $(1) after $(CI_WAIT_S) s"; exit 1; }; \
+	  sleep 10; waited=$$((waited + 10)); done; \
+	[ "$$(cat build/ci/$(1).status)" = pass ] || { echo "ci: $(1) failed"; exit 1; }
+
+ci-wait-final:
+	$(call ci_wait,final)
+
+ci-wait-views:
+	$(call ci_wait,views)
 
 ci-model-tests:
 	$(PYTHON) model/test_model.py
@@ -251,8 +328,10 @@ ci-model-tests:
 	$(MAKE) --no-print-directory internal-bench
 
 ci-bench-signoff:
-	signoff run -j 8 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+	signoff run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
+ci-bench-140: bench-140
+ci-grade-description: grade-description
 ci-synth: synth
 ci-place: place
 
@@ -260,16 +339,19 @@ ci-floorplan-check: place
 	BUILD_DIR=$(BUILD_DIR) openroad -no_splash -exit checks/floorplan_check.tcl
 
 ci-early: early
+ci-early-140: early-140
 ci-final: final
+ci-views: views
 
 ci-layout-signoff: final views
-	signoff run -j 8 $(SIGNOFF_CONFIG) --out build/signoff_layout \
+	signoff run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --out build/signoff_layout \
 	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,clocks,rebuilt
 
 ci-clock-report: final
 	$(MAKE) --no-print-directory clock-report
 
-ci-equivalence-final: equivalence-final
+ci-equivalence: equivalence
+ci-equivalence-paired: equivalence-paired
 ci-scan-shift: scan-shift
 ci-four-state: four-state
 ci-top-metal2: top-metal2
@@ -278,7 +360,7 @@ ci-view-readback: view-readback
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 clean:
-	rm -rf $(BUILD_DIR) $(BENCH_DIR) build/signoff_early build/signoff_early_synth
+	rm -rf $(BUILD_DIR) $(BENCH_DIR) build/signoff_early build/signoff_early_140 build/signoff_early_synth
 
 include tools/tools.mk
 include tools/checks.mk

@@ -4,11 +4,26 @@ if {![info exists sdc_mode]} {
 
 # CLOCKS
 
+# The functional core period is the grade's: 8.0 ns in the 125 MHz grade, and
+# 7.142 ns in the 140 MHz grade, whose sign-off configuration and trial layout
+# set CORE_PERIOD_NS (as a Tcl or an environment variable). Every bound below
+# that is one core period follows it, in every mode.
+if {[info exists ::CORE_PERIOD_NS]} {
+    set func_core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+    set func_core_period $::env(CORE_PERIOD_NS)
+} else {
+    set func_core_period 8.0
+}
+if {![string is double -strict $func_core_period] || $func_core_period <= 0} {
+    error "das_frontend.sdc: CORE_PERIOD_NS '$func_core_period' is not a period in ns"
+}
+
 if {$sdc_mode eq "shift"} {
     set core_period 40.0
     set event_period 40.0
 } else {
-    set core_period 8.0
+    set core_period $func_core_period
     set event_period 10.0
 }
 
@@ -82,7 +97,15 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_scan_budget [expr {0.25 * $core_period}]
+# In shift mode a quarter of the scan period. In functional mode scan_in is
+# ignored and the core chains' budget stays a fixed 2.0 ns in both grades, the
+# least that the sign-off configuration allows (a quarter of 7.142 ns would
+# be 1.786 ns).
+if {$sdc_mode eq "shift"} {
+    set core_scan_budget [expr {0.25 * $core_period}]
+} else {
+    set core_scan_budget 2.0
+}
 set event_scan_budget [expr {0.25 * $event_period}]
 
 set_input_delay {*}$core_edge -max $core_scan_budget [get_ports $core_scan_in]
@@ -100,7 +123,7 @@ if {$sdc_mode eq "flow"} {
     # The flow leaves scan_en and test_mode free, so that shift paths get hold
     # repair. Both change only while the clocks are stopped, so their trees are
     # bounded by one core period and have no hold check.
-    set_max_delay -ignore_clock_latency 8.0 -from [get_ports {scan_en test_mode}]
+    set_max_delay -ignore_clock_latency $func_core_period -from [get_ports {scan_en test_mode}]
     # No hold check on a static test control.
     set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
@@ -108,47 +131,54 @@ if {$sdc_mode eq "flow"} {
 # ASYNCHRONOUS RESET INPUTS
 
 # The reset ports are asynchronous: they reach only the reset synchronizers
-# (and, in test mode, the reset pins directly), so they get a bound and no hold check.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports {core_rst_n event_rst_n}]
+# (and, in test mode, the reset pins directly), so they get a bound of one core
+# period and no hold check.
+set_max_delay -ignore_clock_latency $func_core_period -from [get_ports {core_rst_n event_rst_n}]
 # No hold check on an asynchronous reset input, it is bounded above.
 set_false_path -hold -from [get_ports {core_rst_n event_rst_n}]
 
 # CLOCK CROSSINGS
 
 # Write pointer (core_clk) to its first synchronizer stages (event_clk).
-# Gray coded, so only the bound on skew between bits matters.
+# Gray coded, so only the bound on skew between bits matters: one core period,
+# the code's own step.
 set write_code [get_cells {u_fifo.write_code[*}]
 set write_code_sync [get_cells {u_fifo.g_write_code_sync*.u_sync.meta*}]
-set_max_delay -ignore_clock_latency 8.0 -from $write_code -to $write_code_sync
+set_max_delay -ignore_clock_latency $func_core_period -from $write_code -to $write_code_sync
 # Hold is meaningless between asynchronous clocks.
 set_false_path -hold -from $write_code -to $write_code_sync
 
 # Read pointer (event_clk) to its first synchronizer stages (core_clk).
-# Gray coded, so only the bound on skew between bits matters.
+# Gray coded, so only the bound on skew between bits matters: one core period,
+# the receiving clock's, which is shorter than the code's own step.
 set read_code [get_cells {u_fifo.read_code[*}]
 set read_code_sync [get_cells {u_fifo.g_read_code_sync*.u_sync.meta*}]
-set_max_delay -ignore_clock_latency 8.0 -from $read_code -to $read_code_sync
+set_max_delay -ignore_clock_latency $func_core_period -from $read_code -to $read_code_sync
 # Hold is meaningless between asynchronous clocks.
 set_false_path -hold -from $read_code -to $read_code_sync
 
 # FIFO storage (core_clk) read through the event-side multiplexer. An entry is
 # written at least four event cycles before the synchronized write pointer
-# lets the event side select it, so the bound only has to stay below that.
+# lets the event side select it, so the bound only has to stay below that:
+# 8.0 ns, a fifth of four event cycles, in both grades, since its reason is
+# not a core period.
 set storage [get_cells {u_fifo.storage[*}]
 set_max_delay -ignore_clock_latency 8.0 -from $storage -to [get_clocks event_clk]
 # Hold is meaningless between asynchronous clocks, the entry is held stable.
 set_false_path -hold -from $storage -to [get_clocks event_clk]
 
-# Synchronized core reset into the event-domain synchronizers.
+# Synchronized core reset into the event-domain synchronizers, bounded by one
+# core period as the reset ports are.
 set core_reset [get_cells {u_core_reset_sync.held*}]
 set core_reset_sync [get_cells {u_core_reset_event_sync.meta* u_fifo.u_core_reset_sync.meta*}]
-set_max_delay -ignore_clock_latency 8.0 -from $core_reset -to $core_reset_sync
+set_max_delay -ignore_clock_latency $func_core_period -from $core_reset -to $core_reset_sync
 # Hold is meaningless between asynchronous clocks.
 set_false_path -hold -from $core_reset -to $core_reset_sync
 
-# Synchronized event reset into the core-domain synchronizers.
+# Synchronized event reset into the core-domain synchronizers, bounded by one
+# core period as the reset ports are.
 set event_reset [get_cells {u_event_reset_sync.held*}]
 set event_reset_sync [get_cells {u_event_reset_core_sync.meta* u_fifo.u_event_reset_sync.meta*}]
-set_max_delay -ignore_clock_latency 8.0 -from $event_reset -to $event_reset_sync
+set_max_delay -ignore_clock_latency $func_core_period -from $event_reset -to $event_reset_sync
 # Hold is meaningless between asynchronous clocks.
 set_false_path -hold -from $event_reset -to $event_reset_sync
