@@ -15,7 +15,10 @@ scan order under release 1.1's function, outline and pins. P1 to P5 come from
 the review of the release 1.3 change, spare cells in the base layers on a new
 layout of release 1.2.1's function. F1 to F3 come from the review of the
 release 1.4 change, the ``COINCIDENCE`` register as a metal-only fix on
-release 1.3's base layers.
+release 1.3's base layers. G1 to G5 come from the review of the release 1.5
+plan, a new layout of release 1.4's function signed off at 125 MHz and at
+140 MHz, whose first step folds release 1.4 into the sources and measures a
+baseline layout at both periods.
 Release 1.2.1 changes only the bench and its cases, and rows whose behaviour
 a new case tests name it in their last column.
 
@@ -447,6 +450,77 @@ a new case tests name it in their last column.
        interface document apart from the RTL change; each fails on release
        1.3's RTL, on a three-band threshold and on a one-band position
        counted as dropped (run r21)
+   * - G1
+     - The fold fails the lock check, and a verbatim relock breaks two runs.
+       The lock held release 1.2.1's main bench, so a folded ``tb/`` fails
+       the lock check on its first landing. Release 1.4's bench, locked as
+       it stands, reads ``coincidence`` and ``coincidence_stall`` from the
+       fix's build folder, which leaves main with the fix, so the config and
+       stall runs fail with "added case coincidence has no stimulus or
+       expected words".
+     - high
+     - Two steps. The fold comes first, with every case read from
+       ``tests/cases``, while the lock holds release 1.4's four case files and
+       not the main bench. The folded bench and its cases, the 1,400-cycle
+       case among them, are locked before the speed work.
+     - ``signoff lock`` and sign-off's lock check in CI on the fold, and the
+       twelve bench runs reading every case from ``tests/cases`` (run r24).
+       The lock of the folded bench comes with release 1.5.
+   * - G2
+     - Added stages break the locked benches and the interface. One more
+       detector stage makes the records drain 47 edges, so the first
+       position after a configuration write issues one edge late and both
+       benches fail; a broadband turnaround of 7 leaves one edge of margin
+       in its drain of 9, against the specification's two.
+     - high
+     - No change may move a stage count, a drain count or any cycle that the
+       interface fixes. Paths are closed by retiming within the existing
+       stages. A stage that proves necessary is an interface change, made
+       first in the documents and the bench and locked again.
+     - the locked main and internal benches at both periods on every RTL
+       change for speed, which come with release 1.5. The 140 MHz trial
+       proposes no added stage (run r25).
+   * - G3
+     - The SRAM lead conflicts with the clock targets. Capture flops 0.35 to
+       0.45 ns later give a register skew of about 0.45 to 0.55 ns against
+       sign-off's 0.30 ns, and the 125 MHz lead window of 0.80 to 1.15 ns
+       fails a 1.45 ns lead on the shared layout.
+     - high
+     - The split is budgeted. The capture flops may be about 0.1 ns later,
+       within the 0.30 ns skew. The macro branches arrive about 0.2 to 0.3 ns
+       earlier than untrimmed today, the trim aims at the new lead, and one
+       lead window, derived for 7.142 ns at both corners, holds for both
+       grades.
+     - sign-off's skew and arrival figures in both configurations and the
+       clock report's leads, skew and insertion on the release 1.5 layout,
+       which come with release 1.5. The baseline's leads, untrimmed and
+       trimmed, are in run r25.
+   * - G4
+     - The power budgets were scaled wrongly. Scaling the full-load budget by
+       140/125 to 124.8 mW would pass a layout that holds every unit gate
+       open through the whole pulse, because at 1,400-cycle pacing only the
+       free-running branches scale with the clock. Sign-off's own workload,
+       the locked sustained case at 1,250 cycles, runs at 112 kHz at
+       7.142 ns, so the 125 MHz goal of 133.52 mW does not fit it.
+     - medium
+     - Full load at 140 MHz at most 111.44 mW plus 12% of the layout's own
+       free-running power, 111.44 mW at 125 MHz. The 140 MHz configuration
+       runs its bench at 7.142 ns, with its standard-cell goal at 133.52 mW
+       scaled by 8/7.142 (149.6 mW).
+     - the idle-power check at both grades with the 1,400-cycle case at
+       140 MHz on the baseline (run r25), and sign-off's power goal in each
+       configuration, whose 140 MHz run comes with release 1.5
+   * - G5
+     - The func-mode scan budget breaks the 140 MHz configuration. A quarter
+       of the core period is 1.786 ns at 7.142 ns, and the configuration
+       binds ``scan_*`` in func to at least 2.0 ns, so sign-off's sdc check
+       fails on the 32 scan ports.
+     - low
+     - The func-mode budget of the core scan ports stays a fixed 2.0 ns in
+       both grades.
+     - sign-off's sdc check in the 140 MHz configuration, with ``--early`` on
+       the baseline's placement (CI step early-140) and in the timing run on
+       the baseline's routed layout (run r25)
 
 The second review's cases were taken from reading the plan, and all five were
 settled in the specification before the RTL was written. The third review's

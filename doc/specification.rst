@@ -588,11 +588,23 @@ the event clock, hold uncertainty 50 ps on both, with 5% OCV at both corners.
 
 Only three things cross between the clocks: the FIFO pointers, the FIFO word
 and the reset handshake. Each crossing path is bounded with
-``set_max_delay -ignore_clock_latency 8.0`` and has its hold check removed
-(``set_false_path -hold``). 8.0 ns is the shorter period, so the bits of a Gray
-pointer arrive within one write period of each other, and the FIFO word
-settles long before the pointer that announces it has passed its four stages.
-No clock group and no blanket false path is used.
+``set_max_delay -ignore_clock_latency`` and has its hold check removed
+(``set_false_path -hold``). The pointers and the reset handshake are bounded
+by one core period, the shorter period, so the bits of a Gray pointer arrive
+within one write period of each other. The FIFO word is bounded by 8.0 ns,
+which is far below the four event cycles that it has before the pointer that
+announces it has passed its stages. No clock group and no blanket false path
+is used.
+
+The block has two speed grades on one layout. The 125 MHz grade is the one
+above. The 140 MHz grade runs ``core_clk`` at 7.142 ns (140 MHz rounded down
+to the picosecond), with every other clock, uncertainty and port budget
+unchanged. The constraints take the functional core period from one
+variable, ``CORE_PERIOD_NS`` (8.0 ns when unset). Every bound that is one core
+period follows it: the pointer and reset crossings, the reset ports, and the
+flow's bound on ``scan_en`` and ``test_mode``. The FIFO word keeps 8.0 ns,
+and the functional-mode budget of the core scan ports stays a fixed 2.0 ns,
+because ``scan_in`` is ignored in that mode and sign-off allows no less.
 
 The clock root is the ``core_clk`` pin in the middle of the south edge. Two
 ``sg13g2_buf_16`` root buffers and the gate copies of the six macro branches
@@ -1789,7 +1801,10 @@ as at a release, before and after the cases of release 1.2.1 (run r16).
 
 The seed 2 draw stays below the bar. Its eight main-bench misses hold a clock
 gate open, enable a macro while it is idle, or act only with scan, so they
-change no port. Each survivor and each miss is listed with its reason in the
+change no port. With release 1.4's change folded into the sources, each draw
+gives the figures of the last column again (run r24). The draws hold four
+mutants in the two-band test and the ``COINCIDENCE`` clamp, and the config
+run's ``coincidence`` case catches each. Each survivor and each miss is listed with its reason in the
 project's pending list. Coverage by the main bench alone is 100% of lines and
 99.2% of branches, with no exclusion.
 
@@ -1853,14 +1868,19 @@ nets routed again (twice the 223 nets whose pins change).
 Release 1.4 metal fix
 =====================
 
-Release 1.4 adds ``COINCIDENCE`` (section `Configuration registers`_) to
+Release 1.4 added ``COINCIDENCE`` (section `Configuration registers`_) to
 release 1.3 on Metal1 to Metal5 alone, so that a chip that holds release 1.3's
-base layers needs new metal masks only. Release 1.3's sources, flow and
-sign-off configuration stay as they are, and ``make signoff`` builds and
-signs off both releases. The RTL, model, bench and case changes are a patch,
-``eco/coincidence.patch``, which make applies to a copy in
-``build/das_frontend_1_4/src``. The copy is synthesized with release 1.3's
-script and settings, and that netlist is the reference of the fix.
+base layers needs new metal masks only. The RTL, model, bench and case
+changes were a patch, ``eco/coincidence.patch``, which make applied to a copy
+in ``build/das_frontend_1_4/src``. The copy was synthesized with release
+1.3's script and settings, and that netlist was the reference of the fix.
+That change is now part of the sources in ``rtl/``, ``model/``, ``tb/`` and
+``tests/cases``, where the bench reads every case, and the folded RTL
+synthesizes to the same netlist. The metal fix stage, its spare table, its
+sign-off configuration and release 1.4's views stay at commit e2ab50c, from
+which ``make signoff`` rebuilds release 1.3's layout and the fix on it and
+signs off both. The rest of this section describes release 1.4 as built
+there.
 
 The change
 ----------
@@ -1915,7 +1935,7 @@ come from two nets of the configuration registers' reset tree with room for
 a load (7 and 4 loads after the fix, against the limit of 8). No net goes
 over 8 loads.
 
-The metal fix stage (``flow/metal_fix.tcl``) reads release 1.3's routed
+The metal fix stage (``flow/metal_fix.tcl`` at e2ab50c) reads release 1.3's routed
 database, lifts the listed inputs off their tie nets, connects the table,
 removes the wires of the 52 nets whose pins change (21 new nets, 19 existing
 nets that gain or lose a load, 12 tie nets) and routes them again. No cell is
