@@ -83,39 +83,69 @@ IDLE_POWER_LIMIT := 15
 # 1.2's 110.338 and 2.182 (run r14) with 1% and 2% for the spare cells.
 IDLE_POWER_CEILING_typical := 111.44 2.226
 
+# The full-load run and the core period reach both simulator runs, the window
+# and the power sessions' SDC. A run other than the 125 MHz grade's writes
+# into a folder of its own, since the idle run's files keep their names.
+IDLE_POWER_FULL_RUN := sustained
+IDLE_POWER_PERIOD := $(CORE_PERIOD)
+IDLE_POWER_DIR = $(CHECK_DIR)
+
 idle-power: check-netlist $(CELL_MODELS)
-	@for run in sustained idle; do \
-	  $(GATE_SIM) $(CHECK_DIR)/netlist.v $(CHECK_BENCH_FILES) --top $(BENCH_TOP) +test=$$run +period_ns=$(CORE_PERIOD) \
-	    > $(CHECK_DIR)/$$run.log 2>&1 \
-	    || { echo "FAIL idle-power: run $$run: $$($(call first_line,$(CHECK_DIR)/$$run.log,BENCH FAIL))"; exit 1; }; \
-	  $(PYTHON) checks/activity_window.py window $$run $(CHECK_DIR)/$$run.log --stim tests/cases/$$run.stim \
-	    --period-ns $(CORE_PERIOD) > $(CHECK_DIR)/$$run.window || { cat $(CHECK_DIR)/$$run.window; exit 1; }; \
-	  read start_ps stop_ns < $(CHECK_DIR)/$$run.window; \
+	@for run in $(IDLE_POWER_FULL_RUN) idle; do \
+	  test -f tests/cases/$$run.stim || { echo "FAIL idle-power: no case $$run in tests/cases"; exit 1; }; \
+	done
+	@mkdir -p $(IDLE_POWER_DIR)
+	@for run in $(IDLE_POWER_FULL_RUN) idle; do \
+	  $(GATE_SIM) $(CHECK_DIR)/netlist.v $(CHECK_BENCH_FILES) --top $(BENCH_TOP) +test=$$run +period_ns=$(IDLE_POWER_PERIOD) \
+	    > $(IDLE_POWER_DIR)/$$run.log 2>&1 \
+	    || { echo "FAIL idle-power: run $$run at $(IDLE_POWER_PERIOD) ns: $$($(call first_line,$(IDLE_POWER_DIR)/$$run.log,BENCH FAIL))"; exit 1; }; \
+	  $(PYTHON) checks/activity_window.py window $$run $(IDLE_POWER_DIR)/$$run.log --stim tests/cases/$$run.stim \
+	    --period-ns $(IDLE_POWER_PERIOD) > $(IDLE_POWER_DIR)/$$run.window || { cat $(IDLE_POWER_DIR)/$$run.window; exit 1; }; \
+	  read start_ps stop_ns < $(IDLE_POWER_DIR)/$$run.window; \
 	  $(GATE_SIM) $(CHECK_DIR)/netlist.v $(CHECK_BENCH_FILES) tb/activity_tb.sv --top activity_tb +test=$$run \
-	    +period_ns=$(CORE_PERIOD) +stop_ns=$$stop_ns --activity $(CHECK_DIR)/$$run.saif \
-	    --activity-scope activity_tb.bench.dut --activity-from $$start_ps > $(CHECK_DIR)/$$run.activity.log 2>&1 \
-	    && grep -q "^ACTIVITY WINDOW END" $(CHECK_DIR)/$$run.activity.log \
-	    || { echo "FAIL idle-power: activity of $$run: $$($(call first_line,$(CHECK_DIR)/$$run.activity.log,BENCH FAIL))"; exit 1; }; \
-	  $(PYTHON) checks/activity_window.py saif $(CHECK_DIR)/$$run.saif $$start_ps $$stop_ns > /dev/null \
-	    || { $(PYTHON) checks/activity_window.py saif $(CHECK_DIR)/$$run.saif $$start_ps $$stop_ns; exit 1; }; \
+	    +period_ns=$(IDLE_POWER_PERIOD) +stop_ns=$$stop_ns --activity $(IDLE_POWER_DIR)/$$run.saif \
+	    --activity-scope activity_tb.bench.dut --activity-from $$start_ps > $(IDLE_POWER_DIR)/$$run.activity.log 2>&1 \
+	    && grep -q "^ACTIVITY WINDOW END" $(IDLE_POWER_DIR)/$$run.activity.log \
+	    || { echo "FAIL idle-power: activity of $$run: $$($(call first_line,$(IDLE_POWER_DIR)/$$run.activity.log,BENCH FAIL))"; exit 1; }; \
+	  $(PYTHON) checks/activity_window.py saif $(IDLE_POWER_DIR)/$$run.saif $$start_ps $$stop_ns > /dev/null \
+	    || { $(PYTHON) checks/activity_window.py saif $(IDLE_POWER_DIR)/$$run.saif $$start_ps $$stop_ns; exit 1; }; \
 	done
 	@status=0; for corner in $(IDLE_POWER_CORNERS); do \
-	  rm -f $(CHECK_DIR)/idle_power_$$corner.txt; \
+	  rm -f $(IDLE_POWER_DIR)/idle_power_$$corner.txt; \
 	  case $$corner in typical) ceiling="$(IDLE_POWER_CEILING_typical)";; *) ceiling="";; esac; \
-	  CORNER=$$corner LIMIT_PCT=$(IDLE_POWER_LIMIT) CEILING_MW="$$ceiling" LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(CHECK_DIR) \
-	    IDLE_SAIF=$(CHECK_DIR)/idle.saif FULL_SAIF=$(CHECK_DIR)/sustained.saif SAIF_SCOPE=activity_tb/bench/dut \
-	    $(CHECK_SESSION) -log $(CHECK_DIR)/idle_power_$$corner.log checks/idle_power.tcl \
-	    > $(CHECK_DIR)/idle_power_$$corner.out 2>&1 || status=1; \
-	  test -f $(CHECK_DIR)/idle_power_$$corner.txt \
-	    || { $(call first_line,$(CHECK_DIR)/idle_power_$$corner.out,^FAIL idle-power); exit 1; }; \
+	  CORNER=$$corner LIMIT_PCT=$(IDLE_POWER_LIMIT) CEILING_MW="$$ceiling" LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(IDLE_POWER_DIR) \
+	    IDLE_SAIF=$(IDLE_POWER_DIR)/idle.saif FULL_SAIF=$(IDLE_POWER_DIR)/$(IDLE_POWER_FULL_RUN).saif \
+	    FULL_RUN=$(IDLE_POWER_FULL_RUN) CORE_PERIOD_NS=$(IDLE_POWER_PERIOD) SAIF_SCOPE=activity_tb/bench/dut THREADS=$(CHECK_THREADS) \
+	    $(CHECK_SESSION) -log $(IDLE_POWER_DIR)/idle_power_$$corner.log checks/idle_power.tcl \
+	    > $(IDLE_POWER_DIR)/idle_power_$$corner.out 2>&1 || status=1; \
+	  test -f $(IDLE_POWER_DIR)/idle_power_$$corner.txt \
+	    || { $(call first_line,$(IDLE_POWER_DIR)/idle_power_$$corner.out,^FAIL idle-power); exit 1; }; \
 	done; \
-	cd $(CHECK_DIR) && awk -v status=$$status -v limit=$(IDLE_POWER_LIMIT) -v corners=$(words $(IDLE_POWER_CORNERS)) \
+	cd $(IDLE_POWER_DIR) && awk -v status=$$status -v limit=$(IDLE_POWER_LIMIT) -v corners=$(words $(IDLE_POWER_CORNERS)) \
+	  -v run="$(IDLE_POWER_FULL_RUN) at $(IDLE_POWER_PERIOD) ns" \
 	  '/^#/ {layout = substr($$0, 3); next} \
 	   NF != 6 || $$2 != "PASS" {bad = 1} \
 	   {figures = figures sep sprintf("%s %s%% (idle %s of %s mW)", $$1, $$5, $$3, $$4); sep = ", "; count++} \
 	   END {bad = bad || status || count != corners; \
-	     printf "%s idle-power: %s, limit %s%% at each corner, %s\n", bad ? "FAIL" : "PASS", figures, limit, layout; exit bad}' \
+	     printf "%s idle-power: %s, limit %s%% at each corner, %s, %s\n", bad ? "FAIL" : "PASS", figures, limit, run, layout; exit bad}' \
 	  $(foreach corner,$(IDLE_POWER_CORNERS),idle_power_$(corner).txt)
+
+# 140 MHz GRADE
+
+# Full load is sustained_1400 and idle the same idle case, both at 7.142 ns.
+# The gated units see as many edges a pulse as at 125 MHz, so only the
+# free-running branches scale with the clock, by 8 / 7.142 = 1.12. The full
+# load ceiling is the 125 MHz grade's plus 12% of the free-running power that
+# the 125 MHz run measures at full load and the typical corner, 2.141 mW on
+# the layout of the folded release 1.4 sources. The idle ratio is the only
+# idle limit.
+IDLE_POWER_CEILING_140 := 111.70
+
+idle-power-140:
+	@$(MAKE) --no-print-directory idle-power IDLE_POWER_FULL_RUN=sustained_1400 IDLE_POWER_PERIOD=$(PERIOD_140) \
+	  IDLE_POWER_DIR=$(CHECK_DIR)/grade_140 IDLE_POWER_CEILING_typical="$(IDLE_POWER_CEILING_140)"
+
+.PHONY: idle-power-140
 
 # CLOCK TREES
 
@@ -161,3 +191,37 @@ sram-hold:
 	  || { echo "FAIL sram-hold: negative hold slack into a macro input, see $(CHECK_DIR)/sram_hold_*.txt"; exit 1; }
 
 .PHONY: sram-hold
+
+# TIMING BY PATH CLASS
+
+# Slack by path class, the worst paths of each class and the macro branches'
+# leads at each corner, at CORE_PERIOD_NS or else the 140 MHz grade's period.
+# The SPEF of each corner may be sign-off's. The untrimmed leads are read on
+# the routed layout before the final stage's trim, extracted in the session.
+TIMING_CLASSES_PERIOD = $(or $(CORE_PERIOD_NS),$(PERIOD_140))
+TIMING_CLASSES_DIR = $(CHECKS_DIR)/timing_classes_$(TIMING_CLASSES_PERIOD)
+TIMING_CLASSES_UNTRIMMED := $(BUILD_DIR)/5_route.odb
+TIMING_CLASSES_SPEF_slow := $(BUILD_DIR)/6_final.spef
+TIMING_CLASSES_SPEF_fast := $(BUILD_DIR)/6_final.spef
+
+timing-classes:
+	@test -f $(CHECK_LAYOUT) || { echo "FAIL timing-classes: no layout at $(CHECK_LAYOUT)"; exit 1; }
+	@test -f $(TIMING_CLASSES_UNTRIMMED) || { echo "FAIL timing-classes: no untrimmed layout at $(TIMING_CLASSES_UNTRIMMED)"; exit 1; }
+	@rm -rf $(TIMING_CLASSES_DIR)
+	@mkdir -p $(TIMING_CLASSES_DIR)/untrimmed
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=$(TIMING_CLASSES_SPEF_slow);; fast) spef=$(TIMING_CLASSES_SPEF_fast);; esac; \
+	  CORNER=$$corner CORE_PERIOD_NS=$(TIMING_CLASSES_PERIOD) SPEF=$$spef LAYOUT=$(CHECK_LAYOUT) OUT_DIR=$(TIMING_CLASSES_DIR) \
+	    $(CHECK_SESSION) -log $(TIMING_CLASSES_DIR)/classes_$$corner.log checks/timing_classes.tcl \
+	    > $(TIMING_CLASSES_DIR)/classes_$$corner.out 2>&1 \
+	    || { echo "$$($(call first_line,$(TIMING_CLASSES_DIR)/classes_$$corner.out,^FAIL))"; exit 1; }; \
+	  CORNER=$$corner CORE_PERIOD_NS=$(TIMING_CLASSES_PERIOD) SPEF=extract SECTIONS=branches \
+	    LAYOUT=$(TIMING_CLASSES_UNTRIMMED) OUT_DIR=$(TIMING_CLASSES_DIR)/untrimmed \
+	    $(CHECK_SESSION) -log $(TIMING_CLASSES_DIR)/untrimmed/branches_$$corner.log checks/timing_classes.tcl \
+	    > $(TIMING_CLASSES_DIR)/untrimmed/branches_$$corner.out 2>&1 \
+	    || { echo "$$($(call first_line,$(TIMING_CLASSES_DIR)/untrimmed/branches_$$corner.out,^FAIL))"; exit 1; }; \
+	done
+	@$(PYTHON) checks/timing_classes.py $(TIMING_CLASSES_DIR) --untrimmed $(TIMING_CLASSES_DIR)/untrimmed \
+	  --output $(TIMING_CLASSES_DIR)/timing_classes.rst
+
+.PHONY: timing-classes
