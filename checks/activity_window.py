@@ -93,7 +93,7 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     window_parser = commands.add_parser("window")
-    window_parser.add_argument("run", choices=["sustained", "idle"])
+    window_parser.add_argument("run")
     window_parser.add_argument("log")
     window_parser.add_argument("--stim")
     window_parser.add_argument("--period-ns", type=float, default=8.0)
@@ -103,8 +103,8 @@ def main():
     saif_parser.add_argument("stop_ns", type=float)
     args = parser.parse_args()
     if args.command == "window":
-        if args.run == "sustained" and not args.stim:
-            fail("the sustained window needs --stim")
+        if args.run != "idle" and not args.stim:
+            fail(f"the full-load window of {args.run} needs --stim")
         window(args)
     else:
         saif(args)
