@@ -12,11 +12,12 @@ it and time it.
 
 The block delivered is release 1.4, which adds the ``COINCIDENCE`` register
 to release 1.3 as a fix on the metal layers alone (section `Release 1.4`_).
-Its views are written from the database of run r22 of the run records, and
-stand in ``views/release_1_4``. Release 1.3, a new layout of release 1.2.1's
-function with 70 groups of spare cells for such fixes (section `Release
-1.3`_), is still built and signed off from the same commit, with its views
-in ``views/`` written from the database of run r19. The figures in the other sections are release 1.2's, from run
+Its views were written from the database of run r22 of the run records, and
+stand in ``views/release_1_4`` at its commit, e2ab50c, with release 1.3's in
+``views/`` there. Release 1.3 is a new layout of release 1.2.1's function
+with 70 groups of spare cells for such fixes (section `Release 1.3`_). The
+views now in ``views/`` are those of the baseline of release 1.5, which is
+not a release (section `Baseline of release 1.5`_). The figures in the other sections are release 1.2's, from run
 r14 (commit 0c236b6), unless they name another run, such as run r07, release
 1.0's layout of commit 05a90bc. Section `Release 1.3`_ gives the figures that
 moved. Release 1.2.1 handed nothing new to the chip (section `Release
@@ -441,7 +442,8 @@ if at least two of the five bands raised an event there (*das_frontend
 interface*, section Output stream). The change is made on release 1.3's
 routed layout with the spare cells alone, so release 1.3's base layers are
 kept and only metal masks change. The fix is run r22 of the run records and
-the release run is r23. For the chip team:
+the release run is r23. The files and make targets named below are those of
+commit e2ab50c, where release 1.4 is built. For the chip team:
 
 * Nothing moved at the boundary or below Metal1. Sign-off's frozen check,
   started from release 1.3's routed DEF, finds no change in the ports, pins,
@@ -989,3 +991,21 @@ the committed views and pin order) and the own checks: floorplan, clock
 report, idle power, scan shift, four-state, TopMetal2, SRAM hold and the
 read-back of its views (64 figures within 6.0 ps). What stays open is listed with its figure in ``signoff/pending``, and the
 README gives the targets against the measured results.
+
+
+Baseline of release 1.5
+=======================
+
+Release 1.5 will be a speed grade at 140 MHz on the same outline, pins and
+pin order. Its first step is a new layout of release 1.4's function, built
+from the sources with release 1.4's change folded in and release 1.3's
+floorplan, clock-tree scripts and spare rules, and signed off at 125 MHz
+(run r24). Its views are committed in ``views/`` so that the flow's checks
+can compare them, but a chip should take release 1.4's views until release
+1.5 is delivered. Against release 1.4 the baseline keeps the outline, pins,
+pin order (the file is byte for byte the same), power grid, macro placement
+and spare groups, and changes the placement, clock tree, scan chain
+contents, hold cells and routing. The LEF differs from release 1.4's only in
+its pins' antenna figures. The Liberty and SDC views are new, as after any
+new layout. The 140 MHz grade's SDC and views come with release 1.5.
+
