@@ -227,3 +227,21 @@ figure.
      - 0
      - 0
      - 1.925
+   * - `r24 <r24_baseline_1_5.rst>`_
+     - 3220618 (fresh clone, empty build folder); figures recorded at d8634ab
+     - release 1.4's function folded into the sources; the 125 MHz baseline layout: ``make signoff`` SIGNOFF PASS with every own check; mutant draws of the folded design
+     - +0.734 / +2.755 (event: stage's report)
+     - 0.000
+     - +0.099
+     - 0
+     - 0
+     - 1.932
+   * - `r25 <r25_grade_140_trial.rst>`_
+     - 3220618 (baseline of r24, and a trial build folder)
+     - the baseline timed at 7.142 ns by path class, a trial layout of the same netlist at the 140 MHz SDC, power at 140 MHz
+     - -0.124 on the baseline, +0.111 on the trial / +2.811 (trial, stage's report)
+     - -0.987 on the baseline, 0.000 on the trial
+     - +0.099 / +0.072
+     - 0
+     - 0
+     - 1.932 / 1.938

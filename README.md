@@ -11,10 +11,9 @@ SRAMs, read and written back once per pulse.
 
 ![Standard cells by unit](doc/units.png)
 
-The picture shows release 1.3's routed layout (run r19), whose cells release
-1.4 keeps, with its standard
-cells coloured by unit and each SRAM labelled by its pair (`make
-doc/units.png`). Registers carry their unit in their names, and every other
+The picture shows the baseline's routed layout (run r24), release 1.4's
+function on a new layout at 125 MHz, with its standard cells coloured by
+unit and each SRAM labelled by its pair (`make doc/units.png`). Registers carry their unit in their names, and every other
 gate takes the unit of the nearest register, macro or output port that it
 feeds. The west macro column holds bands 0 and 1 with the broadband pair
 between them, the east column bands 2, 4 and 3. Each band filter sits against
@@ -31,7 +30,7 @@ layout with its grid is `doc/layout.png`, and release 1.0's unit picture
 
 ![Spare groups](doc/spares.png)
 
-The 70 groups of spare cells of release 1.3 over the same units (`make
+The 70 groups of spare cells, placed by release 1.3's rules, over the same units (`make
 doc/spares.png`): a grid over the centre, two groups in each macro channel,
 one in each column gap and groups among the registers of the configuration,
 records and event branches. Each marker takes the colour of its flops' clock
@@ -41,7 +40,7 @@ section Spare cells).
 
 ![Clock tree](doc/clock_tree.png)
 
-The core clock's tree of release 1.3 (`make doc/clock_tree.png`). Two root
+The core clock's tree, built by release 1.3's scripts (`make doc/clock_tree.png`). Two root
 buffers and the six macro branches' gate copies stand by the `core_clk` pin
 on the south edge, with the 13 unit clock gates just above. Each gate's head
 buffer sends a trunk of strong buffers to each tap of its branch (red rings),
@@ -78,92 +77,103 @@ layers alone. Its placement, clock tree leaves, repair, routing and scan
 chains are new (*das_frontend specification*, section Spare cells). Release
 1.4 asks for records of coincident bands only: with `COINCIDENCE` set, a
 position gives a record only if at least two bands raised an event there.
-It is made on release 1.3's routed layout with spare cells and new wires on
-Metal1 to Metal5, so every cell, the fill and the base layers stay
-(*das_frontend specification*, section Release 1.4 metal fix). Its RTL,
-model, bench and case changes are `eco/coincidence.patch`, which make
-applies to a copy in `build/das_frontend_1_4`, so release 1.3's sources stay
-as they are and `make signoff` signs off both releases.
+It was made on release 1.3's routed layout with spare cells and new wires on
+Metal1 to Metal5, so every cell, the fill and the base layers stayed
+(*das_frontend specification*, section Release 1.4 metal fix).
 
 ![Release 1.4's metal fix](doc/eco_1_4.png)
 
-Release 1.4's fix (`make doc/eco_1_4.png`): three spare groups, 23 cells,
-the clamp and decode beside the write registers (`c1r3`), the shadow and
-active register in a configuration group (`cfg0`) and the two-band test on
-the records branch (`c3r4`), joined by 1,762 um of new wire, of which 623 um
-carry the active value to the record builder (run r22).
+Release 1.4's fix (made by `make doc/eco_1_4.png` at e2ab50c): three spare
+groups, 23 cells, the clamp and decode beside the write registers (`c1r3`),
+the shadow and active register in a configuration group (`cfg0`) and the
+two-band test on the records branch (`c3r4`), joined by 1,762 um of new
+wire, of which 623 um carry the active value to the record builder (run
+r22).
+
+Release 1.4 is the last release. Its change is now folded into the sources
+(`rtl/`, `model/`, `tb/`, `tests/cases/`), whose RTL is release 1.4's patched
+copy byte for byte and synthesizes to its reference netlist, and main builds
+that function on a new layout, the baseline, signed off at 125 MHz with
+release 1.3's floorplan, clock-tree scripts, spare groups and settings. The
+baseline is not a release. It is the first step of release 1.5, a speed
+grade at 140 MHz on the same outline, pins and pin order, which is open.
 
 ## Status
 
-Release 1.4 is commit e2ab50c. On a fresh clone of it with an empty build
-folder, `make signoff` built release 1.3, then the fix on its routed layout,
-gave **SIGNOFF PASS** for both configurations (release 1.3's and
-`signoff/das_frontend_1_4.toml`, each with its record check matching
-`runs/signoff.csv`) and every own check passed on both layouts, and
-`signoff run signoff/das_frontend_1_4.toml --release` gave SIGNOFF PASS (run
-r23). The kit's extra DRC rules ran on the fix's GDS in a run of their own.
-The hand-off views of release 1.4 are written from the fixed database, and
-the committed copies are in `views/release_1_4`; those of release 1.3 stay in
-`views/` (`doc/integration.rst`, section Release 1.4, lists the spares used,
-the capacity left, the layers that changed and what the chip must do).
+Main holds release 1.4's function folded into the sources and a new layout
+of it, the baseline, signed off at 125 MHz. On a fresh clone of 3220618
+with an empty build folder, `make signoff` built the baseline and gave
+**SIGNOFF PASS** on `signoff/das_frontend.toml`, 31 checks, with every own
+check passing (run r24). The kit's extra DRC rules ran once on the
+baseline's GDS in a run of their own, 862 rules with no marker. The
+views in `views/` are the baseline's. Release 1.4's hand-off views are
+those of commit e2ab50c (`views/release_1_4` there).
 
-Open, in `signoff/pending`: a row for each of four mutant draws with every
-survivor and every mutant that only the second bench catches, each with its
-reason and what was tried, and a row that gives release 1.4's four draws,
-whose mutants in the new lines are all caught. The main bench alone catches
-22 of 30 of the seed 2 draw, below the bar of 26, because its eight misses
-change no port. The block is one flat level, so there is no timing across
-levels to run, and the constraints set no clock-path slew limit beyond
-sign-off's, which its clocks check judges.
+Release 1.5, the 140 MHz grade on the same outline, pins and pin order, is
+open. Its trial (run r25) timed the baseline at 7.142 ns: only the SRAM
+reads of four pairs fail, 23 endpoints, worst -0.124 ns, TNS -0.987 ns, and
+every other class, hold included, passes. A second layout of the same
+netlist with the flow at the 140 MHz SDC met 7.142 ns at sign-off (+0.111 ns
+setup, +0.072 ns hold, 0.246 ns skew), so placement and repair alone
+recover about 0.3 ns. At 140 MHz the baseline draws 107.758 mW of standard cells at full load (1,400-cycle case, typical), under the grade's bound of 111.70 mW, and 2.22% of it idle.
+`signoff/das_frontend_140.toml` holds the grade's configuration, and
+`--early` passes on the baseline's placement.
 
-Release 1.4's targets, against release 1.3. Figures come from sign-off and
-the project's clock report, idle-power and floorplan checks on the fixed
-layout of run r22, at the slow corner unless stated. Release 1.3's targets
-against release 1.2 are in runs r19 and r20.
+Open, in `signoff/pending`: a row for each of four mutant draws on the
+folded design, with every survivor and every mutant that only the second
+bench catches, each with its reason and what was tried. The main bench alone
+catches 22 of 30 of the seed 2 draw, below the bar of 26, because its eight
+misses change no port. The block is one flat level, so there is no timing
+across levels to run, and the constraints set no clock-path slew limit
+beyond sign-off's, which its clocks check judges.
 
-| target | release 1.4 target | release 1.3 (r19) | release 1.4 (r22) |
+The baseline's targets are release 1.4's. Figures come from sign-off and the
+project's clock report, idle-power and floorplan checks, at the slow corner
+unless stated.
+
+| item | target | release 1.3 (r19) and 1.4 (r22) | baseline (r24) |
 |---|---|---|---|
-| frozen, from release 1.3's routed layout | PASS keeping ports, pins, pin order, outline, placement, base layers and clock tree; 0 cells added, removed, resized, moved | none | PASS, 11 of 11 items (the seven and TopVia1, TopMetal1, TopVia2, TopMetal2); 0 added, removed, resized, moved; 55 nets rerouted (at most 104) |
-| worst setup slack, every mode | at least +0.40 ns | +0.614 ns (func), +3.075 ns (shift) | +0.614 ns (func), +3.072 ns (shift) |
-| hold, fast and slow | met | +0.084 / +0.317 ns | +0.084 / +0.317 ns |
-| core_clk register skew, slow | at most 0.30 ns | 0.207 ns (clock report), 0.233 ns (sign-off) | 0.208 ns (clock report), 0.233 ns (sign-off) |
-| each pair's lead over its own unit's registers, slow | 0.80 to 1.15 ns, macro input hold met at the fast corner | 1.081 to 1.146 ns, +0.200 ns (fast, `A_DIN`) | 1.081 to 1.146 ns, +0.200 ns (fast, `A_DIN`) |
-| mean core_clk register insertion, slow | at most 2.40 ns | 2.319 ns (clock report), 2.263 ns (sign-off) | 2.319 ns (clock report), 2.263 ns (sign-off) |
-| hold cells, spare delay cells that the fix uses apart | at most 1,000 | 948, 70 spare delay cells apart | 948, 70 spare delay cells apart, none used by the fix |
-| standard-cell power, typical, full load and idle | at most 111.44 and 2.226 mW; idle ratio 15% at both corners | 105.711 / 1.917 mW; 1.81% / 1.87% | 105.712 / 1.917 mW; 1.81% / 1.87% |
-| static IR drop | 3% per rail | 0.09% (1.10 mV) | 0.09% (1.10 mV) |
-| DRC and LVS | clean, and the kit's extra rules once with no marker | drc 3 of 3, lvs 10 of 10, extra rules no marker | drc 3 of 3, lvs 10 of 10, the extra rules (862) in a run of their own with no marker |
-| sign-off | SIGNOFF PASS of both configurations on the locked limits, and `--release` of the fix's | 31 checks (run r20) | both configurations PASS, 31 and 32 checks, and `--release` of the fix's, 32 checks (run r23) |
-| power at full load (sign-off's workload) | standard cells at most 133.52 mW | 173.6 mW (128.07 mW standard cells) | 173.6 mW (128.08 mW standard cells) |
+| worst setup slack, every mode | at least +0.40 ns | +0.614 ns (func), +3.072 ns (shift) | +0.734 ns (func), +2.574 ns (shift) |
+| hold, fast and slow | met | +0.084 / +0.317 ns | +0.099 / +0.344 ns |
+| core_clk register skew, slow | at most 0.30 ns | 0.208 ns (clock report), 0.233 ns (sign-off) | 0.209 ns (clock report), 0.229 ns (sign-off) |
+| each pair's lead over its own unit's registers, slow | 0.80 to 1.15 ns, macro input hold met at the fast corner | 1.081 to 1.146 ns, +0.200 ns (fast, `A_DIN`) | 1.064 to 1.146 ns, +0.211 ns (fast, `A_DIN`) |
+| mean core_clk register insertion, slow | at most 2.40 ns | 2.319 ns (clock report), 2.263 ns (sign-off) | 2.322 ns (clock report), 2.264 ns (sign-off) |
+| hold cells, spare delay cells apart | at most 1,000 | 948 | 919 |
+| standard-cell power, typical, full load and idle | at most 111.44 and 2.226 mW; idle ratio 15% at both corners | 105.712 / 1.917 mW; 1.81% / 1.87% | 107.441 / 2.173 mW; 2.02% / 2.08% |
+| spare cells | 70 groups, every register within 300 um of a group of its clock domain | as planned | floorplan check 0 failed; reach 261 um (core_clk), 198 um (event_clk) |
+| static IR drop | 3% per rail | 0.09% (1.10 mV) | 0.10% (1.20 mV) |
+| DRC and LVS | clean | drc 3 of 3, lvs 10 of 10, the extra rules with no marker | drc 3 of 3, lvs 10 of 10, the extra rules (862) with no marker |
+| sign-off | SIGNOFF PASS on the locked limits | 31 and 32 checks (run r23) | 31 checks (run r24) |
+| power at full load (sign-off's workload) | standard cells at most 133.52 mW | 128.08 mW standard cells | 129.68 mW standard cells (175.17 mW in all) |
 
 The planned size is the first synthesis at five bands (89,754 cells, run
-r01), which replaced the plan's first estimate of 105,000. Release 1.3's
-synthesis has 89,990 cells, as release 1.1's patched netlist, and the layout
-adds 1,960 spare cells. Release 1.4's reference, the patched copy's
-synthesis, has 90,093 cells, while its layout has release 1.3's cells, 23
-spares of them now in use. Nothing was added to reach a count.
+r01), which replaced the plan's first estimate of 105,000. The folded
+design synthesizes to 90,093 cells, release 1.4's reference netlist byte for
+byte, and the layout adds 1,960 spare cells in 70 groups; 107,845 cells are
+placed in all. Nothing was added to reach a count.
 
 ## Earlier releases
 
 Release 1.0 is commit 0fedb8c, release 1.1 is commit 29fe54f, release 1.2
-is commit cc48acb, release 1.2.1 is commit 4418db9 and release 1.3 is commit
-7653ff1. Release 1.3 is still built and signed off by `make signoff` from
-every later commit, as the start of release 1.4. From a clean clone of
-the first, `make final views` rebuilds release 1.0's database and views byte
-for byte, and from the second `make eco eco-views` rebuilds release 1.1's,
-with release 1.0's layout built first as its start (run r11 showed both). At
-cc48acb and at 4418db9 `make signoff` rebuilds release 1.2's layout (runs r15
-and r17), which release 1.2.1 keeps. From release 1.3's commit, `make
+is commit cc48acb, release 1.2.1 is commit 4418db9, release 1.3 is commit
+7653ff1 and release 1.4 is commit e2ab50c. From a clean clone of the first,
+`make final views` rebuilds release 1.0's database and views byte for byte,
+and from the second `make eco eco-views` rebuilds release 1.1's, with
+release 1.0's layout built first as its start (run r11 showed both). At
+cc48acb and at 4418db9 `make signoff` rebuilds release 1.2's layout (runs
+r15 and r17), which release 1.2.1 keeps. From release 1.3's commit, `make
 RELEASE=1.2.1 final views` rebuilds release 1.2.1's database and views in
-`build/das_frontend_1_2_1`: the DEF and netlists byte for byte, the GDS equal
-apart from its header dates, and the views apart from the build folder named
-in their first line. Run r20 showed it.
+`build/das_frontend_1_2_1` (run r20). From release 1.4's commit, `make
+signoff` rebuilds release 1.3's layout, then release 1.4's metal fix on it
+(`make fix fix-views`), and signs off both (run r23): release 1.3's DEF and
+netlists byte for byte run r19's, release 1.4's run r22's.
 
 A sign-off run at an earlier release's commit compares that commit's files
 with the lock as it stands at the time of the run, so its lock check fails
-whenever the lock holds a file that the commit does not match. The records of
-releases 1.0, 1.1, 1.2, 1.2.1 and 1.3 are runs r09, r11, r15, r17 and r20,
-made when each commit matched the lock.
+whenever the lock holds a file that the commit does not match; the lock now
+holds release 1.4's case files, which release 1.3's commit lacks. The
+records of releases 1.0, 1.1, 1.2, 1.2.1, 1.3 and 1.4 are runs r09, r11,
+r15, r17, r20 and r23, made when each commit matched the lock.
 
 ## Tools
 
@@ -183,10 +193,10 @@ equivalence tools, their versions and which step each runs are in
 | `constraints/` | SDC for the func and shift modes and for the flow |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views, GDS and picture scripts |
 | `checks/` | the project's own checks of what sign-off does not measure |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the two grades and what they share, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | the committed hand-off views (LEF, Liberty, SDC and pin order) of release 1.3, and of release 1.4 in `views/release_1_4`; the pin order file is unchanged since release 1.0 |
-| `eco/` | release 1.4's patch to the RTL, model, bench and cases, and its table of spare cells |
+| `views/` | the committed views (LEF, Liberty, SDC and pin order) of the 125 MHz baseline; the pin order file is unchanged since release 1.0 |
+| `designs/` | the 140 MHz grade's design description, generated from `design.json` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the make includes for the team's tools, the synthesis script, versions |
 
@@ -203,29 +213,24 @@ The test command, which CI runs:
     make ci
 
 It checks the model and the generated cases, runs the second bench on the
-RTL, runs the bench, coverage and mutants through sign-off, builds the layout
-at full size through detailed routing and its views, runs sign-off's layout
-and timing checks and its comparison of the committed views on it, proves the
-routed netlist equal to the RTL and runs the floorplan (with its spare-cell
-rules), clock report, scan shift, four-state, TopMetal2 and view read-back
-checks. It then does the same for release 1.4: the patched model and cases,
-the patched bench with coverage and mutants, the reference synthesis, the
-metal fix, the floorplan check with the spare table, sign-off's layout,
-timing and frozen checks, the clock report, the two proofs, scan shift,
-four-state, the view read-back and the layer comparison with release 1.3's
-GDS. The idle-power check
-and the rest of sign-off (power, IR drop, drc, lvs, gate simulation, goals and
-record among them) run in `make signoff` and not in CI,
-because their simulations and decks take most of an hour. Every committed case,
-release 1.1's included, must come out of the generator unchanged. The time of
-the last CI run is in `tools/README.rst`. `make signoff` rebuilds every stage
-that changed and the views, and runs sign-off and the own checks on the
-layout, then builds release 1.4 on release 1.3's layout and signs it off
-with `signoff/das_frontend_1_4.toml` and the same own checks. Other targets:
-`make cases`, `make bench`, `make internal-bench`,
-`make synth`, `make place`, `make final`, `make views`, `make view-readback`,
-`make idle-power`, `make clock-report`, `make pictures`, `make
-RELEASE=1.2.1 final views` for release 1.2.1's layout, and for release 1.4
-`make fix-source`, `make fix-synth`, `make fix`, `make fix-views`, `make
-fix-checks`, `make fix-floorplan-check`, `make fix-equivalence-final` and
-`make fix-gds-layers`.
+RTL, runs the bench, coverage and mutants through sign-off, runs the
+1,400-cycle case at 7.142 ns, checks that the 140 MHz design description is
+current, builds the layout at full size through detailed routing and its
+views, runs sign-off's early checks of both grades on the placement and its
+layout and timing checks and its comparison of the committed views on the
+routed layout, proves the routed netlist equal to the RTL and runs the
+floorplan (with its spare-cell rules), clock report, scan shift, four-state,
+TopMetal2 and view read-back checks. After synthesis the steps run in four
+lanes side by side, each at a pinned thread count: the bench side, the
+layout, the layout's own checks and the proofs. The idle-power check and the
+rest of sign-off (power, IR drop, drc, lvs, gate simulation, goals and
+record among them) run in `make signoff` and not in CI, because their
+simulations and decks take most of an hour. Every committed case must come
+out of the generator unchanged. The time of the last CI run is in
+`tools/README.rst`. `make signoff` rebuilds every stage that changed and the
+views, and runs sign-off and the own checks on the layout. Other targets:
+`make cases`, `make bench`, `make bench-140`, `make internal-bench`, `make
+synth`, `make place`, `make final`, `make views`, `make view-readback`,
+`make idle-power`, `make idle-power-140`, `make clock-report`, `make
+timing-classes`, `make pictures`, `make early-140`, and `make final
+GRADE=140` for the 140 MHz trial layout in `build/das_frontend_140`.
