@@ -39,12 +39,13 @@ define_corners $corner
 foreach lib $libs($corner) {
   read_liberty -corner $corner $lib
 }
-set ::clock_tree_built 1
-read_mode_sdc func
-set period [get_property [get_clocks core_clk] period]
 
 # PARASITICS
 
+# The SDC picks the port budgets' reference register from the mean clock
+# arrival, so the parasitics go in first. Read after it, the mean came out
+# 0.15 ns early at the fast corner and scan_in's hold read 27 ps easier than
+# in sign-off.
 # With SPEF=extract the layout is extracted here with the flow's rules, as
 # the final stage does before its trim.
 if {$spef eq "extract"} {
@@ -53,6 +54,12 @@ if {$spef eq "extract"} {
 } else {
   read_spef $spef
 }
+
+# CONSTRAINTS
+
+set ::clock_tree_built 1
+read_mode_sdc func
+set period [get_property [get_clocks core_clk] period]
 
 # Every driver that has a load must have parasitics. The spare cells'
 # outputs and the unused read data bits drive no net.
