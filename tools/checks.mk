@@ -27,9 +27,12 @@ GATE_SIM = poppy sim -nospecify --threads $(CHECK_THREADS) --timescale 1ns/1ps +
 # one line from a log: the verdict line, else the first error, else a pointer to the log
 first_line = { grep -m1 -E "$(2)" $(1) || grep -m1 -E "FAIL|FATAL|ERROR|error" $(1) || echo "see $(1)"; }
 
-.PHONY: checks scan-shift four-state idle-power clock-report top-metal2 check-netlist
+.PHONY: checks checks-140 scan-shift four-state idle-power clock-report top-metal2 check-netlist
 
 checks: scan-shift four-state idle-power clock-report top-metal2
+
+# The checks that differ by grade, at the 140 MHz grade.
+checks-140: idle-power-140 view-readback-140
 
 $(CELL_MODELS): $(STDCELL_SLOW_LIB)
 	mkdir -p $(@D)
@@ -136,14 +139,18 @@ idle-power: check-netlist $(CELL_MODELS)
 # The gated units see as many edges a pulse as at 125 MHz, so only the
 # free-running branches scale with the clock, by 8 / 7.142 = 1.12. The full
 # load ceiling is the 125 MHz grade's plus 12% of the free-running power that
-# the 125 MHz run measures at full load and the typical corner, 2.141 mW on
-# the layout of the folded release 1.4 sources. The idle ratio is the only
-# idle limit.
-IDLE_POWER_CEILING_140 := 111.70
+# the 125 MHz run measures on this layout at full load and the typical corner,
+# so that run goes first. The idle ratio is the only idle limit.
+IDLE_POWER_SCALE_140 := 0.12
 
-idle-power-140:
-	@$(MAKE) --no-print-directory idle-power IDLE_POWER_FULL_RUN=sustained_1400 IDLE_POWER_PERIOD=$(PERIOD_140) \
-	  IDLE_POWER_DIR=$(CHECK_DIR)/grade_140 IDLE_POWER_CEILING_typical="$(IDLE_POWER_CEILING_140)"
+idle-power-140: idle-power
+	@free=$$(awk '$$1 == "$(IDLE_POWER_FULL_RUN)" && $$2 == "both" {print $$6}' $(CHECK_DIR)/free_running_typical.txt 2>/dev/null); \
+	test -n "$$free" || { echo "FAIL idle-power-140: no free-running figure of the 125 MHz run in $(CHECK_DIR)/free_running_typical.txt"; exit 1; }; \
+	ceiling=$$(awk -v free=$$free -v base=$(word 1,$(IDLE_POWER_CEILING_typical)) -v scale=$(IDLE_POWER_SCALE_140) \
+	  'BEGIN {printf "%.3f", base + scale * free}'); \
+	echo "idle-power-140: full-load ceiling $(word 1,$(IDLE_POWER_CEILING_typical)) + $(IDLE_POWER_SCALE_140) x $$free = $$ceiling mW"; \
+	$(MAKE) --no-print-directory idle-power IDLE_POWER_FULL_RUN=sustained_1400 IDLE_POWER_PERIOD=$(PERIOD_140) \
+	  IDLE_POWER_DIR=$(CHECK_DIR)/grade_140 IDLE_POWER_CEILING_typical="$$ceiling"
 
 .PHONY: idle-power-140
 
@@ -153,7 +160,7 @@ idle-power-140:
 # each pair and the hold cells in the layout. Once the tree is built, a macro
 # clock pin off its pair's early branch, or a pair not ahead of the core_clk
 # registers, fails the report.
-CLOCK_TARGETS := --max-skew 0.30 --lead 0.80 1.15 --max-insertion 2.40 --max-hold-cells 1000
+CLOCK_TARGETS := --max-skew 0.30 --lead 1.20 3.00 --lead-fast 0.00 2.00 --max-insertion 2.40 --max-hold-cells 1000
 
 clock-report:
 	@test -f $(CHECK_LAYOUT) || { echo "FAIL clock-report: no layout at $(CHECK_LAYOUT)"; exit 1; }

@@ -25,7 +25,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 
 # Each stage script reads $(BUILD_DIR)/<n>_<stage>.odb (the netlist for the
 # floorplan) and writes the next one with its DEF; see tools/README.rst.
-LAYOUT = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) \
+LAYOUT = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) \
 	INPUT_DB=$(1) laypnr -no_splash -exit -threads $(THREADS) -log $(BUILD_DIR)/$(2).log flow/$(2).tcl \
 	> /dev/null || { tail -30 $(BUILD_DIR)/$(2).log; exit 1; }
 
@@ -53,11 +53,14 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sum
 
 # One session for the layout views and the parasitics, then one for each
 # mode's SDC and one for each mode and corner's timing model, from the layout
-# in $(1) into the views folder $(2).
+# in $(1) into the views folder $(2). The 140 MHz grade gets its own SDCs. Its
+# timing models are written too and must equal the 125 MHz grade's apart from
+# their names, since the grades share one set.
 VIEW_THREADS := 4
-VIEW_SESSION = BUILD_DIR=$(1) VIEWS_DIR=$(2) THREADS=$(VIEW_THREADS) $(3) \
+VIEW_SESSION = BUILD_DIR=$(1) VIEWS_DIR=$(2) THREADS=$(VIEW_THREADS) VIEW_HOOK=tools/views_hook.tcl $(3) \
 	laypnr -no_splash -exit -threads $(VIEW_THREADS) -log $(1)/$(4).log flow/$(5).tcl \
 	> /dev/null || { tail -30 $(1)/$(4).log; exit 1; }
+GRADE_140_VIEW = VIEW_NAME=$(DESIGN)_140 CORE_PERIOD_NS=$(PERIOD_140)
 
 define build_views
 	rm -rf $(2)
@@ -65,8 +68,14 @@ define build_views
 	$(call VIEW_SESSION,$(1),$(2),,views,views)
 	for mode in func shift; do \
 	  $(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode,views_$$mode,views_sdc); \
+	  $(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode $(GRADE_140_VIEW),views_140_$$mode,views_sdc); \
 	  for corner in slow fast; do \
 	    $(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode VIEW_CORNER=$$corner,views_$${mode}_$$corner,views_timing); \
+	    $(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode VIEW_CORNER=$$corner $(GRADE_140_VIEW),views_140_$${mode}_$$corner,views_timing); \
+	    tail -n +2 $(2)/$(DESIGN)_140_$${mode}_$$corner.lib | sed 's/$(DESIGN)_140_/$(DESIGN)_/' > $(2)/grade_140.lib; \
+	    tail -n +2 $(2)/$(DESIGN)_$${mode}_$$corner.lib | cmp -s - $(2)/grade_140.lib \
+	      || { echo "views: the 140 MHz grade's $$mode $$corner timing model differs from the 125 MHz grade's"; exit 1; }; \
+	    rm $(2)/$(DESIGN)_140_$${mode}_$$corner.lib $(2)/grade_140.lib; \
 	  done; \
 	done
 endef
