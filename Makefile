@@ -6,19 +6,11 @@ ifneq ($(RELEASE),)
 $(error RELEASE=$(RELEASE) is not rebuilt from this commit: check out its commit, see the README)
 endif
 
-# GRADE=140 lays the same synthesized netlist out at the 140 MHz grade's core
-# period, in a folder of its own. The SDC reads the period from the
-# environment, and synthesis always maps at the 125 MHz grade's.
-GRADE :=
-CORE_PERIOD_NS :=
+# The block has two speed grades on one layout. The layout is built at the
+# 140 MHz grade's core period, and signed off at both. Synthesis maps at the
+# 125 MHz grade's.
 PERIOD_140 := 7.142
-ifeq ($(GRADE),140)
-BUILD_DIR := build/$(DESIGN)_140
-CORE_PERIOD_NS := $(PERIOD_140)
-else ifneq ($(GRADE),)
-$(error GRADE=$(GRADE) is not a grade, only 140)
-endif
-export CORE_PERIOD_NS
+LAYOUT_PERIOD_NS := $(PERIOD_140)
 
 STAMPS := $(BUILD_DIR)/stamps
 THREADS := 2
@@ -77,7 +69,7 @@ $(STAMPS)/synth.sum: FORCE
 	$(call content_sum,$(RTL_FILES) $(FLOW_SDC) constraints/das_frontend.sdc tools/synth.tcl tools/unit_counts.py,BANDS=$(BANDS))
 
 $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS),CORE_PERIOD_NS=$(CORE_PERIOD_NS))
+	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS),CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS))
 
 $(STAMPS)/place.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS))
@@ -238,13 +230,17 @@ early-140: $(BUILD_DIR)/3_place.odb
 early-synth: $(SYNTH_NETLIST)
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_synth
 
-# The whole sign-off, then the project's own checks of what it does not measure.
-SIGNOFF_JOBS := 12
+# The whole sign-off of both grades side by side, then the project's own
+# checks of what it does not measure.
+SIGNOFF_JOBS := 7
 
 signoff: final views
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) > build/signoff_$(DESIGN).log 2>&1 & first=$$!; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG_140) > build/signoff_$(DESIGN)_140.log 2>&1; second=$$?; \
+	wait $$first; first=$$?; tail -3 build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_140.log; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ]
 	BUILD_DIR=$(BUILD_DIR) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
-	$(MAKE) --no-print-directory checks sram-hold view-readback
+	$(MAKE) --no-print-directory checks sram-hold view-readback checks-140
 
 # VIEW READ-BACK
 
@@ -256,7 +252,12 @@ READBACK_ARGS :=
 view-readback: views
 	@$(PYTHON) checks/view_readback.py --views views --build $(VIEWS_DIR) --out build/V_readback $(READBACK_ARGS)
 
-.PHONY: view-readback
+# The 140 MHz grade's SDCs with the shared timing models.
+view-readback-140: views
+	@$(PYTHON) checks/view_readback.py --views views --build $(VIEWS_DIR) --out build/V_readback_140 \
+	  --sdc-name $(DESIGN)_140 $(READBACK_ARGS)
+
+.PHONY: view-readback view-readback-140
 
 # CONTINUOUS INTEGRATION
 
@@ -271,7 +272,7 @@ view-readback: views
 CI_JOBS := 6
 CI_LANE_bench := model-tests bench-signoff bench-140 grade-description
 CI_LANE_layout := place floorplan-check early early-140 final views layout-signoff
-CI_LANE_checks := wait-views clock-report top-metal2 view-readback
+CI_LANE_checks := wait-views clock-report top-metal2 view-readback layout-signoff-140 view-readback-140
 CI_LANE_proofs := equivalence wait-final equivalence-paired scan-shift four-state
 CI_LANES := bench layout checks proofs
 CI_STEPS := synth $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
@@ -347,6 +348,11 @@ ci-layout-signoff: final views
 	signoff run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --out build/signoff_layout \
 	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,clocks,rebuilt
 
+# The 140 MHz grade's checks that its constraints change, on the same layout.
+ci-layout-signoff-140: final views
+	signoff run -j $(CI_JOBS) $(SIGNOFF_CONFIG_140) --out build/signoff_layout_140 \
+	  --only constrained,sdc,exceptions,slack,clocks,rebuilt
+
 ci-clock-report: final
 	$(MAKE) --no-print-directory clock-report
 
@@ -356,6 +362,7 @@ ci-scan-shift: scan-shift
 ci-four-state: four-state
 ci-top-metal2: top-metal2
 ci-view-readback: view-readback
+ci-view-readback-140: view-readback-140
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 

@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--max-skew", type=float, help="core_clk register skew, slow corner, ns")
     parser.add_argument("--lead", type=float, nargs=2, metavar=("LOW", "HIGH"),
                         help="each pair's lead over its own unit's registers, slow corner, ns")
+    parser.add_argument("--lead-fast", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        help="the same lead at the fast corner, ns")
     parser.add_argument("--max-insertion", type=float, help="mean core_clk register insertion, slow corner, ns")
     parser.add_argument("--max-hold-cells", type=int, help="hold cells of every kind")
     args = parser.parse_args()
@@ -74,10 +76,10 @@ def main():
     stage = re.match(r"(\d)_", corners[0]["layout"])
     if stage is None:
         fail(f"cannot tell the stage of {corners[0]['layout']}")
-    targets = [args.max_skew, args.lead, args.max_insertion, args.max_hold_cells]
+    targets = [args.max_skew, args.lead, args.lead_fast, args.max_insertion, args.max_hold_cells]
     if int(stage.group(1)) < 4 and any(target is not None for target in targets):
         print(f"note: the targets are not judged on {corners[0]['layout']}, which has no clock tree")
-        args.max_skew = args.lead = args.max_insertion = args.max_hold_cells = None
+        args.max_skew = args.lead = args.lead_fast = args.max_insertion = args.max_hold_cells = None
     names = [corner["corner"] for corner in corners]
     if sorted(names) != ["fast", "slow"]:
         fail(f"corners {names}, not slow and fast")
@@ -119,12 +121,13 @@ def main():
             unit_figures = branches.get((clock, "registers", unit))
             unit_lead = f"{unit_figures[2] - figures[2]:8.3f}" if unit_figures else f"{'-':>8}"
             print(f"{corner['corner']:6} {pair:26} {lead:8.3f} {unit or '-':26} {unit_lead}")
-            if args.lead and corner["corner"] == "slow":
+            window = args.lead if corner["corner"] == "slow" else args.lead_fast
+            if window:
                 if not unit_figures:
                     misses.append(f"{pair} has no unit to lead")
-                elif not args.lead[0] <= unit_figures[2] - figures[2] <= args.lead[1]:
-                    misses.append(f"{pair} leads {unit} by {unit_figures[2] - figures[2]:.3f} ns, "
-                                  f"not {args.lead[0]:.2f} to {args.lead[1]:.2f}")
+                elif not window[0] <= unit_figures[2] - figures[2] <= window[1]:
+                    misses.append(f"{pair} leads {unit} by {unit_figures[2] - figures[2]:.3f} ns at the "
+                                  f"{corner['corner']} corner, not {window[0]:.2f} to {window[1]:.2f}")
             if unit and lead <= 0.0:
                 fail(f"the {pair} macro clock trails the core_clk registers by {-lead:.3f} ns at the "
                      f"{corner['corner']} corner")
@@ -136,9 +139,9 @@ def main():
         if corner["corner"] == "slow":
             count, low, mean, high, skew = branches[("core_clk", "registers", "all")]
             if args.max_skew is not None and skew > args.max_skew:
-                misses.append(f"core_clk register skew {skew:.3f} ns over {args.max_skew:.2f}")
+                misses.append(f"core_clk register skew {skew:.3f} ns over {args.max_skew:.2f} at the slow corner")
             if args.max_insertion is not None and mean > args.max_insertion:
-                misses.append(f"mean core_clk register insertion {mean:.3f} ns over {args.max_insertion:.2f}")
+                misses.append(f"mean core_clk register insertion {mean:.3f} ns over {args.max_insertion:.2f} at the slow corner")
     print()
 
     # HOLD CELLS
@@ -153,7 +156,7 @@ def main():
     if args.max_hold_cells is not None and cells > args.max_hold_cells:
         misses.append(f"{cells} hold cells, over {args.max_hold_cells}")
     if misses:
-        fail("; ".join(misses) + f" (slow corner; {corners[0]['layout']}, {corners[0]['parasitics']})")
+        fail("; ".join(misses) + f" ({corners[0]['layout']}, {corners[0]['parasitics']})")
     print(f"PASS clock-report: {'; '.join(summary)} ns; {cells} hold cells, {area:.0f} um2 "
           f"({spare_cells} spare delay cells apart); "
           f"{corners[0]['layout']}, {corners[0]['parasitics']}")

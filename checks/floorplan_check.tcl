@@ -763,7 +763,7 @@ verdict tie_fanout [expr {[llength $crowded] == 0}] \
 
 if {[llength $spare_cells] == 0} {
   foreach item {spare_names spare_groups spare_fixed spare_inputs spare_outputs spare_branches spare_reach} {
-    verdict $item [expr {!$spares}] "no spare cells in the layout[expr {$spares ? ", though the settings expect them" : ", as in release $release"}]"
+    verdict $item 0 "no spare cells in the layout"
   }
 } else {
   # Names

@@ -11,11 +11,11 @@ CORNER_LIBS = {
     "slow": ["sg13g2_stdcell_slow_1p08V_125C.lib", SRAM + "_slow_1p08V_125C.lib"],
     "fast": ["sg13g2_stdcell_fast_1p32V_m40C.lib", SRAM + "_fast_1p32V_m55C.lib"],
 }
-# A view may read worse than the flat block by up to 60 ps, because the timer
-# that writes the views prices some conditional cell arcs apart from the flat
-# one (40 ps on the demod input hold at the slow corner; its own flat timing
-# equals the view there). It may read better by 5 ps at most, since that is
-# the error that hides a miss at the chip.
+# A view may read worse than the flat block by up to 60 ps, and better by 5 ps
+# at most, since that is the error that hides a miss at the chip. A timer that
+# times a gate's inputs together where they carry one signal reads its early
+# delay faster: written so, the slow view's demod input hold read 41 ps worse
+# than flat, so the views are written with inputs timed one at a time.
 PESSIMISM_NS = 0.060
 OPTIMISM_NS = 0.005
 # sign of view minus flat by which the view reads better
@@ -26,6 +26,8 @@ parser.add_argument("--views", default="views")
 parser.add_argument("--build", default="build/das_frontend/views")
 parser.add_argument("--out", default="build/V_readback")
 parser.add_argument("--jobs", type=int, default=4)
+parser.add_argument("--sdc-name", default="das_frontend",
+                    help="the views' SDCs are NAME_func.sdc and NAME_shift.sdc, as for a speed grade")
 parser.add_argument("--lib", action="append", default=[], metavar="MODE_CORNER=FILE",
                     help="read this file as the view of a mode and corner")
 args = parser.parse_args()
@@ -47,7 +49,7 @@ def session(side, mode, corner):
     if os.path.exists(figures):
         os.remove(figures)
     env = dict(os.environ, READBACK_SIDE=side, READBACK_FIGURES=figures,
-               READBACK_SDC=os.path.join(args.views, f"das_frontend_{mode}.sdc"))
+               READBACK_SDC=os.path.join(args.views, f"{args.sdc_name}_{mode}.sdc"))
     if side == "sdc":
         env.update(READBACK_LIBS=" ".join(os.path.join(platform, "lib", lib) for lib in CORNER_LIBS[corner]),
                    READBACK_NETLIST=os.path.join(args.build, "das_frontend.v"))
@@ -141,4 +143,4 @@ if faults or not rows:
     sys.exit(1)
 worst = max((abs(float(row[7])) for row in rows if row[7]), default=0.0)
 print(f"view-readback: PASS, {len(rows)} figures within {limits} than the flat block, "
-      f"largest difference {worst * 1000:.1f} ps; table in {report_path}")
+      f"largest difference {worst * 1000:.1f} ps, with {args.sdc_name}_*.sdc; table in {report_path}")

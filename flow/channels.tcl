@@ -160,7 +160,7 @@ proc fill_channels {} {
   }
   set repeaters {}
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] eq "NULL" && [is_repeater $inst]} {
+    if {[$inst getGroup] eq "NULL" && [is_repeater $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       lappend repeaters $inst
     }
   }

@@ -492,8 +492,10 @@ unset_clock_latency $sram_clocks
 
 # Each pair is taken off its unit gate and fed by a copy of that gate, with the
 # same enable and test enable, on the clock port, and from there by a trunk of
-# few strong buffers with one buffer beside each macro. The branch then arrives
-# sram_clock_early ahead of its unit's registers.
+# few strong buffers whose last stage, in the channel level with the pins,
+# drives both macro clock pins. Nothing delays the branch here, since the read
+# needs all the lead that it gets; the final stage trims a branch only where it
+# leads by more than sram_lead_most.
 
 # A tree buffer left without loads goes, and so does its driver if that drove
 # nothing else.
@@ -517,11 +519,14 @@ proc remove_unloaded {net} {
 }
 
 proc build_sram_branch {pair gate root pins x0 y0} {
-  global dbu sram_clock_step sram_clock_buffer sram_clock_first_buffer sram_clock_pin_buffer
+  global dbu sram_clock_step sram_clock_buffer sram_clock_first_buffer
   set copy [place_cell sram_clock_${pair}_gate [[$gate getMaster] getName] $x0 $y0]
   foreach pin {GATE SCE} {
     [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
+  # The reports pair a copy with its unit gate by their one enable net, which
+  # repair would otherwise rebuild for the copy alone.
+  [[$gate findITerm GATE] getNet] setDoNotTouch 1
   [$copy findITerm CLK] connect $root
   [$copy findITerm GCLK] connect [clock_net sram_clock_${pair}_gated]
   set net [place_buffer sram_clock_${pair}_0 $sram_clock_first_buffer [[$copy findITerm GCLK] getNet] \
@@ -552,37 +557,13 @@ proc build_sram_branch {pair gate root pins x0 y0} {
     set net [[$buffer findITerm X] getNet]
   }
 
-  # The last buffers stand in the channel, level with the clock pins, so that
-  # each drives a short wire with a sharp edge.
-  set channel [lindex [[[[ord::get_db_block] findGroup channel_$pair] getRegion] getBoundaries] 0]
-  set middle [expr {([$channel yMin] + [$channel yMax]) / 2}]
   foreach pin $pins {
-    set box [$pin getBBox]
-    set bank [lindex [pair_of_macro [$pin getInst]] 1]
-    set buffer [place_buffer sram_clock_${pair}_$bank $sram_clock_pin_buffer $net \
-      [expr {([$box xMin] + [$box xMax]) / 2}] $middle]
     set leaf [$pin getNet]
     $pin disconnect
-    $pin connect [[$buffer findITerm X] getNet]
+    $pin connect $net
     remove_unloaded $leaf
   }
-  return [expr {$stages + 2}]
-}
-
-# A buffer added at the start of a chain delays the whole branch.
-proc delay_sram_branch {pair count} {
-  global dbu sram_clock_delay_buffer
-  set block [ord::get_db_block]
-  set first [$block findInst sram_clock_${pair}_0]
-  set source [[$first findITerm A] getNet]
-  lassign [inst_point $first] x y
-  for {set k 0} {$k < $count} {incr k} {
-    set name sram_clock_${pair}_delay[incr ::sram_delay_index]
-    set buffer [place_buffer $name $sram_clock_delay_buffer $source $x [expr {$y + round(4.0 * $dbu)}]]
-    [$first findITerm A] disconnect
-    [$first findITerm A] connect [[$buffer findITerm X] getNet]
-    set first $buffer
-  }
+  return [expr {$stages + 1}]
 }
 
 set pairs {}
@@ -593,7 +574,6 @@ foreach inst [$block getInsts] {
   set pair [lindex [pair_of_macro $inst] 0]
   dict lappend pairs $pair [$inst findITerm A_CLK]
 }
-set sram_delay_index 0
 set unit_pins [dict create]
 dict for {pair pins} $pairs {
   set gate [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
@@ -731,29 +711,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SRAM LEAD
-
-# Each branch whose lead is too large by a stage or more gets buffers at its
-# start, in at most four rounds.
-for {set round 0} {$round < 4} {incr round} {
-  set added 0
-  dict for {pair pins} $pairs {
-    set lead [expr {[late_arrival [dict get $unit_pins $pair]] - [late_arrival [lmap pin $pins {sta::db_to_sta_pin $pin}]]}]
-    puts [format "cts: %s macro clock leads the registers by %.3f ns (slow corner)" $pair $lead]
-    set extra [expr {int(($lead - $sram_clock_early) / $sram_clock_stage_delay)}]
-    if {$extra > 0} {
-      delay_sram_branch $pair $extra
-      incr added $extra
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-  join_regions
-  detailed_placement
-  estimate_parasitics -placement
-}
-
 # The branches stay where they are built.
 foreach inst [$block getInsts] {
   if {[string match sram_clock_* [$inst getName]]} {
@@ -763,12 +720,23 @@ foreach inst [$block getInsts] {
 
 # SETUP REPAIR
 
+# Repair places its buffers as if the channels were open, so a buffer on a
+# channel's own net can land outside it, hundreds of microns from its pins
+# (-1.07 ns on a broadband read). Such runs of repeaters join the channel, and
+# a second round repairs what legalization of the first one left short. A
+# second round on a layout that meets timing put such a run outside again.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
-puts "cts: [join_regions] repair cells joined their regions"
-puts "cts: [prune_channels 1] cells left the channels"
-detailed_placement
+foreach round {1 2} {
+  estimate_parasitics -placement
+  if {$round > 1 && [sta::worst_slack -max] >= 0.0} {
+    break
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  puts "cts: [join_regions] repair cells joined their regions, [fill_channels] the channels"
+  puts "cts: [prune_channels 1] cells left the channels"
+  detailed_placement
+}
 
 # SRAM HOLD
 

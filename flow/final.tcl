@@ -190,35 +190,15 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
     set macros [clock_sinks [[$inst findITerm X] getNet]]
     set lead [expr {$weighted / $count - [late_arrival $macros]}]
 
-    # Delay buffers take a stage each, and the pin buffers a finer step when
-    # swapped for a weaker size in place, once.
-    set pin_buffers [lmap bank {even odd} {$block findInst sram_clock_${pair}_$bank}]
-    set weaker [expr {[[[lindex $pin_buffers 0] getMaster] getName] eq $sram_clock_pin_buffer}]
-    set best {}
-    for {set extra 0} {$extra <= 4} {incr extra} {
-      foreach fine [expr {$weaker ? {0 1} : {0}}] {
-        set after [expr {$lead - $extra * $sram_clock_stage_delay - $fine * $sram_clock_fine_delay}]
-        set miss [expr {abs($after - $sram_lead_goal)}]
-        if {$after <= $sram_lead_most && ($best eq "" || $miss < [lindex $best 2])} {
-          set best [list $extra $fine $miss]
-        }
-      }
+    # A branch that leads by more than sram_lead_most gets the delay buffers
+    # that bring it nearest sram_lead_goal. A branch with less keeps its lead.
+    set extra 0
+    if {$lead > $sram_lead_most} {
+      set extra [expr {min(4, max(1, int(round(($lead - $sram_lead_goal) / $sram_clock_stage_delay))))}]
     }
-    if {$best eq ""} {
-      set best [list 4 $weaker 0]
-    }
-    lassign $best extra fine
-    puts [format "final: %s leads %s by %.3f ns extracted, %d delay buffers%s" \
-      $pair $unit $lead $extra [expr {$fine ? ", weaker pin buffers" : ""}]]
+    puts [format "final: %s leads %s by %.3f ns extracted, %d delay buffers" $pair $unit $lead $extra]
     if {$extra > 0} {
       lappend cells {*}[place_pads sram_clock_${pair}_trim $sram_clock_delay_buffer $extra $inst]
-    }
-    if {$fine} {
-      foreach buffer $pin_buffers {
-        $buffer swapMaster [[ord::get_db] findMaster $sram_clock_fine_buffer]
-        lappend cells $buffer
-        lappend trim_nets [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
-      }
     }
   }
   if {[llength $cells] == 0} {

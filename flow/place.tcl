@@ -62,9 +62,7 @@ puts "place: [align_channel_cells] channel cells moved under their pins"
 
 # SPARE CELLS
 
-if {$spares} {
-  source [file join [file dirname [info script]] spares.tcl]
-}
+source [file join [file dirname [info script]] spares.tcl]
 
 # SCAN CHAINS
 

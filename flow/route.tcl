@@ -103,7 +103,7 @@ if {$setup_short || $hold_worst < 0.0} {
     repair_timing -hold -hold_margin 0.0
   }
   puts "route: [place_sram_pin_drivers] macro input drivers moved under their pins"
-  puts "route: [join_regions] repair cells joined their regions"
+  puts "route: [join_regions] repair cells joined their regions, [fill_channels] the channels"
   puts "route: [prune_channels 1] cells left the channels"
   detailed_placement
   file delete $congestion_report

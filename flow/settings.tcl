@@ -5,10 +5,6 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 
-# RELEASE=1.2.1 rebuilds release 1.2.1's layout, which has no spare cells and
-# leaves the clock leaves to the tree builder.
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : ""}]
-
 # The kit's views as the OpenROAD platform packs them, which sign-off reads too.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
@@ -73,7 +69,7 @@ set slew_margin 10              ;# percent; extracted slew ran 3% over a limit t
 # channel mouths and over the macros' pin rows, which detailed routing then
 # closed without a violation.
 set layer_adjust {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
-set sram_clock_early 1.10       ;# macro clock pins ahead of their unit's registers, slow corner
+set sram_clock_early 1.30       ;# macro clock pins ahead of their unit's registers at placement, slow corner
 
 # CLOCK TREE
 
@@ -84,7 +80,7 @@ set clock_leaf_fanout 8         ;# the kit's Liberty fanout limit, which binds c
 set clock_leaf_diameter 60.0
 # The tree builder chose buf_4 or buf_8 for a tap's leaves from one layout to
 # the next, which moved the full-load clock power by 2.4 mW (run r19).
-set clock_leaf_buffer [expr {$release eq "1.2.1" ? "" : "sg13g2_buf_4"}]
+set clock_leaf_buffer sg13g2_buf_4
 set clock_root_buffer sg13g2_buf_16
 set clock_root_buffers 2        ;# beside the port, for the unit gates and the ungated branch
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -97,7 +93,7 @@ set clock_free_tap_reach 1000.0 ;# for the ungated registers of each clock
 set clock_free_root_buffer sg13g2_buf_8
 set clock_free_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_free_leaf_diameter 120.0
-set clock_free_leaf_buffer [expr {$release eq "1.2.1" ? "" : "sg13g2_buf_2"}]   ;# these leaves toggle while the block idles
+set clock_free_leaf_buffer sg13g2_buf_2   ;# these leaves toggle while the block idles
 set clock_pad_buffer sg13g2_buf_2
 set clock_pad_delay 0.10        ;# one pad buffer at the slow corner
 set clock_trunk_error 0.04      ;# ns per mm of trunk, placement estimate over extraction
@@ -110,14 +106,11 @@ set clock_channel_leaf_buffer sg13g2_buf_4
 set clock_channel_middle_buffer sg13g2_buf_8
 set sram_clock_first_buffer sg13g2_buf_16
 set sram_clock_buffer sg13g2_buf_16
-set sram_clock_pin_buffer sg13g2_buf_16
 set sram_clock_step 1000.0      ;# between buffers of an early macro branch
 set sram_clock_delay_buffer sg13g2_buf_1
 set sram_clock_stage_delay 0.10 ;# one delay buffer at the slow corner
-set sram_lead_goal 1.10         ;# over the unit's registers, extracted
-set sram_lead_most 1.14
-set sram_clock_fine_buffer sg13g2_buf_4
-set sram_clock_fine_delay 0.04  ;# the pin buffers at this size instead of sram_clock_pin_buffer
+set sram_lead_goal 1.50         ;# over the unit's registers, extracted
+set sram_lead_most 1.60
 set sram_hold_margin 0.25       ;# at the placement estimate, which reads about 0.15 ns better than global routes
 set sram_hold_cell sg13g2_dlygate4sd3_1
 set sram_hold_pin_buffer sg13g2_buf_2
@@ -148,7 +141,6 @@ set scan_twins {
 
 # SPARE CELLS
 
-set spares [expr {$release ne "1.2.1"}]
 set spare_mix {
   sg13g2_nand2_1       nand2 4
   sg13g2_nor2_1        nor2  4

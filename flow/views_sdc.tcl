@@ -34,6 +34,6 @@ regsub -all {(set_driving_cell) -library \S+} $text {\1} text
 set raw [open $views_dir/raw_$mode.sdc w]
 puts -nonewline $raw $text
 close $raw
-stamp_view $views_dir/raw_$mode.sdc $views_dir/${design}_$mode.sdc "#" \
-  [list $build_dir/6_final.odb constraints/$mode.sdc \
+stamp_view $views_dir/raw_$mode.sdc $views_dir/${view_name}_$mode.sdc "#" \
+  [list $build_dir/6_final.odb constraints/$mode.sdc$view_period \
     "$views_dir/${design}_slow.spef and ${design}_fast.spef"]

@@ -27,9 +27,14 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
+# The router's own settings for the model, kept in tools/
+if {[info exists ::env(VIEW_HOOK)]} {
+  source $::env(VIEW_HOOK)
+}
+
 # TIMING MODEL
 
-write_timing_model -corner $corner -library_name ${design}_${mode}_$corner $views_dir/raw_${mode}_$corner.lib
-stamp_view $views_dir/raw_${mode}_$corner.lib $views_dir/${design}_${mode}_$corner.lib "/*" \
-  [list $build_dir/6_final.odb "constraints/$mode.sdc without input drivers" \
+write_timing_model -corner $corner -library_name ${view_name}_${mode}_$corner $views_dir/raw_${mode}_$corner.lib
+stamp_view $views_dir/raw_${mode}_$corner.lib $views_dir/${view_name}_${mode}_$corner.lib "/*" \
+  [list $build_dir/6_final.odb "constraints/$mode.sdc$view_period without input drivers" \
     "the $corner corner libraries alone" $spef]
