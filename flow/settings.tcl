@@ -106,11 +106,11 @@ set clock_channel_leaf_buffer sg13g2_buf_4
 set clock_channel_middle_buffer sg13g2_buf_8
 set sram_clock_first_buffer sg13g2_buf_16
 set sram_clock_buffer sg13g2_buf_16
-set sram_clock_step 1000.0      ;# between buffers of an early macro branch
+set sram_clock_step 1400.0      ;# between buffers of an early macro branch
 set sram_clock_delay_buffer sg13g2_buf_1
 set sram_clock_stage_delay 0.10 ;# one delay buffer at the slow corner
-set sram_lead_goal 1.50         ;# over the unit's registers, extracted
-set sram_lead_most 1.60
+set sram_lead_goal 1.60         ;# over the unit's registers, extracted
+set sram_lead_most 1.75
 set sram_hold_margin 0.25       ;# at the placement estimate, which reads about 0.15 ns better than global routes
 set sram_hold_cell sg13g2_dlygate4sd3_1
 set sram_hold_pin_buffer sg13g2_buf_2
