@@ -3,35 +3,35 @@ das_frontend,bench_cycles,43859
 das_frontend,bench_idle_from_ns,6233
 das_frontend,bench_idle_to_ns,86233
 das_frontend,bench_sustained_msps,102.4
-das_frontend,cell_area_um2,1.93205e+06
+das_frontend,cell_area_um2,1.93274e+06
 das_frontend,core_area_um2,5.92934e+06
 das_frontend,die_area_um2,6.34659e+06
 das_frontend,excepted_endpoints,4796
 das_frontend,exceptions,16
-das_frontend,hold_slack_ns,0.098853
+das_frontend,hold_slack_ns,0.074864
 das_frontend,max_delays_ns,8
 das_frontend,period_ns,8
-das_frontend,power_mw,175.173
-das_frontend,setup_slack_ns,0.734163
-das_frontend,standard_cell_power_mw,129.681
+das_frontend,power_mw,174.639
+das_frontend,setup_slack_ns,1.05972
+das_frontend,standard_cell_power_mw,129.148
 das_frontend,synth_cells,90093
 das_frontend,timed_endpoints,73740
-das_frontend,wire_length_um,6.17691e+06
-das_frontend_1_4,bench_cycles,43859
-das_frontend_1_4,bench_idle_from_ns,6233
-das_frontend_1_4,bench_idle_to_ns,86233
-das_frontend_1_4,bench_sustained_msps,102.4
-das_frontend_1_4,cell_area_um2,1.92519e+06
-das_frontend_1_4,core_area_um2,5.92934e+06
-das_frontend_1_4,die_area_um2,6.34659e+06
-das_frontend_1_4,excepted_endpoints,4796
-das_frontend_1_4,exceptions,16
-das_frontend_1_4,hold_slack_ns,0.083934
-das_frontend_1_4,max_delays_ns,8
-das_frontend_1_4,period_ns,8
-das_frontend_1_4,power_mw,173.568
-das_frontend_1_4,setup_slack_ns,0.61441
-das_frontend_1_4,standard_cell_power_mw,128.076
-das_frontend_1_4,synth_cells,90093
-das_frontend_1_4,timed_endpoints,73736
-das_frontend_1_4,wire_length_um,6.08271e+06
+das_frontend,wire_length_um,6.15652e+06
+das_frontend_140,bench_cycles,43860
+das_frontend_140,bench_idle_from_ns,5571
+das_frontend_140,bench_idle_to_ns,76991
+das_frontend_140,bench_sustained_msps,114.702
+das_frontend_140,cell_area_um2,1.93274e+06
+das_frontend_140,core_area_um2,5.92934e+06
+das_frontend_140,die_area_um2,6.34659e+06
+das_frontend_140,excepted_endpoints,4796
+das_frontend_140,exceptions,16
+das_frontend_140,hold_slack_ns,0.074864
+das_frontend_140,max_delays_ns,15.142
+das_frontend_140,period_ns,7.142
+das_frontend_140,power_mw,195.565
+das_frontend_140,setup_slack_ns,0.201718
+das_frontend_140,standard_cell_power_mw,144.611
+das_frontend_140,synth_cells,90093
+das_frontend_140,timed_endpoints,73740
+das_frontend_140,wire_length_um,6.15652e+06

@@ -113,11 +113,13 @@ top = "das_frontend_internal_tb"
 files = ["tb/das_frontend_internal_tb.sv"]
 plusargs = ["+seed=1"]
 
-# The kit's extra rules take about an hour on this die, so every sign-off runs
+# The kit's extra rules take over an hour on this die, so every sign-off runs
 # the main, back-end and well rules, as a release does. The extra rules ran
-# on release 1.2's layout (run r14, the layout of commit cc48acb) with this
-# key set to true in a copy of this file: 862 rules, no marker. They run
-# again after any change of the layout, before a release.
+# with this key set to true in a copy of this file, in runs of their own, on
+# release 1.2's layout (run r14), release 1.3's (run r19), release 1.4's
+# (run r22), the baseline of release 1.5 (run r24) and release 1.5's layout
+# (run r26): 862 rules, no marker each time. They run again after any change
+# of the layout, before a release.
 [decks]
 extra_rules = false
 
