@@ -230,15 +230,16 @@ early-140: $(BUILD_DIR)/3_place.odb
 early-synth: $(SYNTH_NETLIST)
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_synth
 
-# The whole sign-off of both grades side by side, then the project's own
-# checks of what it does not measure.
-SIGNOFF_JOBS := 7
+# The whole sign-off of both grades, one after the other, then the project's
+# own checks of what it does not measure. Side by side, the two runs took
+# more than the machine's 47 GB once another job ran beside them.
+# SIGNOFF_FLAGS=--release applies the release bars to both runs.
+SIGNOFF_JOBS := 12
+SIGNOFF_FLAGS :=
 
 signoff: final views
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) > build/signoff_$(DESIGN).log 2>&1 & first=$$!; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG_140) > build/signoff_$(DESIGN)_140.log 2>&1; second=$$?; \
-	wait $$first; first=$$?; tail -3 build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_140.log; \
-	[ $$first -eq 0 ] && [ $$second -eq 0 ]
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG_140)
 	BUILD_DIR=$(BUILD_DIR) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
 	$(MAKE) --no-print-directory checks sram-hold view-readback checks-140
 
