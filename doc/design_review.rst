@@ -18,7 +18,10 @@ release 1.4 change, the ``COINCIDENCE`` register as a metal-only fix on
 release 1.3's base layers. G1 to G5 come from the review of the release 1.5
 plan, a new layout of release 1.4's function signed off at 125 MHz and at
 140 MHz, whose first step folds release 1.4 into the sources and measures a
-baseline layout at both periods.
+baseline layout at both periods. H1 to H6 come from the review of release 1.5's
+clock-tree change and lead window, made on the release layout after it was
+built; they are documented, and those that need a change of the flow or the
+clock report are open for a later release.
 Release 1.2.1 changes only the bench and its cases, and rows whose behaviour
 a new case tests name it in their last column.
 
@@ -465,7 +468,9 @@ a new case tests name it in their last column.
        case among them, are locked before the speed work.
      - ``signoff lock`` and sign-off's lock check in CI on the fold, and the
        twelve bench runs reading every case from ``tests/cases`` (run r24).
-       The lock of the folded bench comes with release 1.5.
+       The folded bench and its cases, ``sustained_1400`` among them, are in
+       the lock, and sign-off's lock check passed in both configurations of
+       release 1.5 (runs r26 and r27).
    * - G2
      - Added stages break the locked benches and the interface. One more
        detector stage makes the records drain 47 edges, so the first
@@ -478,8 +483,9 @@ a new case tests name it in their last column.
        stages. A stage that proves necessary is an interface change, made
        first in the documents and the bench and locked again.
      - the locked main and internal benches at both periods on every RTL
-       change for speed, which come with release 1.5. The 140 MHz trial
-       proposes no added stage (run r25).
+       change for speed. Release 1.5 made no RTL change, and both
+       configurations ran the locked benches at their own period (runs r26
+       and r27). The 140 MHz trial proposed no added stage (run r25).
    * - G3
      - The SRAM lead conflicts with the clock targets. Capture flops 0.35 to
        0.45 ns later give a register skew of about 0.45 to 0.55 ns against
@@ -492,9 +498,9 @@ a new case tests name it in their last column.
        lead window, derived for 7.142 ns at both corners, holds for both
        grades.
      - sign-off's skew and arrival figures in both configurations and the
-       clock report's leads, skew and insertion on the release 1.5 layout,
-       which come with release 1.5. The baseline's leads, untrimmed and
-       trimmed, are in run r25.
+       clock report's leads at both corners, skew and insertion on the
+       release 1.5 layout (runs r26 and r27). The baseline's leads, untrimmed
+       and trimmed, are in run r25.
    * - G4
      - The power budgets were scaled wrongly. Scaling the full-load budget by
        140/125 to 124.8 mW would pass a layout that holds every unit gate
@@ -508,8 +514,9 @@ a new case tests name it in their last column.
        runs its bench at 7.142 ns, with its standard-cell goal at 133.52 mW
        scaled by 8/7.142 (149.6 mW).
      - the idle-power check at both grades with the 1,400-cycle case at
-       140 MHz on the baseline (run r25), and sign-off's power goal in each
-       configuration, whose 140 MHz run comes with release 1.5
+       140 MHz, on the baseline (run r25) and on release 1.5's layout with
+       the ceiling taken from its own free-running power (runs r26 and r27),
+       and sign-off's power goal in each configuration (runs r26 and r27)
    * - G5
      - The func-mode scan budget breaks the 140 MHz configuration. A quarter
        of the core period is 1.786 ns at 7.142 ns, and the configuration
@@ -519,8 +526,77 @@ a new case tests name it in their last column.
      - The func-mode budget of the core scan ports stays a fixed 2.0 ns in
        both grades.
      - sign-off's sdc check in the 140 MHz configuration, with ``--early`` on
-       the baseline's placement (CI step early-140) and in the timing run on
-       the baseline's routed layout (run r25)
+       the baseline's placement (CI step early-140), in the timing run on
+       the baseline's routed layout (run r25), and in the 140 MHz
+       configuration's sign-off of release 1.5 (runs r26 and r27)
+   * - H1
+     - The lower bound of the lead window is derived for a capture flop but
+       judged over the mean of the unit's registers. Band 3's worst read
+       (select 0.730 ns, setup 0.379 ns) needs 1.207 ns over its own capture
+       flop. The release layout passes because each pair's capture flops
+       arrive 0.019 to 0.117 ns after their unit's mean, which the trim does
+       not guarantee: with band 3's ordinary taps at 2.37 ns and its channel
+       tap at 2.35 ns, a lead of 1.20 to 1.22 ns passes the clock report and
+       fails sign-off's setup at 7.142 ns by up to 27 ps. The same fixed
+       bound refuses a band 2 lead of 1.15 ns that would meet timing with
+       +0.17 ns.
+     - medium
+     - Open for a later release: take the lead over each pair's earliest
+       capture flop with the bound derived again (about 1.25 ns), or judge
+       each pair's read slack directly. The specification states the
+       assumption, and sign-off's setup check judges the reads in both
+       grades.
+     - none yet; on the release layout the lead over the channel's
+       registers is 1.369 to 1.709 ns (run r26)
+   * - H2
+     - The fast-corner window of 0 to 2.00 ns cannot fail on this tree: the
+       fast leads can reach at most about 0.8 ns, and a slow lead of 1.20 ns
+       already gives about 0.49 ns. Its upper bound rounds 1.97 ns up. The
+       fast figure that the lead moves, the macro inputs' hold (+0.274 ns on
+       band 4), is not part of it.
+     - low
+     - Open for a later release: derive a fast lower bound from the macro
+       inputs' hold or drop the fast window. ``make sram-hold`` and
+       sign-off's hold check judge those inputs.
+     - ``make sram-hold`` and sign-off's hold check in both grades (run r26)
+   * - H3
+     - The upper bound of the slow window took the SRAM inputs' slack from
+       the flow's extraction (1.78 ns) where sign-off gives 1.632 ns, so
+       3.00 ns leaves 0.04 ns of the intended 0.2 ns for the input logic. A
+       lead of 2.9 ns would pass the report with under 0.2 ns of input
+       margin. No branch of this flow reaches it: the trim slows any branch
+       above 1.75 ns.
+     - low
+     - The specification gives sign-off's figure. The bound (2.80 ns on
+       sign-off's figure) changes with the next change of the clock report.
+     - sign-off's setup check on the SRAM inputs (+1.632 ns, run r26)
+   * - H4
+     - Band 2's branch, about 2,800 to 2,812 um from the root, takes three
+       trunk stages where band 0, at about 2,782 um, takes two. The extra
+       stage costs band 2 about 0.09 ns of lead, which leaves it 0.045 ns
+       above the lower bound; a gate copy placed 20 um further west would
+       flip band 0 to three stages as well.
+     - low
+     - Open for a later release: allow a small tolerance on the stage
+       length (1,390 um stages give 0.166 ns of slew at the next input).
+     - none yet
+   * - H5
+     - The lower bound takes 6.76 ns of clock to output, the value at the
+       0.05 ns ``A_CLK`` slew of this layout. *SRAM timing* allows up to
+       0.35 ns, which gives 6.86 ns, and with the pin buffers gone neither
+       the clock report nor a goal reads the ``A_CLK`` slew per pair.
+     - low
+     - Open for a later release: report the ``A_CLK`` slew per pair in the
+       clock report. Sign-off's clocks check judges every clock pin's slew
+       (worst 81.2 ps on the release layout).
+     - sign-off's clocks check (run r26)
+   * - H6
+     - Two figures in the specification did not match run r26: fast leads of
+       "0.52 to 0.67 ns" (0.513 to 0.663 ns) and "at least 0.25 ns" on every
+       register class (the broadband unit has +0.248 ns).
+     - low
+     - Corrected in the specification.
+     - run r26
 
 The second review's cases were taken from reading the plan, and all five were
 settled in the specification before the RTL was written. The third review's

@@ -10,19 +10,19 @@ port behaviour are in *das_frontend specification* and *das_frontend
 interface*. These notes give what the chip needs to place the block, connect
 it and time it.
 
-The block delivered is release 1.4, which adds the ``COINCIDENCE`` register
-to release 1.3 as a fix on the metal layers alone (section `Release 1.4`_).
-Its views were written from the database of run r22 of the run records, and
-stand in ``views/release_1_4`` at its commit, e2ab50c, with release 1.3's in
-``views/`` there. Release 1.3 is a new layout of release 1.2.1's function
-with 70 groups of spare cells for such fixes (section `Release 1.3`_). The
-views now in ``views/`` are those of the baseline of release 1.5, which is
-not a release (section `Baseline of release 1.5`_). The figures in the other sections are release 1.2's, from run
-r14 (commit 0c236b6), unless they name another run, such as run r07, release
-1.0's layout of commit 05a90bc. Section `Release 1.3`_ gives the figures that
-moved. Release 1.2.1 handed nothing new to the chip (section `Release
-1.2.1`_). The outline, pins and power grid have not changed since release
-1.0.
+The block delivered is release 1.5, release 1.4's function on a new layout
+that closes at 140 MHz, signed off at 125 MHz and at 140 MHz on the one
+database (section `Release 1.5`_). Its views are in ``views/``. Release 1.4
+adds the ``COINCIDENCE`` register to release 1.3 as a fix on the metal
+layers alone (section `Release 1.4`_), and its views stand in
+``views/release_1_4`` at its commit, e2ab50c. Release 1.3 is a new layout of
+release 1.2.1's function with 70 groups of spare cells for such fixes
+(section `Release 1.3`_). The figures in the other sections are release
+1.2's, from run r14 (commit 0c236b6), unless they name another run, such as
+run r07, release 1.0's layout of commit 05a90bc. Sections `Release 1.3`_ and
+`Release 1.5`_ give the figures that moved. Release 1.2.1 handed nothing new
+to the chip (section `Release 1.2.1`_). The outline, pins and power grid
+have not changed since release 1.0.
 
 Views
 =====
@@ -47,8 +47,10 @@ Liberty, ``shift``, slow    ``das_frontend_shift_slow.lib``       yes        293
 Liberty, ``shift``, fast    ``das_frontend_shift_fast.lib``       yes        297 kB
 SPEF, slow (maximum RC)     ``das_frontend_slow.spef``            no         157 MB
 SPEF, fast (minimum RC)     ``das_frontend_fast.spef``            no         146 MB
-SDC, ``func``               ``das_frontend_func.sdc``             yes        230 kB
-SDC, ``shift``              ``das_frontend_shift.sdc``            yes        230 kB
+SDC, ``func``, 125 MHz      ``das_frontend_func.sdc``             yes        230 kB
+SDC, ``shift``, 125 MHz     ``das_frontend_shift.sdc``            yes        230 kB
+SDC, ``func``, 140 MHz      ``das_frontend_140_func.sdc``         yes        230 kB
+SDC, ``shift``, 140 MHz     ``das_frontend_140_shift.sdc``        yes        230 kB
 pin order                   ``das_frontend_pins.txt``             yes        15 kB
 ==========================  ====================================  =========  ===========
 
@@ -98,7 +100,13 @@ its 1.32 V, -40 C set, with the SRAM at -55 C, its only fast view.
 
 The sessions read ``constraints/func.sdc`` or ``constraints/shift.sdc`` with
 ``::timing_view`` set to 1, so no input driver is counted into the arcs, and
-the routed parasitics of their own corner. The block's 5% derates are in the
+the routed parasitics of their own corner. They time each input of a gate on
+its own, as sign-off's timer does. Timing inputs that carry one signal
+together gave a gate of the demodulator input logic a faster early edge, and
+the slow view's ``demod_valid`` hold read 41 ps worse than the flat block
+(release 1.5's baseline). The timing models are the same for both speed
+grades: the 140 MHz grade's are written too and compared with them, apart
+from their names, each time the views are built. The block's 5% derates are in the
 input checks of the models but not in their clock to output arcs, so the chip
 must apply the same derates to the block's cell as to its own cells. The
 models leave out the internal clock crossing exceptions, which touch no port.
@@ -993,19 +1001,83 @@ read-back of its views (64 figures within 6.0 ps). What stays open is listed wit
 README gives the targets against the measured results.
 
 
-Baseline of release 1.5
-=======================
+Release 1.5
+===========
 
-Release 1.5 will be a speed grade at 140 MHz on the same outline, pins and
-pin order. Its first step is a new layout of release 1.4's function, built
-from the sources with release 1.4's change folded in and release 1.3's
-floorplan, clock-tree scripts and spare rules, and signed off at 125 MHz
-(run r24). Its views are committed in ``views/`` so that the flow's checks
-can compare them, but a chip should take release 1.4's views until release
-1.5 is delivered. Against release 1.4 the baseline keeps the outline, pins,
-pin order (the file is byte for byte the same), power grid, macro placement
-and spare groups, and changes the placement, clock tree, scan chain
-contents, hold cells and routing. The LEF differs from release 1.4's only in
-its pins' antenna figures. The Liberty and SDC views are new, as after any
-new layout. The 140 MHz grade's SDC and views come with release 1.5.
+Release 1.5 is release 1.4's function on a new layout that closes at
+140 MHz, so that the chips of both interrogator models can use one hard
+macro. The same database is signed off twice, at 125 MHz and at 140 MHz
+(run r26 of the run records; the release run is r27). For the chip team:
 
+* The function, registers, ports, pins and pin order are release 1.4's. The
+  pin order file is byte for byte release 1.4's, and the LEF keeps the
+  outline, pins and straps; only its pins' antenna figures are new.
+* The grades differ only in the functional core period. Each has its own
+  SDC for each mode, and the chip must read the pair of its own grade:
+
+  ===============  ==============================  ===============================
+  grade            ``func``                        ``shift``
+  ===============  ==============================  ===============================
+  125 MHz          ``das_frontend_func.sdc``       ``das_frontend_shift.sdc``
+  140 MHz          ``das_frontend_140_func.sdc``   ``das_frontend_140_shift.sdc``
+  ===============  ==============================  ===============================
+
+  The 140 MHz files set ``core_clk`` to 7.142 ns in ``func``, and in both
+  modes bound the pointer and reset crossings and the reset ports by
+  7.142 ns where the 125 MHz files have 8.0 ns. Everything else is the
+  same: ``event_clk`` at 10 ns, ``shift`` at 40 ns, uncertainty, derates
+  and port budgets.
+* The Liberty models serve both grades. A model holds arcs and checks, not
+  the period, and the 140 MHz grade's models, written from its own SDCs,
+  equal the 125 MHz grade's apart from their names each time the views are
+  built.
+* The layout is new, so the scan chains hold other flops in another order
+  (still 16 chains, 15 of 1,119 or 1,120 on ``core_clk`` and one of 131 on
+  ``event_clk``), and the chip must generate its scan patterns again. The
+  70 spare groups stand where release 1.3's rules put them, all unused,
+  since release 1.4's change is in the RTL.
+* Clock insertion (sign-off's mean register arrival) is 2.256 ns at the slow
+  corner (release 1.4: 2.263 ns) and 0.983 ns at the fast corner, and the
+  register skew 0.224 ns (0.233 ns). The chip balances its clock to these
+  figures. The clock pin loads in the Liberty models are 77.0 fF on
+  ``core_clk`` (release 1.4: 76.1 fF) and 82.1 fF on ``event_clk``
+  (75.2 fF).
+* Liberty arcs that moved by more than 50 ps against release 1.4, from the
+  view read-back at 125 MHz (ns of slack with no outside delay, or clock to
+  output):
+
+  ==========================  ============================  ===========  ===========
+  group                       figure, corner                release 1.4  release 1.5
+  ==========================  ============================  ===========  ===========
+  ``demod_*`` inputs          setup slack, slow             4.091        4.874
+  ``demod_*`` inputs          hold slack, slow              -1.375       -1.279
+  ``demod_*`` inputs          setup slack, fast             4.479        4.748
+  ``event_tready``            setup slack, slow             3.929        4.077
+  ``event_tready``            hold slack, slow              -0.324       -0.105
+  ``event_tready``            hold slack, fast              -0.203       -0.106
+  ``scan_in`` of ``event``    setup slack, slow             6.443        6.548
+  ``scan_in`` of ``event``    hold slack, slow              0.238        0.146
+  event outputs               early clock to output, slow   1.895        1.716
+  ``scan_out`` of the core    late clock to output, slow    5.105        4.458
+  ``scan_out`` of the core    late clock to output, fast    1.922        1.733
+  ``scan_out`` of ``event``   late clock to output, slow    3.124        3.008
+  ``scan_out`` of ``event``   early clock to output, slow   2.650        2.588
+  ==========================  ============================  ===========  ===========
+
+  The chip's own timing of these ports must be run again with the new
+  models. Part of the hold change on ``demod_*`` comes from the models being
+  written with each gate input timed on its own (section `Timing models`_).
+* Standard-cell power at the typical corner (the project's idle-power
+  check, run r26): at 125 MHz 106.857 mW at full load and 2.142 mW idle
+  (release 1.4: 105.712 and 1.917 mW); at 140 MHz, with full load paced at
+  1,400 core cycles, 107.178 mW and 2.360 mW. Only the free-running
+  branches scale with the clock, since a gated unit sees the same edges in
+  a pulse at either grade.
+* Sign-off's own workload, the locked sustained case at 1,250 cycles a
+  pulse, draws 129.15 mW of standard cells at 125 MHz (release 1.4:
+  128.08 mW) and 144.61 mW at 140 MHz, where it runs at 112 kHz. The whole
+  block draws 174.64 and 195.57 mW of it.
+
+The baseline of release 1.5 (run r24) was a layout of the same function at
+125 MHz with release 1.3's clock scripts. It was not a release, and its
+views are at commit cad3ad7.

@@ -610,10 +610,10 @@ The clock root is the ``core_clk`` pin in the middle of the south edge. Two
 ``sg13g2_buf_16`` root buffers and the gate copies of the six macro branches
 stand beside the pin, and the 13 unit clock gates sit in a row 80 um above the
 core's south edge, each with its enable flop above it. The SRAM clock pins are
-fed from early branches that lead their own unit's registers by about 1.10 ns
-at the slow corner and about 0.46 ns at the fast corner. The early clock gives
-the read path its margin and also helps hold on the SRAM inputs (see `SRAM
-timing`_).
+fed from early branches that lead their own unit's registers by 1.25 to
+1.60 ns at the slow corner and 0.51 to 0.66 ns at the fast corner (release
+1.5). The early clock gives the read path its margin and also helps hold on
+the SRAM inputs (see `SRAM timing`_).
 
 Clock tree
 ----------
@@ -697,20 +697,21 @@ Macro branches
 --------------
 
 Each pair's macros take their clock from a copy of their unit's gate, with the
-same enable and test enable, on the clock port beside the pin. From the copy a
-chain of ``sg13g2_buf_16``, one stage every 1,000 um at most, runs vertically
-to the channel's height and then along the channel. One ``sg13g2_buf_16`` in
-the middle of the channel, level with each macro's clock pin, drives that pin
-alone. The south pairs (bands 1 and 3) take two stages and the other pairs
-three.
+same enable net and test enable, on the clock port beside the pin. The enable
+net is marked so that repair leaves it whole, because the reports pair a copy
+with its unit gate by that net. From the copy an ``sg13g2_buf_16`` drives a
+chain of ``sg13g2_buf_16``, one stage every 1,400 um at most, which runs
+vertically to the channel's height and then along the channel. The last stage
+stands in the middle of the channel, level with the two macros' clock pins,
+and drives both. The south pairs (bands 1 and 3) take one stage, band 2
+three and the other pairs two.
 
-Once the taps are balanced, each branch's lead over its unit's registers is
-read on the placement estimate. A branch gets one ``sg13g2_buf_1`` delay
-buffer (about 0.10 ns) at its start for each whole 0.10 ns of lead over
-1.10 ns, in up to four rounds. The count is rounded down, so a branch only
-takes a buffer when it leads by more than 1.20 ns, and it can leave the tree
-stage up to 0.10 ns above 1.10 ns. The trim on the extracted layout takes up
-the remainder.
+This is the tree of release 1.5. Releases 1.2 to 1.4 ran a stage every
+1,000 um, put one more ``sg13g2_buf_16`` beside each clock pin, and gave a
+branch ``sg13g2_buf_1`` delay buffers at its start to bring its lead down to
+1.10 ns. At 7.142 ns the read needs all the lead that the branch gives (see
+`Lead window`_), so the tree stage adds no delay buffer, and placement
+assumes a lead of 1.30 ns.
 
 Trim on the extracted layout
 ----------------------------
@@ -722,26 +723,23 @@ taps aim 0.10 ns later as before. A tap takes the number of pads nearest its
 shortfall, so a tap within 0.05 ns of its goal takes none. The event clock's
 taps are left alone.
 
-Each macro branch then gets up to four delay buffers (0.10 ns each) at its
-start, and its pin buffers may be swapped once for weaker ones
-(``sg13g2_buf_4``, a step of 0.04 ns). The trim takes the combination that
-brings the branch's lead over its unit's registers nearest 1.10 ns without
-passing 1.14 ns, and the unit's mean counts the pads just added to its taps.
-The trim can only slow a branch, so a branch that leads by less than 1.10 ns
-keeps its lead. Only the new cells are placed, with every other cell locked,
-and only their nets are routed again. The second round measures the first
-round's result and corrects the leads that the estimate of a step missed.
+A macro branch that leads its unit's registers by more than 1.75 ns then gets
+up to four delay buffers (0.10 ns each) at its start, as many as bring it
+nearest 1.60 ns, and the unit's mean counts the pads just added to its taps.
+A branch that leads by less keeps its lead. Only the new cells are placed,
+with every other cell locked, and only their nets are routed again. The
+second round measures the first round's result and corrects the leads that
+the estimate of a step missed. On release 1.5's layout no branch reaches
+1.75 ns, so the trim adds no delay buffer.
 
-These values come from the trials of run r13. The hold cells under the macro
-inputs follow the lead of a pair over its own channel's registers, and their
-count rose from under 20 a pair at a lead of 1.12 ns to about 60 at 1.07 ns.
-The lead therefore aims at 1.10 ns, and the trim accepts at most 1.14 ns to
-stay inside the clock report's bound of 1.15 ns. A delay buffer alone is too
-coarse to place every pair between these figures, which is why the weaker pin
-buffers give a finer step. The trim raises no tap above 2.30 ns, so that the
-mean insertion, which the chip must balance its clock to, stays well inside
-its bound of 2.40 ns. Trial x13 aimed at 2.34 ns and reached a mean of
-2.367 ns.
+Up to release 1.4 the trim aimed the lead at 1.10 ns and accepted at most
+1.14 ns, with weaker pin buffers as a finer step, because the clock report
+held the lead to 0.80 to 1.15 ns, a window that came from the hold cells
+under the macro inputs at 125 MHz (under 20 a pair at a lead of 1.12 ns,
+about 60 at 1.07 ns, trials of run r13). The trim raises no tap above
+2.30 ns, so that the mean insertion, which the chip must balance its clock
+to, stays well inside its bound of 2.40 ns. Trial x13 aimed at 2.34 ns and
+reached a mean of 2.367 ns.
 
 Measured clock trees
 --------------------
@@ -765,7 +763,7 @@ and the power again.
    * - mean ``core_clk`` register insertion, slow corner
      - 2.40 ns at most
    * - lead of each pair over its own unit's registers, slow corner
-     - 0.80 to 1.15 ns
+     - 0.80 to 1.15 ns (from release 1.5, the window of `Lead window`_)
    * - hold cells of every kind
      - 1,000 at most
    * - worst setup slack, every mode and corner
@@ -1672,6 +1670,58 @@ only the 640 ``A_DIN`` and 90 ``A_ADDR`` pins need hold, and delay cells are
 budgeted under them where the early clock is not enough. One
 ``sg13g2_dlygate4sd3_1`` per pin would take 730 x 16.3 um2 = 0.012 mm2.
 
+Lead window
+-----------
+
+From release 1.5 the lead of each pair over its own unit's registers has one
+window, derived at 7.142 ns for both corners. It holds at 8.0 ns as well,
+because the period only widens the two setup bounds and the hold bound does
+not depend on it. The clock report judges every pair at both corners. Leads
+are late arrivals with the 5% derate, as the clock report reads them, and the
+figures are from release 1.5's layout (run r26).
+
+.. list-table:: Lead window at 7.142 ns
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - bound
+     - from
+     - ns
+   * - slow, lower
+     - the read's setup: clock to output 6.76, read select up to 0.75,
+       capture setup 0.35 and uncertainty 0.25, less the period, plus 0.22
+       for the capture clock's early derate at 2.3 ns of insertion
+     - 1.20
+   * - slow, upper
+     - the SRAM inputs' setup: their worst path has 1.63 ns of slack on
+       sign-off's parasitics at a lead of 1.41 ns, so 3.00 ns leaves 0.04 ns
+       for the input logic to grow; the derivation took the flow's 1.78 ns,
+       which left 0.2 ns (finding H3)
+     - 3.00
+   * - fast, lower
+     - the read's setup at the fast corner has over 4 ns of slack, so only
+       a lead above zero
+     - 0.00
+   * - fast, upper
+     - the capture flops' hold against the next read: clock to output
+       2.21, less the hold time 0.09, the hold uncertainty 0.05 and 0.10 of
+       derate, with no select delay counted, 1.97 ns, rounded (finding H2)
+     - 2.00
+
+The bounds are taken over the mean of the unit's registers, as the clock
+report reads them, while the read is captured by the unit's flops in the
+pair's channel, which the tree sets up to 0.10 ns later. The lower bound
+holds only while the capture flops arrive no earlier than their unit's mean
+(0.02 to 0.12 ns later on release 1.5's layout) and the read select takes
+at most 0.75 ns, which nothing checks but sign-off's setup check itself
+(finding H1). Neither fast bound can bind on this tree, whose fast leads
+lie between 0.5 and 0.7 ns (finding H2).
+
+Release 1.2's window of 0.80 to 1.15 ns came from the hold cells under the
+macro inputs at 125 MHz and would refuse the lead that the read needs at
+140 MHz. A larger lead only helps those inputs' hold: release 1.5 has 108
+hold cells under them, against 510 in release 1.2.
+
 Running-sum recurrence
 ----------------------
 
@@ -1970,3 +2020,93 @@ the record builder, ``c3r4`` keeps 9 gates and its 2 records-branch flops,
 and ``rec0``, ``rec1``, ``c4r4`` and ``c5r4`` are untouched, 8 flops and 88
 gates on the records branch. ``c1r3`` keeps 13 gates and its two flops on
 band 4's detector branch. Every other group is as in release 1.3.
+
+Release 1.5 speed grade
+=======================
+
+Release 1.5 is release 1.4's function on a new layout that closes at
+140 MHz, so that the chips of two interrogator models use one hard macro. The
+same database is signed off twice: at 125 MHz against the limits of release
+1.0, and at 140 MHz against limits that differ only in the functional core
+period, 7.142 ns (section `Clocks`_).
+
+What it keeps
+-------------
+
+The RTL, the synthesized netlist (release 1.4's reference, 90,093 cells), the
+registers, ports, pins and pin-order file, the outline, power grid, macro
+placement, floorplan window and scan chains are release 1.4's. The 70 spare
+groups and their rules are release 1.3's, and on this new layout every spare
+is unused again, since release 1.4's change is now part of the RTL. No stage
+count, drain count or cycle that the interface fixes has changed, and no RTL
+change was made: on the release layout every register class keeps at least
+0.24 ns of setup slack at 7.142 ns (the broadband unit, +0.248 ns, run r26),
+so no report shows logic depth as a cause.
+
+What changed
+------------
+
+* The flow runs every layout stage at the 140 MHz grade's constraints, from
+  the floorplan on. Synthesis still maps at 8.0 ns.
+* The macro branches give the read its whole lead (section `Macro
+  branches`_). The tree stage adds no delay buffer, a trunk stage spans up to
+  1,400 um instead of 1,000 um, and the last stage drives both clock pins of
+  its pair without a pin buffer. Leads rose from 1.06 to 1.15 ns (the
+  baseline of run r24) to 1.25 to 1.60 ns at the slow corner.
+* One lead window, derived at 7.142 ns, replaces 0.80 to 1.15 ns (section
+  `Lead window`_). The trim slows only a branch that leads by more than
+  1.75 ns.
+* After each setup repair behind the clock tree and on global routes, a run
+  of repeaters that leaves a macro channel and comes back to it joins the
+  channel. Repair places buffers as if the channels were open, and on the
+  first layout at 7.142 ns a broadband read lost 1.07 ns to two inverters
+  that legalization put 250 um outside its channel. A second round of repair
+  runs while setup still misses after legalization.
+* The gate copy of each macro branch keeps its unit gate's enable net, which
+  repair may no longer rebuild for the copy alone.
+* The timing models are written with each gate input timed on its own, and
+  serve both grades. Each grade has its own SDC for each mode.
+
+Measured
+--------
+
+Run r26 of the run records, on the layout of commit 73138ed, at the slow
+corner unless stated. Sign-off's figures and the project's clock report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 125 MHz
+     - 140 MHz
+   * - worst setup, ``func`` and ``shift``
+     - +1.060 and +3.104 ns
+     - +0.202 and +3.104 ns
+   * - worst hold, fast and slow
+     - +0.075 and +0.277 ns
+     - +0.075 and +0.277 ns
+   * - register skew, sign-off and clock report
+     - 0.224 and 0.243 ns
+     - the same
+   * - mean register insertion, sign-off and clock report
+     - 2.256 and 2.314 ns
+     - the same
+   * - leads over the units' registers, slow and fast
+     - 1.245 to 1.600 and 0.513 to 0.663 ns
+     - the same
+   * - hold cells, spare delay cells apart
+     - 547 (108 under the macro inputs)
+     - the same
+   * - standard cells, typical, full load and idle
+     - 106.857 and 2.142 mW (2.00%)
+     - 107.178 and 2.360 mW (2.20%), ceiling 111.693 mW
+   * - standard cells of sign-off's workload
+     - 129.15 mW
+     - 144.61 mW (at 112 kHz)
+
+The worst path of the 140 MHz grade is a read of band 0's pair (sign-off,
+``A_DOUT[16]`` to ``capture_q[16]``), whose three-cell read select is the
+slowest of the pairs. Band 2's pair, with the longest branch and the least
+lead (1.245 ns), follows at +0.263 ns. Every read meets 7.142 ns with
++0.202 ns or more, and 8.0 ns with +1.060 ns or more.

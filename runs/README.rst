@@ -245,3 +245,12 @@ figure.
      - 0
      - 0
      - 1.932 / 1.938
+   * - `r26 <r26_release_1_5_layout.rst>`_
+     - e7fb0bb (layout of 73138ed)
+     - release 1.5's layout at the 140 MHz grade's period: SIGNOFF PASS of both configurations with ``--record``, own checks of both grades PASS, timing classes against sign-off, the extra DRC rules
+     - +1.060 at 8.0 ns, +0.202 at 7.142 ns / +2.789 (event: stage's report, 7.142 ns)
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 1.933
