@@ -254,3 +254,12 @@ figure.
      - 0
      - 0
      - 1.933
+   * - `r27 <r27_release_1_5.rst>`_
+     - 27d9a4d (fresh clone, empty build folder)
+     - release 1.5: ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS of both configurations at the release bars (31 checks each) with every own check of both grades; DEF and netlists byte for byte r26's
+     - +1.060 at 8.0 ns, +0.202 at 7.142 ns / +2.789 (event: stage's report, 7.142 ns)
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 1.933
