@@ -244,7 +244,8 @@ record among them) run in `make signoff` and not in CI, because their
 simulations and decks take most of an hour. Every committed case must come
 out of the generator unchanged. The time of the last CI run is in
 `tools/README.rst`. `make signoff` rebuilds every stage that changed and the
-views, runs sign-off of both grades side by side and then the own checks on
+views, runs sign-off of both grades one after the other (with
+`SIGNOFF_FLAGS=--release` at the release bars) and then the own checks on
 the layout, those that differ by grade at each grade (`checks-140`). Other
 targets: `make cases`, `make bench`, `make bench-140`, `make internal-bench`,
 `make synth`, `make place`, `make final`, `make views`, `make view-readback`,
