@@ -1,5 +1,4 @@
 DESIGN := das_frontend
-BUILD_DIR := build/$(DESIGN)
 
 # Earlier releases are rebuilt from their own commits (README, Releases).
 ifneq ($(RELEASE),)
@@ -10,12 +9,42 @@ endif
 # 140 MHz grade's core period, and signed off at both. Synthesis maps at the
 # 125 MHz grade's.
 PERIOD_140 := 7.142
+
+# LAYOUTS
+
+# One synthesized netlist, two layouts, each in a build folder of its own:
+# the landscape macro (FLOORPLAN unset), built at the 140 MHz grade's core
+# period and signed off at both grades, and the portrait derivative
+# (FLOORPLAN=portrait), built and signed off at 125 MHz, whose settings stand
+# in flow/layouts/portrait.tcl. Synthesis, its stamps and the bench live in
+# the landscape's folder and serve both.
+FLOORPLAN :=
+export FLOORPLAN
+LANDSCAPE_DIR := build/$(DESIGN)
+ifeq ($(FLOORPLAN),)
+LAYOUT_NAME := $(DESIGN)
 LAYOUT_PERIOD_NS := $(PERIOD_140)
+LAYOUT_FILES :=
+LAYOUT_SUFFIX :=
+VIEWS_COMMITTED := views
+GRADE_140 := yes
+else ifeq ($(FLOORPLAN),portrait)
+LAYOUT_NAME := $(DESIGN)_portrait
+LAYOUT_PERIOD_NS :=
+LAYOUT_FILES := flow/layouts/portrait.tcl
+LAYOUT_SUFFIX := _portrait
+VIEWS_COMMITTED := views/portrait
+GRADE_140 :=
+else
+$(error FLOORPLAN=$(FLOORPLAN): the layouts are the landscape one (unset) and portrait)
+endif
+BUILD_DIR := build/$(LAYOUT_NAME)
 
 STAMPS := $(BUILD_DIR)/stamps
+SYNTH_STAMPS := $(LANDSCAPE_DIR)/stamps
 THREADS := 2
 PYTHON := python3
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME).toml
 SIGNOFF_CONFIG_140 := signoff/$(DESIGN)_140.toml
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -36,7 +65,7 @@ BENCH_RUNS = $(PYTHON) -c "import json; \
 # The band count comes from the RTL unless BANDS is given, as for a trial synthesis.
 BANDS :=
 
-SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_DIR := $(LANDSCAPE_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SDC := constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -62,29 +91,29 @@ endef
 
 not_yet = @test -f flow/$(1).tcl || { echo "$(1): not yet, flow/$(1).tcl is not written"; exit 1; }
 
-$(STAMPS)/bench.sum: FORCE
+$(SYNTH_STAMPS)/bench.sum: FORCE
 	$(call content_sum,$(RTL_FILES) $(BENCH_FILES))
 
-$(STAMPS)/synth.sum: FORCE
+$(SYNTH_STAMPS)/synth.sum: FORCE
 	$(call content_sum,$(RTL_FILES) $(FLOW_SDC) constraints/das_frontend.sdc tools/synth.tcl tools/unit_counts.py,BANDS=$(BANDS))
 
 $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS),CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS))
+	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS) $(LAYOUT_FILES),CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS)$(if $(FLOORPLAN), FLOORPLAN=$(FLOORPLAN)))
 
 $(STAMPS)/place.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+	$(call content_sum,$(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS) $(LAYOUT_FILES))
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/3_place.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/3_place.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+	$(call content_sum,$(BUILD_DIR)/3_place.odb $(SDC_FILES) $(FLOW_SCRIPTS) $(LAYOUT_FILES))
 
 $(STAMPS)/route.sum: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/4_cts.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+	$(call content_sum,$(BUILD_DIR)/4_cts.odb $(SDC_FILES) $(FLOW_SCRIPTS) $(LAYOUT_FILES))
 
 $(STAMPS)/final.sum: $(BUILD_DIR)/5_route.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/5_route.odb $(SDC_FILES) $(FLOW_SCRIPTS))
+	$(call content_sum,$(BUILD_DIR)/5_route.odb $(SDC_FILES) $(FLOW_SCRIPTS) $(LAYOUT_FILES))
 
 $(STAMPS)/views.sum: $(BUILD_DIR)/6_final.odb FORCE
-	$(call content_sum,$(BUILD_DIR)/6_final.odb $(SDC_FILES) $(FLOW_SCRIPTS) $(VIEW_SCRIPTS))
+	$(call content_sum,$(BUILD_DIR)/6_final.odb $(SDC_FILES) $(FLOW_SCRIPTS) $(LAYOUT_FILES) $(VIEW_SCRIPTS))
 
 # GRADES
 
@@ -105,6 +134,22 @@ grade-description:
 
 .PHONY: grade-description
 
+# The portrait layout's design description is design.json with the portrait's
+# layout settings as the flow's configuration. Generated, committed with this
+# rule; CI checks that it is current.
+PORTRAIT_DESCRIPTION = $(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	  d['flow']['config'] = 'flow/layouts/portrait.tcl'; sys.stdout.write(json.dumps(d, indent=2) + '\n')" design.json
+
+designs/$(DESIGN)_portrait.json: design.json
+	$(PORTRAIT_DESCRIPTION) > $@
+
+layout-description:
+	@$(PORTRAIT_DESCRIPTION) | cmp -s - designs/$(DESIGN)_portrait.json \
+	  && echo "PASS layout-description: designs/$(DESIGN)_portrait.json is design.json with the portrait's layout settings" \
+	  || { echo "FAIL layout-description: designs/$(DESIGN)_portrait.json is not design.json with the portrait's layout settings, run make designs/$(DESIGN)_portrait.json"; exit 1; }
+
+.PHONY: layout-description
+
 # MODEL AND BENCH
 
 cases:
@@ -116,7 +161,7 @@ BENCH_MODELS := $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
 	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-$(BENCH_DIR)/V$(BENCH_TOP): $(STAMPS)/bench.sum
+$(BENCH_DIR)/V$(BENCH_TOP): $(SYNTH_STAMPS)/bench.sum
 	rm -rf $(BENCH_DIR)/obj
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
@@ -150,7 +195,7 @@ bench-140: $(BENCH_DIR)/V$(BENCH_TOP)
 INTERNAL_TOP := das_frontend_internal_tb
 INTERNAL_FILES := tb/das_frontend_internal_tb.sv
 
-$(BENCH_DIR)/V$(INTERNAL_TOP): $(STAMPS)/bench.sum $(INTERNAL_FILES)
+$(BENCH_DIR)/V$(INTERNAL_TOP): $(SYNTH_STAMPS)/bench.sum $(INTERNAL_FILES)
 	rm -rf $(BENCH_DIR)/internal_obj
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
@@ -182,46 +227,48 @@ views: $(VIEWS_DIR)/$(DESIGN).lef
 
 # PICTURES
 
-# The README's picture of the routed layout; generated, committed with this rule.
-doc/layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+# The pictures of each layout's routed database: the landscape one's in doc/,
+# the portrait one's with the prefix portrait_. Generated, committed with these
+# rules. The README opens with the landscape layout's picture.
+PICTURES := doc/$(LAYOUT_SUFFIX:_%=%_)
+
+$(PICTURES)layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 	STAGE=6_final BUILD_DIR=$(BUILD_DIR) PICTURE_WIDTH=800 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(BUILD_DIR)/picture.log; exit 1; }
 
 # Standard cells coloured by unit, with the macros labelled by pair. OpenROAD
 # cannot read the router's database, so the DEF written beside it is read.
-# Generated, committed with this rule. Release 1.0's picture stays as
-# doc/units_1_0.png.
-doc/units.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py
+# Release 1.0's picture stays as doc/units_1_0.png.
+$(PICTURES)units.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py
 	openroad -python -no_splash -exit flow/picture_units.py $(BUILD_DIR)/6_final.def $@ \
 	  > $(BUILD_DIR)/picture_units.log 2>&1 || { tail -5 $(BUILD_DIR)/picture_units.log; exit 1; }
 
 # The upper levels of the core clock tree over the faded unit picture, with the
-# tree builder's buffers below the taps as dots. Generated, committed with this
-# rule.
-doc/clock_tree.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py
+# tree builder's buffers below the taps as dots.
+$(PICTURES)clock_tree.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py
 	openroad -python -no_splash -exit flow/picture_units.py $(BUILD_DIR)/6_final.def $@ --clock \
 	  > $(BUILD_DIR)/picture_clock_tree.log 2>&1 || { tail -5 $(BUILD_DIR)/picture_clock_tree.log; exit 1; }
 
 # Spare groups over the faded unit picture, with the reach of the event_clk
-# groups outlined. Generated, committed with this rule.
-doc/spares.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py flow/settings.tcl
+# groups outlined.
+$(PICTURES)spares.png: $(BUILD_DIR)/6_final.odb flow/picture_units.py flow/settings.tcl
 	openroad -python -no_splash -exit flow/picture_units.py $(BUILD_DIR)/6_final.def $@ --spares \
 	  > $(BUILD_DIR)/picture_spares.log 2>&1 || { tail -5 $(BUILD_DIR)/picture_spares.log; exit 1; }
 
-# The specification's table of spare groups. Generated, committed with this rule.
-doc/spare_groups.rst: $(BUILD_DIR)/6_final.odb flow/spare_table.py flow/settings.tcl
+# The specification's table of spare groups.
+$(PICTURES)spare_groups.rst: $(BUILD_DIR)/6_final.odb flow/spare_table.py flow/settings.tcl
 	openroad -python -no_splash -exit flow/spare_table.py $(BUILD_DIR)/6_final.def $@ \
 	  > $(BUILD_DIR)/spare_table.log 2>&1 || { tail -5 $(BUILD_DIR)/spare_table.log; exit 1; }
 
-pictures: doc/layout.png doc/units.png doc/clock_tree.png doc/spares.png doc/spare_groups.rst
+pictures: $(addprefix $(PICTURES),layout.png units.png clock_tree.png spares.png spare_groups.rst)
 
 .PHONY: pictures
 
 # SIGN-OFF
 
 early: $(BUILD_DIR)/3_place.odb
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early$(LAYOUT_SUFFIX)
 
 # The 140 MHz grade's constraints on the same placement.
 early-140: $(BUILD_DIR)/3_place.odb
@@ -230,18 +277,20 @@ early-140: $(BUILD_DIR)/3_place.odb
 early-synth: $(SYNTH_NETLIST)
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_synth
 
-# The whole sign-off of both grades, one after the other, then the project's
-# own checks of what it does not measure. Side by side, the two runs took
-# more than the machine's 47 GB once another job ran beside them.
-# SIGNOFF_FLAGS=--release applies the release bars to both runs.
+# The whole sign-off of the landscape layout at both grades, one after the
+# other, then the project's own checks of what it does not measure, then the
+# same for the portrait layout. Side by side, two runs took more than the
+# machine's 47 GB once another job ran beside them. SIGNOFF_FLAGS=--release
+# applies the release bars to every run.
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS :=
 
 signoff: final views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG)
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG_140)
+	$(if $(GRADE_140),signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG_140))
 	BUILD_DIR=$(BUILD_DIR) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
-	$(MAKE) --no-print-directory checks sram-hold view-readback checks-140
+	$(MAKE) --no-print-directory checks sram-hold view-readback $(if $(GRADE_140),checks-140)
+	$(if $(FLOORPLAN),,$(MAKE) --no-print-directory FLOORPLAN=portrait signoff)
 
 # VIEW READ-BACK
 
@@ -251,7 +300,7 @@ signoff: final views
 READBACK_ARGS :=
 
 view-readback: views
-	@$(PYTHON) checks/view_readback.py --views views --build $(VIEWS_DIR) --out build/V_readback $(READBACK_ARGS)
+	@$(PYTHON) checks/view_readback.py --views $(VIEWS_COMMITTED) --build $(VIEWS_DIR) --out build/V_readback$(LAYOUT_SUFFIX) $(READBACK_ARGS)
 
 # The 140 MHz grade's SDCs with the shared timing models.
 view-readback-140: views
@@ -265,17 +314,19 @@ view-readback-140: views
 # Each step prints one line, and the last line counts them. A step that cannot
 # run fails like one that finds a fault. Sign-off's verdict on the routed
 # layout fails the step unless every miss stands in signoff/pending.
-# Synthesis runs first, then three lanes side by side, each at a pinned
-# thread count: the bench side beside the layout, and the proofs and the
-# layout's own checks beside sign-off's layout checks. A lane stops at its
-# first failed step, and the steps it leaves fail as not run. A step that
-# needs the layout of another lane waits for that lane's step.
+# Synthesis runs first, then five lanes side by side, each at a pinned
+# thread count: the bench side, the landscape layout with sign-off's layout
+# checks, the landscape layout's own checks, the proofs, and the portrait
+# layout with its checks. A lane stops at its first failed step, and the steps
+# it leaves fail as not run. A step that needs the layout of another lane
+# waits for that lane's step.
 CI_JOBS := 6
-CI_LANE_bench := model-tests bench-signoff bench-140 grade-description
+CI_LANE_bench := model-tests bench-signoff bench-140 grade-description layout-description
 CI_LANE_layout := place floorplan-check early early-140 final views layout-signoff
 CI_LANE_checks := wait-views clock-report top-metal2 view-readback layout-signoff-140 view-readback-140
 CI_LANE_proofs := equivalence wait-final equivalence-paired scan-shift four-state
-CI_LANES := bench layout checks proofs
+CI_LANE_portrait := $(addprefix portrait-,place floorplan-check early final views layout-signoff clock-report view-readback)
+CI_LANES := bench layout checks proofs portrait
 CI_STEPS := synth $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_WAIT_S := 5400
 
@@ -334,6 +385,7 @@ ci-bench-signoff:
 
 ci-bench-140: bench-140
 ci-grade-description: grade-description
+ci-layout-description: layout-description
 ci-synth: synth
 ci-place: place
 
@@ -346,7 +398,7 @@ ci-final: final
 ci-views: views
 
 ci-layout-signoff: final views
-	signoff run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --out build/signoff_layout \
+	signoff run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --out build/signoff_layout$(LAYOUT_SUFFIX) \
 	  --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,clocks,rebuilt
 
 # The 140 MHz grade's checks that its constraints change, on the same layout.
@@ -362,13 +414,17 @@ ci-equivalence-paired: equivalence-paired
 ci-scan-shift: scan-shift
 ci-four-state: four-state
 ci-top-metal2: top-metal2
+
+# The portrait layout's lane runs the same steps in its own build folder.
+ci-portrait-%:
+	$(MAKE) --no-print-directory FLOORPLAN=portrait ci-$*
 ci-view-readback: view-readback
 ci-view-readback-140: view-readback-140
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 clean:
-	rm -rf $(BUILD_DIR) $(BENCH_DIR) build/signoff_early build/signoff_early_140 build/signoff_early_synth
+	rm -rf $(BUILD_DIR) $(BENCH_DIR) build/signoff_early$(LAYOUT_SUFFIX) build/signoff_early_140 build/signoff_early_synth
 
 include tools/tools.mk
 include tools/checks.mk

@@ -143,12 +143,61 @@ proc channel_at_end {inst direction} {
   return ""
 }
 
+# Each repair makes a tie cell for every macro pin that is tied to a constant
+# (about 400 a pair) and leaves it where it finds room. On the portrait layout
+# most of them stood at a channel's opening, and their nets filled the
+# channel's tracks along its whole length, so that other nets went round the
+# macros. With channel_tie_cells set, a tie cell that drives macro pins alone
+# moves under the first of them, in the channel.
+proc place_tie_cells {} {
+  if {!$::channel_tie_cells} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set keys [lsort -unique [lmap pin $pins {lindex [pair_of_macro [$pin getInst]] 0}]]
+    if {[llength $keys] != 1 || [lindex $keys 0] eq ""} {
+      continue
+    }
+    set group [$block findGroup channel_[lindex $keys 0]]
+    set channel [lindex [[$group getRegion] getBoundaries] 0]
+    set box [[lindex $pins 0] getBBox]
+    set master [$inst getMaster]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {min(max([$box yMin], [$channel yMin]), [$channel yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+    incr moved
+  }
+  return $moved
+}
+
 # Cells added since the floorplan (repair buffers, tie cells, hold cells) join
 # their channel too, or legalization would push them out along it. So does a run
 # of repeaters that leaves a channel and comes back to it.
 proc fill_channels {} {
   set block [ord::get_db_block]
-  set added 0
+  set added [place_tie_cells]
   dict for {pair cells} [interface_cells] {
     set group [$block findGroup channel_$pair]
     foreach cell $cells {
@@ -345,6 +394,7 @@ proc channel_of_driver {inst} {
 # moved some by a millimetre.
 proc join_regions {} {
   set block [ord::get_db_block]
+  place_tie_cells
   set boxes {}
   foreach region [$block getRegions] {
     set group [$block findGroup [$region getName]]

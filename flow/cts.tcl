@@ -13,13 +13,14 @@ proc um {value} {
 
 # CLOCK ROOT
 
-# The unit clock gates sit beside the root of the core clock, above the middle
-# of the south edge, each with its enable flop (and any buffers of the enable)
-# next to it.
+# The unit clock gates sit in a row beside the root of the core clock, each
+# with its enable flop (and any buffers of the enable) next to it: above the
+# clock pin on the south edge, or east of it, level with the pin, on the west
+# edge, the row then starting clock_root_height inside the core.
 set core_box [$block getCoreArea]
 set clock_port [$block findBTerm core_clk]
-set root_x [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2}]
-set root_y [expr {[$core_box yMin] + [um $clock_root_height]}]
+set port_x [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2}]
+set port_y [expr {([[$clock_port getBBox] yMin] + [[$clock_port getBBox] yMax]) / 2}]
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -32,6 +33,19 @@ foreach inst [$block getInsts] {
   }
 }
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+switch $clock_root_edge {
+  south {
+    set root_x $port_x
+    set root_y [expr {[$core_box yMin] + [um $clock_root_height]}]
+  }
+  west {
+    set root_x [expr {[$core_box xMin] + [um $clock_root_height] + [llength $gates] / 2 * [um $clock_gate_pitch]}]
+    set root_y $port_y
+  }
+  default {
+    error "no clock root on the $clock_root_edge edge"
+  }
+}
 
 set slot 0
 foreach gate $gates {
@@ -105,8 +119,15 @@ foreach iterm [$port_net getITerms] {
 }
 set root_buffers {}
 for {set k 0} {$k < $clock_root_buffers} {incr k} {
-  set x [expr {$root_x + ($k - ($clock_root_buffers - 1) / 2.0) * [um 20.0]}]
-  lappend root_buffers [place_buffer clock_root_$k $clock_root_buffer $port_net [expr {round($x)}] [expr {[$core_box yMin] + [um 10.0]}]]
+  set along [expr {($k - ($clock_root_buffers - 1) / 2.0) * [um 20.0]}]
+  if {$clock_root_edge eq "south"} {
+    set x [expr {round($root_x + $along)}]
+    set y [expr {[$core_box yMin] + [um 10.0]}]
+  } else {
+    set x [expr {[$core_box xMin] + [um 10.0]}]
+    set y [expr {round($port_y + $along)}]
+  }
+  lappend root_buffers [place_buffer clock_root_$k $clock_root_buffer $port_net $x $y]
 }
 
 # TRUNKS
@@ -579,8 +600,15 @@ dict for {pair pins} $pairs {
   set gate [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
   set unit [clock_branch_name $gate]
   dict set unit_pins $pair [lmap pin [lindex [dict get $branches $unit] 2] {sta::db_to_sta_pin $pin}]
-  set x [expr {$root_x + round(([llength [dict keys $unit_pins]] - 3.5) * 12.0 * $dbu)}]
-  set y [expr {[$core_box yMin] + [um 24.0]}]
+  # The gate copies stand in a row between the clock pin and the unit gates.
+  set along [expr {round(([llength [dict keys $unit_pins]] - 3.5) * 12.0 * $dbu)}]
+  if {$clock_root_edge eq "south"} {
+    set x [expr {$root_x + $along}]
+    set y [expr {[$core_box yMin] + [um 24.0]}]
+  } else {
+    set x [expr {[$core_box xMin] + [um 24.0]}]
+    set y [expr {$port_y + $along}]
+  }
   puts "cts: $pair clock branch of [build_sram_branch $pair $gate $port_net $pins $x $y] cells from the clock pin"
 }
 puts "cts: [join_regions] branch cells joined their regions"

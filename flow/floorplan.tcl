@@ -72,35 +72,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # MACRO SANDWICHES
 
-# West column: band 0 north, broadband in the middle, band 1 south. East column:
-# band 2 north, band 3 south, and band 4 in the middle when there is one. With two
-# bands, or where three sandwiches do not fit a column, band 1 goes east.
 set sandwich [expr {2 * $macro_height + $channel_height}]
-set west {band0 broadband}
-set east {}
-for {set band 1} {$band < $bands} {incr band} {
-  lappend east band$band
-}
-if {$bands >= 3 && 3 * $sandwich + 4 * $halo_other <= $core_height} {
-  set west [linsert $west end [lindex $east 0]]
-  set east [lrange $east 1 end]
-}
-if {[llength $east] == 3} {
-  set east [list [lindex $east 0] [lindex $east 2] [lindex $east 1]]
-} elseif {[llength $east] > 3} {
-  error "$bands bands do not fit the two macro columns"
-}
-
-proc slot_bottoms {count} {
-  global core_ly core_uy core_height sandwich
-  set north [expr {$core_uy - $sandwich}]
-  switch $count {
-    0 {return {}}
-    1 {return [list $north]}
-    2 {return [list $north $core_ly]}
-    3 {return [list $north [expr {$core_ly + ($core_height - $sandwich) / 2}] $core_ly]}
-  }
-}
 
 proc place_pair {pair x bottom} {
   global pairs macro_height channel_height
@@ -114,15 +86,69 @@ proc place_pair {pair x bottom} {
   $even setPlacementStatus FIRM
 }
 
-set west_x $core_lx
-set east_x [expr {$core_ux - $macro_width}]
-foreach pair $west bottom [slot_bottoms [llength $west]] {
-  place_pair $pair $west_x $bottom
-  dict set slots $pair [list west $west_x $bottom]
-}
-foreach pair $east bottom [slot_bottoms [llength $east]] {
-  place_pair $pair $east_x $bottom
-  dict set slots $pair [list east $east_x $bottom]
+if {[llength $macro_column] > 0} {
+  # One column along the east edge in the configured order from the north,
+  # the first sandwich flush with the core's north edge, the last with its
+  # south edge, and the rest of the height shared out between them.
+  if {[lsort [dict keys $pairs]] ne [lsort $macro_column]} {
+    error "the macro column [join $macro_column {, }] does not name the pairs [join [dict keys $pairs] {, }]"
+  }
+  set count [llength $macro_column]
+  set spare_height [expr {$core_height - $count * $sandwich}]
+  if {$spare_height < 2 * $halo_other * ($count - 1)} {
+    error [format "%d sandwiches of %.2f um do not fit a core %.2f um tall" $count $sandwich $core_height]
+  }
+  set gap [expr {$spare_height / ($count - 1)}]
+  set column_x [expr {$core_ux - $macro_width}]
+  set k 0
+  foreach pair $macro_column {
+    set bottom [expr {$core_uy - ($k + 1) * $sandwich - $k * $gap}]
+    place_pair $pair $column_x $bottom
+    dict set slots $pair [list east $column_x $bottom]
+    incr k
+  }
+  puts [format "floorplan: one column of %d sandwiches of %.2f um, %.2f um of the core's height left, gaps of %.2f um" \
+    $count $sandwich $spare_height $gap]
+} else {
+  # West column: band 0 north, broadband in the middle, band 1 south. East column:
+  # band 2 north, band 3 south, and band 4 in the middle when there is one. With two
+  # bands, or where three sandwiches do not fit a column, band 1 goes east.
+  set west {band0 broadband}
+  set east {}
+  for {set band 1} {$band < $bands} {incr band} {
+    lappend east band$band
+  }
+  if {$bands >= 3 && 3 * $sandwich + 4 * $halo_other <= $core_height} {
+    set west [linsert $west end [lindex $east 0]]
+    set east [lrange $east 1 end]
+  }
+  if {[llength $east] == 3} {
+    set east [list [lindex $east 0] [lindex $east 2] [lindex $east 1]]
+  } elseif {[llength $east] > 3} {
+    error "$bands bands do not fit the two macro columns"
+  }
+
+  proc slot_bottoms {count} {
+    global core_ly core_uy core_height sandwich
+    set north [expr {$core_uy - $sandwich}]
+    switch $count {
+      0 {return {}}
+      1 {return [list $north]}
+      2 {return [list $north $core_ly]}
+      3 {return [list $north [expr {$core_ly + ($core_height - $sandwich) / 2}] $core_ly]}
+    }
+  }
+
+  set west_x $core_lx
+  set east_x [expr {$core_ux - $macro_width}]
+  foreach pair $west bottom [slot_bottoms [llength $west]] {
+    place_pair $pair $west_x $bottom
+    dict set slots $pair [list west $west_x $bottom]
+  }
+  foreach pair $east bottom [slot_bottoms [llength $east]] {
+    place_pair $pair $east_x $bottom
+    dict set slots $pair [list east $east_x $bottom]
+  }
 }
 dict for {pair slot} $slots {
   puts "floorplan: $pair at $slot"
@@ -169,8 +195,10 @@ dict for {pair slot} $slots {
 # PINS
 
 # Pins of one edge go in table order, bus bits ascending, centred on a point of
-# that edge. West and east pins are on the horizontal layer, south pins on the
-# vertical one.
+# that edge. West and east pins are on the horizontal layer, north and south
+# pins on the vertical one. The layout's pin_edges setting gives each group's
+# edge: the demodulator's ports, the event ports with event_clk, the clock,
+# reset and test pins, and the scan pairs.
 proc port_bits {pattern} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -208,36 +236,73 @@ proc place_edge_pins {edge names center} {
         set x [expr {round($start / $track_pitch_x) * $track_pitch_x}]
         place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $pin_inset] -pin_size [list $pin_width $pin_depth]
       }
+      north {
+        set x [expr {round($start / $track_pitch_x) * $track_pitch_x}]
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x [expr {$die_height - $pin_inset}]] -pin_size [list $pin_width $pin_depth]
+      }
+      default {
+        error "no pin edge $edge"
+      }
     }
     set start [expr {$start + $pin_pitch}]
   }
 }
 
-set broadband_channel [expr {[lindex [dict get $slots broadband] 2] + $sandwich / 2}]
+# Points along each edge: the broadband pair's channel, the middle of the core,
+# and the middle of the logic beside the macros, which on a north or south edge
+# is the core west of the macro column.
+set column_west $core_ux
+dict for {pair slot} $slots {
+  if {[lindex $slot 0] eq "east"} {
+    set column_west [expr {min($column_west, [lindex $slot 1] - $halo_other)}]
+  }
+}
+set logic_middle_x [expr {($core_lx + $column_west) / 2}]
+proc edge_point {edge what} {
+  global slots sandwich core_ly core_height die_width logic_middle_x
+  switch $what/$edge {
+    demod/west - demod/east {return [expr {[lindex [dict get $slots broadband] 2] + $sandwich / 2}]}
+    demod/north - demod/south - event/north - event/south {return $logic_middle_x}
+    event/west - event/east - control/west - control/east {return [expr {$core_ly + $core_height / 2}]}
+    control/south - control/north {return [expr {$die_width / 2}]}
+  }
+  error "no point for the $what pins on the $edge edge"
+}
+
 set demod {}
 foreach pattern {demod_valid demod_ready demod_config demod_last demod_data*} {
   lappend demod {*}[port_bits $pattern]
 }
-place_edge_pins west $demod $broadband_channel
+set edge [dict get $pin_edges demod]
+place_edge_pins $edge $demod [edge_point $edge demod]
 
 set event {}
 foreach pattern {event_clk event_tvalid event_tready event_tlast event_tdata*} {
   lappend event {*}[port_bits $pattern]
 }
-place_edge_pins east $event [expr {$core_ly + $core_height / 2}]
+set edge [dict get $pin_edges event]
+place_edge_pins $edge $event [edge_point $edge event]
 
-# Each scan pair sits under the strip of its chain, the event chain at the east
-# end. The clock, resets and test pins are in the middle of the south edge.
+# Each scan pair sits beside the strip of its chain, the event chain at the
+# end nearest the event ports: west to east on the south edge, north to south
+# on the west edge. The clock, resets and test pins are in the middle of
+# their edge.
 set scan_pairs [expr {$scan_chains_core + 1}]
+set edge [dict get $pin_edges scan]
 for {set i 0} {$i < $scan_pairs} {incr i} {
-  set x [expr {$core_lx + ($i + 0.5) * $core_width / $scan_pairs}]
-  place_edge_pins south [list "scan_in\[$i\]" "scan_out\[$i\]"] $x
+  switch $edge {
+    south {set point [expr {$core_lx + ($i + 0.5) * $core_width / $scan_pairs}]}
+    west {set point [expr {$core_uy - ($i + 0.5) * $core_height / $scan_pairs}]}
+    default {error "no scan pin order for the $edge edge"}
+  }
+  place_edge_pins $edge [list "scan_in\[$i\]" "scan_out\[$i\]"] $point
 }
 set control {}
 foreach pattern {core_rst_n scan_en core_clk test_mode event_rst_n} {
   lappend control {*}[port_bits $pattern]
 }
-place_edge_pins south $control [expr {$die_width / 2}]
+set edge [dict get $pin_edges control]
+place_edge_pins $edge $control [edge_point $edge control]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

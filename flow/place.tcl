@@ -38,7 +38,16 @@ dict for {left macros} $columns {
   for {set i 0} {$i < [llength $macros] - 1} {incr i} {
     lassign [lindex $macros $i] bottom top right
     set next [lindex $macros [expr {$i + 1}] 0]
-    if {$next - $top <= ($channel_height + 1.0) * [$block getDbUnitsPerMicron]} {
+    set gap [expr {$next - $top}]
+    if {$gap < ($channel_height - 1.0) * [$block getDbUnitsPerMicron]} {
+      # A gap narrower than a channel, between two sandwiches of a single
+      # column, is open at one end only, and the placer filled its few rows
+      # with band registers far from their logic. It is blocked whole.
+      odb::dbBlockage_create $block $left $top $right $next
+      incr blocked
+      continue
+    }
+    if {$gap <= ($channel_height + 1.0) * [$block getDbUnitsPerMicron]} {
       continue
     }
     set half [expr {($right - $left) / 2}]
@@ -50,7 +59,7 @@ dict for {left macros} $columns {
     incr blocked
   }
 }
-puts "place: outer halves of $blocked column gaps blocked"
+puts "place: $blocked column gaps blocked, whole or their outer halves"
 
 # GLOBAL PLACEMENT
 

@@ -167,3 +167,23 @@ set spare_branch_groups {
   ungated_event_clk     2 evf
   ungated_core_clk      2 cof
 }
+
+# LAYOUTS
+
+# One netlist has two layouts: the landscape macro, which the settings above
+# describe, and the portrait derivative, whose outline, pin edges, macro column,
+# clock root and spare grid stand in flow/layouts/portrait.tcl. FLOORPLAN names
+# the layout; unset, it is the landscape one.
+set floorplan [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne "" ? $::env(FLOORPLAN) : "landscape"}]
+set pin_edges {demod west event east control south scan south}
+set macro_column {}             ;# empty: the landscape's two columns
+set clock_root_edge south       ;# the edge of the core_clk pin, beside which the root stands
+set spare_pitch_y $spare_pitch  ;# at most, between rows of the centre region's groups
+set channel_tie_cells 0         ;# 1: tie cells of macro pins stand under their pins
+if {$floorplan ne "landscape"} {
+  set layout_file [file join [file dirname [info script]] layouts $floorplan.tcl]
+  if {![file exists $layout_file]} {
+    error "settings: no layout $floorplan, no $layout_file"
+  }
+  source $layout_file
+}

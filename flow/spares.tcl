@@ -143,8 +143,9 @@ proc register_clusters {regs k} {
 # Each entry: name, x, y (dbu), branch, and the channel group to join or "".
 set places {}
 
-# The centre region lies between the two macro columns, with their halos.
-set west 0
+# The centre region lies between the two macro columns, with their halos, or
+# between the core's west edge and a single column on the east.
+set west [expr {[[$block getCoreArea] xMin] - $halo_other * $dbu}]
 set east Inf
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -162,7 +163,7 @@ set east [expr {$east - $halo_other * $dbu}]
 set south [[$block getCoreArea] yMin]
 set north [[$block getCoreArea] yMax]
 set columns [expr {int(ceil(($east - $west) / ($spare_pitch * $dbu)))}]
-set rows [expr {int(ceil(($north - $south) / ($spare_pitch * $dbu)))}]
+set rows [expr {int(ceil(($north - $south) / ($spare_pitch_y * $dbu)))}]
 puts [format "spares: centre region %.1f to %.1f um by %.1f to %.1f um, grid of %d columns and %d rows (%.1f x %.1f um)" \
   [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] [expr {$south / double($dbu)}] [expr {$north / double($dbu)}] \
   $columns $rows [expr {($east - $west) / double($columns * $dbu)}] [expr {($north - $south) / double($rows * $dbu)}]]
@@ -248,6 +249,7 @@ foreach reg $registers {
     }
   }
   if {!$covered} {
+    puts [format "spares: reach%d for a register of %s at (%.1f, %.1f) um" $added $branch [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     lappend places [list reach$added $x $y $branch [lindex $reg 4]]
     incr added
   }

@@ -1,4 +1,4 @@
-include = ["signoff/das_frontend.limits.toml", "signoff/das_frontend_block.toml"]
+include = ["signoff/das_frontend.limits.toml", "signoff/das_frontend_block.toml", "signoff/das_frontend_landscape.toml"]
 design = "design.json"
 patience = 3
 

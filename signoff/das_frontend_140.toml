@@ -1,4 +1,4 @@
-include = ["signoff/das_frontend_140.limits.toml", "signoff/das_frontend_block.toml"]
+include = ["signoff/das_frontend_140.limits.toml", "signoff/das_frontend_block.toml", "signoff/das_frontend_landscape.toml"]
 design = "designs/das_frontend_140.json"
 patience = 3
 

@@ -1,12 +1,3 @@
-# The layout's build folder: -D build=... judges another one, such as a trial.
-[vars]
-build = "build/das_frontend"
-
-[files]
-synth = "$build/synth/das_frontend.v"
-def = "$build/6_final.def"
-gds = "$build/6_final.gds"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -122,19 +113,3 @@ plusargs = ["+seed=1"]
 # of the layout, before a release.
 [decks]
 extra_rules = false
-
-[[rebuilt]]
-committed = "views/*.lef"
-built = "$build/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "$build/views/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "$build/views/*.sdc"
-
-[[rebuilt]]
-committed = "views/*_pins.txt"
-built = "$build/views/*_pins.txt"
