@@ -18,7 +18,7 @@ define synthesize
 	  --out $(1)/unit_counts.txt
 endef
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+$(SYNTH_NETLIST): $(SYNTH_STAMPS)/synth.sum
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
 # LAYOUT
@@ -53,9 +53,10 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sum
 
 # One session for the layout views and the parasitics, then one for each
 # mode's SDC and one for each mode and corner's timing model, from the layout
-# in $(1) into the views folder $(2). The 140 MHz grade gets its own SDCs. Its
-# timing models are written too and must equal the 125 MHz grade's apart from
-# their names, since the grades share one set.
+# in $(1) into the views folder $(2). On the landscape layout the 140 MHz
+# grade gets its own SDCs. Its timing models are written too and must equal
+# the 125 MHz grade's apart from their names, since the grades share one set.
+# The portrait layout has the 125 MHz grade alone.
 VIEW_THREADS := 4
 VIEW_SESSION = BUILD_DIR=$(1) VIEWS_DIR=$(2) THREADS=$(VIEW_THREADS) VIEW_HOOK=tools/views_hook.tcl $(3) \
 	laypnr -no_splash -exit -threads $(VIEW_THREADS) -log $(1)/$(4).log flow/$(5).tcl \
@@ -68,16 +69,20 @@ define build_views
 	$(call VIEW_SESSION,$(1),$(2),,views,views)
 	for mode in func shift; do \
 	  $(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode,views_$$mode,views_sdc); \
-	  $(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode $(GRADE_140_VIEW),views_140_$$mode,views_sdc); \
+	  $(if $(GRADE_140),$(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode $(GRADE_140_VIEW),views_140_$$mode,views_sdc);) \
 	  for corner in slow fast; do \
 	    $(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode VIEW_CORNER=$$corner,views_$${mode}_$$corner,views_timing); \
+	    $(if $(GRADE_140),$(call grade_140_model,$(1),$(2))) \
+	  done; \
+	done
+endef
+
+define grade_140_model
 	    $(call VIEW_SESSION,$(1),$(2),VIEW_MODE=$$mode VIEW_CORNER=$$corner $(GRADE_140_VIEW),views_140_$${mode}_$$corner,views_timing); \
 	    tail -n +2 $(2)/$(DESIGN)_140_$${mode}_$$corner.lib | sed 's/$(DESIGN)_140_/$(DESIGN)_/' > $(2)/grade_140.lib; \
 	    tail -n +2 $(2)/$(DESIGN)_$${mode}_$$corner.lib | cmp -s - $(2)/grade_140.lib \
 	      || { echo "views: the 140 MHz grade's $$mode $$corner timing model differs from the 125 MHz grade's"; exit 1; }; \
-	    rm $(2)/$(DESIGN)_140_$${mode}_$$corner.lib $(2)/grade_140.lib; \
-	  done; \
-	done
+	    rm $(2)/$(DESIGN)_140_$${mode}_$$corner.lib $(2)/grade_140.lib;
 endef
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.sum
@@ -87,7 +92,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.sum
 # FOUR-STATE BENCH
 
 # The same runs as the bench target, in the four-state simulator.
-bench-four-state: $(STAMPS)/bench.sum
+bench-four-state: $(SYNTH_STAMPS)/bench.sum
 	mkdir -p $(BENCH_DIR)/four_state
 	$(BENCH_RUNS) | while read -r name plusargs; do \
 	  poppy sim -nospecify --threads $(THREADS) $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs \
