@@ -193,7 +193,75 @@ proc find_named {kind name} {
   return $object
 }
 
+# TARGETS
+
+# Each layout is judged against its own table, chosen by the layout name, and
+# never against the flow's settings, which build the layout being judged.
+# FLOORPLAN_TARGETS names another layout's table, as when a layout should be
+# seen to fail the other one's targets.
+set targets {
+  landscape {
+    aspect         1.60
+    die_area       {6.34 6.35}
+    die_width      {}
+    die_height     {}
+    utilization    0.62
+    pin_edges {
+      demod_*     west
+      event_t*    east
+      event_clk   east
+      core_clk    south
+      core_rst_n  south
+      event_rst_n south
+      scan_*      south
+      test_mode   south
+    }
+    descending_buses {}
+    columns {
+      west {band0 broadband band1}
+      east {band2 band4 band3}
+    }
+    stack_gap      228.54
+    channel        100.0
+    spare_reach    300
+    channel_groups 2
+    spare_grid     {6 7}
+  }
+  portrait {
+    aspect         0.625
+    die_area       {6.34 6.35}
+    die_width      {1980 2000}
+    die_height     {3170 3210}
+    utilization    0.62
+    pin_edges {
+      demod_*     north
+      event_t*    south
+      event_clk   south
+      core_clk    west
+      core_rst_n  west
+      event_rst_n west
+      scan_*      west
+      test_mode   west
+    }
+    descending_buses {scan_in scan_out}
+    columns {
+      east {broadband band0 band1 band2 band3 band4}
+    }
+    stack_gap      40.70
+    channel        100.0
+    spare_reach    300
+    channel_groups 2
+    spare_grid     {4 12}
+  }
+}
+set target_name [expr {[info exists ::env(FLOORPLAN_TARGETS)] && $::env(FLOORPLAN_TARGETS) ne "" ? $::env(FLOORPLAN_TARGETS) : $floorplan}]
+
 if {[catch {
+
+if {![dict exists $targets $target_name]} {
+  error "no targets for a $target_name layout, only for [join [dict keys $targets] { and }]"
+}
+set target [dict get $targets $target_name]
 
 # LAYOUT
 
@@ -215,14 +283,31 @@ set core [box_um [$block getCoreArea]]
 lassign $die die_lx die_ly die_ux die_uy
 lassign $core core_lx core_ly core_ux core_uy
 puts "floorplan check on $layout"
+puts "the $floorplan layout against the $target_name targets"
 
 # OUTLINE AND UTILIZATION
 
 set die_width [expr {$die_ux - $die_lx}]
 set die_height [expr {$die_uy - $die_ly}]
 set aspect [expr {$die_width / $die_height}]
-verdict aspect [expr {abs($aspect - $die_aspect) <= 0.01 * $die_aspect}] \
-  [format "die %.2f x %.2f um, %.3f (target %.2f)" $die_width $die_height $aspect $die_aspect]
+set aspect_target [dict get $target aspect]
+verdict aspect [expr {abs($aspect - $aspect_target) <= 0.01 * $aspect_target}] \
+  [format "die %.2f x %.2f um, %.3f (target %s)" $die_width $die_height $aspect $aspect_target]
+
+# The die box is read in database units, so the area is that of the snapped outline.
+set die_mm2 [expr {$die_width * $die_height / 1e6}]
+lassign [dict get $target die_area] area_low area_high
+verdict die_area [expr {$die_mm2 >= $area_low && $die_mm2 <= $area_high}] \
+  [format "die %.4f mm2 (window %s to %s mm2)" $die_mm2 $area_low $area_high]
+
+if {[llength [dict get $target die_width]] > 0} {
+  lassign [dict get $target die_width] width_low width_high
+  lassign [dict get $target die_height] height_low height_high
+  verdict die_size [expr {$die_width >= $width_low && $die_width <= $width_high
+      && $die_height >= $height_low && $die_height <= $height_high}] \
+    [format "die %.2f x %.2f um (width %s to %s um, height %s to %s um)" \
+      $die_width $die_height $width_low $width_high $height_low $height_high]
+}
 
 set cell_total 0.0
 set macro_total 0.0
@@ -237,9 +322,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set used [expr {($cell_total + $macro_total) / $core_area}]
-verdict utilization [expr {abs($used - $utilization) <= 0.03}] \
+set used_target [dict get $target utilization]
+verdict utilization [expr {abs($used - $used_target) <= 0.03}] \
   [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f%% +-3)" \
-    [expr {100 * $used}] $cell_total $macro_total $core_area [expr {100 * $utilization}]]
+    [expr {100 * $used}] $cell_total $macro_total $core_area [expr {100 * $used_target}]]
 
 # MACROS
 
@@ -260,6 +346,7 @@ foreach inst [$block getInsts] {
 set count [llength [dict keys $macros]]
 verdict macro_pairs [expr {$count >= 3 && [dict exists $macros broadband]}] "$count pairs: [dict keys $macros]"
 
+set channel_target [dict get $target channel]
 set outside {}
 set wrong_orient {}
 set not_facing {}
@@ -286,7 +373,7 @@ dict for {pair banks} $macros {
     lassign [dict get $boxes $pair even] ex1 ey1 ex2 ey2
     lassign [dict get $boxes $pair odd] ox1 oy1 ox2 oy2
     set gap [expr {$ey1 - $oy2}]
-    if {abs($ex1 - $ox1) > 0.01 || abs($gap - $channel_height) > 0.05 * $channel_height} {
+    if {abs($ex1 - $ox1) > 0.01 || abs($gap - $channel_target) > 0.05 * $channel_target} {
       lappend not_facing [format "%s: even at x %.2f y %.2f, odd at x %.2f top %.2f, channel %.1f um" \
         $pair $ex1 $ey1 $ox1 $oy2 $gap]
     }
@@ -296,7 +383,7 @@ verdict macros_in_core [expr {[llength $outside] == 0}] [expr {[llength $outside
 verdict macro_orientation [expr {[llength $wrong_orient] == 0}] \
   [expr {[llength $wrong_orient] ? [join $wrong_orient "; "] : "even R0, odd MX"}]
 verdict pairs_face [expr {[llength $not_facing] == 0}] \
-  [expr {[llength $not_facing] ? [join $not_facing "; "] : "each pair faces itself across a $channel_height um channel"}]
+  [expr {[llength $not_facing] ? [join $not_facing "; "] : "each pair faces itself across a $channel_target um channel"}]
 
 set all_boxes {}
 dict for {pair banks} $boxes {
@@ -316,6 +403,61 @@ for {set i 0} {$i < [llength $all_boxes]} {incr i} {
 }
 verdict macro_halos [expr {[llength $clashes] == 0}] \
   [expr {[llength $clashes] ? [join $clashes "; "] : "no macro within $halo_other um of another"}]
+
+# Each column of the targets holds its sandwiches in order from the north,
+# against its own core edge, the first flush with the core's north edge and
+# the last with its south edge, with equal gaps between them.
+set gap_target [dict get $target stack_gap]
+set problems {}
+set stacks {}
+set planned {}
+dict for {side order} [dict get $target columns] {
+  set found {}
+  foreach pair $order {
+    dict set planned $pair 1
+    if {![dict exists $boxes $pair even] || ![dict exists $boxes $pair odd]} {
+      lappend problems "no $pair pair for the $side column"
+      continue
+    }
+    lassign [dict get $boxes $pair odd] x1 bottom x2
+    set top [lindex [dict get $boxes $pair even] 3]
+    set edge_x [expr {$side eq "west" ? $x1 - $core_lx : $core_ux - $x2}]
+    if {abs($edge_x) > 0.01} {
+      lappend problems [format "%s stands %.2f um off the core's %s edge" $pair $edge_x $side]
+    }
+    lappend found [list $pair $bottom $top]
+  }
+  if {[llength $found] == 0} {
+    continue
+  }
+  set found [lsort -real -decreasing -index 1 $found]
+  set from_north [lmap item $found {lindex $item 0}]
+  if {$from_north ne $order} {
+    lappend problems "the $side column should hold [join $order {, }] from the north"
+  }
+  if {abs([lindex $found 0 2] - $core_uy) > 0.01} {
+    lappend problems [format "%s ends %.2f um below the core's north edge" [lindex $found 0 0] [expr {$core_uy - [lindex $found 0 2]}]]
+  }
+  if {abs([lindex $found end 1] - $core_ly) > 0.01} {
+    lappend problems [format "%s starts %.2f um above the core's south edge" [lindex $found end 0] [expr {[lindex $found end 1] - $core_ly}]]
+  }
+  set gaps {}
+  for {set i 1} {$i < [llength $found]} {incr i} {
+    set gap [expr {[lindex $found [expr {$i - 1}] 1] - [lindex $found $i 2]}]
+    lappend gaps [format %.2f $gap]
+    if {abs($gap - $gap_target) > 0.05} {
+      lappend problems [format "%.2f um between %s and %s" $gap [lindex $found [expr {$i - 1}] 0] [lindex $found $i 0]]
+    }
+  }
+  lappend stacks "$side column [join $from_north {, }] from the north, gaps [join $gaps { }] um"
+}
+dict for {pair banks} $boxes {
+  if {![dict exists $planned $pair]} {
+    lappend problems "$pair is in no column of the targets"
+  }
+}
+verdict macro_stack [expr {[llength $problems] == 0}] \
+  "[join $stacks {; }][expr {[llength $problems] ? "; but [join [lrange $problems 0 5] {; }]" : ""}] (gap target $gap_target um)"
 
 # KEEP-OUTS
 
@@ -399,9 +541,62 @@ dict for {pair cells} $in_channel {
 verdict channels [expr {$strangers == 0}] \
   "$strangers cells in a channel outside its SRAM interface ([join $detail {, }])[expr {$strangers ? ", such as [join [lrange $aliens 0 2] {; }]" : ""}]"
 
-# Band registers keep their module path, so they show where each band's logic went.
+# A column's channels open away from its core edge, towards the logic, and no
+# macro may stand in front of an opening up to the middle of the logic
+# between the columns, or between the one column and the far core edge.
 set center_x [expr {($core_lx + $core_ux) / 2}]
 set center_y [expr {($core_ly + $core_uy) / 2}]
+set logic_west $core_lx
+set logic_east $core_ux
+foreach item $all_boxes {
+  lassign [lindex $item 1] x1 y1 x2 y2
+  if {($x1 + $x2) / 2 < $center_x} {
+    set logic_west [expr {max($logic_west, $x2)}]
+  } else {
+    set logic_east [expr {min($logic_east, $x1)}]
+  }
+}
+set logic_middle [expr {($logic_west + $logic_east) / 2}]
+set problems {}
+set opened {}
+dict for {side order} [dict get $target columns] {
+  set facing [expr {$side eq "west" ? "east" : "west"}]
+  set count 0
+  foreach pair $order {
+    if {![dict exists $channel_boxes $pair]} {
+      lappend problems "no $pair channel"
+      continue
+    }
+    lassign [dict get $channel_boxes $pair] c1 c2 c3 c4
+    set mouth [expr {$facing eq "east" ? $c3 : $c1}]
+    if {($facing eq "east") != ($logic_middle > $mouth)} {
+      lappend problems [format "%s opens %s at x %.2f um, away from the logic's middle at x %.2f um" $pair $facing $mouth $logic_middle]
+      continue
+    }
+    set front [list [expr {min($mouth, $logic_middle)}] $c2 [expr {max($mouth, $logic_middle)}] $c4]
+    set blocked 0
+    foreach item $all_boxes {
+      if {[overlaps $front [lindex $item 1]]} {
+        lappend problems "[lindex $item 0] stands in front of the $pair opening"
+        set blocked 1
+      }
+    }
+    incr count [expr {!$blocked}]
+  }
+  lappend opened "$count of the $side column's [llength $order] channels open $facing"
+}
+verdict channel_openings [expr {[llength $problems] == 0}] \
+  "[join $opened {, }], clear of macros to the logic's middle at x [format %.1f $logic_middle] um[expr {[llength $problems] ? "; but [join [lrange $problems 0 4] {; }]" : ""}]"
+
+# Band registers keep their module path, so they show where each band's logic
+# went. With two columns a register is astray on the far side of the centre,
+# with one column when it is nearer another pair's opening than its own.
+set one_column [expr {[dict size [dict get $target columns]] == 1}]
+set mouths {}
+dict for {pair channel} $channel_boxes {
+  lassign $channel c1 c2 c3 c4
+  dict set mouths $pair [list [expr {$c1 < $center_x ? $c3 : $c1}] [expr {($c2 + $c4) / 2}]]
+}
 set astray {}
 set reach {}
 set sides {}
@@ -427,7 +622,18 @@ dict for {pair channel} $channel_boxes {
       continue
     }
     incr total
-    if {($x < $center_x) != $west_side} {
+    if {$one_column} {
+      set nearest $pair
+      set shortest Inf
+      dict for {other mouth} $mouths {
+        set distance [expr {hypot($x - [lindex $mouth 0], $y - [lindex $mouth 1])}]
+        if {$distance < $shortest} {
+          set shortest $distance
+          set nearest $other
+        }
+      }
+      incr wrong [expr {$nearest ne $pair}]
+    } elseif {($x < $center_x) != $west_side} {
       incr wrong
     }
     lappend distances [expr {hypot($x - $opening_x, $y - $opening_y)}]
@@ -438,7 +644,8 @@ dict for {pair channel} $channel_boxes {
   if {$total == 0} {
     lappend astray "$pair: no registers found"
   }
-  lappend sides [format "%s %d of %d registers on the far side of the centre" $pair $wrong $total]
+  lappend sides [format [expr {$one_column ? "%s %d of %d registers nearer another pair's opening" : "%s %d of %d registers on the far side of the centre"}] \
+    $pair $wrong $total]
 }
 # Where the band logic goes is left to timing-driven placement, so this item
 # fails only when a band's registers cannot be found, and reports the rest.
@@ -447,16 +654,10 @@ verdict band_logic [expr {[llength $astray] == 0}] \
 
 # PINS
 
-set sides {
-  demod_*     west
-  event_t*    east
-  event_clk   east
-  core_clk    south
-  core_rst_n  south
-  event_rst_n south
-  scan_*      south
-  test_mode   south
-}
+set sides [dict get $target pin_edges]
+set bus_edge {}
+set ports 0
+set wrong_ports {}
 set misplaced {}
 set edges {}
 foreach bterm [$block getBTerms] {
@@ -472,8 +673,10 @@ foreach bterm [$block getBTerms] {
     }
   }
   set pins [$bterm getBPins]
+  incr ports
   if {$want eq "" || [llength $pins] == 0} {
     lappend misplaced "$name has no planned edge or no pin"
+    dict set wrong_ports $name 1
     continue
   }
   lassign [box_um [$bterm getBBox]] x1 y1 x2 y2
@@ -481,28 +684,42 @@ foreach bterm [$block getBTerms] {
     west {set ok [expr {$x1 <= $die_lx + 0.01}]; set position $y1}
     east {set ok [expr {$x2 >= $die_ux - 0.01}]; set position $y1}
     south {set ok [expr {$y1 <= $die_ly + 0.01}]; set position $x1}
+    north {set ok [expr {$y2 >= $die_uy - 0.01}]; set position $x1}
+    default {error "no edge $want for $name"}
   }
   if {!$ok} {
     lappend misplaced "$name is not on the $want edge"
+    dict set wrong_ports $name 1
   }
   if {$x1 < $die_lx || $y1 < $die_ly || $x2 > $die_ux || $y2 > $die_uy} {
     lappend misplaced "$name reaches outside the die"
+    dict set wrong_ports $name 1
   }
   if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
     dict lappend edges $bus [list $bit $position]
+    dict set bus_edge $bus $want
   }
 }
 verdict pin_sides [expr {[llength $misplaced] == 0}] \
-  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] "; "] : "every port on its planned edge and inside the die"}]
+  [expr {[llength $misplaced] ? "[dict size $wrong_ports] of $ports ports off their planned edge or outside the die: [join [lrange $misplaced 0 9] {; }]" : "every port on its planned edge and inside the die"}]
+
+# Bits run west to east or south to north, except on the buses that the
+# targets list, whose bit 0 is at the east or north end of their edge.
+set descending [dict get $target descending_buses]
 set unordered {}
+set reversed {}
 dict for {bus bits} $edges {
   set by_bit [lmap item [lsort -integer -index 0 $bits] {lindex $item 1}]
-  if {$by_bit ne [lsort -real $by_bit]} {
-    lappend unordered $bus
+  set falling [expr {$bus in $descending}]
+  set start [expr {[dict get $bus_edge $bus] in {west east} ? "north" : "east"}]
+  if {$by_bit ne [lsort -real [expr {$falling ? "-decreasing" : "-increasing"}] $by_bit]} {
+    lappend unordered "$bus[expr {$falling ? " (wanted from the $start)" : ""}]"
+  } elseif {$falling} {
+    lappend reversed "$bus from the $start"
   }
 }
 verdict pin_order [expr {[llength $unordered] == 0}] \
-  [expr {[llength $unordered] ? "out of bit order: $unordered" : "buses in bit order"}]
+  [expr {[llength $unordered] ? "out of bit order: [join $unordered {, }]" : "buses in bit order[expr {[llength $reversed] ? ", [join $reversed {, }]" : ""}]"}]
 
 # ROUTING LAYERS
 
@@ -762,7 +979,7 @@ verdict tie_fanout [expr {[llength $crowded] == 0}] \
   "[llength $tie_cells] tie cells, largest fanout $largest (limit $spare_tie_fanout)[expr {[llength $crowded] ? ", [join [lrange $crowded 0 4] {; }]" : ""}]"
 
 if {[llength $spare_cells] == 0} {
-  foreach item {spare_names spare_groups spare_fixed spare_inputs spare_outputs spare_branches spare_reach} {
+  foreach item {spare_names spare_groups spare_fixed spare_inputs spare_outputs spare_branches spare_reach spare_channels spare_grid} {
     verdict $item 0 "no spare cells in the layout"
   }
 } else {
@@ -944,6 +1161,7 @@ if {[llength $spare_cells] == 0} {
   # Groups by branch and domain
   set branch_groups {}
   set domain_centres {}
+  set group_centres {}
   dict for {group members} $spare_groups {
     set sum_x 0.0
     set sum_y 0.0
@@ -959,8 +1177,9 @@ if {[llength $spare_cells] == 0} {
         dict set domains $domain 1
       }
     }
+    dict set group_centres $group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
     foreach domain [dict keys $domains] {
-      dict lappend domain_centres $domain [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      dict lappend domain_centres $domain {*}[dict get $group_centres $group]
     }
   }
   set register_counts {}
@@ -986,6 +1205,7 @@ if {[llength $spare_cells] == 0} {
     "groups on the [llength $counts] branches with registers: [join $counts {, }][expr {[llength $short] ? "; fewer than two on [join $short {, }]" : ""}]"
 
   # Reach
+  set reach_target [dict get $target spare_reach]
   set worst {}
   set beyond {}
   foreach place $register_places {
@@ -1002,7 +1222,7 @@ if {[llength $spare_cells] == 0} {
     if {![dict exists $worst $domain] || $nearest > [lindex [dict get $worst $domain] 0]} {
       dict set worst $domain [list $nearest $inst]
     }
-    if {$nearest > $spare_reach} {
+    if {$nearest > $reach_target} {
       dict lappend beyond $domain $inst
     }
   }
@@ -1013,7 +1233,51 @@ if {[llength $spare_cells] == 0} {
     lappend reaches [format "%s worst %.0f um (%s), %d beyond" $domain $distance [$inst getName] $far]
   }
   verdict spare_reach [expr {[dict size $beyond] == 0}] \
-    "[format "nearest group of the register's domain, reach %.0f um" $spare_reach]: [join $reaches {; }]"
+    "[format "nearest group of the register's domain, reach %.0f um" $reach_target]: [join $reaches {; }]"
+
+  # Channels
+  set groups_per_channel [dict get $target channel_groups]
+  set counts {}
+  set short {}
+  foreach pair [lsort [dict keys $channel_boxes]] {
+    lassign [dict get $channel_boxes $pair] c1 c2 c3 c4
+    set inside 0
+    dict for {group centre} $group_centres {
+      lassign $centre x y
+      incr inside [expr {$x > $c1 && $x < $c3 && $y > $c2 && $y < $c4}]
+    }
+    lappend counts "$pair $inside"
+    if {$inside < $groups_per_channel} {
+      lappend short $pair
+    }
+  }
+  verdict spare_channels [expr {[llength $counts] > 0 && [llength $short] == 0}] \
+    "groups inside each macro channel, at least $groups_per_channel: [join $counts {, }][expr {[llength $short] ? "; too few in [join $short {, }]" : ""}]"
+
+  # Grid and count
+  # Groups are told apart by the names that the placement stage gives them.
+  lassign [dict get $target spare_grid] grid_columns grid_rows
+  set kinds {grid 0 channel 0 gap 0 branch 0 reach 0}
+  set found_columns 0
+  set found_rows 0
+  foreach group [dict keys $spare_groups] {
+    if {[regexp {^c(\d+)r(\d+)$} $group -> column row]} {
+      dict incr kinds grid
+      set found_columns [expr {max($found_columns, $column + 1)}]
+      set found_rows [expr {max($found_rows, $row + 1)}]
+    } elseif {[regexp {^ch(band\d+|broadband)[a-z]$} $group]} {
+      dict incr kinds channel
+    } elseif {[regexp {^gap\d+$} $group]} {
+      dict incr kinds gap
+    } elseif {[regexp {^reach\d+$} $group]} {
+      dict incr kinds reach
+    } else {
+      dict incr kinds branch
+    }
+  }
+  set ok [expr {$found_columns == $grid_columns && $found_rows == $grid_rows && [dict get $kinds grid] == $grid_columns * $grid_rows}]
+  verdict spare_grid $ok \
+    "[dict get $kinds grid] grid groups in $found_columns columns and $found_rows rows (target $grid_columns x $grid_rows); [dict size $spare_groups] groups in all: [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]"
 }
 
 # METAL FIX
