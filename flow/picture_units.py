@@ -539,15 +539,26 @@ if args.fix:
 
 left, bottom, right, top = die.xMin(), die.yMin(), die.xMax(), die.yMax()
 PAD = 10
-room = args.width - 2 * PAD
-scale = min(room / (right - left), room / (top - bottom))   # pixels per database unit
+ROW = 18
+width = args.width
+
+# A die taller than wide gets its legend in a column beside the panel, so that
+# the panel keeps most of the picture's width.
+tall = top - bottom > right - left
+LEGEND_WIDTH = 270
+if tall:
+    scale = (width - 3 * PAD - LEGEND_WIDTH) / (right - left)   # pixels per database unit
+else:
+    room = width - 2 * PAD
+    scale = min(room / (right - left), room / (top - bottom))
 panel_height = math.ceil((top - bottom) * scale)
 panel_width = math.ceil((right - left) * scale)
 
-legend_rows = 5 if args.clock else 4 if args.spares else 6 if args.fix else 3
-ROW = 18
-width = args.width
-height = PAD + panel_height + PAD + legend_rows * ROW + PAD
+if tall:
+    height = PAD + panel_height + PAD
+else:
+    legend_rows = 5 if args.clock else 4 if args.spares else 6 if args.fix else 3
+    height = PAD + panel_height + PAD + legend_rows * ROW + PAD
 
 # The zoomed panel of a fix goes under the die, as wide as the die's panel.
 if args.fix:
@@ -556,6 +567,8 @@ if args.fix:
     zoom_height = math.ceil((zoom[3] - zoom[1]) * zoom_scale)
     zoom_top = PAD + panel_height + PAD
     height += zoom_height + PAD
+if tall:
+    height = max(height, PAD + 30 * ROW + PAD)    # rows of the legend column
 
 
 def to_pixels(x, y):
@@ -710,6 +723,19 @@ def scale_bar(end, bar_y, length, pixels_per_unit):
     write(label, x + bar / 2 - text_width(label, 12) / 2, bar_y - 6)
 
 
+def translucent(colour, alpha):
+    chosen = QtGui.QColor(colour)
+    chosen.setAlpha(alpha)
+    return chosen
+
+
+def carded(text, x, y, size=11, bold=False, colour=TEXT):
+    painter.setPen(QtCore.Qt.NoPen)
+    painter.setBrush(QtGui.QBrush(translucent("#ffffff", 220)))
+    painter.drawRect(QtCore.QRectF(x - 2, y - size, text_width(text, size, bold) + 4, size + 4))
+    write(text, x, y, size, bold, colour)
+
+
 panel = QtCore.QRectF(PAD, PAD, panel_width, panel_height)
 painter.setClipRect(panel)
 
@@ -745,10 +771,24 @@ for kind in ORDER:
     if kind == "macro":
         for point in clock_pins:
             marker("pin", *to_pixels(*point))
+
+# The port's label goes inside the die beside its edge, on a card where the
+# root buffers and trunks run under it.
 if args.clock:
     x, y = to_pixels(*port_point)
     marker("port", x, y)
-    write("core_clk", x + 8, min(y, PAD + panel_height - 4), 11, True)
+    clearance = {"south": port_point[1] - bottom, "north": top - port_point[1],
+                 "west": port_point[0] - left, "east": right - port_point[0]}
+    edge = min(clearance, key=clearance.get)
+    extent = text_width("core_clk", 11, True)
+    if edge == "south":
+        write("core_clk", x + 8, min(y, PAD + panel_height - 4), 11, True)
+    elif edge == "north":
+        carded("core_clk", x + 8, max(y, PAD) + 16, 11, True)
+    elif edge == "west":
+        carded("core_clk", max(x, PAD) + 6, y - 10, 11, True)
+    else:
+        carded("core_clk", min(x, PAD + panel_width) - 6 - extent, y - 10, 11, True)
 
 # MACRO LABELS
 
@@ -803,12 +843,6 @@ def fix_colour(group):
     return FIX_COLOURS[list(fix_groups).index(group)]
 
 
-def translucent(colour, alpha):
-    chosen = QtGui.QColor(colour)
-    chosen.setAlpha(alpha)
-    return chosen
-
-
 def rect_of(inst, project):
     box = inst.getBBox()
     return pixel_rect((box.xMin(), box.yMin(), box.xMax(), box.yMax()), 0.0, project)
@@ -837,13 +871,6 @@ def load_marker(x, y, colour):
     painter.setBrush(QtGui.QBrush(QtGui.QColor("#ffffff")))
     painter.drawPolygon(QtGui.QPolygonF([QtCore.QPointF(x, y - 5), QtCore.QPointF(x + 5, y),
                                          QtCore.QPointF(x, y + 5), QtCore.QPointF(x - 5, y)]))
-
-
-def carded(text, x, y, size=11, bold=False, colour=TEXT):
-    painter.setPen(QtCore.Qt.NoPen)
-    painter.setBrush(QtGui.QBrush(translucent("#ffffff", 220)))
-    painter.drawRect(QtCore.QRectF(x - 2, y - size, text_width(text, size, bold) + 4, size + 4))
-    write(text, x, y, size, bold, colour)
 
 
 def zoom_style():
@@ -1011,6 +1038,8 @@ if args.fix:
 y = PAD + panel_height + PAD
 if args.fix:
     y += zoom_height + PAD
+if tall:
+    y = PAD
 
 
 def swatch(x, row, colour, outline=None):
@@ -1019,28 +1048,12 @@ def swatch(x, row, colour, outline=None):
     painter.drawRect(QtCore.QRectF(x, y + row * ROW + 3, 16, 10))
 
 
-column = 64
-x = PAD
-write("filter", x, y + ROW + 12)
-write("detector", x, y + 2 * ROW + 12)
-for band in bands:
-    x = PAD + column + band * 56
-    write(f"band {band}", x, y + 12)
-    swatch(x + 10, 1, COLOURS[f"band{band} filter"])
-    swatch(x + 10, 2, COLOURS[f"band{band} detector"])
-
 entries = [
     [("broadband", COLOURS["broadband"], None), ("control, input, resets", COLOURS["control"], None),
      ("records, FIFO, output", COLOURS["records"], None)],
     [("clock tree", COLOURS["clock"], None), ("repair, hold, tie, spare", COLOURS["other"], None),
      ("SRAM macro", MACRO_FILL, MACRO_EDGE)],
 ]
-x = PAD + column + len(bands) * 56 + 16
-for entry in entries:
-    for row, (label, colour, outline) in enumerate(entry):
-        swatch(x, row, colour, outline)
-        write(label, x + 22, y + row * ROW + 12)
-    x += max(text_width(label, 12) for label, colour, outline in entry) + 22 + 20
 
 if args.clock:
     upper = sum(1 for name, kind, point in stages if kind == "tree" and point in drivers)
@@ -1057,72 +1070,170 @@ if args.clock:
         clock_entries.append(("leaf", f"tree builder below the taps, dots only ({tally['leaf']})"))
     if "other" in tally:
         clock_entries.append(("other", f"other clock buffers ({tally['other']})"))
-    split = (len(clock_entries) + 1) // 2
-    for row, entries_in_row in ((3, clock_entries[:split]), (4, clock_entries[split:])):
-        x = PAD
-        for kind, label in entries_in_row:
-            middle = y + row * ROW + 8
+
+
+# Beside a tall die every entry takes its own rows, wrapped to the column.
+def wrapped(label, room):
+    lines = [""]
+    for word in label.split():
+        trial = f"{lines[-1]} {word}".strip()
+        if lines[-1] and text_width(trial, 12) > room:
+            lines.append(word)
+        else:
+            lines[-1] = trial
+    return lines
+
+
+def legend_line(x, label, indent):
+    global y
+    for line in wrapped(label, LEGEND_WIDTH - indent):
+        write(line, x + indent, y + 12)
+        y += ROW
+
+
+if tall:
+    x = PAD + panel_width + 2 * PAD
+    for column, label in ((70, "filter"), (126, "detector")):
+        write(label, x + column + 8 - text_width(label, 12) / 2, y + 12)
+    y += ROW
+    for band in bands:
+        write(f"band {band}", x, y + 12)
+        swatch(x + 70, 0, COLOURS[f"band{band} filter"])
+        swatch(x + 126, 0, COLOURS[f"band{band} detector"])
+        y += ROW
+    y += ROW // 2
+
+    for label, colour, outline in entries[0] + entries[1]:
+        swatch(x, 0, colour, outline)
+        legend_line(x, label, 22)
+    y += ROW // 2
+
+    if args.clock:
+        for kind, label in clock_entries:
+            middle = y + 8
             if kind not in ("leaf", "root"):
                 painter.setPen(pen(TREE_COLOURS["trunk" if kind == "tap" else kind], THICKNESS[kind]))
                 painter.drawLine(QtCore.QLineF(x, middle, x + 18, middle))
             marker(kind, x + 9, middle)
-            write(label, x + 26, y + row * ROW + 12)
-            x += text_width(label, 12) + 26 + 24
+            legend_line(x, label, 26)
 
-if args.spares:
-    middle = y + 3 * ROW + 8
-    x = PAD + 4
-    spare_marker(x, middle, COLOURS["band0 filter"], False)
-    spare_marker(x + 12, middle, COLOURS["records"], True)
-    label = (f"spare group ({len(spares)}), in the colour of its clock branch's unit, "
-             "round on a free-running branch")
-    write(label, x + 24, y + 3 * ROW + 12)
-    x += 24 + text_width(label, 12) + 24
-    reach_style()
-    painter.drawRect(QtCore.QRectF(x, y + 3 * ROW + 3, 16, 10))
-    write(f"within {reach / dbu:g} um of an event_clk group", x + 22, y + 3 * ROW + 12)
+    if args.spares:
+        spare_marker(x + 4, y + 8, COLOURS["band0 filter"], False)
+        spare_marker(x + 16, y + 8, COLOURS["records"], True)
+        legend_line(x, f"spare group ({len(spares)}), in the colour of its clock branch's unit, "
+                       "round on a free-running branch", 28)
+        reach_style()
+        painter.drawRect(QtCore.QRectF(x, y + 3, 16, 10))
+        legend_line(x, f"within {reach / dbu:g} um of an event_clk group", 22)
 
-if args.fix:
+    if args.fix:
+        for group in fix_groups:
+            spare_marker(x + 4, y + 8, fix_colour(group), False)
+            legend_line(x, f"{group} {FIX_LABELS.get(group, 'spare group')}", 14)
+        unused_marker(x + 4, y + 8)
+        legend_line(x, f"unused spare group ({sum(1 for group in spare_groups if group not in fix_groups)})", 14)
+        for index, group in enumerate(fix_groups):
+            painter.setPen(pen(fix_colour(group), 2.0))
+            painter.drawLine(QtCore.QLineF(x + 8 * index, y + 8, x + 8 * index + 8, y + 8))
+        legend_line(x, f"{NEW_NETS} nets in the colour of their driving group ({len(new_wires)} nets, "
+                       f"{sum(wire[3] for wire in new_wires):,.0f} um)", 8 * len(fix_groups) + 6)
+        painter.setPen(pen(TAPPED, 0.7))
+        painter.drawLine(QtCore.QLineF(x, y + 8, x + 18, y + 8))
+        tapped_marker(x, y + 8, 1.6)
+        tapped_marker(x + 18, y + 8, 1.6)
+        legend_line(x, f"existing net tapped, with its pins ({len(tapped)})", 26)
+        load_marker(x + 6, y + 8, fix_colour(wire_groups[moved[0][2]]) if moved else TEXT)
+        legend_line(x, f"moved load ({len(moved)})", 16)
+        read_marker(x + 6, y + 8)
+        legend_line(x, f"register read by the fix ({len(read_registers)})", 16)
+        zoom_style()
+        painter.drawRect(QtCore.QRectF(x, y + 3, 16, 10))
+        legend_line(x, "area of the zoomed panel", 22)
+else:
+    column = 64
     x = PAD
-    middle = y + 3 * ROW + 8
-    for group in fix_groups:
-        spare_marker(x + 4, middle, fix_colour(group), False)
-        label = f"{group} {FIX_LABELS.get(group, 'spare group')}"
-        write(label, x + 14, y + 3 * ROW + 12)
-        x += 14 + text_width(label, 12) + 22
-    unused = sum(1 for group in spare_groups if group not in fix_groups)
-    unused_marker(x + 4, middle)
-    write(f"unused spare group ({unused})", x + 14, y + 3 * ROW + 12)
+    write("filter", x, y + ROW + 12)
+    write("detector", x, y + 2 * ROW + 12)
+    for band in bands:
+        x = PAD + column + band * 56
+        write(f"band {band}", x, y + 12)
+        swatch(x + 10, 1, COLOURS[f"band{band} filter"])
+        swatch(x + 10, 2, COLOURS[f"band{band} detector"])
 
-    x = PAD
-    middle = y + 4 * ROW + 8
-    for index, group in enumerate(fix_groups):
-        painter.setPen(pen(fix_colour(group), 2.0))
-        painter.drawLine(QtCore.QLineF(x + 8 * index, middle, x + 8 * index + 8, middle))
-    x += 8 * len(fix_groups) + 6
-    label = (f"{NEW_NETS} nets in the colour of their driving group ({len(new_wires)} nets, "
-             f"{sum(wire[3] for wire in new_wires):,.0f} um)")
-    write(label, x, y + 4 * ROW + 12)
-    x += text_width(label, 12) + 22
-    painter.setPen(pen(TAPPED, 0.7))
-    painter.drawLine(QtCore.QLineF(x, middle, x + 18, middle))
-    tapped_marker(x, middle, 1.6)
-    tapped_marker(x + 18, middle, 1.6)
-    write(f"existing net tapped, with its pins ({len(tapped)})", x + 26, y + 4 * ROW + 12)
+    x = PAD + column + len(bands) * 56 + 16
+    for entry in entries:
+        for row, (label, colour, outline) in enumerate(entry):
+            swatch(x, row, colour, outline)
+            write(label, x + 22, y + row * ROW + 12)
+        x += max(text_width(label, 12) for label, colour, outline in entry) + 22 + 20
 
-    x = PAD
-    middle = y + 5 * ROW + 8
-    load_marker(x + 6, middle, fix_colour(wire_groups[moved[0][2]]) if moved else TEXT)
-    label = f"moved load ({len(moved)})"
-    write(label, x + 16, y + 5 * ROW + 12)
-    x += 16 + text_width(label, 12) + 22
-    read_marker(x + 6, middle)
-    label = f"register read by the fix ({len(read_registers)})"
-    write(label, x + 16, y + 5 * ROW + 12)
-    x += 16 + text_width(label, 12) + 22
-    zoom_style()
-    painter.drawRect(QtCore.QRectF(x, y + 5 * ROW + 3, 16, 10))
-    write("area of the zoomed panel", x + 22, y + 5 * ROW + 12)
+    if args.clock:
+        split = (len(clock_entries) + 1) // 2
+        for row, entries_in_row in ((3, clock_entries[:split]), (4, clock_entries[split:])):
+            x = PAD
+            for kind, label in entries_in_row:
+                middle = y + row * ROW + 8
+                if kind not in ("leaf", "root"):
+                    painter.setPen(pen(TREE_COLOURS["trunk" if kind == "tap" else kind], THICKNESS[kind]))
+                    painter.drawLine(QtCore.QLineF(x, middle, x + 18, middle))
+                marker(kind, x + 9, middle)
+                write(label, x + 26, y + row * ROW + 12)
+                x += text_width(label, 12) + 26 + 24
+
+    if args.spares:
+        middle = y + 3 * ROW + 8
+        x = PAD + 4
+        spare_marker(x, middle, COLOURS["band0 filter"], False)
+        spare_marker(x + 12, middle, COLOURS["records"], True)
+        label = (f"spare group ({len(spares)}), in the colour of its clock branch's unit, "
+                 "round on a free-running branch")
+        write(label, x + 24, y + 3 * ROW + 12)
+        x += 24 + text_width(label, 12) + 24
+        reach_style()
+        painter.drawRect(QtCore.QRectF(x, y + 3 * ROW + 3, 16, 10))
+        write(f"within {reach / dbu:g} um of an event_clk group", x + 22, y + 3 * ROW + 12)
+
+    if args.fix:
+        x = PAD
+        middle = y + 3 * ROW + 8
+        for group in fix_groups:
+            spare_marker(x + 4, middle, fix_colour(group), False)
+            label = f"{group} {FIX_LABELS.get(group, 'spare group')}"
+            write(label, x + 14, y + 3 * ROW + 12)
+            x += 14 + text_width(label, 12) + 22
+        unused = sum(1 for group in spare_groups if group not in fix_groups)
+        unused_marker(x + 4, middle)
+        write(f"unused spare group ({unused})", x + 14, y + 3 * ROW + 12)
+
+        x = PAD
+        middle = y + 4 * ROW + 8
+        for index, group in enumerate(fix_groups):
+            painter.setPen(pen(fix_colour(group), 2.0))
+            painter.drawLine(QtCore.QLineF(x + 8 * index, middle, x + 8 * index + 8, middle))
+        x += 8 * len(fix_groups) + 6
+        label = (f"{NEW_NETS} nets in the colour of their driving group ({len(new_wires)} nets, "
+                 f"{sum(wire[3] for wire in new_wires):,.0f} um)")
+        write(label, x, y + 4 * ROW + 12)
+        x += text_width(label, 12) + 22
+        painter.setPen(pen(TAPPED, 0.7))
+        painter.drawLine(QtCore.QLineF(x, middle, x + 18, middle))
+        tapped_marker(x, middle, 1.6)
+        tapped_marker(x + 18, middle, 1.6)
+        write(f"existing net tapped, with its pins ({len(tapped)})", x + 26, y + 4 * ROW + 12)
+
+        x = PAD
+        middle = y + 5 * ROW + 8
+        load_marker(x + 6, middle, fix_colour(wire_groups[moved[0][2]]) if moved else TEXT)
+        label = f"moved load ({len(moved)})"
+        write(label, x + 16, y + 5 * ROW + 12)
+        x += 16 + text_width(label, 12) + 22
+        read_marker(x + 6, middle)
+        label = f"register read by the fix ({len(read_registers)})"
+        write(label, x + 16, y + 5 * ROW + 12)
+        x += 16 + text_width(label, 12) + 22
+        zoom_style()
+        painter.drawRect(QtCore.QRectF(x, y + 5 * ROW + 3, 16, 10))
+        write("area of the zoomed panel", x + 22, y + 5 * ROW + 12)
 
 # SCALE BAR
 
@@ -1130,7 +1241,13 @@ if args.fix:
 length = round_length((right - left) / dbu / 6)
 if args.spares:
     length = reach / dbu
-scale_bar(width - PAD, y + 2 * ROW + 8, length, scale)
+if tall:
+    y += ROW
+    scale_bar(x + length * dbu * scale, y + 14, length, scale)
+    if y + 24 > height:
+        sys.exit(f"picture_units: the legend needs {y + 24:.0f} px and the picture is {height} px high")
+else:
+    scale_bar(width - PAD, y + 2 * ROW + 8, length, scale)
 
 painter.end()
 if not image.save(args.picture, "PNG"):
