@@ -81,12 +81,30 @@ proc spread {arrivals} {
     [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 }
 
+# MACRO CLOCK PIN LIMIT
+
+# The macro's Liberty gives its clock pin a max_transition, which is also
+# the end of its timing tables' slew axis.
+set macro_liberty [lsearch -inline $libs($corner) *$sram_master*]
+set liberty [open $macro_liberty]
+set text [read $liberty]
+close $liberty
+if {![regexp -indices {pin\s*\(\s*A_CLK\s*\)} $text clock_pin_at]
+    || ![regexp -start [lindex $clock_pin_at 1] {max_transition\s*:\s*"?([0-9.]+)} $text -> macro_clock_limit]} {
+  error "no max_transition on A_CLK in $macro_liberty"
+}
+unset text
+
+set period [get_property [get_clocks core_clk] period]
 set report [open [file join $out_dir clock_$corner.txt] w]
 puts $report "# $corner [file tail $layout], $parasitics"
 foreach clock {core_clk event_clk} {
   set groups [dict create registers {} sram {}]
   set branches [dict create]
   set units [dict create]
+  set macros [dict create]
+  array unset register_pin
+  array unset macro_clock_pins
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set arrival [get_property $pin arrival_max_rise]
@@ -103,6 +121,13 @@ foreach clock {core_clk event_clk} {
       }
       dict set units $branch [unit_of_copy $gate]
     }
+    if {$group eq "sram"} {
+      dict lappend macros $branch [$iterm getInst]
+      lappend macro_clock_pins($branch) $pin
+    }
+    if {$group eq "registers"} {
+      set register_pin($name) 1
+    }
     dict lappend groups $group $arrival
     dict lappend branches "$group $branch" $arrival
   }
@@ -118,6 +143,56 @@ foreach clock {core_clk event_clk} {
   }
   dict for {pair unit} $units {
     puts $report "$clock unit $pair $unit"
+  }
+
+  # CAPTURE FLOPS
+
+  # The registers that a pair's read data reaches first, found by tracing
+  # the timing paths from its A_DOUT pins. Endpoints other than registers on
+  # this clock, such as another macro's inputs, are left out.
+  dict for {pair insts} $macros {
+    set outputs {}
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          lappend outputs [sta::db_to_sta_pin $iterm]
+        }
+      }
+    }
+    set arrivals {}
+    set read_time 0.0
+    set macro_clock [tcl::mathfunc::max {*}[lmap pin $macro_clock_pins($pair) {get_property $pin arrival_max_rise}]]
+    if {[llength $outputs] > 0} {
+      set paths [find_timing_paths -from $outputs -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+      foreach path $paths {
+        set end [get_property $path endpoint]
+        if {[$end is_top_level_port]} {
+          continue
+        }
+        set clock_pin [get_pins -quiet -of_objects [$end instance] -filter "is_clock == 1"]
+        if {[llength $clock_pin] != 1 || ![info exists register_pin([get_full_name $clock_pin])]} {
+          continue
+        }
+        lappend arrivals [get_property $clock_pin arrival_max_rise]
+
+        # The read's time from the macro clock to the capture flop, setup and
+        # uncertainty included. The required time less the period and the
+        # capture clock's early arrival leaves the setup and uncertainty.
+        set margin [expr {$period + [get_property $clock_pin arrival_min_rise] - [get_property $path required]}]
+        set read_time [expr {max($read_time, [get_property $path arrival] - $macro_clock + $margin)}]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      puts $report "$clock capture $pair 0"
+    } else {
+      puts $report "$clock capture $pair [spread $arrivals]"
+      puts $report [format "%s read %s %.4f" $clock $pair $read_time]
+    }
+
+    # Worst rising slew at the pair's clock pins against the macro's own limit.
+    set slew [tcl::mathfunc::max {*}[lmap pin $macro_clock_pins($pair) {get_property $pin slew_max_rise}]]
+    puts $report [format "%s slew %s %.4f %.4f" $clock $pair $slew $macro_clock_limit]
   }
 }
 
