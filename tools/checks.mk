@@ -3,7 +3,7 @@
 # Each target prints one PASS or FAIL line and fails with it. The layout checks
 # read the final database unless CHECK_LAYOUT names an earlier one, such as
 # $(BUILD_DIR)/3_place.odb while the flow does not reach the final stage.
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(LAYOUT_SUFFIX)
 CHECK_THREADS := 4
 CHECK_LAYOUT := $(BUILD_DIR)/6_final.odb
 CHECK_DEF := $(BUILD_DIR)/6_final.def
@@ -32,7 +32,7 @@ first_line = { grep -m1 -E "$(2)" $(1) || grep -m1 -E "FAIL|FATAL|ERROR|error" $
 checks: scan-shift four-state idle-power clock-report top-metal2
 
 # The checks that differ by grade, at the 140 MHz grade.
-checks-140: idle-power-140 view-readback-140
+checks-140: idle-power-140 clock-report-140 view-readback-140
 
 $(CELL_MODELS): $(STDCELL_SLOW_LIB)
 	mkdir -p $(@D)
@@ -156,13 +156,27 @@ idle-power-140: idle-power
 
 # CLOCK TREES
 
-# Insertion by clock gate branch and macro pair at each corner, the lead of
-# each pair and the hold cells in the layout. Once the tree is built, a macro
-# clock pin off its pair's early branch, or a pair not ahead of the core_clk
-# registers, fails the report.
-CLOCK_TARGETS := --max-skew 0.30 --lead 1.20 3.00 --lead-fast 0.00 2.00 --max-insertion 2.40 --max-hold-cells 1000
+# Insertion by clock gate branch and macro pair at each corner, each pair's
+# capture flops, slowest read and A_CLK slew, and the hold cells in the
+# layout. The figures do not depend on the core period, so each grade judges
+# the same files against its own window (*das_frontend specification*,
+# section Lead window). A window named by its period alone holds for both
+# layouts, and one with a layout's name appended holds for that layout only.
+# Once the tree is built, a macro clock pin off its pair's early branch, or a
+# pair not ahead of the core_clk registers, fails the report.
+CLOCK_TARGETS := --max-skew 0.30 --max-insertion 2.40 --max-hold-cells 1000 --max-macro-slew 0.35
+CLOCK_WINDOW_8.0 := --lead 0.78 2.84 --lead-fast 0.34 2.00 --max-read 8.46
+CLOCK_WINDOW_7.142_landscape := --lead 1.32 2.90 --lead-fast 0.34 2.00 --max-read 8.15
+clock_window = $(or $(CLOCK_WINDOW_$(1)_$(or $(FLOORPLAN),landscape)),$(CLOCK_WINDOW_$(1)))
 
-clock-report:
+# period, summary file
+clock_summary = test -n "$(call clock_window,$(1))" \
+	  || { echo "FAIL clock-report: no lead window for $(1) ns on the $(or $(FLOORPLAN),landscape) layout"; exit 1; }; \
+	$(PYTHON) checks/clock_summary.py $(CHECK_DIR)/clock_slow.txt $(CHECK_DIR)/clock_fast.txt --period $(1) \
+	  $(CLOCK_TARGETS) $(call clock_window,$(1)) > $(CHECK_DIR)/$(2); \
+	status=$$?; tail -1 $(CHECK_DIR)/$(2); exit $$status
+
+clock-trees:
 	@test -f $(CHECK_LAYOUT) || { echo "FAIL clock-report: no layout at $(CHECK_LAYOUT)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@for corner in slow fast; do \
@@ -171,9 +185,15 @@ clock-report:
 	    checks/clock_report.tcl > $(CHECK_DIR)/clock_$$corner.out 2>&1 \
 	    || { echo "$$($(call first_line,$(CHECK_DIR)/clock_$$corner.out,^FAIL))"; exit 1; }; \
 	done
-	@$(PYTHON) checks/clock_summary.py $(CHECK_DIR)/clock_slow.txt $(CHECK_DIR)/clock_fast.txt $(CLOCK_TARGETS) \
-	  > $(CHECK_DIR)/clock_report.txt; \
-	status=$$?; tail -1 $(CHECK_DIR)/clock_report.txt; exit $$status
+
+clock-report: clock-trees
+	@$(call clock_summary,$(CORE_PERIOD),clock_report.txt)
+
+clock-report-140: clock-trees
+	@$(if $(GRADE_140),$(call clock_summary,$(PERIOD_140),clock_report_140.txt), \
+	  echo "FAIL clock-report: the $(FLOORPLAN) layout has no 140 MHz grade"; exit 1)
+
+.PHONY: clock-trees clock-report-140
 
 # TOPMETAL2
 
@@ -202,10 +222,11 @@ sram-hold:
 # TIMING BY PATH CLASS
 
 # Slack by path class, the worst paths of each class and the macro branches'
-# leads at each corner, at CORE_PERIOD_NS or else the 140 MHz grade's period.
+# leads at each corner, at CORE_PERIOD_NS or else the layout's own period
+# (the 140 MHz grade's on the landscape layout, 8.0 ns on the portrait one).
 # The SPEF of each corner may be sign-off's. The untrimmed leads are read on
 # the routed layout before the final stage's trim, extracted in the session.
-TIMING_CLASSES_PERIOD = $(or $(CORE_PERIOD_NS),$(PERIOD_140))
+TIMING_CLASSES_PERIOD = $(or $(CORE_PERIOD_NS),$(LAYOUT_PERIOD_NS),8.0)
 TIMING_CLASSES_DIR = $(CHECKS_DIR)/timing_classes_$(TIMING_CLASSES_PERIOD)
 TIMING_CLASSES_UNTRIMMED := $(BUILD_DIR)/5_route.odb
 TIMING_CLASSES_SPEF_slow := $(BUILD_DIR)/6_final.spef
