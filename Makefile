@@ -323,7 +323,7 @@ view-readback-140: views
 CI_JOBS := 6
 CI_LANE_bench := model-tests bench-signoff bench-140 grade-description layout-description
 CI_LANE_layout := place floorplan-check early early-140 final views layout-signoff
-CI_LANE_checks := wait-views clock-report top-metal2 view-readback layout-signoff-140 view-readback-140
+CI_LANE_checks := wait-views clock-report clock-report-140 top-metal2 view-readback layout-signoff-140 view-readback-140
 CI_LANE_proofs := equivalence wait-final equivalence-paired scan-shift four-state
 CI_LANE_portrait := $(addprefix portrait-,place floorplan-check early final views layout-signoff clock-report view-readback)
 CI_LANES := bench layout checks proofs portrait
@@ -408,6 +408,9 @@ ci-layout-signoff-140: final views
 
 ci-clock-report: final
 	$(MAKE) --no-print-directory clock-report
+
+ci-clock-report-140: final
+	$(MAKE) --no-print-directory clock-report-140
 
 ci-equivalence: equivalence
 ci-equivalence-paired: equivalence-paired
