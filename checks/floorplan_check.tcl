@@ -222,6 +222,7 @@ set targets {
       east {band2 band4 band3}
     }
     stack_gap      228.54
+    stack_snap     0
     channel        100.0
     spare_reach    300
     channel_groups 2
@@ -248,6 +249,7 @@ set targets {
       east {broadband band0 band1 band2 band3 band4}
     }
     stack_gap      40.70
+    stack_snap     3.78
     channel        100.0
     spare_reach    300
     channel_groups 2
@@ -406,8 +408,11 @@ verdict macro_halos [expr {[llength $clashes] == 0}] \
 
 # Each column of the targets holds its sandwiches in order from the north,
 # against its own core edge, the first flush with the core's north edge and
-# the last with its south edge, with equal gaps between them.
+# the last with its south edge, with equal gaps between them. Where the
+# targets snap the sandwiches to the row grid, the first and each gap may be
+# off by up to one row.
 set gap_target [dict get $target stack_gap]
+set snap [dict get $target stack_snap]
 set problems {}
 set stacks {}
 set planned {}
@@ -435,7 +440,7 @@ dict for {side order} [dict get $target columns] {
   if {$from_north ne $order} {
     lappend problems "the $side column should hold [join $order {, }] from the north"
   }
-  if {abs([lindex $found 0 2] - $core_uy) > 0.01} {
+  if {abs([lindex $found 0 2] - $core_uy) > 0.01 + $snap} {
     lappend problems [format "%s ends %.2f um below the core's north edge" [lindex $found 0 0] [expr {$core_uy - [lindex $found 0 2]}]]
   }
   if {abs([lindex $found end 1] - $core_ly) > 0.01} {
@@ -445,7 +450,7 @@ dict for {side order} [dict get $target columns] {
   for {set i 1} {$i < [llength $found]} {incr i} {
     set gap [expr {[lindex $found [expr {$i - 1}] 1] - [lindex $found $i 2]}]
     lappend gaps [format %.2f $gap]
-    if {abs($gap - $gap_target) > 0.05} {
+    if {abs($gap - $gap_target) > 0.05 + $snap} {
       lappend problems [format "%.2f um between %s and %s" $gap [lindex $found [expr {$i - 1}] 0] [lindex $found $i 0]]
     }
   }
@@ -457,7 +462,7 @@ dict for {pair banks} $boxes {
   }
 }
 verdict macro_stack [expr {[llength $problems] == 0}] \
-  "[join $stacks {; }][expr {[llength $problems] ? "; but [join [lrange $problems 0 5] {; }]" : ""}] (gap target $gap_target um)"
+  "[join $stacks {; }][expr {[llength $problems] ? "; but [join [lrange $problems 0 5] {; }]" : ""}] (gap target $gap_target um[expr {$snap > 0 ? ", within a row of $snap um" : ""}])"
 
 # KEEP-OUTS
 

@@ -182,8 +182,14 @@ proc span {points index} {
   return [expr {[lindex $values end] - [lindex $values 0]}]
 }
 
-proc build_trunk {name input x0 y0 x1 y1} {
+proc build_trunk {name input x0 y0 x1 y1 {trunk_buffer ""}} {
   global dbu clock_trunk_step clock_trunk_buffer clock_tap_buffer
+  if {$trunk_buffer eq ""} {
+    set trunk_buffer $clock_trunk_buffer
+    set tap_buffer $clock_tap_buffer
+  } else {
+    set tap_buffer $trunk_buffer
+  }
   set rise [expr {abs($y1 - $y0)}]
   set length [expr {$rise + abs($x1 - $x0)}]
   set stages [expr {max(1, int(ceil($length / double($clock_trunk_step * $dbu))))}]
@@ -197,7 +203,7 @@ proc build_trunk {name input x0 y0 x1 y1} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($reach - $rise)}]
       set y $y1
     }
-    set master [expr {$k == $stages ? $clock_tap_buffer : $clock_trunk_buffer}]
+    set master [expr {$k == $stages ? $tap_buffer : $trunk_buffer}]
     set buffer [place_buffer ${name}_$k $master $net [expr {round($x)}] [expr {round($y)}]]
     set net [[$buffer findITerm X] getNet]
   }
@@ -375,7 +381,8 @@ dict for {branch entry} $branches {
     if {[[[lindex $group 0 0] getInst] getGroup] eq "NULL"} {
       set x1 [outside_columns $x1 $y1]
     }
-    set tap_net [build_trunk clock_${branch}_tap${tap} $source $x0 $y0 $x1 $y1]
+    set tap_net [build_trunk clock_${branch}_tap${tap} $source $x0 $y0 $x1 $y1 \
+      [expr {$branch in {ungated event_ungated} ? $clock_free_trunk_buffer : ""}]]
     foreach point $group {
       [lindex $point 0] connect $tap_net
     }

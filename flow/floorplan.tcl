@@ -88,8 +88,12 @@ proc place_pair {pair x bottom} {
 
 if {[llength $macro_column] > 0} {
   # One column along the east edge in the configured order from the north,
-  # the first sandwich flush with the core's north edge, the last with its
-  # south edge, and the rest of the height shared out between them.
+  # the last sandwich flush with the core's south edge, the first near its
+  # north edge, and the rest of the height shared out between them. Each
+  # sandwich's foot is snapped down to the row grid, as the landscape's south
+  # sandwiches are: a row that began 2.03 um above a macro's pin edge turned
+  # its N-well to the macro's, 1.41 um away, where the kit's wells deck asks
+  # for 1.8 um between wells of different nets (NW.b1).
   if {[lsort [dict keys $pairs]] ne [lsort $macro_column]} {
     error "the macro column [join $macro_column {, }] does not name the pairs [join [dict keys $pairs] {, }]"
   }
@@ -103,6 +107,7 @@ if {[llength $macro_column] > 0} {
   set k 0
   foreach pair $macro_column {
     set bottom [expr {$core_uy - ($k + 1) * $sandwich - $k * $gap}]
+    set bottom [expr {$core_ly + floor(($bottom - $core_ly) / $row_height + 1e-6) * $row_height}]
     place_pair $pair $column_x $bottom
     dict set slots $pair [list east $column_x $bottom]
     incr k
@@ -265,6 +270,7 @@ proc edge_point {edge what} {
     demod/north - demod/south - event/north - event/south {return $logic_middle_x}
     event/west - event/east - control/west - control/east {return [expr {$core_ly + $core_height / 2}]}
     control/south - control/north {return [expr {$die_width / 2}]}
+    event_reset/west {return [expr {$core_ly + $core_height / ($::scan_chains_core + 1)}]}
   }
   error "no point for the $what pins on the $edge edge"
 }
@@ -299,10 +305,20 @@ for {set i 0} {$i < $scan_pairs} {incr i} {
 }
 set control {}
 foreach pattern {core_rst_n scan_en core_clk test_mode event_rst_n} {
-  lappend control {*}[port_bits $pattern]
+  if {$pattern ne "event_rst_n" || ![dict exists $pin_edges event_reset]} {
+    lappend control {*}[port_bits $pattern]
+  }
 }
 set edge [dict get $pin_edges control]
 place_edge_pins $edge $control [edge_point $edge control]
+
+# Where the layout gives event_rst_n an edge of its own, it stands at the
+# event domain's end of that edge, above the event chain's scan pair, so that
+# its synchronizer stays with the event logic.
+if {[dict exists $pin_edges event_reset]} {
+  set edge [dict get $pin_edges event_reset]
+  place_edge_pins $edge [port_bits event_rst_n] [edge_point $edge event_reset]
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

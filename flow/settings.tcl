@@ -91,6 +91,7 @@ set clock_tap_reach 500.0       ;# width or height of the registers a tap serves
 set clock_taps_per_branch 8
 set clock_free_tap_reach 1000.0 ;# for the ungated registers of each clock
 set clock_free_root_buffer sg13g2_buf_8
+set clock_free_trunk_buffer ""  ;# empty: the trunk and tap buffers above
 set clock_free_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_free_leaf_diameter 120.0
 set clock_free_leaf_buffer sg13g2_buf_2   ;# these leaves toggle while the block idles

@@ -6,8 +6,11 @@
 set die_aspect 0.625
 
 # The slot's edges: the phase demodulator north, the event processor south,
-# clock, resets and test west, nothing east.
-set pin_edges {demod north event south control west scan west}
+# clock, resets and test west, nothing east. event_rst_n stands at the south
+# end of the west edge, by the event logic: in the middle of the edge it drew
+# the event reset synchronizer 500 um away from the event gate, and the
+# free-running event_clk tree to it (44 buffers, against 18 on the landscape).
+set pin_edges {demod north event south control west scan west event_reset west}
 
 # One column of six sandwiches along the east edge, from the north in data-flow
 # order, each channel opening west to its band's logic.
@@ -30,3 +33,11 @@ set channel_tie_cells 1
 # stage and 0.1 ns less lead (finding H4 of release 1.5); 1,450 um gives both
 # two stages.
 set sram_clock_step 1450.0
+
+# The free-running branches reach from the root by the west pins to the input
+# registers at the north edge, so their trunks are long, and they toggle while
+# the block idles. Their trunks take buf_8 instead of buf_16. With buf_16,
+# trial placements idled at 2.10 to 2.95 mW, as the ungated registers' spread
+# asked for four to seven taps, against a ceiling of 2.226 mW; with buf_8 the
+# 2.10 mW placement idled at 1.94 mW.
+set clock_free_trunk_buffer sg13g2_buf_8
