@@ -35,3 +35,21 @@ das_frontend_140,standard_cell_power_mw,144.611
 das_frontend_140,synth_cells,90093
 das_frontend_140,timed_endpoints,73740
 das_frontend_140,wire_length_um,6.15652e+06
+das_frontend_portrait,bench_cycles,43859
+das_frontend_portrait,bench_idle_from_ns,6233
+das_frontend_portrait,bench_idle_to_ns,86233
+das_frontend_portrait,bench_sustained_msps,102.4
+das_frontend_portrait,cell_area_um2,1.92772e+06
+das_frontend_portrait,core_area_um2,5.92891e+06
+das_frontend_portrait,die_area_um2,6.34159e+06
+das_frontend_portrait,excepted_endpoints,4796
+das_frontend_portrait,exceptions,16
+das_frontend_portrait,hold_slack_ns,0.069322
+das_frontend_portrait,max_delays_ns,8
+das_frontend_portrait,period_ns,8
+das_frontend_portrait,power_mw,175.453
+das_frontend_portrait,setup_slack_ns,0.639714
+das_frontend_portrait,standard_cell_power_mw,129.961
+das_frontend_portrait,synth_cells,90093
+das_frontend_portrait,timed_endpoints,73748
+das_frontend_portrait,wire_length_um,5.38708e+06
