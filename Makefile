@@ -336,7 +336,8 @@ define ci_lane
 	    echo "not run, $$stopped failed" > build/ci/$$step.log; echo fail > build/ci/$$step.status; \
 	    echo "ci: $$step FAILED, not run after $$stopped"; continue; \
 	  fi; \
-	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1 \
+	    && ! grep -q "Nothing to be done for 'ci-" build/ci/$$step.log; then \
 	    echo pass > build/ci/$$step.status; echo "ci: $$step passed"; \
 	  else \
 	    echo fail > build/ci/$$step.status; echo "ci: $$step FAILED, see the end of this log"; stopped=$$step; \
@@ -418,9 +419,11 @@ ci-scan-shift: scan-shift
 ci-four-state: four-state
 ci-top-metal2: top-metal2
 
-# The portrait layout's lane runs the same steps in its own build folder.
-ci-portrait-%:
-	$(MAKE) --no-print-directory FLOORPLAN=portrait ci-$*
+# The portrait layout's lane runs the same steps in its own build folder. The
+# rule names its targets, since make looks up no pattern rule for a phony
+# target and would pass the step without running it.
+$(filter ci-portrait-%,$(addprefix ci-,$(CI_STEPS))):
+	$(MAKE) --no-print-directory FLOORPLAN=portrait $(patsubst ci-portrait-%,ci-%,$@)
 ci-view-readback: view-readback
 ci-view-readback-140: view-readback-140
 
