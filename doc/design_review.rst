@@ -20,8 +20,12 @@ plan, a new layout of release 1.4's function signed off at 125 MHz and at
 140 MHz, whose first step folds release 1.4 into the sources and measures a
 baseline layout at both periods. H1 to H6 come from the review of release 1.5's
 clock-tree change and lead window, made on the release layout after it was
-built; they are documented, and those that need a change of the flow or the
-clock report are open for a later release.
+built. H1, H2, H3 and H5 were answered in release 1.6 by a change of the
+clock report, and H4 is met on the portrait layout and open on the landscape
+one. J1 to J3 come from the review of the release 1.6 plan, a second layout
+of release 1.5's synthesized netlist on a portrait outline for another chip
+slot, signed off at 125 MHz beside the landscape macro, which does not
+change.
 Release 1.2.1 changes only the bench and its cases, and rows whose behaviour
 a new case tests name it in their last column.
 
@@ -541,13 +545,18 @@ a new case tests name it in their last column.
        bound refuses a band 2 lead of 1.15 ns that would meet timing with
        +0.17 ns.
      - medium
-     - Open for a later release: take the lead over each pair's earliest
-       capture flop with the bound derived again (about 1.25 ns), or judge
-       each pair's read slack directly. The specification states the
-       assumption, and sign-off's setup check judges the reads in both
-       grades.
-     - none yet; on the release layout the lead over the channel's
-       registers is 1.369 to 1.709 ns (run r26)
+     - Release 1.6: the clock report finds each pair's capture flops by
+       tracing the timing paths from its ``A_DOUT`` pins and judges the lead
+       over the earliest of them, against a bound derived for that flop per
+       period and layout (1.32 ns at 7.142 ns, 0.78 ns at 8.0 ns). It also
+       judges the pair's slowest read against the read limit that the bound
+       assumes (8.15 and 8.46 ns). The lead over the unit's mean is printed
+       for comparison only.
+     - the changed clock report on run r26's layout at both grades (slow
+       leads 1.357 to 1.694 ns, slowest read 8.055 ns) and on run r28's
+       portrait (1.387 to 1.520 ns, 8.239 ns); on run r26 a bound of 1.36 ns
+       fails band 2 (1.357 ns) and a read limit of 8.03 ns fails bands 0 and
+       3
    * - H2
      - The fast-corner window of 0 to 2.00 ns cannot fail on this tree: the
        fast leads can reach at most about 0.8 ns, and a slow lead of 1.20 ns
@@ -555,10 +564,15 @@ a new case tests name it in their last column.
        fast figure that the lead moves, the macro inputs' hold (+0.274 ns on
        band 4), is not part of it.
      - low
-     - Open for a later release: derive a fast lower bound from the macro
-       inputs' hold or drop the fast window. ``make sram-hold`` and
-       sign-off's hold check judge those inputs.
-     - ``make sram-hold`` and sign-off's hold check in both grades (run r26)
+     - Release 1.6: the fast lower bound is the lead at which the macro
+       inputs' hold at the fast corner reaches zero (0.339 ns on run r26,
+       0.324 ns on run r28, held at 0.34 ns), and the upper bound of 2.03 ns
+       is rounded down to 2.00 ns. ``make sram-hold`` and sign-off's hold
+       check still judge those inputs.
+     - the changed clock report on runs r26 (fast leads 0.544 to 0.703 ns)
+       and r28 (0.561 to 0.645 ns); on run r26 a fast lower bound of 0.60 ns
+       fails bands 0, 2 and 4; ``make sram-hold`` and sign-off's hold check
+       (runs r26 and r28)
    * - H3
      - The upper bound of the slow window took the SRAM inputs' slack from
        the flow's extraction (1.78 ns) where sign-off gives 1.632 ns, so
@@ -567,9 +581,17 @@ a new case tests name it in their last column.
        margin. No branch of this flow reaches it: the trim slows any branch
        above 1.75 ns.
      - low
-     - The specification gives sign-off's figure. The bound (2.80 ns on
-       sign-off's figure) changes with the next change of the clock report.
-     - sign-off's setup check on the SRAM inputs (+1.632 ns, run r26)
+     - Release 1.6: the slow upper bound is taken from sign-off's
+       parasitics alone, with 0.20 ns kept for the input logic: 2.90 ns at
+       7.142 ns (run r26's broadband ``A_ADDR[5]``) and 2.84 ns at 8.0 ns
+       (run r28's broadband ``A_ADDR[0]``, whose slack the flow's extraction
+       reads 0.42 ns high).
+     - the SRAM inputs' setup on sign-off's parasitics: +1.632 ns at
+       7.142 ns on run r26, and at 8.0 ns on run r28 +1.619 ns on the layout
+       that the bound was taken from and +1.715 ns on the release layout;
+       the changed clock report on runs r26 and r28, where a copy of run
+       r28's measurement edited to a lead of 3.167 ns fails the 2.84 ns
+       bound
    * - H4
      - Band 2's branch, about 2,800 to 2,812 um from the root, takes three
        trunk stages where band 0, at about 2,782 um, takes two. The extra
@@ -577,19 +599,27 @@ a new case tests name it in their last column.
        above the lower bound; a gate copy placed 20 um further west would
        flip band 0 to three stages as well.
      - low
-     - Open for a later release: allow a small tolerance on the stage
-       length (1,390 um stages give 0.166 ns of slew at the next input).
-     - none yet
+     - Met on the portrait layout of release 1.6, whose branch stages span
+       up to 1,450 um, so that every branch takes two (at 1,400 um band 4's
+       took three). Still open on the landscape layout, which release 1.6
+       does not change (1,390 um stages give 0.166 ns of slew at the next
+       input).
+     - the portrait's clock tree stage, every branch three cells (run r28);
+       none yet on the landscape
    * - H5
      - The lower bound takes 6.76 ns of clock to output, the value at the
        0.05 ns ``A_CLK`` slew of this layout. *SRAM timing* allows up to
        0.35 ns, which gives 6.86 ns, and with the pin buffers gone neither
        the clock report nor a goal reads the ``A_CLK`` slew per pair.
      - low
-     - Open for a later release: report the ``A_CLK`` slew per pair in the
-       clock report. Sign-off's clocks check judges every clock pin's slew
-       (worst 81.2 ps on the release layout).
-     - sign-off's clocks check (run r26)
+     - Release 1.6: the clock report reads each pair's ``A_CLK`` slew at
+       both corners against the macro's ``max_transition`` (0.5952 ns slow,
+       0.38 ns fast) and at the slow corner against the 0.35 ns that *SRAM
+       timing* budgets, and its read limit leaves room for that slew.
+     - the changed clock report, worst ``A_CLK`` slew 0.048 and 0.025 ns on
+       run r26 and 0.047 and 0.024 ns on run r28; on run r26 a limit of
+       0.04 ns fails all six pairs; sign-off's clocks check (81.2 ps on run
+       r26, 85.4 ps on run r28)
    * - H6
      - Two figures in the specification did not match run r26: fast leads of
        "0.52 to 0.67 ns" (0.513 to 0.663 ns) and "at least 0.25 ns" on every
@@ -597,6 +627,61 @@ a new case tests name it in their last column.
      - low
      - Corrected in the specification.
      - run r26
+   * - J1
+     - The requirements fix the landscape macro's edges (demodulator west,
+       events east, clock, scan and resets south) and a 1.6:1 outline, and
+       the floorplan check held every layout to that table and to an
+       aspect of 1.6 within 1%. On the portrait die (aspect 0.625) the
+       aspect item fails, and the pin-side item fails on all 93 signal
+       ports. Editing the table so that the portrait passes would relax the
+       landscape's target. The lock, said to stay as it was, gains the
+       portrait's limits file.
+     - medium
+     - The portrait's outline and edges are its own targets, derived in the
+       specification. The floorplan check judges each layout against its
+       own table, chosen by the layout's name and never read from the
+       flow's settings, with the landscape's table unchanged. The lock
+       keeps the bench, the cases and both landscape limits files and gains
+       the portrait's, whose die-width and die-height goals hold the turn.
+     - floorplan check: landscape 0 failed of 30 items, portrait 0 failed
+       of 31; the portrait against the landscape's targets fails aspect,
+       ``pin_sides`` (93 of 93 ports), ``macro_stack``,
+       ``channel_openings`` and ``spare_grid``; sign-off's die goals in the
+       portrait configuration (run r28)
+   * - J2
+     - The outline and stack figures did not follow the plan's own
+       equation: (W - 80)(1.6 W - 80) = 5.929e6 um2 gives about
+       1,990 x 3,184 um, not 1,988 x 3,192 um, and snapping 1,988 x 3,192 up
+       a row gives 6.3504 mm2, above the window of 6.34 to 6.35 mm2. The
+       stack was derived from the wrong core height.
+     - low
+     - The outline is the floorplan stage's solve, snapped to 0.48 um sites
+       and 3.78 um rows: die 1,992.48 x 3,182.76 um (6.342 mm2), core
+       1,912.80 x 3,099.60 um. Six sandwiches of 482.68 um leave 203.5 um,
+       about 40.7 um a gap, and the channels may shrink towards 80 um where
+       the interface fits. The floorplan check compares the snapped die
+       area with the window.
+     - sign-off's goals (6.3416 mm2, 1,992.48 x 3,182.76 um) and the
+       floorplan check's ``die_area``, ``die_size``, ``utilization`` and
+       ``macro_stack`` items (run r28); the channels stay at 100 um (at
+       80 um the placement's share of the die above 100% rose from 0.2% to
+       0.9%, run r28)
+   * - J3
+     - Release 1.3's spare rules at a pitch of at most 300 um give the
+       portrait's logic region, about 1,118 x 3,100 um, a grid of 4 x 11
+       groups whose farthest point is about 281 um from a group, above the
+       270 um that placement allows (the 300 um reach less 30 um). The gaps
+       between sandwiches have no room for the landscape's gap groups, so a
+       fixed count of 70 groups cannot meet the reach rule.
+     - low
+     - The reach, per-channel and per-branch rules stay. The portrait's
+       grid rows are at most 260 um apart, 4 x 12 = 48 grid groups, with no
+       gap groups; with two groups a channel and the 12 branch groups the
+       portrait has 72 groups, derived in the specification.
+     - floorplan check ``spare_grid``, ``spare_channels``,
+       ``spare_branches`` and ``spare_reach``: 72 groups, none added for
+       the reach, worst reach 268 um (``core_clk``) and 157 um
+       (``event_clk``) on the routed layout (run r28)
 
 The second review's cases were taken from reading the plan, and all five were
 settled in the specification before the RTL was written. The third review's

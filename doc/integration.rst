@@ -21,8 +21,14 @@ release 1.2.1's function with 70 groups of spare cells for such fixes
 1.2's, from run r14 (commit 0c236b6), unless they name another run, such as
 run r07, release 1.0's layout of commit 05a90bc. Sections `Release 1.3`_ and
 `Release 1.5`_ give the figures that moved. Release 1.2.1 handed nothing new
-to the chip (section `Release 1.2.1`_). The outline, pins and power grid
-have not changed since release 1.0.
+to the chip (section `Release 1.2.1`_). The landscape macro's outline, pins
+and power grid have not changed since release 1.0.
+
+Release 1.6 adds a second layout of the same netlist on a portrait outline,
+for a chip slot that is taller than wide, with the demodulator pins on the
+north edge and the event pins on the south edge, signed off at 125 MHz. Its
+views are in ``views/portrait/``, and the landscape macro's views in
+``views/`` do not change (section `Release 1.6`_).
 
 Views
 =====
@@ -64,6 +70,11 @@ copies are identical. After a new layout we copy them again:
    make views
    for view in lef lib sdc; do cp build/das_frontend/views/*.$view views/; done
    cp build/das_frontend/views/*_pins.txt views/
+
+The portrait layout's views are written the same way from
+``build/das_frontend_portrait/6_final.odb`` by ``make FLOORPLAN=portrait
+views`` into ``build/das_frontend_portrait/views/``, and its committed copies
+are in ``views/portrait/``. It has no 140 MHz SDCs.
 
 Layout views
 ------------
@@ -1081,3 +1092,159 @@ macro. The same database is signed off twice, at 125 MHz and at 140 MHz
 The baseline of release 1.5 (run r24) was a layout of the same function at
 125 MHz with release 1.3's clock scripts. It was not a release, and its
 views are at commit cad3ad7.
+
+
+Release 1.6
+===========
+
+Release 1.6 is a second layout of release 1.5's synthesized netlist on a
+portrait outline, for the slot of a compact interrogator's chip, signed off
+at 125 MHz beside the landscape macro, which does not change (*das_frontend
+specification*, section Release 1.6 portrait layout). The figures are from
+run r28 of the run records, and the release run is r29. A chip with the
+portrait slot receives:
+
+* In ``views/portrait/``: the LEF abstract ``das_frontend.lef``, the four
+  Liberty files (``func`` and ``shift``, slow and fast, with the same names
+  as in ``views/``), the SDC of each mode at 125 MHz
+  (``das_frontend_func.sdc`` and ``das_frontend_shift.sdc``) and the pin
+  order ``das_frontend_pins.txt``. There is no 140 MHz grade.
+* The GDS, both netlists and both SPEF files, written by ``make
+  FLOORPLAN=portrait views`` into ``build/das_frontend_portrait/views/`` and
+  not committed, in the forms of section `Views`_.
+
+The portrait keeps the cell name ``das_frontend`` in the LEF, the GDS and the
+Liberty files. Sign-off reads the one RTL, whose top module is
+``das_frontend``, and its decks hold the GDS to the database in the design's
+top cell, with no wrapper above it (``signoff help decks``). A chip's library
+therefore holds one of the two macros, never both. Their views are told
+apart by:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - landscape (release 1.5)
+     - portrait (release 1.6)
+   * - folder
+     - ``views/``
+     - ``views/portrait/``
+   * - LEF ``SIZE``
+     - 3,192.00 x 1,988.28 um
+     - 1,992.48 x 3,182.76 um
+   * - first line of each view, the database it was written from
+     - ``build/das_frontend/6_final.odb``
+     - ``build/das_frontend_portrait/6_final.odb``
+   * - pin order file
+     - ``demod_*`` west, ``event_t*`` east, the rest south
+     - ``demod_*`` north, ``event_t*`` south, the rest west
+
+Outline and pins of the portrait
+--------------------------------
+
+=======================================  ==============================================
+item                                     value
+=======================================  ==============================================
+die                                      1,992.48 x 3,182.76 um (6.342 mm2), origin at
+                                         its south-west corner
+core                                     1,912.80 x 3,099.60 um from (39.84, 41.58) um
+utilization                              62.9% (1.928 mm2 of cells, 1.801 mm2 of macros)
+pin layers                               Metal2 on the north and south edges, Metal3
+                                         on the west edge, none on the east edge
+pin shape                                as release 1.5's
+supply pins                              25 ``VDD`` and 26 ``VSS`` vertical TopMetal1
+                                         straps, about 3,100 um long, with release
+                                         1.5's width, pitch and first centres
+TopMetal2                                nothing drawn, free for the chip
+=======================================  ==============================================
+
+``views/portrait/das_frontend_pins.txt`` lists every pin with its centre, in
+order along each edge (south to north on the west edge, west to east on the
+north and south edges). In summary:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 45 38
+
+   * - edge
+     - pins
+     - order
+     - centres
+   * - north
+     - 20
+     - ``demod_valid``, ``demod_ready``, ``demod_config``, ``demod_last``,
+       ``demod_data[0]`` to ``[15]``, west to east
+     - y = 3,182.36 um, x = 559.2 to 638.88 um
+   * - south
+     - 36
+     - ``event_clk``, ``event_tvalid``, ``event_tready``, ``event_tlast``,
+       ``event_tdata[0]`` to ``[31]``, west to east
+     - y = 0.4 um, x = 525.6 to 672.48 um
+   * - west
+     - 4
+     - ``core_rst_n``, ``scan_en``, ``core_clk``, ``test_mode``, south to
+       north, at mid-height
+     - x = 0.4 um, y = 1,585.08 to 1,597.68 um
+   * - west
+     - 1
+     - ``event_rst_n``, at the south end by the event logic, between the
+       pairs of chains 15 and 14
+     - x = 0.4 um, y = 235.2 um
+   * - west
+     - 32
+     - ``scan_in[i]`` then ``scan_out[i]`` going north, chain 0 at the north
+       end and chain 15 (``event_clk``) at the south end
+     - x = 0.4 um, y = 136.5 to 3,046.26 um
+   * - east
+     - 0
+     -
+     -
+
+The demodulator pins and the event pins are centred on the middle of the
+logic region west of the macro column, the scan pair of chain i at (i + 0.5)
+sixteenths of the core height from the north edge.
+
+What stays and what changes
+---------------------------
+
+These are release 1.5's:
+
+* the function, registers, ports, modes and their settings of ``test_mode``
+  and ``scan_en``, and the resets' rules;
+* the timing budgets and the SDC content: clocks, uncertainty, derates, case
+  analysis, drivers, loads, exceptions and port budgets. Only the first line
+  and the ``-reference_pin`` of the port budgets differ, the latter being the
+  register clock pin nearest this layout's mean arrival;
+* the supply pins on TopMetal1 and nothing on TopMetal2;
+* the 125 MHz grade's targets, which the portrait meets.
+
+These are the portrait's own, and the chip must use the portrait's views for
+them:
+
+* The scan chains hold other flops in another order, still 16 chains, 15 of
+  1,119 or 1,120 flops on ``core_clk`` and one of 131 on ``event_clk``. The
+  chip generates the portrait's scan patterns on their own.
+* Clock insertion (sign-off's mean register arrival) is 2.268 ns at the slow
+  corner and 0.988 ns at the fast corner on ``core_clk`` (landscape 2.256
+  and 0.983 ns) and 1.001 ns on ``event_clk`` at the slow corner, with a
+  ``core_clk`` register skew of 0.258 ns (landscape 0.224 ns). The chip
+  balances its clock to these figures. The clock pins load the chip's clock
+  by 79.8 fF (``core_clk``) and 21.6 fF (``event_clk``) in the slow
+  ``func`` model, against the landscape's 77.0 and 82.1 fF: the portrait's
+  ``event_clk`` pin sits beside the event logic, so its root buffer stands
+  by the pin.
+* Every Liberty arc is the portrait's own, and the chip's timing of its ports
+  must be run with the portrait's models. The view read-back passed with its
+  64 figures within 5 ps better or 60 ps worse than the flat block, the
+  largest difference 5.3 ps.
+* Standard-cell power at the typical corner is 107.762 mW at full load and
+  1.944 mW idle (1.80%) against the landscape's 106.857 and 2.142 mW.
+  Sign-off's workload draws 129.96 mW of standard cells, 45.49 mW of macros
+  and 175.45 mW in all, of which the clock network takes 37.22 mW. The
+  static IR drop is 0.1605% (1.926 mV).
+* The outline and pins above.
+* The clock report judges the SRAM clock leads of both layouts at 8.0 ns
+  against one window, derived for both (*das_frontend specification*,
+  section Lead window). It is internal to the block and asks nothing of the
+  chip.

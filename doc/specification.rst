@@ -763,7 +763,8 @@ and the power again.
    * - mean ``core_clk`` register insertion, slow corner
      - 2.40 ns at most
    * - lead of each pair over its own unit's registers, slow corner
-     - 0.80 to 1.15 ns (from release 1.5, the window of `Lead window`_)
+     - 0.80 to 1.15 ns (from release 1.5 the windows of `Lead window`_,
+       over each pair's earliest capture flop from release 1.6)
    * - hold cells of every kind
      - 1,000 at most
    * - worst setup slack, every mode and corner
@@ -1673,54 +1674,361 @@ budgeted under them where the early clock is not enough. One
 Lead window
 -----------
 
-From release 1.5 the lead of each pair over its own unit's registers has one
-window, derived at 7.142 ns for both corners. It holds at 8.0 ns as well,
-because the period only widens the two setup bounds and the hold bound does
-not depend on it. The clock report judges every pair at both corners. Leads
-are late arrivals with the 5% derate, as the clock report reads them, and the
-figures are from release 1.5's layout (run r26).
+Each pair's macro clock runs ahead of its unit's registers so that the read
+has time to reach the flops that capture it. From release 1.6 the lead is
+judged over the pair's own capture flops, the registers whose D input its ``A_DOUT`` pins
+reach without another register between them. The clock report finds them by
+tracing the timing paths from the pins, so a change of names or a new stage of
+logic is followed without a list. A pair's lead is the late arrival at its
+earliest capture flop less the late arrival at the later of its two macro
+clock pins, both with the 5% derate. The earliest flop has the least time for
+its read, so a lower bound that holds for it holds for every flop of the pair.
+The leads over the capture flops' mean, over the unit's registers and over all
+``core_clk`` registers are printed beside it for comparison only.
 
-.. list-table:: Lead window at 7.142 ns
+The read's lower bound and the inputs' upper bound move with the period, and
+the read select and the input logic move with the layout, so a window is
+derived per period and layout. Each grade has its own window. At 8.0 ns both
+layouts are judged against one window, because every bound of it is derived
+for both. The 140 MHz grade (7.142 ns) is built on the landscape layout only.
+``make clock-report`` judges the 125 MHz grade (8.0 ns) and
+``make clock-report-140`` the 140 MHz grade. Both judge the same measurement,
+which does not depend on the period.
+
+The bounds are derived on sign-off's parasitics of two runs. Run r26 is the
+landscape layout. Run r28 is the portrait layout (section `Release 1.6
+portrait layout`_), which places the macros in one column along the east
+edge.
+
+What the report judges
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 40 18 42
+
+   * - figure, per pair
+     - corner
+     - limit
+   * - lead over the earliest capture flop
+     - slow
+     - the slow window of the grade and layout
+   * - lead over the earliest capture flop
+     - fast
+     - the fast window of the grade and layout
+   * - slowest read, from the macro clock to the capture flop's setup and
+       uncertainty, with the capture clock's arrival taken out
+     - slow
+     - the read limit of the window, which the lower bound assumes
+   * - ``A_CLK`` slew, the worse of the two macros
+     - slow and fast
+     - the macro's ``max_transition`` on ``A_CLK`` (0.5952 ns slow,
+       0.38 ns fast), which is also the end of its tables' slew axis
+   * - ``A_CLK`` slew, the worse of the two macros
+     - slow
+     - 0.35 ns, the slew that `SRAM timing`_ budgets
+
+A pair with no capture flop fails, as does a pair whose macro clock trails the
+``core_clk`` registers. The lower bound holds only for the read that it was
+derived for, and the read belongs to the layout, so the report measures it on
+every run and fails above the limit that the bound assumes.
+
+Read lower bound
+~~~~~~~~~~~~~~~~
+
+A read is captured in time when::
+
+    lead >= R + 0.095 C - T
+
+where R is the read's time from the macro clock to the capture flop's setup
+and uncertainty, C the capture flop's late insertion and T the period. The
+term 0.095 C is the capture clock's early derate, 0.1/1.05 of its late
+arrival. The report reads R with the flow's extraction, which reads every
+pair's slowest read faster than sign-off's parasitics do, by 0.034 to
+0.064 ns on run r26 and by 0.042 to 0.060 ns on run r28. The bound therefore
+takes R as the report's limit plus 0.07 ns on both layouts. The capture flops
+arrive at most 2.53 ns (run r26) and 2.48 ns (run r28) on sign-off's
+parasitics, so C = 2.55 ns and the derate term is 0.24 ns on both. The bound
+is then::
+
+    lead >= L + 0.07 + 0.24 - T = L + 0.31 - T
+
+for a read limit L.
+
+On run r26 the slowest read is band 3's, 8.119 ns on sign-off's parasitics:
+clock to output 6.76 at 0.052 ns of ``A_CLK`` slew, read select 0.73, capture
+setup 0.38 and uncertainty 0.25. The report reads it as 8.055 ns. On run r28
+the slowest is band 2's, 8.291 ns on sign-off's parasitics (read select
+0.94 ns), which the report reads as 8.239 ns. It needs a lead of 0.524 ns at
+8.0 ns.
+
+At 7.142 ns the read binds. Its limit of 8.15 ns leaves 0.095 ns above run
+r26's 8.055 ns, which covers the 0.07 ns that the clock to output rises if the
+slew grows to 0.35 ns (6.53 against 6.46 ns in the kit's slow Liberty at
+10 fF, with the derate). The bound is 8.15 + 0.31 - 7.142 = 1.318 ns.
+
+At 8.0 ns the inputs' hold at the slow corner binds instead, at 0.78 ns. The
+read limit is set to the longest read that this bound still covers,
+0.78 + 8.0 - 0.07 - 0.243 = 8.467 ns, taken as 8.46 ns. It is the same on both
+layouts because their allowance and derate term are the same.
+
+Input bounds
+~~~~~~~~~~~~
+
+The macro inputs (``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``, ``A_REN``) are
+launched by the channel's registers and captured by the macro clock. A larger
+lead takes setup slack from them and gives them hold slack, one for one,
+which is slightly pessimistic for setup because the capture clock's early
+derate takes back 0.10 ns per ns. Each input bound is the lead at which the
+pair's worst input on sign-off's parasitics reaches its margin, taken from
+the earliest capture flop's lead and over the pairs.
+
+.. list-table:: Input bounds per layout (ns)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - bound
+     - run r26, landscape
+     - run r28, portrait
+     - held by the window
+   * - setup at 7.142 ns, less 0.20 ns
+     - broadband ``A_ADDR[5]``, 1.472 + 1.632 - 0.20 = 2.904
+     - no 140 MHz grade
+     - 2.90
+   * - setup at 8.0 ns, less 0.20 ns
+     - broadband ``A_ADDR[5]``, 1.472 + 2.490 - 0.20 = 3.762
+     - broadband ``A_ADDR[1]``, 1.412 + 1.715 - 0.20 = 2.928
+     - 2.84
+   * - hold, slow corner
+     - band 3 ``A_DIN[33]``, 1.594 - 0.823 = 0.772
+     - band 2 ``A_DIN[32]``, 1.536 - 0.770 = 0.767
+     - 0.78
+   * - hold, fast corner
+     - band 3 ``A_DIN[33]``, 0.655 - 0.316 = 0.339
+     - band 2 ``A_DIN[32]``, 0.655 - 0.318 = 0.337
+     - 0.34
+
+We keep 0.20 ns of the setup slack for the input logic to grow. The
+portrait's setup bound is the lowest. Its broadband ``A_ADDR[1]`` path runs
+from ``write_pos_q[0]`` through small gates (``sg13g2_nor2b_1`` and
+``sg13g2_nand2_1``, each driving about 0.095 pF with slews of 1.1 to 1.3 ns,
+then ``sg13g2_inv_1``, ``sg13g2_a22oi_1``, ``sg13g2_nand2_1`` and a
+``sg13g2_buf_1``). The flow's extraction reads its slack 0.42 ns larger than
+sign-off (2.134 against 1.715 ns), against 0.15 ns on the landscape's
+``A_ADDR[5]``. The setup bounds are therefore taken from sign-off's
+parasitics only. On run r28 the hold bounds agree with the flow's extraction
+within 0.03 ns, and on run r26 the fast one within 0.005 ns.
+
+The window's setup bound of 2.84 ns was set on an earlier build of the
+portrait layout, whose ``A_ADDR[0]`` path gave 2.843 ns. It lies 0.088 ns
+below run r28's figure and 1.30 ns above the highest lead on sign-off's
+parasitics (band 2, 1.536 ns), so it was left as it was.
+
+The hold bounds count the delay cells under the macro inputs of each run,
+108 on run r26 and 102 on run r28. A layout that sizes those cells again must
+derive them again.
+
+Capture hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture flops must also hold the previous read against the next one. The
+earliest output change at the fast corner is the kit's least clock to output,
+2.35 ns, with the early derate 2.23 ns. We take off the hold uncertainty
+(0.05 ns), the capture flop's hold time (negative for ``sg13g2_sdfrbpq``,
+counted as 0), the late derate on a macro branch (0.05 ns, for branches of up
+to 0.55 ns on run r26 and 0.49 ns on run r28) and 0.10 ns for the spread
+between a pair's earliest and latest capture flop (at most 0.021 ns on both
+runs). The fast lead may then
+reach 2.03 ns, rounded down to 2.00 ns. No select delay is counted. This bound
+does not depend on the period and cannot bind on a tree whose fast leads lie
+near 0.6 ns, but it is the limit that the fast lead moves against.
+
+Windows
+~~~~~~~
+
+.. list-table:: Lead window at 7.142 ns, landscape layout
+   :header-rows: 1
+   :widths: 18 62 20
 
    * - bound
      - from
      - ns
    * - slow, lower
-     - the read's setup: clock to output 6.76, read select up to 0.75,
-       capture setup 0.35 and uncertainty 0.25, less the period, plus 0.22
-       for the capture clock's early derate at 2.3 ns of insertion
-     - 1.20
+     - the read: 8.15 + 0.31 - 7.142 = 1.318 (run r26)
+     - 1.32
    * - slow, upper
-     - the SRAM inputs' setup: their worst path has 1.63 ns of slack on
-       sign-off's parasitics at a lead of 1.41 ns, so 3.00 ns leaves 0.04 ns
-       for the input logic to grow; the derivation took the flow's 1.78 ns,
-       which left 0.2 ns (finding H3)
-     - 3.00
+     - the inputs' setup, 2.904 (run r26)
+     - 2.90
    * - fast, lower
-     - the read's setup at the fast corner has over 4 ns of slack, so only
-       a lead above zero
-     - 0.00
+     - the inputs' hold at the fast corner, 0.339 (run r26)
+     - 0.34
    * - fast, upper
-     - the capture flops' hold against the next read: clock to output
-       2.21, less the hold time 0.09, the hold uncertainty 0.05 and 0.10 of
-       derate, with no select delay counted, 1.97 ns, rounded (finding H2)
+     - the capture flops' hold against the next read
      - 2.00
+   * - read limit
+     - run r26's slowest read as the report reads it, 8.055 ns, with room
+       for 0.35 ns of ``A_CLK`` slew
+     - 8.15
 
-The bounds are taken over the mean of the unit's registers, as the clock
-report reads them, while the read is captured by the unit's flops in the
-pair's channel, which the tree sets up to 0.10 ns later. The lower bound
-holds only while the capture flops arrive no earlier than their unit's mean
-(0.02 to 0.12 ns later on release 1.5's layout) and the read select takes
-at most 0.75 ns, which nothing checks but sign-off's setup check itself
-(finding H1). Neither fast bound can bind on this tree, whose fast leads
-lie between 0.5 and 0.7 ns (finding H2).
+.. list-table:: Lead window at 8.0 ns, both layouts
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - bound
+     - from
+     - ns
+   * - slow, lower
+     - the inputs' hold at the slow corner, 0.772 (run r26) and 0.767
+       (run r28). The read needs 8.46 + 0.31 - 8.0 = 0.77 on both.
+     - 0.78
+   * - slow, upper
+     - the inputs' setup, 2.928 (run r28) and 3.762 (run r26)
+     - 2.84
+   * - fast, lower
+     - the inputs' hold at the fast corner, 0.339 (run r26) and 0.337
+       (run r28)
+     - 0.34
+   * - fast, upper
+     - the capture flops' hold against the next read, 2.03 on both
+     - 2.00
+   * - read limit
+     - the longest read that the slow lower bound covers, 8.467 on both
+     - 8.46
+
+Every bound is at least as tight as both layouts' figures, so each layout
+keeps a margin on the bounds that the other one sets. The landscape layout
+gives up the setup range between 2.84 and 3.76 ns, which its leads (1.36 to
+1.69 ns) do not approach.
+
+Measured leads
+~~~~~~~~~~~~~~
+
+Both layouts as the clock report reads them with the flow's extraction. Every
+pair is inside the windows of its layout's grades.
+
+.. list-table:: Leads over the earliest capture flop (ns), landscape layout, run r26
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - pair
+     - slow
+     - fast
+     - slow, capture mean
+     - slow, unit mean
+     - slowest read
+     - ``A_CLK`` slew, slow and fast
+   * - broadband
+     - 1.464
+     - 0.606
+     - 1.477
+     - 1.401
+     - 7.932
+     - 0.046, 0.023
+   * - band 0
+     - 1.361
+     - 0.544
+     - 1.375
+     - 1.329
+     - 8.048
+     - 0.048, 0.025
+   * - band 1
+     - 1.694
+     - 0.703
+     - 1.704
+     - 1.600
+     - 8.008
+     - 0.047, 0.024
+   * - band 2
+     - 1.357
+     - 0.564
+     - 1.366
+     - 1.245
+     - 7.978
+     - 0.045, 0.022
+   * - band 3
+     - 1.590
+     - 0.652
+     - 1.607
+     - 1.571
+     - 8.055
+     - 0.048, 0.025
+   * - band 4
+     - 1.443
+     - 0.598
+     - 1.462
+     - 1.437
+     - 8.028
+     - 0.045, 0.022
+
+.. list-table:: Leads over the earliest capture flop (ns), portrait layout, run r28
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - pair
+     - slow
+     - fast
+     - slow, capture mean
+     - slow, unit mean
+     - slowest read
+     - ``A_CLK`` slew, slow and fast
+   * - broadband
+     - 1.410
+     - 0.568
+     - 1.425
+     - 1.412
+     - 7.912
+     - 0.047, 0.024
+   * - band 0
+     - 1.428
+     - 0.582
+     - 1.439
+     - 1.397
+     - 8.173
+     - 0.045, 0.023
+   * - band 1
+     - 1.505
+     - 0.637
+     - 1.516
+     - 1.483
+     - 8.069
+     - 0.043, 0.021
+   * - band 2
+     - 1.520
+     - 0.645
+     - 1.530
+     - 1.454
+     - 8.239
+     - 0.043, 0.021
+   * - band 3
+     - 1.465
+     - 0.606
+     - 1.475
+     - 1.437
+     - 8.038
+     - 0.044, 0.022
+   * - band 4
+     - 1.387
+     - 0.561
+     - 1.400
+     - 1.308
+     - 8.173
+     - 0.046, 0.024
+
+Band 2 of run r26 is nearest its bound at 7.142 ns, 0.037 ns above 1.32 ns,
+and has +0.263 ns of read slack at sign-off. At 8.0 ns band 4 of run r28 is
+nearest the lower bound, 0.607 ns above it, and band 2 of run r28 is nearest
+the upper bound, 1.32 ns below it. The bounds refuse leads that sign-off would
+accept, by the 0.07 ns of extraction difference, the rounding and the spread
+between the worst read and the earliest flop. On run r26 each pair's earliest
+capture flop arrives 0.006 to 0.112 ns after its unit's mean, which the report
+judged up to release 1.5. Nothing in the tree holds that order, so the unit
+mean could overstate the lead that a read gets.
 
 Release 1.2's window of 0.80 to 1.15 ns came from the hold cells under the
 macro inputs at 125 MHz and would refuse the lead that the read needs at
-140 MHz. A larger lead only helps those inputs' hold: release 1.5 has 108
-hold cells under them, against 510 in release 1.2.
+140 MHz. Release 1.5's first window (1.20 to 3.00 ns slow, 0 to 2.00 ns fast,
+over the unit's mean) is replaced by the windows above.
+
 
 Running-sum recurrence
 ----------------------
@@ -2110,3 +2418,408 @@ The worst path of the 140 MHz grade is a read of band 0's pair (sign-off,
 slowest of the pairs. Band 2's pair, with the longest branch and the least
 lead (1.245 ns), follows at +0.263 ns. Every read meets 7.142 ns with
 +0.202 ns or more, and 8.0 ns with +1.060 ns or more.
+
+
+Release 1.6 portrait layout
+===========================
+
+Release 1.6 adds a second layout of the same synthesized netlist on a
+portrait outline, for the slot of a compact interrogator's chip, at 125 MHz.
+One flow builds both: with ``FLOORPLAN=portrait`` it reads the portrait's
+settings from ``flow/layouts/portrait.tcl`` and builds into
+``build/das_frontend_portrait``, and the portrait has its own sign-off
+configuration with locked outline goals. Unset, the flow builds the
+landscape macro, whose synthesized netlist, routed DEF, netlists and views
+stay release 1.5's byte for byte (run r26). The portrait's layouts are run
+r28 of the run records, and the release run is r29.
+
+What the portrait keeps
+-----------------------
+
+The function, the RTL, the synthesized netlist (release 1.4's reference,
+90,093 cells, byte for byte), the registers, ports, modes and port budgets
+are release 1.5's. So are the 125 MHz grade's targets: setup +0.40 ns, hold
+0, register skew 0.30 ns, mean insertion 2.40 ns, at most 1,000 hold cells,
+111.44 and 2.226 mW of standard-cell power at the typical corner,
+133.52 mW under sign-off's workload, 102.4 MS/s and 3% of IR drop. The
+portrait uses release 1.3's spare rules, the structure of release 1.5's
+clock tree, the power grid's layers and pitch, 100 um channels and the macro
+orientations, and the clock report judges it against the same lead window at
+8.0 ns as the landscape (section `Lead window`_). It has no 140 MHz grade.
+The outline, pins, macro placement, placement, scan chains, clock tree and
+routing are its own.
+
+Portrait outline
+----------------
+
+The portrait stands at 1:1.6 with the landscape's cell area and macros at 62%
+utilization and the same 40 um core margin:
+
+.. code-block:: text
+
+   core area  = (1.875 + 1.801) / 0.62        = 5.929 mm2   (run r04)
+   die        = W x 1.6 W, core inset 40 um on each side
+   (W - 80) (1.6 W - 80) = 5.929e6 um2  ->  W = 1,990 um
+   snapped    = 0.48 um sites, 3.78 um rows
+   die        = 1,992.48 x 3,182.76 um      = 6.342 mm2, aspect 0.626
+   core       = 1,912.80 x 3,099.60 um, 820 rows
+   final      = 62.9 %, 1.928 mm2 of cells  (run r28)
+
+These are the portrait's own targets. Sign-off holds the die area to 6.34 to
+6.35 mm2, the width to 1,980 to 2,000 um and the height to 3,170 to
+3,210 um, which are locked goals. The landscape macro keeps the outline and
+edges of section `Floorplan`_ and its targets are unchanged. The floorplan
+check takes its targets from a table of its own, one entry per layout chosen
+by ``FLOORPLAN``, and never from the flow's settings.
+``FLOORPLAN_TARGETS`` judges a layout against the other layout's entry.
+
+.. list-table:: Floorplan check targets
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - landscape
+     - portrait
+   * - aspect, width over height, within 1%
+     - 1.60
+     - 0.625
+   * - die area of the snapped outline
+     - 6.34 to 6.35 mm2
+     - 6.34 to 6.35 mm2
+   * - die width and height
+     - not judged
+     - 1,980 to 2,000 um and 3,170 to 3,210 um
+   * - utilization
+     - 62% +-3
+     - 62% +-3
+   * - ``demod_*``
+     - west edge
+     - north edge
+   * - ``event_t*``, ``event_clk``
+     - east edge
+     - south edge
+   * - ``core_clk``, both resets, ``scan_*``, ``test_mode``
+     - south edge
+     - west edge
+   * - edge without pins
+     - north
+     - east
+   * - bus bit order
+     - bit 0 at the west or south end
+     - the same, except ``scan_in`` and ``scan_out`` with bit 0 at the
+       north end
+   * - macro columns, from the north
+     - west: band 0, broadband, band 1; east: band 2, band 4, band 3
+     - east: broadband, band 0, band 1, band 2, band 3, band 4
+   * - gaps between sandwiches
+     - 228.54 um +-0.05
+     - 40.70 um +-0.05, within a row (3.78 um)
+   * - channel openings
+     - west column east, east column west
+     - west
+   * - channel height
+     - 100 um +-5%
+     - 100 um +-5%
+   * - spare groups inside each channel
+     - at least 2
+     - at least 2
+   * - spare grid over the logic region
+     - 6 x 7
+     - 4 x 12
+   * - spare reach per clock domain
+     - 300 um
+     - 300 um
+
+Each column stands against its core edge, its last sandwich flush with the
+core's south edge and its first with the north edge, the portrait's within a
+row. A channel opens away from its column, and no macro may stand between the
+opening and the middle of the logic region. Judged against the landscape's
+entry, the portrait fails 5 items: aspect, ``pin_sides`` (93 of 93 ports),
+``macro_stack``, ``channel_openings`` and ``spare_grid`` (run r28).
+
+Portrait pins
+-------------
+
+The slot has the phase demodulator to the north, the event processor to the
+south and the chip's clock, reset and test logic to the west:
+
+* North, on Metal2: ``demod_valid``, ``demod_ready``, ``demod_config``,
+  ``demod_last``, ``demod_data[0]`` to ``[15]``, west to east, centred on the
+  middle of the logic region (x about 599 um). The broadband pair and the
+  input logic stand at the north end of the column.
+* South, on Metal2: ``event_clk``, ``event_tvalid``, ``event_tready``,
+  ``event_tlast``, ``event_tdata[0]`` to ``[31]``, west to east, centred on
+  the same x, below the records, FIFO and output logic.
+* West, on Metal3: ``core_rst_n``, ``scan_en``, ``core_clk`` and
+  ``test_mode``, south to north at mid-height (about 1,591 um), where the
+  clock root stands. The scan pairs follow their chains from the north: pair
+  i stands at (i + 0.5) of 16 shares of the core height from the north edge,
+  so the ``event_clk`` chain's pair (i = 15) is the southernmost, nearest the
+  event ports.
+* ``event_rst_n`` stands at the south end of the west edge, one share
+  (193.7 um) above the core's south edge (y about 235 um), by the event
+  logic.
+* East: no pins.
+
+``event_rst_n`` stood with the other control pins in the middle of the west
+edge on the first layout. It drew the event reset synchronizer to (270, 900)
+um, 500 um from the event gate at (460, 393) um, and the free-running
+``event_clk`` leaves went to it: 44 free-running event buffers (18 on the
+landscape) and 0.246 mW of leaves against 0.104 mW (run r28).
+
+Portrait floorplan
+------------------
+
+.. code-block:: text
+
+                         north: demod_*
+     +------------------------------------+------------------+
+     |                                    | broadband even   |
+     |                                    |  channel    <-   |
+     |                                    | broadband odd    |
+     |                                    +------------------+
+     |                                    | band 0           |
+     |   band filters and detectors,      +------------------+
+   W |   broadband and control logic,     | band 1           | E
+     |   each filter by its own pair      +------------------+
+     |                                    | band 2           |
+     |   clock root by core_clk           +------------------+
+     |                                    | band 3           |
+     |   records, FIFO, output            +------------------+
+     |                                    | band 4           |
+     +------------------------------------+------------------+
+                   south: event_clk, event_t*
+
+The six sandwiches stand in one column against the core's east edge, the
+macros from x = 1,168.16 to 1,952.64 um, broadband at the north by the
+demodulator pins and then bands 0 to 4. Each pair faces itself across its
+100 um channel as on the landscape (even macro R0 above, odd MX below), and
+each channel opens west to its band's logic. The logic region runs from the
+core's west edge (39.84 um) to the column's halo at 1,158.2 um, 1,118.4 um
+wide, and timing-driven placement puts each band's logic there without
+fences.
+
+.. code-block:: text
+
+   sandwich   = 2 x 191.34 + 100             = 482.68 um
+   stack      = 6 x 482.68                   = 2,896.08 um of 3,099.60 um
+   left       = 3,099.60 - 2,896.08          = 203.52 um
+   gaps       = 203.52 / 5                   = 40.70 um
+   logic      = 1,158.2 - 39.84              = 1,118.4 um wide
+
+Each sandwich's foot is snapped down to the 3.78 um row grid, with band 4
+flush with the core's south edge, so the gaps lie within one row of
+40.70 um. With the feet on equal shares, the first signed-off layout failed
+the kit's wells deck (NW.b1, at least 1.8 um of PWell between N-wells of
+different nets) at band 0's odd macro and band 3's even macro. There the
+first channel row began 2.03 um from the macro's pin edge (a row at
+2,328.48 um over a macro top at 2,326.45 um) and turned its N-well toward the
+macro's, 1.41 um apart. The landscape's south sandwiches stand on the grid
+already.
+
+A 40.70 um gap holds about 20.7 um of rows between the 10 um halos and is
+open only at its west end. The placer filled those rows with band registers
+far from their logic, so every gap is blocked whole for placement (5 gaps).
+The landscape's wide gaps keep their outer halves blocked as before.
+
+The channels stay 100 um tall. Other heights were tried on the first portrait
+layout, which did not route: 110 um channels gave -2.822 ns at global route
+and an overflow of 1, 80 um channels 5.2% of the die above 100% and overflow
+on 78 gcell edges, and a 40 um cell keep-out west of the column an overflow
+of 2 (run r28). The cause was the tie cells below, and with them placed under
+their pins the 100 um channels route with no overflow. With the tie cells
+placed, 80 um channels routed too, but the placement's tightest area rose to
+131% against 119% and the share of the die above 100% to 0.9% against 0.2%,
+at the channels' openings. The gaps that shorter channels would widen are
+blocked for placement, so the 20 um they return serve nothing, and the
+channels keep their tracks.
+
+Each repair makes a tie cell for every macro pin tied to a constant, about
+400 a pair (``A_BM``, ``A_BIST_DIN``, ``A_BIST_BM`` and control pins, spread
+along the macro's 784 um edge), and leaves it where it finds room. On the
+first portrait layout most stood at the channel openings, 326 ``tielo`` and
+94 ``tiehi`` cells within 40 um of the broadband channel's opening, against
+about 90 and 40 at a landscape channel. Their nets filled the channels'
+horizontal tracks (Metal3 up to 104% and Metal5 up to 91% in 40 um bins at
+the broadband opening, against 56 to 65% and 59 to 71% at the landscape's
+band 2 opening). 726 nets went round the macros, over them on Metal5 and down
+the 40 um east margin (116 on the landscape). The channel nets of broadband,
+band 0, band 3 and band 4 had 317, 157, 191 and 215 detours of over 300 um
+(bands 1 and 2: 3 and 0, the landscape 76 to 104 a channel), and the final
+stage ended at -0.201 ns. After each repair a tie cell that drives the macro
+pins of one pair alone now moves under the first of its pins, into the
+channel (``channel_tie_cells``). The landscape keeps its tie cells where
+repair puts them.
+
+Portrait spare cells
+--------------------
+
+The spare groups follow release 1.3's rules (section `Spare cells`_). The centre region is the logic region, 39.8 to 1,158.2 um by
+41.6 to 3,141.2 um, about 1,118 x 3,100 um. At a pitch of at most 300 um it
+takes 4 columns of 279.6 um. Eleven rows of 281.8 um would leave a point
+139.8 + 140.9 = 281 um from the nearest group, above the 270 um that
+placement allows (the 300 um reach less 30 um for legalization). The grid
+therefore has 12 rows (279.6 x 258.3 um, at most 269 um from a group), set
+by a row pitch of at most 260 um, and 48 groups. The gaps are blocked and too
+narrow for gap groups.
+
+.. list-table:: Spare groups, run r28
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - groups
+     - portrait
+     - landscape
+   * - grid over the centre
+     - 48 (4 x 12)
+     - 42 (6 x 7)
+   * - in the channels, two each
+     - 12
+     - 12
+   * - in the column gaps
+     - 0
+     - 4
+   * - on the small branches (configuration 4, records 2, event gate 2,
+       free-running ``event_clk`` 2 and ``core_clk`` 2)
+     - 12
+     - 12
+   * - added for the reach
+     - 0
+     - 0
+   * - in all
+     - 72 groups, 2,016 cells
+     - 70 groups, 1,960 cells
+
+On the routed layout of run r28 the farthest ``core_clk`` register is 268 um
+and the farthest ``event_clk`` register 157 um from a group of its domain
+(floorplan check, ``spare_reach``). The table
+below is generated from the routed layout of run r28.
+
+.. include:: portrait_spare_groups.rst
+
+Portrait clock tree
+-------------------
+
+The tree has release 1.5's structure (sections `Clock tree`_ and `Macro
+branches`_), rooted by the west pins. Two ``sg13g2_buf_16`` root buffers
+stand 10 um inside the core beside the ``core_clk`` pin, the gate copies of
+the six macro branches in a row 24 um inside, and the 13 unit clock gates in
+a row level with the pin, centred at (191.84, 1,593.48) um. Each gate's head
+drives trunks of ``sg13g2_buf_16`` to its taps, and the tree builder builds
+the leaves below them.
+
+The macro branches run from their gate copies without delay buffers, in
+stages of up to 1,450 um, and the trim aims into the lead window as on the
+landscape. The broadband and band 4 branches both run about 2,800 um from the
+copies. At 1,400 um a stage, band 4's branch took three stages (four cells)
+and the others two. At 1,450 um every branch takes two stages (three cells),
+which meets finding H4 on this layout. The landscape keeps 1,400 um stages
+and band 2's third stage, because its layout does not change.
+
+The free-running trunks use ``sg13g2_buf_8`` in place of ``sg13g2_buf_16``.
+Of the 251 ungated core registers, ``u_input``'s 125 lie by the demodulator
+pins at the north edge and ``u_control``'s 118 are spread, far from a root
+at mid-height. On the first layout they took four taps with 5, 2, 4 and 2
+trunk stages of ``sg13g2_buf_16`` (the landscape three taps with 4, 3 and 1),
+and the free-running buffers drew 1.566 mW against the landscape's 1.277 mW.
+The idle power of that layout was 2.434 mW at the typical corner, over the
+ceiling of 2.226 mW. With ``event_rst_n`` at the south end, the layout with
+the snapped stack idled at 2.096 mW with ``sg13g2_buf_16`` trunks and at
+1.944 mW with ``sg13g2_buf_8`` trunks, whose free-running buffers draw
+1.080 mW (run r28).
+
+The event clock keeps its two branches, the event gate's and the ungated
+registers'. The event gate stood at (460, 393) um on the first layout, by the
+records and FIFO logic near the event pins, and the free-running
+``event_clk`` leaves follow the event reset synchronizer, which is why
+``event_rst_n`` stands at the south end of the west edge (section `Portrait
+pins`_). With the pin there, a trial of the snapped stack had 21 event clock
+buffers where the first layout had 44.
+
+Measured on the portrait
+------------------------
+
+The release layout of run r28 (commit 0be4a74) beside the landscape at
+125 MHz (run r26), at the slow corner unless stated. Sign-off's figures and
+the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - portrait (r28)
+     - landscape (r26)
+   * - worst setup, ``func`` and ``shift``
+     - +0.640 and +2.872 ns
+     - +1.060 and +3.104 ns
+   * - worst setup, ``func``, fast corner
+     - +3.514 ns
+     - +3.777 ns
+   * - worst hold, fast and slow
+     - +0.069 and +0.338 ns
+     - +0.075 and +0.277 ns
+   * - register skew, sign-off and clock report
+     - 0.258 and 0.246 ns
+     - 0.224 and 0.243 ns
+   * - mean register insertion, sign-off and clock report
+     - 2.268 and 2.326 ns
+     - 2.256 and 2.314 ns
+   * - leads over the earliest capture flop, slow and fast
+     - 1.387 to 1.520 and 0.561 to 0.645 ns
+     - 1.357 to 1.694 and 0.544 to 0.703 ns
+   * - slowest read (clock report)
+     - 8.239 ns
+     - 8.055 ns
+   * - ``A_CLK`` slew, slow and fast (clock report)
+     - 0.047 and 0.024 ns
+     - 0.048 and 0.025 ns
+   * - clock slew, worst (sign-off)
+     - 85.4 ps
+     - 81.2 ps
+   * - hold cells, spare delay cells apart
+     - 577
+     - 547
+   * - standard cells, typical, full load and idle
+     - 107.762 and 1.944 mW (1.80%)
+     - 106.857 and 2.142 mW (2.00%)
+   * - standard cells of sign-off's workload
+     - 129.96 mW
+     - 129.15 mW
+   * - whole block under sign-off's workload
+     - 175.45 mW
+     - 174.64 mW
+   * - static IR drop
+     - 0.1605% (1.926 mV)
+     - 0.126% (1.51 mV)
+   * - wire length
+     - 5.39 m
+     - 6.16 m
+   * - placed cells
+     - 107,621
+     - 108,359
+   * - spare groups
+     - 72, 2,016 cells
+     - 70, 1,960 cells
+   * - sign-off
+     - ``SIGNOFF PASS``, 30 checks
+     - ``SIGNOFF PASS``, 30 checks
+
+Every target of the 125 MHz grade is met. The worst path is a register path
+of band 0's filter (+0.641 ns in the timing classes on sign-off's
+parasitics), and every read keeps +0.975 ns (band 4) to +1.222 ns
+(broadband). The portrait's setup slack is 0.42 ns below the landscape's at
+8.0 ns and 0.24 ns above the target, and its routed wire is 0.77 m shorter. The scan chains keep the landscape's
+lengths, 15 of 1,119 or 1,120 flops on ``core_clk`` and one of 131 on
+``event_clk``.
+
+The pictures of the portrait are made by ``make FLOORPLAN=portrait pictures``
+from the routed layout of run r28, in the forms of the landscape's.
+``doc/portrait_layout.png`` is the routed layout with its grid, and
+``doc/portrait_units.png`` colours the standard cells by unit, with each
+band filter beside its own pair's channel opening and the records, FIFO and
+output logic in the south-west by the event pins.
+``doc/portrait_clock_tree.png`` shows the core clock's upper levels from the
+root by the ``core_clk`` pin on the west edge, with the macro branches
+running east to the channels, and ``doc/portrait_spares.png`` the 72 spare
+groups coloured by clock branch.
