@@ -263,3 +263,12 @@ figure.
      - 0
      - 0
      - 1.933
+   * - `r28 <r28_portrait_layout.rst>`_
+     - c13476d (layout of 0be4a74)
+     - release 1.6's portrait layout of the same netlist at 125 MHz, after a first layout that did not close and one that failed the wells deck and idle power: SIGNOFF PASS with ``--record`` (30 checks), own checks PASS, timing classes against sign-off
+     - +0.640 / +2.991 (event: placement estimate)
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 1.928
