@@ -438,6 +438,39 @@ of the configuration with ``[decks] extra_rules = true`` and ``signoff run
 --only drc -j 4`` with its own ``--out``. The run had not finished when this
 record was written.
 
+Checks seen to fail
+-------------------
+
+Each changed or new check of this release was run once on a bad input:
+
+* Floorplan check, on edited copies of the portrait's placement DEF: a die of
+  1,996.00 x 3,182.76 um fails ``die_area``; 2,001.50 x 3,172.00 um fails
+  ``die_size``; ``demod_data[3]`` moved to the east edge fails ``pin_sides``
+  (1 of 93) and ``pin_order``; two bits swapped on a north bus and on
+  ``scan_in`` fail ``pin_order``; band 0's and band 1's pairs swapped fail
+  ``macro_stack`` (order); band 2's pair 10 um lower fails ``macro_stack``
+  (gaps 50.70 and 30.70 um, before the snap tolerance); band 4's pair moved
+  to the west edge fails ``macro_stack``, ``channel_openings`` and
+  ``spare_channels``; a channel's spare group moved out of its channel fails
+  ``spare_channels`` and ``spare_reach``; a grid group renamed fails
+  ``spare_grid``. The portrait judged against the landscape's targets fails
+  five items (above), and the landscape against the portrait's six.
+* Clock report: a slow lower bound of 1.36 ns fails band 2 (1.357 ns); a read
+  limit of 8.03 ns fails bands 0 and 3; a slow upper bound of 1.60 ns fails
+  band 1; a fast lower bound of 0.60 ns fails bands 0, 2 and 4; a fast upper
+  bound of 0.60 ns fails bands 1 and 3 and the broadband pair; a slew limit of
+  0.04 ns fails all six pairs; a period without a window fails; the portrait
+  asked for a 140 MHz grade fails; a measurement with band 2's capture flops
+  emptied fails for want of capture flops, one with a slew line removed
+  fails for want of the slew, and one with band 2's macro clock moved
+  1.65 ns earlier fails the upper bound of 2.84 ns (3.167 ns). On the
+  portrait, a read limit of 8.17 ns failed band 1 (8.176 ns on bf550ec's
+  layout) and an upper bound of 1.50 ns failed band 2.
+* ``make layout-description`` fails on a copy of the portrait's design
+  description with one edited value.
+* CI: a step with no rule fails ("Nothing to be done for 'ci-nothing'"),
+  where the first portrait lane had passed eight steps that never ran.
+
 What failed or was not checked
 ------------------------------
 
