@@ -2801,6 +2801,10 @@ the project's own checks:
    * - spare groups
      - 72, 2,016 cells
      - 70, 1,960 cells
+   * - DRC and LVS
+     - drc 3 of 3, lvs 10 of 10; the kit's extra rules (862) in a run of
+       their own, no marker
+     - the same (extra rules in run r26)
    * - sign-off
      - ``SIGNOFF PASS``, 30 checks
      - ``SIGNOFF PASS``, 30 checks
@@ -2809,8 +2813,8 @@ Every target of the 125 MHz grade is met. The worst path is a register path
 of band 0's filter (+0.641 ns in the timing classes on sign-off's
 parasitics), and every read keeps +0.975 ns (band 4) to +1.222 ns
 (broadband). The portrait's setup slack is 0.42 ns below the landscape's at
-8.0 ns and 0.24 ns above the target, and its routed wire is 0.77 m shorter. The scan chains keep the landscape's
-lengths, 15 of 1,119 or 1,120 flops on ``core_clk`` and one of 131 on
+8.0 ns and 0.24 ns above the target, and its routed wire is 0.77 m
+shorter. The scan chains keep the landscape's lengths, 15 of 1,119 or 1,120 flops on ``core_clk`` and one of 131 on
 ``event_clk``.
 
 The pictures of the portrait are made by ``make FLOORPLAN=portrait pictures``

@@ -435,8 +435,12 @@ Extra DRC rules
 
 The kit's extra rules run on this layout's GDS in a run of their own, a copy
 of the configuration with ``[decks] extra_rules = true`` and ``signoff run
---only drc -j 4`` with its own ``--out``. The run had not finished when this
-record was written.
+--only drc -j 4`` with its own ``--out``, on copies of the release layout's
+``6_final.def`` and ``6_final.gds`` (GDS sha256 b61e1fe2...): 862 KLayout
+rules, no marker, 2,431 s::
+
+    PASS  drc          3 of 3 items passed, 2431 s
+    deck: ran 862 KLayout rules
 
 Checks seen to fail
 -------------------

@@ -108,8 +108,8 @@ plusargs = ["+seed=1"]
 # the main, back-end and well rules, as a release does. The extra rules ran
 # with this key set to true in a copy of this file, in runs of their own, on
 # release 1.2's layout (run r14), release 1.3's (run r19), release 1.4's
-# (run r22), the baseline of release 1.5 (run r24) and release 1.5's layout
-# (run r26): 862 rules, no marker each time. They run again after any change
-# of the layout, before a release.
+# (run r22), the baseline of release 1.5 (run r24), release 1.5's layout
+# (run r26) and release 1.6's portrait layout (run r28): 862 rules, no marker
+# each time. They run again after any change of a layout, before a release.
 [decks]
 extra_rules = false
