@@ -279,7 +279,14 @@ the timing classes). The other register classes follow at +0.791 ns (band 3's
 detector), +0.881 ns (band 4's filter), +0.899 ns (band 2's detector),
 +0.902 ns (band 3's filter) and +0.920 ns (broadband), and every other class
 is above +0.92 ns. The SRAM inputs keep +1.715 ns of setup and +0.284 ns of
-hold at the fast corner.
+hold at the fast corner. On the landscape at 8.0 ns (run r26, timing classes
+on sign-off's parasitics) every register class kept +1.106 ns or more (the
+broadband unit) and band 0's filter +1.279 ns. The portrait's worst path,
+``u_band[0].u_filter.pos_q[1][0]`` to ``capture_q[63]``, carries the read
+select into the channel through repair's ``sg13g2_buf_1`` and
+``sg13g2_inv_1`` rebuffers of about 0.9 to 1.1 ns each (9 cells, 6.147 ns),
+to a capture flop whose channel tap arrives 0.22 ns before the launch. It
+keeps 0.24 ns over the target, so no ECO stage was run for it.
 
 Sign-off
 --------
