@@ -272,3 +272,12 @@ figure.
      - 0
      - 0
      - 1.928
+   * - `r29 <r29_release_1_6.rst>`_
+     - 7ff278a (fresh clone, empty build folder)
+     - release 1.6: ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS of all three configurations at the release bars (31 checks each) with every own check of both layouts and grades; the landscape's DEF and netlists byte for byte r26's, the portrait's r28's
+     - landscape +1.060 at 8.0 ns, +0.202 at 7.142 ns, portrait +0.640 / landscape +2.789, portrait +2.991 (event: the stages' reports)
+     - 0.000
+     - landscape +0.075, portrait +0.069
+     - 0
+     - 0
+     - landscape 1.933, portrait 1.928

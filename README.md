@@ -7,7 +7,10 @@ crossings, filters five bands, sums their energy over a frame of pulses and
 tests every position against its own background and its neighbours. Each alarm
 leaves as a 32-bit record on an AXI4-Stream port in the event processor's
 100 MHz clock domain. Per-position state lives in twelve 512x64 single-port
-SRAMs, read and written back once per pulse.
+SRAMs, read and written back once per pulse. One synthesized netlist has two
+layouts: the landscape macro, signed off at 125 and 140 MHz (release 1.5),
+and from release 1.6 a portrait derivative for a chip slot that is taller
+than wide, signed off at 125 MHz.
 
 ![Standard cells by unit](doc/units.png)
 
@@ -50,6 +53,18 @@ delay buffer, and their last stage drives both clock pins of its pair, so
 that each pair leads its unit's registers by 1.25 to 1.60 ns. Release 1.1's tree, built by
 the tree builder from the root alone, is `doc/clock_tree_1_1.png` (run r12).
 
+![Portrait layout by unit](doc/portrait_units.png)
+
+Release 1.6's portrait layout of the same netlist (run r28, `make
+FLOORPLAN=portrait pictures`), drawn as the picture above. The six macro
+pairs stand in one column on the east edge, broadband at the north by the
+demodulator's ports, then bands 0 to 4. Each band's filter and detector sit
+west of their pair, the records, FIFO and output logic in the south-west by
+the event ports, and the clock root with the unit gates by the clock, reset
+and scan pins at the middle of the west edge. The routed layout with its grid,
+the clock tree and the 72 spare groups are `doc/portrait_layout.png`,
+`doc/portrait_clock_tree.png` and `doc/portrait_spares.png`.
+
 ## Releases
 
 | release | commit | what | sign-off |
@@ -61,6 +76,7 @@ the tree builder from the root alone, is `doc/clock_tree_1_1.png` (run r12).
 | 1.3 | 7653ff1 | release 1.2.1's function on a new layout with 70 groups of spare cells in the base layers (runs r18, r19) | SIGNOFF PASS, 31 checks, and `--release` (run r20) |
 | 1.4 | e2ab50c | `COINCIDENCE` (address 0x08), a metal-only fix on release 1.3's routed layout with 23 of its spare cells (runs r21, r22) | SIGNOFF PASS of both configurations, 31 and 32 checks, and `--release` of the fix's, 32 checks (run r23) |
 | 1.5 | 27d9a4d | release 1.4's function on a new layout that closes at 140 MHz, signed off at 125 and 140 MHz (runs r24 to r26) | SIGNOFF PASS of both grades' configurations at the release bars (run r27), 30 checks each (run r26) |
+| 1.6 | 7ff278a | a portrait layout of release 1.5's netlist at 125 MHz, beside release 1.5's landscape macro, unchanged (run r28) | SIGNOFF PASS of all three configurations at the release bars (run r29); the portrait's, 30 checks (run r28) |
 
 Release 1.1 blanks the lead-in cable. Positions below `FIRST_POSITION` give
 no record, and the reset value 0 keeps the behaviour of release 1.0. Its
@@ -92,7 +108,7 @@ two-band test on the records branch (`c3r4`), joined by 1,762 um of new
 wire, of which 623 um carry the active value to the record builder (run
 r22).
 
-Release 1.5 is the last release. It folds release 1.4's change into the
+Release 1.5 folds release 1.4's change into the
 sources (`rtl/`, `model/`, `tb/`, `tests/cases/`), whose RTL synthesizes to
 release 1.4's reference netlist byte for byte, and lays that function out
 anew with the flow at the 140 MHz grade's constraints, on the same outline,
@@ -104,63 +120,88 @@ SRAM reads their whole lead (*das_frontend specification*, section Release
 release 1.3's scripts, the baseline (run r24), and a trial at 140 MHz (run
 r25) came before it.
 
+Release 1.6 is the last release. It lays out release 1.5's synthesized
+netlist a second time, byte for byte the same, on a portrait outline
+(1,992.48 x 3,182.76 um) with the demodulator's ports on the north edge, the
+event ports on the south edge and the clock, reset, scan and test pins on the
+west edge, for a chip whose routing directions do not allow release 1.5's
+macro to be turned. The function, RTL, bench and cases are release 1.5's, and
+the landscape macro, its grades and its views do not change. One flow builds
+both layouts: `make FLOORPLAN=portrait` takes the portrait's outline, edges,
+macro column, clock root and spare grid from `flow/layouts/portrait.tcl`
+and builds into `build/das_frontend_portrait` (*das_frontend
+specification*, section Release 1.6 portrait layout). The clock report
+changed with it: each pair's lead is judged over its own capture flops, with
+a window per period and layout, the slowest read and the `A_CLK` slew
+(section Lead window).
+
 ## Status
 
-Release 1.5 is commit 27d9a4d. On a fresh clone with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--release` built the layout and gave **SIGNOFF
-PASS** at the release bars on both `signoff/das_frontend.toml` (125 MHz)
-and `signoff/das_frontend_140.toml` (140 MHz), with every own check of both
-grades passing (run r27). Both configurations also gave SIGNOFF PASS
-without the release bars, 30 checks each, on the same layout in the working
-tree (run r26). The kit's extra DRC
-rules ran once on the release GDS in a run of their own, 862 rules with no
-marker (run r26). The views in `views/` are release 1.5's.
+Release 1.6 is commit 7ff278a. On a fresh clone with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release` built both layouts and gave **SIGNOFF
+PASS** at the release bars on `signoff/das_frontend.toml` (125 MHz),
+`signoff/das_frontend_140.toml` (140 MHz) and
+`signoff/das_frontend_portrait.toml` (the portrait, 125 MHz), with every own
+check of both layouts and grades passing, and the landscape layout's
+synthesized netlist, routed DEF and netlists byte for byte run r26's (run
+r29, 96.6 minutes). The portrait's configuration also gave SIGNOFF PASS, 30
+checks, with `--record` in the working tree (run r28). The kit's extra DRC
+rules ran once on each release GDS in a run of their own, 862 rules with no
+marker: the landscape's in run r26, the portrait's in run r28 (2,431 s).
+The views in `views/` are release 1.5's landscape macro and those in
+`views/portrait/` the portrait's. Commits after 7ff278a change documents,
+run records, tool notes and a comment in the sign-off configuration only.
 
 Open, in `signoff/pending`: a row for each of four mutant draws on the
 folded design, with every survivor and every mutant that only the second
 bench catches, each with its reason and what was tried. The main bench alone
 catches 22 of 30 of the seed 2 draw, below the bar of 26, because its eight
 misses change no port. The block is one flat level, so there is no timing
-across levels to run, and the constraints set no clock-path slew limit
-beyond sign-off's, which its clocks check judges. Open for a later release
-are review findings H1 to H5 (*das_frontend design review*): the clock
-report judges the lead window over each unit's register mean while the
-reads are captured in the channel, its fast window cannot bind, its slow
-upper bound came from the flow's extraction, band 2's branch takes a third
-trunk stage by a few microns, and no check reads the macro clock pins' slew
-per pair. Sign-off's setup, hold and clock checks judge those paths in both
-grades.
+across levels to run. Of release 1.5's review findings (*das_frontend design
+review*), H1, H2, H3 and H5 are answered by the changed clock report; H4
+(band 2's branch takes a third trunk stage by a few microns) is met on the
+portrait, whose branch stages are 1,450 um, and stays open on the landscape
+layout, which does not change.
 
-Both grades' targets are met. The SRAM reads stay the tightest paths at
-140 MHz: +0.202 ns at sign-off on band 0's pair, whose read select is the
-slowest, and +0.263 ns on band 2's, whose clock branch is the longest, short
-of the plan's aim of about +0.3 ns on these two pairs. The register paths
-keep at least +0.248 ns (the broadband unit, run r26). Figures come from
+Every target of both layouts is met. On the portrait the tightest setup path
+is in the band 0 filter (+0.640 ns, its read select into the channel through
+weak rebuffers, against +1.279 ns on the landscape), the reads keep
++0.975 ns or more, and
+the tightest margins are the register skew (0.258 ns of 0.30) and the input
+hold of the `demod_ready` port (+0.069 ns at the fast corner). Its
+free-running clock branches are longer than the landscape's, since they
+reach from the root at the middle of the west edge to the input registers at
+the north edge, and idle power came out at 1.944 mW of the 2.226 mW
+ceiling only with smaller trunk buffers on those branches. Figures come from
 sign-off and the project's clock report, idle-power and floorplan checks of
-run r26, at the slow corner unless stated; release 1.4 (run r22) and the
-baseline (run r24) were signed off at 125 MHz only.
+runs r26 (landscape) and r28 (portrait), at the slow corner unless stated.
 
-| item | target | release 1.4 (r22) | baseline (r24) | release 1.5, 125 MHz (r26) | release 1.5, 140 MHz (r26) |
-|---|---|---|---|---|---|
-| worst setup slack, every mode | +0.40 ns at 125 MHz, 0 at 140 MHz | +0.614 / +3.072 ns | +0.734 / +2.574 ns | +1.060 (func) / +3.104 ns (shift) | +0.202 (func) / +3.104 ns (shift) |
-| hold, fast and slow | met | +0.084 / +0.317 ns | +0.099 / +0.344 ns | +0.075 / +0.277 ns | +0.075 / +0.277 ns |
-| core_clk register skew | at most 0.30 ns | 0.208 / 0.233 ns | 0.209 / 0.229 ns | 0.243 ns (clock report) / 0.224 ns (sign-off) | the same layout and tree |
-| mean core_clk register insertion | at most 2.40 ns | 2.319 / 2.263 ns | 2.322 / 2.264 ns | 2.314 ns (clock report) / 2.256 ns (sign-off) | the same |
-| each pair's lead over its unit's registers | 1.20 to 3.00 ns slow, 0 to 2.00 ns fast (release 1.4: 0.80 to 1.15 ns slow) | 1.081 to 1.146 ns | 1.064 to 1.146 ns | 1.245 to 1.600 ns slow, 0.513 to 0.663 ns fast | the same |
-| hold cells, spare delay cells apart | at most 1,000 | 948 | 919 | 547 (439 from repair, 108 under the macro inputs) | the same |
-| standard-cell power, typical, full load and idle | 125 MHz: at most 111.44 and 2.226 mW; 140 MHz: 111.44 mW plus 12% of the free-running power at 125 MHz; idle at most 15% at both corners | 105.712 / 1.917 mW | 107.441 / 2.173 mW | 106.857 / 2.142 mW; idle 2.00% / 2.06% (typical / slow) | 107.178 / 2.360 mW (ceiling 111.693 mW); idle 2.20% / 2.25% |
-| power of sign-off's workload, standard cells | at most 133.52 mW (125 MHz), 149.6 mW (140 MHz) | 128.08 mW | 129.68 mW | 129.15 mW | 144.61 mW |
-| sustained throughput, bit-exact | at least 102.4 MS/s | 102.4 MS/s | 102.4 MS/s | 102.4 MS/s (locked case) | 114.7 MS/s (locked case at 7.142 ns), 102.412 MS/s (1,400-cycle case) |
-| spare cells | 70 groups, every register within 300 um of a group of its clock domain | as planned | reach 261 / 198 um | floorplan check 0 failed; reach 263 um (core_clk), 207 um (event_clk) | the same |
-| static IR drop | 3% per rail | 0.09% | 0.10% | 0.126% (1.51 mV) | 0.141% (1.69 mV) |
-| DRC and LVS | clean, the extra rules once | clean, no marker | clean, no marker | drc 3 of 3, lvs 10 of 10, extra rules (862) no marker | the same |
-| sign-off | SIGNOFF PASS and `--release` | 32 checks (r23) | 31 checks (r24) | 30 checks (r26); 31 checks at the release bars (r27) | 30 checks (r26); 31 checks at the release bars (r27) |
+| item | target | release 1.5, 125 MHz (r26) | release 1.5, 140 MHz (r26) | release 1.6, portrait, 125 MHz (r28) |
+|---|---|---|---|---|
+| worst setup slack, every mode | +0.40 ns at 125 MHz, 0 at 140 MHz | +1.060 (func) / +3.104 ns (shift) | +0.202 (func) / +3.104 ns (shift) | +0.640 (func) / +2.872 ns (shift) |
+| hold, fast and slow | met | +0.075 / +0.277 ns | +0.075 / +0.277 ns | +0.069 / +0.338 ns |
+| core_clk register skew | at most 0.30 ns | 0.243 ns (clock report) / 0.224 ns (sign-off) | the same layout and tree | 0.246 ns (clock report) / 0.258 ns (sign-off) |
+| mean core_clk register insertion | at most 2.40 ns | 2.314 ns (clock report) / 2.256 ns (sign-off) | the same | 2.326 ns (clock report) / 2.268 ns (sign-off) |
+| each pair's lead over its earliest capture flop | 125 MHz: 0.78 to 2.84 ns slow, 0.34 to 2.00 ns fast, read at most 8.46 ns; 140 MHz: 1.32 to 2.90 ns slow, 0.34 to 2.00 ns fast, read at most 8.15 ns | 1.357 to 1.694 ns slow, 0.544 to 0.703 ns fast, read 8.055 ns | the same | 1.387 to 1.520 ns slow, 0.561 to 0.645 ns fast, read 8.239 ns |
+| each pair's `A_CLK` slew | at most 0.35 ns | 0.048 ns slow | the same | 0.047 ns slow |
+| hold cells, spare delay cells apart | at most 1,000 | 547 | the same | 577 |
+| standard-cell power, typical, full load and idle | 125 MHz: at most 111.44 and 2.226 mW; 140 MHz: 111.44 mW plus 12% of the free-running power at 125 MHz; idle at most 15% at both corners | 106.857 / 2.142 mW; idle 2.00% / 2.06% (typical / slow) | 107.178 / 2.360 mW (ceiling 111.693 mW); idle 2.20% / 2.25% | 107.762 / 1.944 mW; idle 1.80% / 1.87% |
+| power of sign-off's workload, standard cells | at most 133.52 mW (125 MHz), 149.6 mW (140 MHz) | 129.15 mW | 144.61 mW | 129.96 mW |
+| sustained throughput, bit-exact | at least 102.4 MS/s | 102.4 MS/s (locked case) | 114.7 MS/s (locked case at 7.142 ns), 102.412 MS/s (1,400-cycle case) | 102.4 MS/s (locked case) |
+| outline | landscape 3,192.00 x 1,988.28 um (6.35 mm2 at most); portrait 1,980 to 2,000 x 3,170 to 3,210 um, 6.34 to 6.35 mm2 | 3,192.00 x 1,988.28 um, 6.3466 mm2 | the same | 1,992.48 x 3,182.76 um, 6.3416 mm2 |
+| spare cells | release 1.3's rules, every register within 300 um of a group of its clock domain | 70 groups; reach 263 um (core_clk), 207 um (event_clk) | the same | 72 groups (48 on a 4 x 12 grid); floorplan check 0 failed |
+| static IR drop | 3% per rail | 0.126% (1.51 mV) | 0.141% (1.69 mV) | 0.161% (1.93 mV) |
+| DRC and LVS | clean, the extra rules once | drc 3 of 3, lvs 10 of 10, extra rules (862) no marker | the same | drc 3 of 3, lvs 10 of 10, extra rules (862) no marker |
+| sign-off | SIGNOFF PASS and `--release` | 30 checks (r26); 31 at the release bars (r29) | 30 checks (r26); 31 at the release bars (r29) | 30 checks (r28); 31 at the release bars (r29) |
 
-The planned size is the first synthesis at five bands (89,754 cells, run
-r01), which replaced the plan's first estimate of 105,000. The folded
-design synthesizes to 90,093 cells, release 1.4's reference netlist byte for
-byte, and the layout adds 1,960 spare cells in 70 groups; 108,359 cells are
-placed in all (run r26). Nothing was added to reach a count.
+The clock report's figures of release 1.5 are those of the changed report on
+run r26's layout, rebuilt byte for byte. The planned size is the first
+synthesis at five bands (89,754 cells, run r01), which replaced the plan's
+first estimate of 105,000. The folded design synthesizes to 90,093 cells,
+release 1.4's reference netlist byte for byte; the landscape layout places
+108,359 cells with 70 spare groups (run r26) and the portrait 107,621 with 72
+(run r28). Nothing was added to reach a count.
+
 
 ## Earlier releases
 
@@ -179,15 +220,17 @@ signoff` rebuilds release 1.3's layout, then release 1.4's metal fix on it
 netlists byte for byte run r19's, release 1.4's run r22's. At cad3ad7 `make
 signoff` rebuilds the baseline of release 1.5 at 125 MHz (run r24), and
 `make final GRADE=140` there builds run r25's trial layout in
-`build/das_frontend_140`.
+`build/das_frontend_140`. At 27d9a4d `make signoff SIGNOFF_FLAGS=--release`
+rebuilds and signs off release 1.5 at both grades (run r27); from release
+1.6 on, main builds the same landscape layout byte for byte.
 
 A sign-off run at an earlier release's commit compares that commit's files
 with the lock as it stands at the time of the run, so its lock check fails
 whenever the lock holds a file that the commit does not match; the lock now
 holds release 1.4's case files, which release 1.3's commit lacks, and the
 folded main bench, which release 1.4's commit lacks. The records of releases
-1.0, 1.1, 1.2, 1.2.1, 1.3, 1.4 and 1.5 are runs r09, r11, r15, r17, r20, r23
-and r27, made when each commit matched the lock.
+1.0, 1.1, 1.2, 1.2.1, 1.3, 1.4, 1.5 and 1.6 are runs r09, r11, r15, r17, r20,
+r23, r27 and r29, made when each commit matched the lock.
 
 ## Tools
 
@@ -205,12 +248,12 @@ equivalence tools, their versions and which step each runs are in
 | `model/` | the reference model and the generator of the bench cases |
 | `tests/cases/` | generated bench stimulus and expected words |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views, GDS and picture scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views, GDS and picture scripts; `flow/layouts/portrait.tcl`, the portrait layout's settings |
 | `checks/` | the project's own checks of what sign-off does not measure |
-| `signoff/` | the sign-off configurations of the two grades and what they share, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the landscape layout's two grades and of the portrait layout, what they share, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | release 1.5's committed views: LEF, Liberty for both grades, an SDC per grade and mode, and the pin order, which is unchanged since release 1.0 |
-| `designs/` | the 140 MHz grade's design description, generated from `design.json` |
+| `views/` | the landscape macro's committed views (release 1.5): LEF, Liberty for both grades, an SDC per grade and mode, and the pin order, which is unchanged since release 1.0; `views/portrait/`, the portrait macro's (release 1.6): LEF, Liberty, an SDC per mode and its pin order |
+| `designs/` | the 140 MHz grade's and the portrait layout's design descriptions, generated from `design.json` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the make includes for the team's tools, the synthesis script, versions |
 
@@ -228,26 +271,32 @@ The test command, which CI runs:
 
 It checks the model and the generated cases, runs the second bench on the
 RTL, runs the bench, coverage and mutants through sign-off, runs the
-1,400-cycle case at 7.142 ns, checks that the 140 MHz design description is
-current, builds the layout at full size through detailed routing and its
-views, runs sign-off's early checks of both grades on the placement and its
-layout and timing checks and its comparison of the committed views on the
-routed layout, repeats the timing checks and the comparison for the 140 MHz
-grade on the same layout, proves the routed netlist equal to the RTL and
-runs the floorplan (with its spare-cell rules), clock report, scan shift,
-four-state, TopMetal2 and view read-back checks, the read-back for each
-grade. After synthesis the steps run in four
-lanes side by side, each at a pinned thread count: the bench side, the
-layout, the layout's own checks and the proofs. The idle-power check and the
-rest of sign-off (power, IR drop, drc, lvs, gate simulation, goals and
-record among them) run in `make signoff` and not in CI, because their
-simulations and decks take most of an hour. Every committed case must come
-out of the generator unchanged. The time of the last CI run is in
-`tools/README.rst`. `make signoff` rebuilds every stage that changed and the
-views, runs sign-off of both grades one after the other (with
-`SIGNOFF_FLAGS=--release` at the release bars) and then the own checks on
-the layout, those that differ by grade at each grade (`checks-140`). Other
-targets: `make cases`, `make bench`, `make bench-140`, `make internal-bench`,
-`make synth`, `make place`, `make final`, `make views`, `make view-readback`,
-`make view-readback-140`, `make idle-power`, `make idle-power-140`, `make
-clock-report`, `make timing-classes`, `make pictures` and `make early-140`.
+1,400-cycle case at 7.142 ns, checks that the 140 MHz and portrait design
+descriptions are current, builds both layouts at full size through detailed
+routing with their views, runs sign-off's early checks on each placement
+(both grades on the landscape one) and its layout and timing checks and its
+comparison of the committed views on each routed layout, repeats the timing
+checks and the comparison for the 140 MHz grade on the landscape layout,
+proves the landscape's routed netlist equal to the RTL and runs the
+floorplan (with its spare-cell rules), clock report, scan shift, four-state,
+TopMetal2 and view read-back checks, the clock report and read-back for each
+grade and layout. After synthesis the steps run in five lanes side by side,
+each at a pinned thread count: the bench side, the landscape layout, the
+landscape layout's own checks, the proofs and the portrait layout with its
+checks. A step that does nothing fails. The idle-power check and the rest of
+sign-off (power, IR drop, drc, lvs, gate simulation, goals and record among
+them) run in `make signoff` and not in CI, because their simulations and
+decks take most of an hour. Every committed case must come out of the
+generator unchanged. The time of the last CI run is in `tools/README.rst`.
+`make signoff` rebuilds every stage that changed and the views of both
+layouts, runs sign-off of the landscape layout's two grades one after the
+other (with `SIGNOFF_FLAGS=--release` at the release bars) and its own checks,
+those that differ by grade at each grade (`checks-140`), then the same for
+the portrait layout (`make FLOORPLAN=portrait signoff`). Every layout target
+takes `FLOORPLAN=portrait` for the portrait layout. Other targets: `make
+cases`, `make bench`, `make bench-140`, `make internal-bench`, `make synth`,
+`make place`, `make final`, `make views`, `make view-readback`, `make
+view-readback-140`, `make idle-power`, `make idle-power-140`, `make
+clock-report`, `make clock-report-140`, `make timing-classes`, `make
+pictures`, `make early-140`, `make grade-description` and `make
+layout-description`.
