@@ -281,9 +281,23 @@ Records and summaries
 
 ``record_builder`` merges the band decisions of each position into a band mask
 (bit b for band b, bits at and above ``BANDS`` zero). Every position of the
-last pulse with a nonzero mask gives one record, in position order. After the
-frame's last decision the frame's summary follows, also for a frame with no
-record.
+last pulse with a nonzero mask gives one record, in position order. The
+frame's summary follows its last decision, also for a frame with no record,
+once the frame's last beat has been counted.
+
+The detectors finish a frame 18 cells after position 1023 at the latest, but a
+last pulse may run on past that position with beats that are dropped and
+counted as input errors, and its ``demod_last`` beat may come long after the
+tail. ``frame_control`` latches the frame's error count when the last beat
+leaves the input register and flips ``frame_errors_toggle`` with it. The
+record builder registers both in its input stage and flips a toggle of its
+own with each summary it decides. When the detectors finish a frame while the
+two toggles are equal, the count is not yet latched: the builder holds the
+decision (``summary_wait``) and keeps the records gate open until the toggles
+differ. No record can arrive meanwhile, since the next frame's first pulse
+starts only after the last beat. In normal operation the count is latched
+long before the tail ends, and the summary leaves at the same cycle as
+without the wait.
 
 From release 1.1 the mask of a position below ``FIRST_POSITION`` is cleared
 before the write decision, so the lead-in cable between the interrogator and
@@ -339,6 +353,17 @@ The FIFO holds 48 words of 33 bits (data and ``tlast``) in core-domain flops
 with no reset on the storage. Each side keeps a 7-bit binary pointer that
 counts from 16 to 111 and wraps to 16. Entry ``(ptr - 16) mod 48`` holds the
 word, and the fill is ``(write - read) mod 96``.
+
+The write pointer and the write index have no asynchronous clear. At a core
+reset's assertion the record builder's write and data flops clear at their own
+times, and an index that cleared bit by bit under a write still high would
+select entries, such as every bit subset of the index, that the event side may
+still read and send. The FIFO's synchronizer of the event reset is cleared
+with the core reset, so the write side counts as blocked at once, and the
+records gate opens with the reset, so the pointer and index are cleared
+synchronously at the first records edge. Until then they hold their value, and
+at the assertion only the entry at the write index can change, which the read
+side has not been told of. The write code keeps its asynchronous clear.
 
 A pointer is sent to the other side as its reflected Gray code
 (``b ^ (b >> 1)``) XORed with the code of 16. Codes 111 and 16 differ in one
@@ -1177,8 +1202,9 @@ catch the reset at the fourth core edge (40 ns with the path bound), and the
 synchronized event reset stays low for at least 10 ns after the release, which
 needs only 30 ns.
 
-For the core reset alone the write pointer, its code and the core side's
-synchronizer flops are cleared at the assertion. The event side's FIFO
+For the core reset alone the write code and the core side's synchronizer
+flops are cleared at the assertion, and the write pointer at the first records
+edge after it. The event side's FIFO
 ``sync_bit`` catches the reset at its first edge (10 ns, 18 ns with the path
 bound), blocks reads from the second edge and clears the read pointer at the
 third. Its four stages hold the cleared write code within four event edges
@@ -1186,7 +1212,8 @@ third. Its four stages hold the cleared write code within four event edges
 leaves reset, no earlier than 18 ns after the release, so the core reset needs
 30 ns. The core side does not look at the read pointer again until the
 512-cycle SRAM clear is over. When both resets are asserted together, every
-FIFO pointer, code and synchronizer flop is cleared at the assertion.
+FIFO code, synchronizer flop and the read pointer are cleared at the
+assertion, and the write pointer at the first records edge after it.
 
 One figure, 80 ns, is used for both resets, alone and together, which leaves
 36 ns over the event reset's need.
@@ -1238,7 +1265,8 @@ issue. An assertion in ``das_frontend`` checks that a valid issue never meets
 a closed broadband gate, and others check each unit's outputs against the
 next gate.
 
-The records gate is also open while a summary is pending, and while the core
+The records gate is also open while a summary is pending or waits for its
+frame's error count, and while the core
 side sees the event reset and for 7 cycles after it sees the release
 (``EVENT_RESET_HOLD``), so that the FIFO's own synchronizer on the write side
 sees the release too. The core side sees an event reset at the second core

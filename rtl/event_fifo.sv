@@ -109,17 +109,23 @@ module event_fifo (
   assign used = used_difference[7] ? 7'(used_difference + 8'd96) : used_difference[6:0];
   assign free_next = 6'(7'd48 - used);
 
+  // The write pointer and index have no asynchronous clear. At a core reset's
+  // assertion they would clear bit by bit while write is still high, and the
+  // write select would pass over entries that the read side may still send.
+  // Blocked clears them at the first records edge of the reset instead, since
+  // the records gate opens with it.
+  always_ff @(posedge wr_clk) begin
+    write_pointer <= write_pointer_next;
+    write_index <= write_index_next;
+  end
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      write_pointer <= POINTER_FIRST;
-      write_index <= '0;
       write_code <= '0;
       read_code_delay <= '0;
       read_code_seen <= '0;
       free <= '0;
     end else begin
-      write_pointer <= write_pointer_next;
-      write_index <= write_index_next;
       write_code <= pointer_code(write_pointer_next);
       read_code_delay <= read_code_sync;
       read_code_seen <= read_code_delay;

@@ -32,8 +32,10 @@ module frame_control #(
   output logic [9:0]           first_position,
   output logic                 coincidence,
   output logic [8:0]           frame_errors,
+  output logic                 frame_errors_toggle,   // flips as each frame's count is latched
 
   input  logic                 summary_pending,
+  input  logic                 summary_wait,
   input  logic                 event_reset_seen,
   output logic                 broadband_enable,
   output logic [BANDS-1:0]     filter_enable,
@@ -292,9 +294,11 @@ module frame_control #(
     if (!rst_n) begin
       error_count_q <= '0;
       frame_errors <= '0;
+      frame_errors_toggle <= 1'b0;
     end else if (pulse_done && last_pulse) begin
       error_count_q <= '0;
       frame_errors <= error_sum;
+      frame_errors_toggle <= ~frame_errors_toggle;
     end else begin
       error_count_q <= error_sum;
     end
@@ -390,7 +394,8 @@ module frame_control #(
       broadband_enable <= clear_active | (broadband_count_next != 4'd0);
       filter_enable <= {BANDS{clear_active | (filter_count_next != 5'd0)}};
       detector_enable <= {BANDS{clear_active | (detector_count_next != 6'd0)}};
-      records_enable <= clear_active | (records_count_next != 6'd0) | summary_pending | (reset_hold_next != 3'd0);
+      records_enable <= clear_active | (records_count_next != 6'd0) | summary_pending | summary_wait
+                        | (reset_hold_next != 3'd0);
       config_enable <= clear_active | config_write | (frame_start & pending_q);
     end
   end

@@ -12,11 +12,13 @@ module record_builder #(
   input  logic [9:0]       det_zc,
   input  logic             det_done,
   input  logic [8:0]       frame_errors,
+  input  logic             frame_errors_toggle,
   input  logic [5:0]       fifo_free,
   input  logic             fifo_blocked,
   output logic             fifo_write,
   output logic [32:0]      fifo_data,
-  output logic             summary_pending
+  output logic             summary_pending,
+  output logic             summary_wait
 );
 
   localparam logic [10:0] DROPPED_MAX = 11'd2047;
@@ -30,6 +32,7 @@ module record_builder #(
   logic [9:0]  zero_crossings;
   logic        frame_done;
   logic [8:0]  errors;
+  logic        errors_toggle;
 
   // Positions ahead of first_position lie on the lead-in cable. They give no
   // record and count as no drop, while the detectors still treat them as cells.
@@ -49,12 +52,14 @@ module record_builder #(
       zero_crossings <= '0;
       frame_done <= 1'b0;
       errors <= '0;
+      errors_toggle <= 1'b0;
     end else begin
       band_mask <= band_mask_in;
       position <= det_pos;
       zero_crossings <= det_zc;
       frame_done <= det_done;
       errors <= frame_errors;
+      errors_toggle <= frame_errors_toggle;
     end
   end
 
@@ -65,6 +70,31 @@ module record_builder #(
   logic [11:0] pending_frame;
   logic [10:0] pending_dropped;
   logic [8:0]  pending_errors;
+
+  // SUMMARY DUE
+
+  // The detectors finish a frame 18 cells after position 1023, but a last
+  // pulse may run on past it with dropped beats that still count as errors.
+  // The summary therefore waits until the count of the frame's last beat has
+  // been latched, with the records gate held open.
+  logic summary_toggle;
+  logic errors_ready;
+  logic summary_due;
+
+  assign errors_ready = errors_toggle != summary_toggle;
+  assign summary_due = (frame_done || summary_wait) && errors_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summary_wait <= 1'b0;
+      summary_toggle <= 1'b0;
+    end else begin
+      summary_wait <= (frame_done || summary_wait) && !errors_ready;
+      if (summary_due) begin
+        summary_toggle <= ~summary_toggle;
+      end
+    end
+  end
 
   // WRITE DECISION
 
@@ -105,10 +135,10 @@ module record_builder #(
 
   assign write_record = record_due && !summary_pending && room_for_record;
   assign drop_record = record_due && !write_record;
-  assign write_pending = summary_pending && !frame_done && room_for_summary;
-  assign write_summary = frame_done && !summary_pending && room_for_summary;
-  assign hold_summary = frame_done && !summary_pending && !room_for_summary;
-  assign merge_summary = frame_done && summary_pending;
+  assign write_pending = summary_pending && !summary_due && room_for_summary;
+  assign write_summary = summary_due && !summary_pending && room_for_summary;
+  assign hold_summary = summary_due && !summary_pending && !room_for_summary;
+  assign merge_summary = summary_due && summary_pending;
 
   // saturating counts
   assign dropped_sum = {1'b0, dropped} + 12'd1;
@@ -143,7 +173,7 @@ module record_builder #(
     if (!rst_n) begin
       frame_number <= '0;
       dropped <= '0;
-    end else if (frame_done) begin
+    end else if (summary_due) begin
       frame_number <= frame_number + 12'd1;
       dropped <= '0;
     end else if (drop_record) begin
@@ -177,7 +207,10 @@ module record_builder #(
 
 `ifndef SYNTHESIS
   done_after_records: assert property (@(posedge clk) disable iff (!rst_n)
-    !(frame_done && record_due));
+    !((frame_done || summary_wait) && record_due));
+
+  done_once_per_frame: assert property (@(posedge clk) disable iff (!rst_n)
+    !(frame_done && summary_wait));
 `endif
 
 endmodule

@@ -97,7 +97,7 @@ reason = "each domain's synchronised reset is synchronised again into the other 
 scheme = "qualified"
 from = ["u_fifo.storage"]
 to = ["u_output.event_tdata", "u_output.event_tlast", "u_output.skid_data"]
-reason = "FIFO words are written at least four event cycles before the synchronised write pointer lets the event side select them, and stay unchanged until read"
+reason = "FIFO words are written at least four event cycles before the synchronised write pointer lets the event side select them, and stay unchanged until read, also at a core reset's assertion, since the write index that selects the entry has no asynchronous clear"
 
 [[extra_bench]]
 top = "das_frontend_internal_tb"
