@@ -187,6 +187,19 @@ bench-140: $(BENCH_DIR)/V$(BENCH_TOP)
 
 .PHONY: bench-140
 
+# The project's own cases that are not among the twelve runs, each run alone
+# at the first clock's period.
+BENCH_CASES := long_last_pulse
+
+bench-cases: $(BENCH_DIR)/V$(BENCH_TOP)
+	@for name in $(BENCH_CASES); do \
+	  $(BENCH_DIR)/V$(BENCH_TOP) +test=$$name +period_ns=$(CORE_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  if grep -v "^- " $(BENCH_DIR)/$$name.log | tail -1 | grep -qx "BENCH PASS"; then echo "$$name: BENCH PASS"; \
+	  else echo "$$name: failed, see $(BENCH_DIR)/$$name.log"; exit 1; fi; \
+	done
+
+.PHONY: bench-cases
+
 # INTERNAL BENCH
 
 # The second bench judges enables and registers inside the design. Sign-off
@@ -212,6 +225,30 @@ internal-bench: $(BENCH_DIR)/V$(INTERNAL_TOP)
 	else echo "internal: failed, see $(BENCH_DIR)/internal.log"; exit 1; fi
 
 .PHONY: internal-bench
+
+# FIFO RESET BENCH
+
+# The event FIFO alone, with the core reset asserted at many offsets before a
+# write edge while the read side goes on reading.
+FIFO_RESET_TOP := event_fifo_reset_tb
+FIFO_RESET_FILES := rtl/event_fifo.sv rtl/sync_bit.sv tb/event_fifo_reset_tb.sv
+
+$(BENCH_DIR)/V$(FIFO_RESET_TOP): $(FIFO_RESET_FILES)
+	rm -rf $(BENCH_DIR)/fifo_reset_obj
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(FIFO_RESET_TOP) -Mdir $(BENCH_DIR)/fifo_reset_obj -o ../V$(FIFO_RESET_TOP) \
+	  $(FIFO_RESET_FILES) > $(BENCH_DIR)/fifo_reset_build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/fifo_reset_build.log; exit 1; }
+
+fifo-reset-bench: $(BENCH_DIR)/V$(FIFO_RESET_TOP)
+	@$(BENCH_DIR)/V$(FIFO_RESET_TOP) > $(BENCH_DIR)/fifo_reset.log 2>&1; \
+	if grep -v "^- " $(BENCH_DIR)/fifo_reset.log | tail -1 | grep -qx "BENCH PASS"; then \
+	  echo "fifo-reset: BENCH PASS, $$(grep -m1 '^trials' $(BENCH_DIR)/fifo_reset.log)"; \
+	else grep -m5 "^FAIL" $(BENCH_DIR)/fifo_reset.log; \
+	  echo "fifo-reset: failed, see $(BENCH_DIR)/fifo_reset.log"; exit 1; fi
+
+.PHONY: fifo-reset-bench
 
 # SYNTHESIS AND LAYOUT
 
@@ -289,7 +326,7 @@ signoff: final views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG)
 	$(if $(GRADE_140),signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG_140))
 	BUILD_DIR=$(BUILD_DIR) LAYOUT=$(BUILD_DIR)/6_final.def openroad -no_splash -exit checks/floorplan_check.tcl
-	$(MAKE) --no-print-directory checks sram-hold view-readback $(if $(GRADE_140),checks-140)
+	$(MAKE) --no-print-directory checks sram-hold view-readback bench-cases fifo-reset-bench $(if $(GRADE_140),checks-140)
 	$(if $(FLOORPLAN),,$(MAKE) --no-print-directory FLOORPLAN=portrait signoff)
 
 # VIEW READ-BACK
@@ -321,7 +358,7 @@ view-readback-140: views
 # it leaves fail as not run. A step that needs the layout of another lane
 # waits for that lane's step.
 CI_JOBS := 6
-CI_LANE_bench := model-tests bench-signoff bench-140 grade-description layout-description
+CI_LANE_bench := model-tests bench-signoff bench-140 bench-cases fifo-reset-bench grade-description layout-description
 CI_LANE_layout := place floorplan-check early early-140 final views layout-signoff
 CI_LANE_checks := wait-views clock-report clock-report-140 top-metal2 view-readback layout-signoff-140 view-readback-140
 CI_LANE_proofs := equivalence wait-final equivalence-paired scan-shift four-state
@@ -377,6 +414,7 @@ ci-model-tests:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/test_stream_cases.py
 	$(PYTHON) model/test_detector_cases.py
+	$(PYTHON) model/test_long_pulse_cases.py
 	$(PYTHON) model/gen_cases.py --out build/ci/cases
 	diff -r -x README.rst tests/cases build/ci/cases
 	$(MAKE) --no-print-directory internal-bench
@@ -385,6 +423,8 @@ ci-bench-signoff:
 	signoff run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 ci-bench-140: bench-140
+ci-bench-cases: bench-cases
+ci-fifo-reset-bench: fifo-reset-bench
 ci-grade-description: grade-description
 ci-layout-description: layout-description
 ci-synth: synth

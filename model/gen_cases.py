@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import coincidence_cases
 import das_model as m
 import detector_cases
+import long_pulse_cases
 import stream_cases
 from case_builder import *  # noqa: F401,F403
 
@@ -689,6 +690,7 @@ RUNS = {
     **stream_cases.RUNS,
     **detector_cases.RUNS,
     **coincidence_cases.RUNS,
+    **long_pulse_cases.RUNS,
 }
 
 
@@ -789,6 +791,7 @@ def check(cases):
     problems += stream_cases.problems(cases)
     problems += detector_cases.detector_problems(cases)
     problems += coincidence_cases.problems(cases)
+    problems += long_pulse_cases.problems(cases)
     return problems
 
 
@@ -803,6 +806,8 @@ def main():
         print(detector_cases.reach(case))
         if name in coincidence_cases.RUNS:
             print(coincidence_cases.reach(case))
+        if name in long_pulse_cases.RUNS:
+            print(long_pulse_cases.reach(case))
     problems = check(cases)
     for problem in problems:
         print(f"gen_cases: {problem}", file=sys.stderr)
