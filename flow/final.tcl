@@ -207,6 +207,59 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
   trim_route $cells $trim_nets
 }
 
+# SETUP ECO
+
+# Repair at global route leaves a setup miss of up to route_setup_allowance,
+# since extraction mostly reads better than the estimate. Where a size-1
+# buffer or inverter drives a long wire it can read worse. Each such cell on a
+# path within eco_setup_margin of a miss on the extracted layout takes a
+# stronger drive, and only its nets are routed again.
+proc setup_eco_cells {} {
+  global eco_weak_cells eco_stage_delay eco_setup_margin
+  set cells {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 200 \
+                    -endpoint_path_count 4 -slack_max $eco_setup_margin] {
+      set arrival_in {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "input"} {
+          set arrival_in $arrival
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && $arrival_in ne "" && [dict exists $eco_weak_cells [[$inst getMaster] getName]]
+            && $arrival - $arrival_in > $eco_stage_delay} {
+          lappend cells $inst
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  extracted_arrivals
+  set cells [setup_eco_cells]
+  puts "final: setup ECO round $round, [llength $cells] cells to a stronger drive"
+  if {[llength $cells] == 0} {
+    break
+  }
+  set nets {}
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    puts "final: [$inst getName] $master to [dict get $eco_weak_cells $master]"
+    $inst swapMaster [[ord::get_db] findMaster [dict get $eco_weak_cells $master]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  trim_route $cells $nets
+}
+
 # SUPPLIES
 
 global_connect
