@@ -346,7 +346,9 @@ The frame number counts frames since the core reset from 0 and wraps at 4096.
 Each frame gives its records in position order, one for each position of its
 last pulse that raised an event in any band (in at least two bands while
 ``COINCIDENCE`` is set) and is not below ``FIRST_POSITION``, and then its
-summary word, also when it has no record.
+summary word, also when it has no record. The summary leaves only after the
+frame's last beat, so a last pulse that runs on past position 1023 holds it
+until its ``demod_last`` beat has been accepted.
 ``FIRST_POSITION`` (address 0x07, new in release 1.1, reset 0) blanks the
 lead-in cable. A position below it gives no record, does not count as dropped
 and leaves the summary word unchanged, while its state is updated and it still

@@ -289,15 +289,24 @@ The detectors finish a frame 18 cells after position 1023 at the latest, but a
 last pulse may run on past that position with beats that are dropped and
 counted as input errors, and its ``demod_last`` beat may come long after the
 tail. ``frame_control`` latches the frame's error count when the last beat
-leaves the input register and flips ``frame_errors_toggle`` with it. The
-record builder registers both in its input stage and flips a toggle of its
-own with each summary it decides. When the detectors finish a frame while the
-two toggles are equal, the count is not yet latched: the builder holds the
-decision (``summary_wait``) and keeps the records gate open until the toggles
-differ. No record can arrive meanwhile, since the next frame's first pulse
+leaves the input register, at the same edge at which its frame count
+(``frame_tag``) steps. The record builder registers both in its input stage.
+When the detectors finish a frame whose number still equals that count, the
+frame's errors are not yet latched: the builder holds the decision
+(``summary_wait``) and keeps the records gate open until the count has passed
+the frame. No record can arrive meanwhile, since the next frame's first pulse
 starts only after the last beat. In normal operation the count is latched
 long before the tail ends, and the summary leaves at the same cycle as
-without the wait.
+without the wait. A last pulse that stops past position 1023 without its
+``demod_last`` beat holds its summary, and the records gate, until that beat
+or a core reset.
+
+Whole frame numbers are compared, not a bit that flips with each frame, so
+that out-of-range input cannot put the summaries out of step. A frame of
+pulses shorter than 64 positions can end before the previous frame's
+detectors finish, and with one bit the two ends would cancel. With the count,
+the late frame is decided at once and the next one follows, and the previous
+frame's summary reports the short frame's errors, as without the wait.
 
 From release 1.1 the mask of a position below ``FIRST_POSITION`` is cleared
 before the write decision, so the lead-in cable between the interrogator and
@@ -360,10 +369,18 @@ times, and an index that cleared bit by bit under a write still high would
 select entries, such as every bit subset of the index, that the event side may
 still read and send. The FIFO's synchronizer of the event reset is cleared
 with the core reset, so the write side counts as blocked at once, and the
-records gate opens with the reset, so the pointer and index are cleared
-synchronously at the first records edge. Until then they hold their value, and
-at the assertion only the entry at the write index can change, which the read
-side has not been told of. The write code keeps its asynchronous clear.
+records gate opens with the reset.
+
+At the edge that the assertion meets, the storage is written only at the
+index held before that edge, while the pointer and index themselves may take
+their next value, the cleared one or a mix. The reset reaches every core flop
+within one core period (sign-off's recovery and removal checks), so the
+record builder's write is low at the next edge, at which the pointer and
+index are cleared. The write code keeps its asynchronous clear, but at that
+edge it may first load the code of the entry just written. The event side
+blocks reads within 28 ns of the assertion (`Minimum length`_), while a code
+loaded at the assertion reaches its last stage no earlier than three event
+edges later, so that entry is never read.
 
 A pointer is sent to the other side as its reflected Gray code
 (``b ^ (b >> 1)``) XORed with the code of 16. Codes 111 and 16 differ in one
@@ -537,7 +554,8 @@ frame's cells. That is at most 46 cycles after the last issue. Every record of
 the previous frame has then been decided with the old values, including those
 of ``FIRST_POSITION`` (release 1.1) and ``COINCIDENCE`` (release 1.4), the only
 registers that the record builder reads. The copy never waits for a pending
-summary, because no register affects the FIFO or a summary already decided.
+summary, because no register affects the FIFO or a summary already decided
+or waiting for its frame's error count.
 
 .. list-table::
    :header-rows: 1
@@ -1266,14 +1284,15 @@ a closed broadband gate, and others check each unit's outputs against the
 next gate.
 
 The records gate is also open while a summary is pending or waits for its
-frame's error count, and while the core
+frame's error count, up to and including the edge that writes it into the
+FIFO, and while the core
 side sees the event reset and for 7 cycles after it sees the release
 (``EVENT_RESET_HOLD``), so that the FIFO's own synchronizer on the write side
 sees the release too. The core side sees an event reset at the second core
 edge after the assertion, so the enable flop is set at the third. The event
 side leaves reset at the second event edge after ``event_rst_n`` rises, and
 the core side sees that at the second core edge after it. With no drain count
-running and no summary pending, the enable flop then falls at the ninth core
+running and no summary pending or waiting, the enable flop then falls at the ninth core
 edge after the event side leaves reset. Every core gate is open during the
 SRAM clear. The configuration gate opens for a value beat and for the copy at
 a frame's start.
@@ -1291,7 +1310,10 @@ Each enable is registered in a flop on the ungated branch beside its gate, so
 the clock-gating check sees a short path. Synthesis adds enable-based gates
 inside the units on top of these.
 
-With the laser off and the configuration held, every unit gate is closed. The
+With the laser off after a pulse's last beat and the configuration held, every
+unit gate is closed. A last pulse that stops past position 1023 before its
+``demod_last`` beat keeps the records gate open for its waiting summary
+(`Records and summaries`_). The
 input and issue registers, the phase flop, the counters, the enable flops, the
 FIFO's read side and every synchronizer except the FIFO write side's stay on
 the ungated clocks. Idle standard-cell power must be at most 15% of the power

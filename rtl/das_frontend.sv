@@ -142,7 +142,6 @@ module das_frontend #(
   logic [9:0]          first_position;
   logic                coincidence;
   logic [8:0]          frame_errors;
-  logic                frame_errors_toggle;
   logic                summary_pending;
   logic                summary_wait;
 
@@ -207,7 +206,6 @@ module das_frontend #(
     .first_position  (first_position),
     .coincidence     (coincidence),
     .frame_errors    (frame_errors),
-    .frame_errors_toggle(frame_errors_toggle),
     .summary_pending (summary_pending),
     .summary_wait    (summary_wait),
     .event_reset_seen(~event_reset_core_n),
@@ -360,7 +358,7 @@ module das_frontend #(
     .det_zc         (det_zc[0]),
     .det_done       (det_done[0]),
     .frame_errors   (frame_errors),
-    .frame_errors_toggle(frame_errors_toggle),
+    .frame_tag      (frame_tag),
     .fifo_free      (fifo_free),
     .fifo_blocked   (fifo_blocked),
     .fifo_write     (fifo_write),

@@ -32,7 +32,6 @@ module frame_control #(
   output logic [9:0]           first_position,
   output logic                 coincidence,
   output logic [8:0]           frame_errors,
-  output logic                 frame_errors_toggle,   // flips as each frame's count is latched
 
   input  logic                 summary_pending,
   input  logic                 summary_wait,
@@ -294,11 +293,9 @@ module frame_control #(
     if (!rst_n) begin
       error_count_q <= '0;
       frame_errors <= '0;
-      frame_errors_toggle <= 1'b0;
     end else if (pulse_done && last_pulse) begin
       error_count_q <= '0;
       frame_errors <= error_sum;
-      frame_errors_toggle <= ~frame_errors_toggle;
     end else begin
       error_count_q <= error_sum;
     end

@@ -12,7 +12,7 @@ module record_builder #(
   input  logic [9:0]       det_zc,
   input  logic             det_done,
   input  logic [8:0]       frame_errors,
-  input  logic             frame_errors_toggle,
+  input  logic [11:0]      frame_tag,        // frames whose errors are latched
   input  logic [5:0]       fifo_free,
   input  logic             fifo_blocked,
   output logic             fifo_write,
@@ -32,7 +32,7 @@ module record_builder #(
   logic [9:0]  zero_crossings;
   logic        frame_done;
   logic [8:0]  errors;
-  logic        errors_toggle;
+  logic [11:0] counted_frames;
 
   // Positions ahead of first_position lie on the lead-in cable. They give no
   // record and count as no drop, while the detectors still treat them as cells.
@@ -52,14 +52,14 @@ module record_builder #(
       zero_crossings <= '0;
       frame_done <= 1'b0;
       errors <= '0;
-      errors_toggle <= 1'b0;
+      counted_frames <= '0;
     end else begin
       band_mask <= band_mask_in;
       position <= det_pos;
       zero_crossings <= det_zc;
       frame_done <= det_done;
       errors <= frame_errors;
-      errors_toggle <= frame_errors_toggle;
+      counted_frames <= frame_tag;
     end
   end
 
@@ -75,24 +75,21 @@ module record_builder #(
 
   // The detectors finish a frame 18 cells after position 1023, but a last
   // pulse may run on past it with dropped beats that still count as errors.
-  // The summary therefore waits until the count of the frame's last beat has
-  // been latched, with the records gate held open.
-  logic summary_toggle;
+  // The summary therefore waits until the frame's count has been latched,
+  // that is until the control's frame count has passed this frame, with the
+  // records gate held open. Comparing whole frame numbers lets a late done
+  // flag catch up at once after out-of-range short pulses.
   logic errors_ready;
   logic summary_due;
 
-  assign errors_ready = errors_toggle != summary_toggle;
+  assign errors_ready = counted_frames != frame_number;
   assign summary_due = (frame_done || summary_wait) && errors_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       summary_wait <= 1'b0;
-      summary_toggle <= 1'b0;
     end else begin
       summary_wait <= (frame_done || summary_wait) && !errors_ready;
-      if (summary_due) begin
-        summary_toggle <= ~summary_toggle;
-      end
     end
   end
 
