@@ -25,7 +25,9 @@ clock report, and H4 is met on the portrait layout and open on the landscape
 one. J1 to J3 come from the review of the release 1.6 plan, a second layout
 of release 1.5's synthesized netlist on a portrait outline for another chip
 slot, signed off at 125 MHz beside the landscape macro, which does not
-change.
+change. K1 to K6 come from the review of the release 1.7 change: a frame's
+summary that waits for the frame's last beat, and a FIFO write index with no
+asynchronous clear, both layouts laid out anew.
 Release 1.2.1 changes only the bench and its cases, and rows whose behaviour
 a new case tests name it in their last column.
 
@@ -682,6 +684,78 @@ a new case tests name it in their last column.
        ``spare_branches`` and ``spare_reach``: 72 groups, none added for
        the reach, worst reach 268 um (``core_clk``) and 157 um
        (``event_clk``) on the routed layout (run r28)
+   * - K1
+     - The first form of the wait told a latched count by a bit that
+       ``frame_control`` flipped at each latch. With ``FRAME_PULSES`` 16, a
+       frame of 16 pulses of one position each sent right behind a normal
+       frame (outside the specification) flips the bit twice before the
+       normal frame's detectors finish. The builder waits, absorbs the short
+       frame's done flag, and from then on every summary leaves one frame
+       late with the next frame's count, until a core reset. The interface
+       bounds such input's harm to the frame that holds it.
+     - medium
+     - The builder compares ``frame_control``'s frame count, registered with
+       the error count, with its own frame number, so a late done flag is
+       decided at once. Stated in the specification, section Records and
+       summaries.
+     - ``short_frame`` (``make bench-cases``), run r30
+   * - K2
+     - The wait has no bound. A last pulse that stops past position 1023
+       without its ``demod_last`` beat, for example when the laser is
+       switched off mid-pulse, keeps the records gate open and sends no
+       summary while the input is idle. Release 1.6 sent the summary and
+       closed the gate. The specification said that every unit gate is
+       closed with the laser off.
+     - low
+     - Stated: the summary leaves only after the frame's last beat
+       (*das_frontend interface*, section Output stream), and such a pulse
+       keeps the records gate open (specification, sections Records and
+       summaries and Clock gating).
+     - none; the idle-power check's runs end every pulse
+   * - K3
+     - The interface's "a few FIFO words" after a core reset's assertion is
+       no bound, and "read before the event side sees the reset" misses the
+       reads at the edge that catches the reset and the edge after it. By
+       the derivation under Minimum length the event side blocks reads by
+       28 ns after the assertion, which allows three reads at 10 ns.
+     - low
+     - The bound is stated in *das_frontend interface*, section Resets.
+     - ``make fifo-reset-bench``: at most 2 words read after the assertion
+       in 1,530 trials, with no metastability modelled (run r30)
+   * - K4
+     - The specification's new text said that the write pointer and index
+       hold their value until the first records edge of the reset. At the
+       edge that the assertion meets they can take their next value, the
+       cleared one or a mix, and the write code can first load the code of
+       the entry just written. Both are harmless only because the reset
+       reaches every core flop within one core period and the event side
+       blocks reads before that code reaches its last stage, which the text
+       did not say.
+     - low
+     - Reworded with both conditions (specification, section Event FIFO and
+       output slice).
+     - ``make fifo-reset-bench`` (run r30); the reset tree's recovery and
+       removal timing in sign-off
+   * - K5
+     - The clock-gating section did not count a waiting summary in the
+       records gate's closing rule, and the copy rule named only a summary
+       already decided. After a wait the summary's FIFO write takes the last
+       edge that the gate passes, as after a pending summary.
+     - low
+     - Corrected in the specification.
+     - none
+   * - K6
+     - None of the twelve runs fails on either fault: the longest last pulse
+       in ``lengths`` runs 6 beats past position 1023, and the wait needs
+       about 39, and no run asserts the core reset under a FIFO write with
+       the reset reaching the write side's flops at different times.
+     - medium
+     - A generated case of last pulses that end long after position 1023 and
+       a bench of the FIFO alone under a skewed core reset, both outside the
+       locked twelve runs.
+     - ``long_last_pulse`` (``make bench-cases``) and ``make
+       fifo-reset-bench``, each seen to fail on the RTL before the mend
+       (run r30)
 
 The second review's cases were taken from reading the plan, and all five were
 settled in the specification before the RTL was written. The third review's

@@ -436,8 +436,9 @@ in any order and may overlap.
        prefix is delivered, followed by the words of the new frames from
        frame 0's summary on. The prefix holds at least the words in the slice
        (up to two), which keep ``event_tvalid`` high and are sent normally,
-       and may hold a few FIFO words read before the event side sees the
-       reset. The other FIFO words are lost.
+       and may hold up to three FIFO words, which the event side reads in
+       the 28 ns after the assertion before it blocks reads. The other FIFO
+       words are lost.
    * - event alone
      - Not affected. Beats are taken and processed as usual.
      - ``event_tvalid`` falls with the assertion, ``event_tready`` is ignored,
