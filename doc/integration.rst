@@ -444,7 +444,9 @@ What the chip provides
   no clock slew at the pins, and every input, the clock pins included, is
   timed with an ``sg13g2_buf_4`` driver. The chip should drive each clock pin
   at least that strongly.
-* Resets held low for at least 80 ns.
+* Resets held low for at least 80 ns, and both asserted together at
+  power-up: the event port's words are undefined until ``core_rst_n`` has
+  been asserted once.
 * ``test_mode`` and ``scan_en`` static at 0 in functional operation. Both
   change only while the clocks are stopped, because the block has no hold
   check on them.

@@ -164,8 +164,9 @@ Input stream
 ============
 
 A beat is transferred at a rising edge of ``core_clk`` at which
-``demod_valid`` and ``demod_ready`` are both high. Beats are told apart by
-``demod_config`` and ``demod_last``:
+``demod_valid`` and ``demod_ready`` are both high. Until a beat is
+transferred, the source may change it or lower ``demod_valid``. Beats are
+told apart by ``demod_config`` and ``demod_last``:
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +418,9 @@ Each reset is asserted asynchronously and must be held low for at least
 80 ns (10 core cycles, 8 event cycles). The derivation is in
 *das_frontend specification*, section Resets. No port accepts a transfer while
 the logic behind it is in reset. The two resets may be asserted and released
-in any order and may overlap.
+in any order and may overlap. After power-up the event port's words are
+undefined until ``core_rst_n`` has been asserted once, so both resets are
+asserted together at power-up.
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +467,8 @@ After a core reset
 The block does not know where the demodulator is in its pulse. Once the SRAM
 clear is over, it accepts and discards unflagged beats up to and including the
 first unflagged beat with ``demod_last`` high. These beats are not errors.
+A discarded beat that finds an address stored drops it, which counts one
+error, as in the pair-state table.
 Flagged beats in this phase go through the pair state as usual, so a
 configuration write sent now applies from frame 0, and its errors count in
 frame 0. The next unflagged beat is position 0 of pulse 0 of frame 0. A core
