@@ -189,7 +189,7 @@ bench-140: $(BENCH_DIR)/V$(BENCH_TOP)
 
 # The project's own cases that are not among the twelve runs, each run alone
 # at the first clock's period.
-BENCH_CASES := long_last_pulse
+BENCH_CASES := long_last_pulse short_frame
 
 bench-cases: $(BENCH_DIR)/V$(BENCH_TOP)
 	@for name in $(BENCH_CASES); do \
@@ -415,6 +415,7 @@ ci-model-tests:
 	$(PYTHON) model/test_stream_cases.py
 	$(PYTHON) model/test_detector_cases.py
 	$(PYTHON) model/test_long_pulse_cases.py
+	$(PYTHON) model/test_short_frame_cases.py
 	$(PYTHON) model/gen_cases.py --out build/ci/cases
 	diff -r -x README.rst tests/cases build/ci/cases
 	$(MAKE) --no-print-directory internal-bench

@@ -12,6 +12,7 @@ import coincidence_cases
 import das_model as m
 import detector_cases
 import long_pulse_cases
+import short_frame_cases
 import stream_cases
 from case_builder import *  # noqa: F401,F403
 
@@ -691,6 +692,7 @@ RUNS = {
     **detector_cases.RUNS,
     **coincidence_cases.RUNS,
     **long_pulse_cases.RUNS,
+    **short_frame_cases.RUNS,
 }
 
 
@@ -792,6 +794,7 @@ def check(cases):
     problems += detector_cases.detector_problems(cases)
     problems += coincidence_cases.problems(cases)
     problems += long_pulse_cases.problems(cases)
+    problems += short_frame_cases.problems(cases)
     return problems
 
 
@@ -808,6 +811,8 @@ def main():
             print(coincidence_cases.reach(case))
         if name in long_pulse_cases.RUNS:
             print(long_pulse_cases.reach(case))
+        if name in short_frame_cases.RUNS:
+            print(short_frame_cases.reach(case))
     problems = check(cases)
     for problem in problems:
         print(f"gen_cases: {problem}", file=sys.stderr)
