@@ -207,16 +207,31 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
   trim_route $cells $trim_nets
 }
 
-# SETUP ECO
+# ECO
 
 # Repair at global route leaves a setup miss of up to route_setup_allowance,
 # since extraction mostly reads better than the estimate. Where a size-1
 # buffer or inverter drives a long wire it can read worse. Each such cell on a
 # path within eco_setup_margin of a miss on the extracted layout takes a
 # stronger drive, and only its nets are routed again.
-proc setup_eco_cells {} {
-  global eco_weak_cells eco_stage_delay eco_setup_margin
+# Repair also buffers the shared tie nets of the flops' unused reset pins. The
+# timer carries no slew on a constant net, so it never saw a size-1 buffer
+# there drive 0.376 pF, and sign-off read 2.64 ns of slew at its loads. A weak
+# cell whose net exceeds the library's load limit takes the stronger drive too.
+proc eco_cells {} {
+  global eco_weak_cells eco_stage_delay eco_setup_margin eco_weak_load_most
   set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $eco_weak_cells [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+          && [get_property [get_nets [[$iterm getNet] getName]] capacitance] > $eco_weak_load_most} {
+        lappend cells $inst
+      }
+    }
+  }
   foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 200 \
                     -endpoint_path_count 4 -slack_max $eco_setup_margin] {
@@ -241,8 +256,8 @@ proc setup_eco_cells {} {
 
 for {set round 0} {$round < $eco_rounds} {incr round} {
   extracted_arrivals
-  set cells [setup_eco_cells]
-  puts "final: setup ECO round $round, [llength $cells] cells to a stronger drive"
+  set cells [eco_cells]
+  puts "final: ECO round $round, [llength $cells] cells to a stronger drive"
   if {[llength $cells] == 0} {
     break
   }

@@ -124,16 +124,17 @@ set hold_margin 0.15            ;# as sram_hold_margin, for the gap between the 
 
 set route_setup_allowance 0.1  ;# setup miss at the global-route estimate that is left unrepaired
 
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30          ;# percent below the kit's antenna ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
+
 # FINAL
 
 set eco_rounds 2
 set eco_setup_margin 0.10       ;# sign-off read setup up to 35 ps under this stage's figure (run r26)
 set eco_stage_delay 0.20        ;# a weak cell's stage on a missing path, at which it is made stronger
 set eco_weak_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4}   ;# weak cell, then its stronger drive
-
-set antenna_diode sg13g2_antennanp
-set antenna_margin 30          ;# percent below the kit's antenna ratios
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
+set eco_weak_load_most 0.30     ;# pF, the slow library's max_capacitance of a weak cell
 
 # SCAN
 
