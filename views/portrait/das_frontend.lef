@@ -14,18 +14,18 @@ MACRO das_frontend
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.063900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 15.798000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.564900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 15.426000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.463500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 71.631000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.718000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 69.957000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 5.288400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 16.038575 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 73.572581 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.453746 LAYER TopVia1 ;
+    ANTENNAMAXAREACAR 10.670948 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 49.070519 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.362997 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1593.38 0.8 1593.58 ;
@@ -34,19 +34,13 @@ MACRO das_frontend
   PIN core_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.735900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 18.586000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 39.487500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 83.817000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 8.061000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 36.454500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 26.842846 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 121.079405 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 39.175423 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 177.741558 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1584.98 0.8 1585.18 ;
@@ -59,8 +53,8 @@ MACRO das_frontend
     ANTENNAPARTIALMETALSIDEAREA 39.208500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 82.423077 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 367.477107 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 83.288462 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 368.576008 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -70,13 +64,16 @@ MACRO das_frontend
   PIN demod_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.769000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 39.640500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.039900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.634000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.544500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.033000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 84.167583 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 372.532052 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 87.921246 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 391.034799 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  575.9 3181.96 576.1 3182.76 ;
@@ -85,12 +82,12 @@ MACRO das_frontend
   PIN demod_data[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.521000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 38.524500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 8.673000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 39.208500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 81.896521 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 362.312272 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 82.423077 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 367.477107 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -100,12 +97,12 @@ MACRO das_frontend
   PIN demod_data[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.521000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 38.524500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 8.673000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 39.208500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 81.031136 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 361.213370 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 82.423077 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 367.477107 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -182,8 +179,8 @@ MACRO das_frontend
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 92.399268 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 411.185898 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 91.533883 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 410.086997 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -227,8 +224,8 @@ MACRO das_frontend
     ANTENNAPARTIALMETALSIDEAREA 39.208500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 83.288462 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 368.576008 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 82.423077 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 367.477107 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -238,12 +235,12 @@ MACRO das_frontend
   PIN demod_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.673000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 39.208500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 8.769000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 39.640500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 82.423077 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 367.477107 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 84.167583 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 372.532052 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -272,8 +269,8 @@ MACRO das_frontend
     ANTENNAPARTIALMETALSIDEAREA 39.208500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 83.288462 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 368.576008 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 82.423077 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 367.477107 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -287,8 +284,8 @@ MACRO das_frontend
     ANTENNAPARTIALMETALSIDEAREA 39.208500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 83.288462 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 368.576008 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 82.423077 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 367.477107 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -302,8 +299,8 @@ MACRO das_frontend
     ANTENNAPARTIALMETALSIDEAREA 39.208500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 83.288462 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 368.576008 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 82.423077 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 367.477107 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -317,8 +314,8 @@ MACRO das_frontend
     ANTENNAPARTIALMETALSIDEAREA 39.208500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 82.256411 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 367.220696 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 83.288462 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 368.576008 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -328,8 +325,8 @@ MACRO das_frontend
   PIN demod_ready
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.458000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 38.241000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 8.554000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 38.673000 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -339,13 +336,13 @@ MACRO das_frontend
   PIN demod_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.757000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 39.586500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 8.673000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 39.208500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 49.182900 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 222.282790 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 82.256411 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 367.220696 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.330587 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  559.1 3181.96 559.3 3182.76 ;
@@ -356,19 +353,19 @@ MACRO das_frontend
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.039900 LAYER Metal2 ;
     ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 8.544900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 1.690000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 9.384900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.786000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.544500 LAYER Metal2 ;
     ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 38.628000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.785000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 42.408000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.217000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 1.450800 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 1.732906 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 7.910808 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 1.799077 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 8.208575 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.099532 LAYER TopVia1 ;
     PORT
       LAYER Metal2 ;
@@ -378,13 +375,13 @@ MACRO das_frontend
   PIN event_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.061000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 36.454500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 10.077000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 45.526500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 54.500554 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 247.185944 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 84.484991 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 381.634616 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 235.1 0.8 235.3 ;
@@ -393,12 +390,9 @@ MACRO das_frontend
   PIN event_tdata[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.039900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.544500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.458000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 38.241000 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  542.3 0 542.5 0.8 ;
@@ -517,8 +511,8 @@ MACRO das_frontend
   PIN event_tdata[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.554000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 38.673000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 8.458000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 38.241000 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -748,8 +742,8 @@ MACRO das_frontend
   PIN event_tlast
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.458000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 38.241000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 8.554000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 38.673000 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -760,14 +754,14 @@ MACRO das_frontend
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.039900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.306000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.634000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.544500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.057000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.033000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 14.052937 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 63.039703 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.126551 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 58.870968 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -777,12 +771,9 @@ MACRO das_frontend
   PIN event_tvalid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.207900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.402000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.111500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.489000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.554000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 38.673000 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  529.82 0 530.02 0.8 ;
@@ -791,13 +782,16 @@ MACRO das_frontend
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.157000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 36.886500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.159900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.486000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 36.895500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.867000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 11.917563 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 53.430522 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
+    ANTENNAGATEAREA 1.450800 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 1.963882 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 8.828922 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.074649 LAYER Via4 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1589.18 0.8 1589.38 ;
@@ -854,10 +848,10 @@ MACRO das_frontend
     ANTENNAPARTIALMETALAREA 8.061000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 36.454500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 46.133094 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 209.532375 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 39.569419 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 179.514541 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 717.26 0.8 717.46 ;
@@ -881,13 +875,13 @@ MACRO das_frontend
   PIN scan_in[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.154000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 36.873000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.061000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 36.454500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 41.187618 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 186.796436 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 46.133094 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 209.532375 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 330.02 0.8 330.22 ;
@@ -899,10 +893,10 @@ MACRO das_frontend
     ANTENNAPARTIALMETALAREA 8.061000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 36.454500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 46.597953 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 211.624240 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 79.684066 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 356.762821 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 136.4 0.8 136.6 ;
@@ -926,13 +920,13 @@ MACRO das_frontend
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.445000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 38.182500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.061000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 36.454500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 40.976548 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 185.846623 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 46.133094 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 209.532375 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2654.72 0.8 2654.92 ;
@@ -944,10 +938,10 @@ MACRO das_frontend
     ANTENNAPARTIALMETALAREA 8.061000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 36.454500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 47.992530 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 217.899834 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 39.569419 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 179.514541 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2461.1 0.8 2461.3 ;
@@ -960,8 +954,8 @@ MACRO das_frontend
     ANTENNAPARTIALMETALSIDEAREA 36.454500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 46.133094 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 209.532375 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 47.992530 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 217.899834 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -1156,8 +1150,8 @@ MACRO das_frontend
   PIN scan_out[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.933000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 35.878500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.317000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 37.606500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -1222,19 +1216,13 @@ MACRO das_frontend
   PIN test_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.063900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 34.332000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.463500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 155.754000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 8.157000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 36.886500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 193.719148 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 881.593802 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 26.975207 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 122.067706 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.229498 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1597.58 0.8 1597.78 ;
