@@ -10,25 +10,30 @@ port behaviour are in *das_frontend specification* and *das_frontend
 interface*. These notes give what the chip needs to place the block, connect
 it and time it.
 
-The block delivered is release 1.5, release 1.4's function on a new layout
-that closes at 140 MHz, signed off at 125 MHz and at 140 MHz on the one
-database (section `Release 1.5`_). Its views are in ``views/``. Release 1.4
+The block delivered is release 1.7, whose landscape macro is signed off at
+125 MHz and at 140 MHz on one database and whose portrait macro at 125 MHz
+(section `Release 1.7`_). Release 1.5 was release 1.4's function on a new
+layout that closes at 140 MHz (section `Release 1.5`_). Release 1.4
 adds the ``COINCIDENCE`` register to release 1.3 as a fix on the metal
 layers alone (section `Release 1.4`_), and its views stand in
 ``views/release_1_4`` at its commit, e2ab50c. Release 1.3 is a new layout of
 release 1.2.1's function with 70 groups of spare cells for such fixes
 (section `Release 1.3`_). The figures in the other sections are release
 1.2's, from run r14 (commit 0c236b6), unless they name another run, such as
-run r07, release 1.0's layout of commit 05a90bc. Sections `Release 1.3`_ and
-`Release 1.5`_ give the figures that moved. Release 1.2.1 handed nothing new
+run r07, release 1.0's layout of commit 05a90bc. Sections `Release 1.3`_,
+`Release 1.5`_ and `Release 1.7`_ give the figures that moved. Release 1.2.1 handed nothing new
 to the chip (section `Release 1.2.1`_). The landscape macro's outline, pins
 and power grid have not changed since release 1.0.
 
 Release 1.6 adds a second layout of the same netlist on a portrait outline,
 for a chip slot that is taller than wide, with the demodulator pins on the
 north edge and the event pins on the south edge, signed off at 125 MHz. Its
-views are in ``views/portrait/``, and the landscape macro's views in
-``views/`` do not change (section `Release 1.6`_).
+views are in ``views/portrait/`` (section `Release 1.6`_).
+
+Release 1.7 mends two faults of the RTL and replaces both macros with new
+layouts of the mended netlist, on the same outlines, pins and pin orders. The
+views in ``views/`` and ``views/portrait/`` are release 1.7's (section
+`Release 1.7`_).
 
 Views
 =====
@@ -1250,3 +1255,71 @@ them:
   against one window, derived for both (*das_frontend specification*,
   section Lead window). It is internal to the block and asks nothing of the
   chip.
+
+
+Release 1.7
+===========
+
+Release 1.7 mends two faults of release 1.5's RTL and replaces both macros
+with new layouts of the mended netlist, made by release 1.6's flow and
+settings (run r30 of the run records; the release run is r31). For the chip
+team:
+
+* Two port behaviours change, both to what *das_frontend interface* has
+  always asked:
+
+  * A frame whose last pulse runs on past position 1023 with dropped beats
+    reports every input error up to its last beat, and its summary leaves
+    only after that beat. Before, such a frame could report the previous
+    frame's count, and a pulse that stops past position 1023 without its
+    last beat now holds its summary until that beat.
+  * After a core reset alone, every FIFO word that the event side still
+    sends is a word written before the reset, at most three of them. Before,
+    the layout could overwrite an entry at the reset's assertion.
+
+  Nothing else changes at the ports. The testbench's twelve runs give the
+  same words as on release 1.5.
+* The outlines, pins, pin layers, supply straps and power grids are those
+  of release 1.5 (landscape) and release 1.6 (portrait), and both pin order
+  files are unchanged byte for byte. The LEF files differ only in their
+  pins' antenna figures. Nothing is drawn on TopMetal2.
+* The SDC files differ from the previous ones only in their first line and
+  in the ``-reference_pin`` of the port budgets, which names the register
+  clock pin nearest each layout's mean arrival. Budgets, clocks, derates and
+  exceptions are the same, and the 140 MHz grade keeps its own pair.
+* Both layouts are new, so the scan chains hold other flops in another
+  order, every Liberty arc is new, and the chip must generate its scan
+  patterns and time its ports again with these views. The view read-back
+  passed on both layouts.
+
+The figures that the chip balances and budgets to, from sign-off and the
+project's checks of run r30 (slow corner unless stated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - landscape (release 1.5)
+     - portrait (release 1.6)
+   * - mean ``core_clk`` register insertion, slow and fast
+     - 2.269 and 0.990 ns (2.256 and 0.983)
+     - 2.271 and 0.986 ns (2.268 and 0.988)
+   * - ``core_clk`` register skew
+     - 0.283 ns (0.224)
+     - 0.237 ns (0.258)
+   * - mean ``event_clk`` register insertion
+     - 1.256 ns
+     - 1.278 ns
+   * - clock pin load, ``core_clk`` and ``event_clk``, slow ``func`` model
+     - 75.3 and 87.9 fF (77.0 and 82.1)
+     - 80.5 and 21.9 fF (79.8 and 21.6)
+   * - scan chains
+     - 15 of 1,120 flops on ``core_clk``, one of 131 on ``event_clk``
+     - 13 of 1,120 and 2 of 1,121 flops on ``core_clk``, one of 133 on ``event_clk``
+   * - standard cells, sign-off's workload
+     - 129.35 mW at 125 MHz (129.15), 144.83 mW at 140 MHz (144.61)
+     - 128.53 mW (129.96)
+   * - static IR drop
+     - 0.122% (1.47 mV) at 125 MHz, 0.137% at 140 MHz
+     - 0.160% (1.92 mV)

@@ -2136,6 +2136,16 @@ probes to the clock-gate enables, the macros and the band filters' outputs.
 Sign-off counts it for mutants except at a release, where only the main bench
 counts.
 
+Cases that cannot join the locked runs are played alone by the main bench
+(``make bench-cases``): ``long_last_pulse``, frames whose last pulse runs on
+past position 1023, and ``short_frame``, out-of-range short frames behind
+normal ones. A bench of the event FIFO alone, ``event_fifo_reset_tb``
+(``make fifo-reset-bench``), asserts the core reset at many offsets before a
+write edge, with the record builder's stand-in taking the reset after the
+FIFO's own flops, and checks that no entry but the one being written changes
+and that every word read after the assertion was written before it. Sign-off
+runs none of the three; CI and ``make signoff`` do.
+
 Outputs are judged in every cycle where the interface fixes them, and left
 alone where it does not:
 
