@@ -281,3 +281,12 @@ figure.
      - 0
      - 0
      - landscape 1.933, portrait 1.928
+   * - `r30 <r30_release_1_7_layouts.rst>`_
+     - e54b2d7 to e7ebe83 (layouts of d95b6f7)
+     - release 1.7: both layouts of the mended RTL, an ECO step in the final stage, SIGNOFF PASS of all three configurations with ``--record`` (30 checks each), every own check, the extra DRC rules on both GDS
+     - landscape +1.122 at 8.0 ns, +0.264 at 7.142 ns, portrait +1.099 / landscape +2.866, portrait +2.966 (event: the final stages' reports)
+     - 0.000
+     - landscape +0.061, portrait +0.045
+     - 0
+     - 0
+     - landscape 1.934, portrait 1.928

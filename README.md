@@ -8,14 +8,14 @@ tests every position against its own background and its neighbours. Each alarm
 leaves as a 32-bit record on an AXI4-Stream port in the event processor's
 100 MHz clock domain. Per-position state lives in twelve 512x64 single-port
 SRAMs, read and written back once per pulse. One synthesized netlist has two
-layouts: the landscape macro, signed off at 125 and 140 MHz (release 1.5),
-and from release 1.6 a portrait derivative for a chip slot that is taller
-than wide, signed off at 125 MHz.
+layouts: the landscape macro, signed off at 125 and 140 MHz, and a portrait
+derivative for a chip slot that is taller than wide, signed off at 125 MHz.
+Release 1.7 mends two faults of the RTL and lays both out anew.
 
 ![Standard cells by unit](doc/units.png)
 
-The picture shows release 1.5's routed layout (run r26), release 1.4's
-function on a new layout that closes at 140 MHz, with its standard cells coloured by
+The picture shows release 1.7's routed landscape layout (run r30), laid out
+at the 140 MHz grade's constraints, with its standard cells coloured by
 unit and each SRAM labelled by its pair (`make doc/units.png`). Registers carry their unit in their names, and every other
 gate takes the unit of the nearest register, macro or output port that it
 feeds. The west macro column holds bands 0 and 1 with the broadband pair
@@ -32,7 +32,7 @@ release 1.0's unit picture `doc/units_1_0.png`.
 
 ![Spare groups](doc/spares.png)
 
-The 70 groups of spare cells, placed by release 1.3's rules, over the same units (`make
+The 70 groups of spare cells of release 1.7's landscape layout, placed by release 1.3's rules, over the same units (`make
 doc/spares.png`): a grid over the centre, two groups in each macro channel,
 one in each column gap and groups among the registers of the configuration,
 records and event branches. Each marker takes the colour of its flops' clock
@@ -42,7 +42,7 @@ section Spare cells).
 
 ![Clock tree](doc/clock_tree.png)
 
-The core clock's tree of release 1.5 (`make doc/clock_tree.png`). Two root
+The core clock's tree of release 1.7's landscape layout, built as release 1.5's (`make doc/clock_tree.png`). Two root
 buffers and the six macro branches' gate copies stand by the `core_clk` pin
 on the south edge, with the 13 unit clock gates just above. Each gate's head
 buffer sends a trunk of strong buffers to each tap of its branch (red rings),
@@ -50,12 +50,12 @@ where the tree builder's leaves begin (dots). The pads (orange) that balance
 the taps stand at the heads and at the trunks' starts. The macro branches
 (purple) run to the pairs' channels in stages of up to 1,400 um, with no
 delay buffer, and their last stage drives both clock pins of its pair, so
-that each pair leads its unit's registers by 1.25 to 1.60 ns. Release 1.1's tree, built by
+that each pair leads its earliest capture flops by 1.35 to 1.66 ns at the slow corner (clock report, run r30). Release 1.1's tree, built by
 the tree builder from the root alone, is `doc/clock_tree_1_1.png` (run r12).
 
 ![Portrait layout by unit](doc/portrait_units.png)
 
-Release 1.6's portrait layout of the same netlist (run r28, `make
+Release 1.7's portrait layout of the same netlist (run r30, `make
 FLOORPLAN=portrait pictures`), drawn as the picture above. The six macro
 pairs stand in one column on the east edge, broadband at the north by the
 demodulator's ports, then bands 0 to 4. Each band's filter and detector sit
@@ -77,6 +77,7 @@ the clock tree and the 72 spare groups are `doc/portrait_layout.png`,
 | 1.4 | e2ab50c | `COINCIDENCE` (address 0x08), a metal-only fix on release 1.3's routed layout with 23 of its spare cells (runs r21, r22) | SIGNOFF PASS of both configurations, 31 and 32 checks, and `--release` of the fix's, 32 checks (run r23) |
 | 1.5 | 27d9a4d | release 1.4's function on a new layout that closes at 140 MHz, signed off at 125 and 140 MHz (runs r24 to r26) | SIGNOFF PASS of both grades' configurations at the release bars (run r27), 30 checks each (run r26) |
 | 1.6 | 7ff278a | a portrait layout of release 1.5's netlist at 125 MHz, beside release 1.5's landscape macro, unchanged (run r28) | SIGNOFF PASS of all three configurations at the release bars (run r29); the portrait's, 30 checks (run r28) |
+| 1.7 | e7ebe83 | two RTL faults mended (a frame's error count after an overlong last pulse, a FIFO word overwritten at a core reset's assertion), both layouts laid out anew (run r30) | SIGNOFF PASS of all three configurations, 30 checks each (run r30), and at the release bars (run r31) |
 
 Release 1.1 blanks the lead-in cable. Positions below `FIRST_POSITION` give
 no record, and the reset value 0 keeps the behaviour of release 1.0. Its
@@ -120,7 +121,7 @@ SRAM reads their whole lead (*das_frontend specification*, section Release
 release 1.3's scripts, the baseline (run r24), and a trial at 140 MHz (run
 r25) came before it.
 
-Release 1.6 is the last release. It lays out release 1.5's synthesized
+Release 1.6 lays out release 1.5's synthesized
 netlist a second time, byte for byte the same, on a portrait outline
 (1,992.48 x 3,182.76 um) with the demodulator's ports on the north edge, the
 event ports on the south edge and the clock, reset, scan and test pins on the
@@ -135,79 +136,89 @@ changed with it: each pair's lead is judged over its own capture flops, with
 a window per period and layout, the slowest read and the `A_CLK` slew
 (section Lead window).
 
+Release 1.7 is the last release. It mends two faults of the RTL, and both
+layouts are laid out anew from the mended sources with release 1.6's flow and
+settings, on the same outlines, pins, pin orders, macro placement and power
+grids (run r30). A frame whose last pulse runs on past position 1023 now
+reports every input error up to its last beat, since the record builder waits
+for the frame's count before it decides the summary, and at a core reset's
+assertion the event FIFO's write index, which no longer has an asynchronous
+clear, can no longer pass over words that the event side still sends
+(*das_frontend specification*, sections Records and summaries and Event FIFO
+and output slice). Two generated cases run alone (`make bench-cases`:
+`long_last_pulse` and `short_frame`) and a bench of the FIFO alone under a
+skewed reset (`make fifo-reset-bench`) each fail on the RTL before its mend.
+The final stage gained an ECO step on the extracted layout, which takes a
+size-1 buffer or inverter to size 4 where it sits on a path within 0.10 ns
+of a setup miss with a stage over 0.20 ns, or drives more than its library
+load limit. On the release layouts it changed one buffer of the landscape, on
+a tied reset net that sign-off's electrical check had found at 2.64 ns of
+slew; on the first layout of the mend (commit e54b2d7) it took two read
+buffers of band 0 and closed a miss of -0.051 ns at 140 MHz.
+
 ## Status
 
-Release 1.6 is commit 7ff278a. On a fresh clone with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--release` built both layouts and gave **SIGNOFF
-PASS** at the release bars on `signoff/das_frontend.toml` (125 MHz),
-`signoff/das_frontend_140.toml` (140 MHz) and
-`signoff/das_frontend_portrait.toml` (the portrait, 125 MHz), with every own
-check of both layouts and grades passing, and the landscape layout's
-synthesized netlist, routed DEF and netlists byte for byte run r26's (run
-r29, 96.6 minutes). The portrait's configuration also gave SIGNOFF PASS, 30
-checks, with `--record` in the working tree (run r28). The kit's extra DRC
-rules ran once on each release GDS in a run of their own, 862 rules with no
-marker: the landscape's in run r26, the portrait's in run r28 (2,431 s).
-The views in `views/` are release 1.5's landscape macro and those in
-`views/portrait/` the portrait's. Commits after 7ff278a change documents,
-run records, tool notes and a comment in the sign-off configuration only.
+Release 1.7 is commit e7ebe83, and its release run from a fresh clone is run
+r31. Both layouts of the mended RTL gave **SIGNOFF PASS** with
+`--record` in the working tree (run r30): `signoff/das_frontend.toml`
+(125 MHz) and `signoff/das_frontend_140.toml` (140 MHz) on the landscape
+layout and `signoff/das_frontend_portrait.toml` on the portrait, 30 checks
+each, with every own check of both layouts and grades passing. The kit's
+extra DRC rules run on each layout's GDS in runs of their own, recorded with
+run r30. The views in
+`views/` and `views/portrait/` are release 1.7's.
 
 Open, in `signoff/pending`: a row for each of four mutant draws on the
 folded design, with every survivor and every mutant that only the second
 bench catches, each with its reason and what was tried. The main bench alone
 catches 22 of 30 of the seed 2 draw, below the bar of 26, because its eight
-misses change no port. The block is one flat level, so there is no timing
-across levels to run. Of release 1.5's review findings (*das_frontend design
-review*), H1, H2, H3 and H5 are answered by the changed clock report; H4
-(band 2's branch takes a third trunk stage by a few microns) is met on the
-portrait, whose branch stages are 1,450 um, and stays open on the landscape
-layout, which does not change.
+misses change no port; the default draw, which binds, gives 28 of 30 and 17
+of 20 with the main bench alone. The block is one flat level, so there is no
+timing across levels to run. Of release 1.5's review findings
+(*das_frontend design review*), H4 (band 2's branch takes a third trunk
+stage by a few microns) stays open on the landscape layout, whose clock
+settings did not change. Of release 1.7's, K2 (a last pulse stopped past
+position 1023 without its last beat keeps the records gate open) is stated
+and has no test of its own.
 
-Every target of both layouts is met. On the portrait the tightest setup path
-is in the band 0 filter (+0.640 ns, its read select into the channel through
-weak rebuffers, against +1.279 ns on the landscape), the reads keep
-+0.975 ns or more, and
-the tightest margins are the register skew (0.258 ns of 0.30) and the input
-hold of the `demod_ready` port (+0.069 ns at the fast corner). Its
-free-running clock branches are longer than the landscape's, since they
-reach from the root at the middle of the west edge to the input registers at
-the north edge, and idle power came out at 1.944 mW of the 2.226 mW
-ceiling only with smaller trunk buffers on those branches. Figures come from
-sign-off and the project's clock report, idle-power and floorplan checks of
-runs r26 (landscape) and r28 (portrait), at the slow corner unless stated.
+Every target of both layouts is met. The tightest margins are the 140 MHz
+grade's setup (+0.264 ns), the landscape's register skew (0.283 ns of 0.30)
+and hold at the fast corner: +0.061 ns on the landscape (the broadband
+unit's zero-crossing bus into band 0's filter) and +0.045 ns on the portrait
+(`scan_in[4]` into its chain). Figures come from sign-off
+and the project's clock report, idle-power and floorplan checks of run r30,
+at the slow corner unless stated.
 
-| item | target | release 1.5, 125 MHz (r26) | release 1.5, 140 MHz (r26) | release 1.6, portrait, 125 MHz (r28) |
+| item | target | landscape, 125 MHz | landscape, 140 MHz | portrait, 125 MHz |
 |---|---|---|---|---|
-| worst setup slack, every mode | +0.40 ns at 125 MHz, 0 at 140 MHz | +1.060 (func) / +3.104 ns (shift) | +0.202 (func) / +3.104 ns (shift) | +0.640 (func) / +2.872 ns (shift) |
-| hold, fast and slow | met | +0.075 / +0.277 ns | +0.075 / +0.277 ns | +0.069 / +0.338 ns |
-| core_clk register skew | at most 0.30 ns | 0.243 ns (clock report) / 0.224 ns (sign-off) | the same layout and tree | 0.246 ns (clock report) / 0.258 ns (sign-off) |
-| mean core_clk register insertion | at most 2.40 ns | 2.314 ns (clock report) / 2.256 ns (sign-off) | the same | 2.326 ns (clock report) / 2.268 ns (sign-off) |
-| each pair's lead over its earliest capture flop | 125 MHz: 0.78 to 2.84 ns slow, 0.34 to 2.00 ns fast, read at most 8.46 ns; 140 MHz: 1.32 to 2.90 ns slow, 0.34 to 2.00 ns fast, read at most 8.15 ns | 1.357 to 1.694 ns slow, 0.544 to 0.703 ns fast, read 8.055 ns | the same | 1.387 to 1.520 ns slow, 0.561 to 0.645 ns fast, read 8.239 ns |
-| each pair's `A_CLK` slew | at most 0.35 ns | 0.048 ns slow | the same | 0.047 ns slow |
-| hold cells, spare delay cells apart | at most 1,000 | 547 | the same | 577 |
-| standard-cell power, typical, full load and idle | 125 MHz: at most 111.44 and 2.226 mW; 140 MHz: 111.44 mW plus 12% of the free-running power at 125 MHz; idle at most 15% at both corners | 106.857 / 2.142 mW; idle 2.00% / 2.06% (typical / slow) | 107.178 / 2.360 mW (ceiling 111.693 mW); idle 2.20% / 2.25% | 107.762 / 1.944 mW; idle 1.80% / 1.87% |
-| power of sign-off's workload, standard cells | at most 133.52 mW (125 MHz), 149.6 mW (140 MHz) | 129.15 mW | 144.61 mW | 129.96 mW |
-| sustained throughput, bit-exact | at least 102.4 MS/s | 102.4 MS/s (locked case) | 114.7 MS/s (locked case at 7.142 ns), 102.412 MS/s (1,400-cycle case) | 102.4 MS/s (locked case) |
+| worst setup slack, every mode | +0.40 ns at 125 MHz, 0 at 140 MHz | +1.122 (func) / +3.201 ns (shift) | +0.264 (func) / +3.201 ns (shift) | +1.099 (func) / +3.330 ns (shift) |
+| hold, fast and slow | met | +0.061 / +0.284 ns | +0.061 / +0.284 ns | +0.045 / +0.292 ns |
+| core_clk register skew | at most 0.30 ns | 0.254 ns (clock report) / 0.283 ns (sign-off) | the same layout and tree | 0.235 ns (clock report) / 0.237 ns (sign-off) |
+| mean core_clk register insertion | at most 2.40 ns | 2.327 ns (clock report) / 2.269 ns (sign-off) | the same | 2.328 ns (clock report) / 2.271 ns (sign-off) |
+| each pair's lead over its earliest capture flop | 125 MHz: 0.78 to 2.84 ns slow, 0.34 to 2.00 ns fast, read at most 8.46 ns; 140 MHz: 1.32 to 2.90 ns slow, 0.34 to 2.00 ns fast, read at most 8.15 ns | 1.354 to 1.656 ns slow, 0.559 to 0.686 ns fast, read 8.043 ns | the same | 1.360 to 1.540 ns slow, 0.544 to 0.656 ns fast, read 8.114 ns |
+| each pair's `A_CLK` slew | at most 0.35 ns | 0.048 ns slow | the same | 0.048 ns slow |
+| hold cells, spare delay cells apart | at most 1,000 | 483 | the same | 585 |
+| standard-cell power, typical, full load and idle | 125 MHz: at most 111.44 and 2.226 mW; 140 MHz: 111.44 mW plus 12% of the free-running power at 125 MHz; idle at most 15% at both corners | 107.063 / 2.029 mW; idle 1.89% / 1.95% (typical / slow) | 107.367 / 2.231 mW (ceiling 111.680 mW); idle 2.08% / 2.13% | 106.166 / 2.173 mW; idle 2.05% / 2.10% |
+| power of sign-off's workload, standard cells | at most 133.52 mW (125 MHz), 149.6 mW (140 MHz) | 129.35 mW | 144.83 mW | 128.53 mW |
+| sustained throughput, bit-exact | at least 102.4 MS/s | 102.4 MS/s (locked case) | 114.7 MS/s (locked case at 7.142 ns) | 102.4 MS/s (locked case) |
 | outline | landscape 3,192.00 x 1,988.28 um (6.35 mm2 at most); portrait 1,980 to 2,000 x 3,170 to 3,210 um, 6.34 to 6.35 mm2 | 3,192.00 x 1,988.28 um, 6.3466 mm2 | the same | 1,992.48 x 3,182.76 um, 6.3416 mm2 |
-| spare cells | release 1.3's rules, every register within 300 um of a group of its clock domain | 70 groups; reach 263 um (core_clk), 207 um (event_clk) | the same | 72 groups (48 on a 4 x 12 grid); floorplan check 0 failed |
-| static IR drop | 3% per rail | 0.126% (1.51 mV) | 0.141% (1.69 mV) | 0.161% (1.93 mV) |
-| DRC and LVS | clean, the extra rules once | drc 3 of 3, lvs 10 of 10, extra rules (862) no marker | the same | drc 3 of 3, lvs 10 of 10, extra rules (862) no marker |
-| sign-off | SIGNOFF PASS and `--release` | 30 checks (r26); 31 at the release bars (r29) | 30 checks (r26); 31 at the release bars (r29) | 30 checks (r28); 31 at the release bars (r29) |
+| spare cells | release 1.3's rules, every register within 300 um of a group of its clock domain | 70 groups; reach 262 um (core_clk), 209 um (event_clk) | the same | 72 groups (48 on a 4 x 12 grid); reach 268 um (core_clk), 114 um (event_clk) |
+| static IR drop | 3% per rail | 0.122% (1.47 mV) | 0.137% (1.65 mV) | 0.160% (1.92 mV) |
+| DRC and LVS | clean, the extra rules once | drc 3 of 3, lvs 10 of 10, extra rules in a run of their own (r30) | the same | drc 3 of 3, lvs 10 of 10, extra rules in a run of their own (r30) |
+| sign-off | SIGNOFF PASS and `--release` | 30 checks (r30) | 30 checks (r30) | 30 checks (r30) |
 
-The clock report's figures of release 1.5 are those of the changed report on
-run r26's layout, rebuilt byte for byte. The planned size is the first
-synthesis at five bands (89,754 cells, run r01), which replaced the plan's
-first estimate of 105,000. The folded design synthesizes to 90,093 cells,
-release 1.4's reference netlist byte for byte; the landscape layout places
-108,359 cells with 70 spare groups (run r26) and the portrait 107,621 with 72
-(run r28). Nothing was added to reach a count.
+The planned size is the first synthesis at five bands (89,754 cells, run
+r01), which replaced the plan's first estimate of 105,000. The mended RTL
+synthesizes to 89,967 cells; the landscape layout places 108,347 cells with
+70 spare groups and the portrait 107,379 with 72 (run r30). Nothing
+was added to reach a count.
 
 
 ## Earlier releases
 
 Release 1.0 is commit 0fedb8c, release 1.1 is commit 29fe54f, release 1.2
 is commit cc48acb, release 1.2.1 is commit 4418db9, release 1.3 is commit
-7653ff1, release 1.4 is commit e2ab50c and release 1.5 is commit 27d9a4d. From a clean clone of the first,
+7653ff1, release 1.4 is commit e2ab50c, release 1.5 is commit 27d9a4d and release 1.6 is commit 7ff278a. From a clean clone of the first,
 `make final views` rebuilds release 1.0's database and views byte for byte,
 and from the second `make eco eco-views` rebuilds release 1.1's, with
 release 1.0's layout built first as its start (run r11 showed both). At
@@ -221,8 +232,13 @@ netlists byte for byte run r19's, release 1.4's run r22's. At cad3ad7 `make
 signoff` rebuilds the baseline of release 1.5 at 125 MHz (run r24), and
 `make final GRADE=140` there builds run r25's trial layout in
 `build/das_frontend_140`. At 27d9a4d `make signoff SIGNOFF_FLAGS=--release`
-rebuilds and signs off release 1.5 at both grades (run r27); from release
-1.6 on, main builds the same landscape layout byte for byte.
+rebuilds and signs off release 1.5 at both grades (run r27), and at 7ff278a
+it rebuilds release 1.5's landscape layout byte for byte beside release 1.6's
+portrait and signs off all three configurations (run r29). From release 1.7
+on, main builds new layouts of the mended RTL. The final stage's ECO step
+that took two read buffers of band 0 to size 4 runs at 503c2e9 on the first
+layout of the mend (e54b2d7's RTL); at the release it still runs and finds
+one buffer on the landscape.
 
 A sign-off run at an earlier release's commit compares that commit's files
 with the lock as it stands at the time of the run, so its lock check fails
@@ -230,7 +246,8 @@ whenever the lock holds a file that the commit does not match; the lock now
 holds release 1.4's case files, which release 1.3's commit lacks, and the
 folded main bench, which release 1.4's commit lacks. The records of releases
 1.0, 1.1, 1.2, 1.2.1, 1.3, 1.4, 1.5 and 1.6 are runs r09, r11, r15, r17, r20,
-r23, r27 and r29, made when each commit matched the lock.
+r23, r27 and r29, made when each commit matched the lock, and release 1.7's
+is run r31.
 
 ## Tools
 
@@ -244,7 +261,7 @@ equivalence tools, their versions and which step each runs are in
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog, one module per file |
-| `tb/` | the self-checking testbench, the second bench and the gate-level benches |
+| `tb/` | the self-checking testbench, the second bench, the FIFO's reset bench and the gate-level benches |
 | `model/` | the reference model and the generator of the bench cases |
 | `tests/cases/` | generated bench stimulus and expected words |
 | `constraints/` | SDC for the func and shift modes and for the flow |
@@ -252,7 +269,7 @@ equivalence tools, their versions and which step each runs are in
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `signoff/` | the sign-off configurations of the landscape layout's two grades and of the portrait layout, what they share, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | the landscape macro's committed views (release 1.5): LEF, Liberty for both grades, an SDC per grade and mode, and the pin order, which is unchanged since release 1.0; `views/portrait/`, the portrait macro's (release 1.6): LEF, Liberty, an SDC per mode and its pin order |
+| `views/` | the landscape macro's committed views (release 1.7): LEF, Liberty for both grades, an SDC per grade and mode, and the pin order, which is unchanged since release 1.0; `views/portrait/`, the portrait macro's (release 1.7): LEF, Liberty, an SDC per mode and its pin order, unchanged since release 1.6 |
 | `designs/` | the 140 MHz grade's and the portrait layout's design descriptions, generated from `design.json` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the make includes for the team's tools, the synthesis script, versions |
@@ -271,7 +288,8 @@ The test command, which CI runs:
 
 It checks the model and the generated cases, runs the second bench on the
 RTL, runs the bench, coverage and mutants through sign-off, runs the
-1,400-cycle case at 7.142 ns, checks that the 140 MHz and portrait design
+1,400-cycle case at 7.142 ns, the cases that run alone and the FIFO's reset
+bench, checks that the 140 MHz and portrait design
 descriptions are current, builds both layouts at full size through detailed
 routing with their views, runs sign-off's early checks on each placement
 (both grades on the landscape one) and its layout and timing checks and its
@@ -294,7 +312,8 @@ other (with `SIGNOFF_FLAGS=--release` at the release bars) and its own checks,
 those that differ by grade at each grade (`checks-140`), then the same for
 the portrait layout (`make FLOORPLAN=portrait signoff`). Every layout target
 takes `FLOORPLAN=portrait` for the portrait layout. Other targets: `make
-cases`, `make bench`, `make bench-140`, `make internal-bench`, `make synth`,
+cases`, `make bench`, `make bench-140`, `make bench-cases`, `make
+fifo-reset-bench`, `make internal-bench`, `make synth`,
 `make place`, `make final`, `make views`, `make view-readback`, `make
 view-readback-140`, `make idle-power`, `make idle-power-140`, `make
 clock-report`, `make clock-report-140`, `make timing-classes`, `make
