@@ -290,3 +290,12 @@ figure.
      - 0
      - 0
      - landscape 1.934, portrait 1.928
+   * - `r31 <r31_release_1_7.rst>`_
+     - e7ebe83 (two fresh clones, empty build folders)
+     - release 1.7: ``make signoff SIGNOFF_FLAGS=--release`` for the landscape and ``make FLOORPLAN=portrait signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS of all three configurations at the release bars with every own check; both layouts byte for byte r30's
+     - landscape +1.122 at 8.0 ns, +0.264 at 7.142 ns, portrait +1.099 / as r30
+     - 0.000
+     - landscape +0.061, portrait +0.045
+     - 0
+     - 0
+     - landscape 1.934, portrait 1.928

@@ -264,8 +264,10 @@ this record::
 
     PASS  drc          3 of 3 items passed, 6065 s
 
-Portrait (GDS sha256 ``99613d7b...``): started after the portrait's
-sign-off, in the same way.
+Portrait (GDS sha256 ``99613d7b...``), in the same way, beside the release
+run r31: 862 KLayout rules, no marker, 4,196 s::
+
+    PASS  drc          3 of 3 items passed, 4196 s
 
 Checks seen to fail
 -------------------

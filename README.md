@@ -158,14 +158,18 @@ buffers of band 0 and closed a miss of -0.051 ns at 140 MHz.
 
 ## Status
 
-Release 1.7 is commit e7ebe83, and its release run from a fresh clone is run
-r31. Both layouts of the mended RTL gave **SIGNOFF PASS** with
+Release 1.7 is commit e7ebe83. From fresh clones of it with empty build
+folders, `make signoff SIGNOFF_FLAGS=--release` (stopped once the landscape's
+part was done) and `make FLOORPLAN=portrait signoff SIGNOFF_FLAGS=--release`
+rebuilt both layouts byte for byte as run r30's and gave **SIGNOFF PASS** of
+all three configurations at the release bars, with every own check of both
+layouts and grades passing (run r31). Both layouts also gave SIGNOFF PASS with
 `--record` in the working tree (run r30): `signoff/das_frontend.toml`
 (125 MHz) and `signoff/das_frontend_140.toml` (140 MHz) on the landscape
 layout and `signoff/das_frontend_portrait.toml` on the portrait, 30 checks
 each, with every own check of both layouts and grades passing. The kit's
-extra DRC rules run on each layout's GDS in runs of their own, recorded with
-run r30. The views in
+extra DRC rules ran on each release GDS in a run of their own, 862 rules with
+no marker: the landscape's in 6,065 s, the portrait's in 4,196 s (run r30). The views in
 `views/` and `views/portrait/` are release 1.7's.
 
 Open, in `signoff/pending`: a row for each of four mutant draws on the
@@ -204,8 +208,8 @@ at the slow corner unless stated.
 | outline | landscape 3,192.00 x 1,988.28 um (6.35 mm2 at most); portrait 1,980 to 2,000 x 3,170 to 3,210 um, 6.34 to 6.35 mm2 | 3,192.00 x 1,988.28 um, 6.3466 mm2 | the same | 1,992.48 x 3,182.76 um, 6.3416 mm2 |
 | spare cells | release 1.3's rules, every register within 300 um of a group of its clock domain | 70 groups; reach 262 um (core_clk), 209 um (event_clk) | the same | 72 groups (48 on a 4 x 12 grid); reach 268 um (core_clk), 114 um (event_clk) |
 | static IR drop | 3% per rail | 0.122% (1.47 mV) | 0.137% (1.65 mV) | 0.160% (1.92 mV) |
-| DRC and LVS | clean, the extra rules once | drc 3 of 3, lvs 10 of 10, extra rules in a run of their own (r30) | the same | drc 3 of 3, lvs 10 of 10, extra rules in a run of their own (r30) |
-| sign-off | SIGNOFF PASS and `--release` | 30 checks (r30) | 30 checks (r30) | 30 checks (r30) |
+| DRC and LVS | clean, the extra rules once | drc 3 of 3, lvs 10 of 10, extra rules (862) no marker | the same | drc 3 of 3, lvs 10 of 10, extra rules (862) no marker |
+| sign-off | SIGNOFF PASS and `--release` | 30 checks (r30); 30 at the release bars, lock run apart (r31) | 30 checks (r30); 30 at the release bars, lock run apart (r31) | 30 checks (r30); 31 at the release bars (r31) |
 
 The planned size is the first synthesis at five bands (89,754 cells, run
 r01), which replaced the plan's first estimate of 105,000. The mended RTL
